@@ -1,0 +1,289 @@
+Assinie-LDPC specification
+==========================
+
+``ldpc_decoder`` is the weighted bit-flipping LDPC decoder of one NAND channel of an SSD controller. It takes the hard
+page and two soft pages of a 9,216-bit codeword from the channel sequencer, decodes the codeword with one
+initializing sweep and up to a programmed number of flip passes, and sends the 1 KiB of decoded data and a status word
+to the buffer manager. It is the first-tier decoder, tried before the controller's min-sum decoder takes a codeword
+that fails here. It is built as one flat level in ASAP7 at 1.2 GHz with nine 64x256 SRAM macros. The ports, packets,
+registers and status word are specified in the interface document, *Interface of ldpc_decoder*.
+
+The code
+--------
+
+The code is quasi-cyclic with 32-bit circulants, 288 block columns and 32 block rows, so a codeword has 9,216 bits and
+there are 1,024 checks. Bit ``k`` of block column ``j`` is codeword bit ``32j + k``. Block columns 0 to 255 hold the
+8,192 data bits and 256 to 287 the parity.
+
+The 32 block rows form four groups of eight. Block row ``8g + r`` is row ``r`` of group ``g``. Every block column has
+exactly one circulant in each group, at row ``r(g, j)`` in 0 to 7 with shift ``s(g, j)`` in 0 to 31. Bit ``k`` of
+column ``j`` belongs to check ``(k + s(g, j)) mod 32`` of block row ``8g + r(g, j)``, so every bit has four checks and
+every check has 36 bits.
+
+The base matrix, the table of ``r`` and ``s``, is chosen by a seeded search in the reference model. It meets these
+rules.
+
+* In each group, any four consecutive block columns lie in four different rows. This also holds across the wrap from
+  column 287 to column 0, because sweeps follow each other without a gap.
+* Every block row holds exactly 36 circulants.
+* The lifted matrix has no cycle of length four.
+* The parity columns reach rank 1,021. The rows of each group add up to the all-ones vector, so the rank of the whole
+  matrix is at most 1,021, and the parity columns then span it.
+
+The encoder in the model solves for the parity from the data and sets the three free parity bits to zero. The search
+writes the table as a SystemVerilog package (``ldpc_code_pkg``) and as a data file, both committed with the search
+script. The RTL reads the package and the model reads the data file.
+
+Decoding
+--------
+
+Each bit has a current hard decision, its channel hard decision and a current magnitude of 2 bits. Each check has a
+syndrome bit and the smallest and second-smallest magnitudes of its bits, ``min1`` and ``min2``, with ``min1 <=
+min2``. A codeword is decoded in sweeps over block columns 0 to 287 in order. Every column of a sweep reads the check
+state of its four block rows, updates the 32 bits of the column, and writes the four block rows back before the next
+column that shares one of them reads it. The result is the same as handling the columns one at a time in order, and the
+reference model is written that way.
+
+Loading
+~~~~~~~
+
+When the second soft page arrives, each bit's three reads form the index ``{hard, soft1, soft2}`` into the codeword's
+copy of ``read_table``, which gives its hard decision and magnitude. Both the current and the channel hard decision
+take the table's decision, and the current magnitude takes the table's magnitude.
+
+Initializing sweep
+~~~~~~~~~~~~~~~~~~
+
+The first sweep builds the check state. The first column of the sweep that touches a block row starts that row's
+checks at syndrome 0 and both minimums at 3. Each column then folds each of its bits into the check it meets: the
+syndrome takes the exclusive OR of the bit's hard decision, and the bit's magnitude ``m`` is inserted into the
+minimums.
+
+.. code-block:: text
+
+   insert(min1, min2, m):
+       if m < min1:   min1, min2 = m, min1
+       elif m < min2: min2 = m
+
+No bit changes in this sweep. If the syndrome of all 1,024 checks is zero at its end, the codeword has converged.
+
+Flip passes
+~~~~~~~~~~~
+
+In a flip pass each bit of the column being handled forms a metric from its four checks. For each check, the minimum
+excluding the bit is ``min2`` where the bit's magnitude equals ``min1``, and ``min1`` otherwise. The term is that
+minimum where the check is unsatisfied (syndrome 1) and its negative where the check is satisfied. The metric is the
+sum of the four terms, in -12 to 12.
+
+A bit flips when at least one of its checks is unsatisfied and its metric is at least the pass's threshold. Pass 1
+uses ``first_threshold``. Every later pass uses ``L - threshold_step``, where ``L`` is the largest metric of the previous
+pass among bits that had at least one unsatisfied check when they were handled. While the syndrome is nonzero at the
+start of a pass, the first bit handled of any unsatisfied check still sees it unsatisfied, so ``L`` always exists when
+it is needed.
+
+A flipped bit inverts its current hard decision and takes ``flip_magnitude`` as its new magnitude. Each of its four
+checks inverts its syndrome and replaces the bit's old magnitude ``a`` by the new one ``b`` in its minimums, by this
+approximation.
+
+.. code-block:: text
+
+   replace(min1, min2, a, b):
+       if a == min1: min1 = min2          # the removed bit was the smallest; min2 stays as the estimate
+       insert(min1, min2, b)
+
+The second minimum is not tracked beyond two values, so a removed minimum leaves ``min2`` in both places. Bits that do
+not flip leave their checks unchanged.
+
+Stop rule and status
+~~~~~~~~~~~~~~~~~~~~
+
+After every sweep, the codeword stops as converged when the syndrome of all checks is zero. Otherwise it stops as not
+converged when ``max_passes`` flip passes have run, and else the next pass follows. With ``max_passes`` at 0 only the
+initializing sweep runs. The status word records the converged flag, the passes run and the total number of flips. The
+output data are the current hard decisions of columns 0 to 255 at the stop. A codeword whose syndrome is zero has no
+bit that can flip, so a pass over it changes nothing.
+
+Units
+-----
+
+=====================  ========================================  ==============================================
+Unit                   Modules                                   Function
+=====================  ========================================  ==============================================
+Ingress                ``ch_ingress``                            Channel port registers, packet framing, page
+                                                                 and codeword rules, configuration writes
+Configuration          ``decoder_config``                        Registers, and a copy for each slot taken when a
+                                                                 codeword opens
+Load                   ``load_unit``                             Page writes, read-modify-write of the soft pages,
+                                                                 read table
+Slot control           ``slot_control``                          State, sequence number, flags and decode status of
+                                                                 the three slots
+Bit store              ``bit_store``, 9 x ``sram_64x256``        Three slots of three macros and their request
+                                                                 multiplexers
+Decode core            ``decode_core``                           The decoder below, behind one unit clock gate
+Sequencer              ``sweep_sequencer``, ``code_table``       Column issue, sweeps and passes, thresholds, stop
+                                                                 decision, status
+Check array            ``check_array``                           5,120 flops in 32 block rows, a clock gate per row
+Rotators               ``circulant_rotator``, 4 forward and      32-lane rotation of the 5-bit check state by the
+                       4 reverse                                 circulant shift
+Flip unit              ``flip_unit``                             32 lanes of metric, compare, flip, bit and check
+                                                                 update, largest-metric tracking
+Drain                  ``drain_unit``                            Reads a decoded slot and sends 128 data beats and
+                                                                 the status beat
+Egress                 ``bm_egress``                             Buffer-manager port registers
+Wrappers               ``clock_gate``, ``reset_sync``,           ICG cell, reset synchronizer, SRAM macro
+                       ``sram_64x256``
+=====================  ========================================  ==============================================
+
+Slots
+~~~~~
+
+The three slots are used in a fixed ring order 0, 1, 2, 0 and so on, and every unit follows the ring, so codewords
+leave in the order they were opened. A slot moves through the states free, loading, loaded, decoding, decoded and
+draining. The ingress opens a codeword in the next slot when that slot is free, and holds the opening beat until it
+is. Slot control assigns the sequence number when the slot opens and keeps the error flags when it closes. The decode
+core takes loaded slots in ring order and skips a malformed one at once, with converged, passes and flips at zero. The
+drain takes decoded slots in ring order and frees each after its status beat.
+
+At full load one slot is loading, one decoding and one draining or free. Loading a codeword takes 864 beats and draining
+129 cycles, so the next codeword is always loaded before the decoder needs it.
+
+Decode core boundary
+~~~~~~~~~~~~~~~~~~~~
+
+``decode_core`` holds the sequencer, code table, check array, rotators and flip unit. Its ports are these.
+
+======================  =====  =====================================================================================
+Port                    Dir    Function
+======================  =====  =====================================================================================
+``clk``                 in     Clock
+``rst``                 in     Internal reset, active high, from ``reset_sync``
+``scan_en``             in     Test enable of the clock gates
+``slot_loaded``         in     3 bits, slot ``i`` is loaded
+``slot_malformed``      in     3 bits, slot ``i`` holds a malformed codeword (valid while loaded)
+``slot_config``         in     3 x 14 bits, slot ``i``'s ``{max_passes, flip_magnitude, threshold_step,
+                               first_threshold}`` in bits ``14i+13:14i``
+``decode_begin``        out    One cycle, the slot in ``decode_slot`` moves from loaded to decoding
+``decode_end``          out    One cycle, the slot in ``decode_slot`` moves to decoded with the status below
+``decode_slot``         out    2 bits, slot of ``decode_begin`` or ``decode_end``
+``decode_converged``    out    Status of the ending codeword
+``decode_passes``       out    4 bits
+``decode_flips``        out    18 bits
+``read_enable``         out    Bit-store read of one word
+``read_slot``           out    2 bits
+``read_word``           out    8 bits, word 0 to 143
+``read_data``           in     256 bits, the word read, valid exactly two cycles after ``read_enable``
+``write_enable``        out    Bit-store write of one word
+``write_slot``          out    2 bits
+``write_word``          out    8 bits
+``write_data``          out    256 bits
+======================  =====  =====================================================================================
+
+``decode_begin`` and ``decode_end`` never fall in the same cycle. The core raises ``decode_end`` only after its last
+write to the slot. The load unit and drain unit use the bit store through ports of the same form (``load_`` with read
+and write, ``drain_`` with read only). A request names its slot, and no unit requests a slot that another unit owns.
+
+Decode pipeline
+---------------
+
+The check-update loop has exactly four register stages, and the column issued at cycle ``t + 4`` reads what column
+``t`` wrote. No stage may be added inside it.
+
+=====  =======  ==============================================================================================
+Stage  Cycle    Work
+=====  =======  ==============================================================================================
+A      t        One-hot read of block row ``r(g, j)`` in each group, forward rotation by ``s(g, j)``, into R1
+B      t + 1    Excluded minimums and signed terms, then metric and metric plus step, each from a carry-save
+                tree and one prefix adder, into R2
+C      t + 2    Threshold compare, flip, new bit state, new syndrome and minimums, into R3
+D      t + 3    Reverse rotation and write of the four block rows
+=====  =======  ==============================================================================================
+
+The code table, the row selects and the shifts are looked up and registered ahead of stage A. Bit-state words are read
+ahead so that they meet their column at stage B, and are written back once both columns of a word have left stage C.
+These paths are outside the loop and can be pipelined freely. Because four consecutive columns never share a block row,
+stage D writes whole 160-bit block rows. A row's clock gate is enabled from registered stage-C signals, the row select
+and the OR of the 32 flips, or the initializing sweep.
+
+The largest metric is kept as a 25-bit thermometer code, ORed over the lanes in stage C. At the end of a pass the
+previous-pass register loads the running code together with the last column's OR, so the next pass's threshold is
+ready when its first column reaches stage C. Each block row also keeps a flag that its syndrome is nonzero, written in
+stage D from the OR of the row's 32 new syndrome bits. The OR of the 32 flags is the stop decision.
+
+Let ``T`` be the cycle in which column 287 of a sweep is in stage A. Its write lands at the end of ``T + 3``, and the
+stop decision is known at the end of ``T + 3``. The sequencer issues the next column at ``T + 1``, before the
+decision.
+
+* After the initializing sweep or pass 1, with passes left, it issues the next pass. If the codeword has converged the
+  pass is cancelled. Its columns change nothing, because a converged codeword has no bit that can flip.
+* After pass 2 or later, with passes left and a loaded codeword waiting, it issues that codeword's initializing sweep.
+  Columns 0 to 3 of that sweep are each the first to touch their block rows, so they read no check state. Their first
+  write comes at ``T + 4``, gated by the decision. If the codeword has not converged, these columns are squashed and the
+  next pass issues at ``T + 5``.
+* At the pass limit no guess is needed.
+
+Back-to-back codewords that end at two passes, by the limit or by convergence, so take 864 cycles each. A codeword that
+needs a third pass costs four more cycles on top of the pass's 288.
+
+Memories
+--------
+
+Each slot is three ``fakeram7_64x256`` macros behind ``sram_64x256`` wrappers. Word ``w`` of a slot, for ``w`` from 0
+to 143, holds block columns ``2w`` and ``2w + 1`` and lies in macro ``w mod 3`` of the slot at address ``w div 3``.
+Slot ``s`` uses macros ``3s`` to ``3s + 2``.
+
+==========  =====================================================
+Word bits   Content
+==========  =====================================================
+31:0        Current hard decisions of column ``2w``, lane ``k`` in bit ``k``
+63:32       Channel hard decisions of column ``2w``
+95:64       Magnitude bit 0 of column ``2w``
+127:96      Magnitude bit 1 of column ``2w``
+255:128     The same four fields for column ``2w + 1``
+==========  =====================================================
+
+The macro has no write mask, so every write is of a whole word. The hard page is written without a read, as the word
+of two columns is complete after its second beat. The first soft page is merged into magnitude bit 0 by
+read-modify-write. The second soft page reads the word, maps the three reads of each bit through the table and writes
+all four fields. The decoder reads one word and writes one word every two cycles, and the drain reads one word every
+cycle. Consecutive words lie in different macros, so no macro gets two requests in one cycle. ``bit_store`` routes each
+request to its macro and asserts that a macro never gets two.
+
+A read is requested in cycle ``t``, the macro samples it at the end of ``t``, and the bit store registers the macro's
+output at the end of ``t + 1``, so the data are in the unit's hands in cycle ``t + 2``. ``sram_64x256`` gates the macro's
+clock with its chip enable, so an idle macro draws no clock power, and holds the chip enable low while ``test_mode`` is
+1, so capture cycles do not write the macros. The macro ships without a behavioural model, so the project keeps its
+own in ``sim/fakeram7_64x256.sv``, for simulation only. A read returns the word on ``rd_out`` after the edge and
+``rd_out`` keeps its value through writes and idle cycles.
+
+The macro's Liberty view is typical only, so timing through it is derated by 10% and reported as an estimate.
+
+Clocks, reset, modes and test
+-----------------------------
+
+There is one clock, ``clk``, and two modes. In ``func`` the clock runs at 1.2 GHz (833 ps) with ``scan_en`` and
+``test_mode`` at 0. In ``shift`` it runs at 100 MHz with both at 1.
+
+``rst_n`` passes through the two-flop synchronizer in ``reset_sync`` for both assertion and release, so the internal
+reset ``rst`` is a registered signal two cycles behind the pin. Every other flop has a synchronous reset or none. The
+internal reset is ORed into every clock-gate enable so that gated flops see the edges that reset them.
+``ch_axis_tready`` and ``bm_axis_tvalid`` are ANDed with the registered reset, so both ports close in the cycle in
+which the logic starts resetting.
+
+Full scan uses 40 chains of at most 400 flops, stitched by placement, with every flop in a chain, the synchronizer's
+included. Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``clock_gate``, with ``scan_en`` as their test enable. A
+unit-level gate stops the decode core, the load unit and the drain when they have no work. Below it, the check array
+has a gate per block row and the pipeline registers a gate per stage. At least 92% of flops are behind a gate.
+Operand isolation comes from these gated registers. The row selects, shifts and stage registers hold their values in
+idle and converged cycles, so the rotators and metric adders see no change, and no gate is added to the loop.
+
+Verification
+------------
+
+The reference model is written in Python ahead of the RTL and holds the code search, the encoder, the decoder as
+above, the packet rules of the interface document and the vector writer. The RTL matches it bit for bit in the data
+and status word of every codeword. The model writes the vectors of each bench run into ``tests/cases/``, and the
+self-checking bench in ``tb/`` drives them and compares the output packets with the model's.
+
+The bench has at most 12 runs within 40 seconds under Verilator. The workload run sends codewords back to back at
+two passes and prints ``FIGURE codeword_cycles N``, the steady-state interval between status beats, which must not
+exceed 864.

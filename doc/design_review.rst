@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the
+plan. Each hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode changes,
+and the budgets), traced cases cycle by cycle and recomputed the budgets from the kit's Liberty and LEF files. A second
+reading of the plan against the requirements added case S1. Every fix of R1 to R10 is in the specification, and no requirement was
+eased. Bench runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 24 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - State
+   * - R1
+     - Serious
+     - Pass limit 4 with every codeword converging in pass 2. The stop decision came at T + 5, the next codeword started at T + 6 and took 869 cycles, and the channel was throttled once slots filled.
+     - Per-row syndrome flags give the stop decision at the end of T + 3. After pass 2 or later with a codeword waiting, its initializing sweep issues at T + 1 and is squashed if the codeword has not converged.
+     - Bench ``passlimit4`` (interval checked at 864, and a codeword that needs a third pass so that the speculative sweep is squashed)
+     - Open until the bench passes
+   * - R2
+     - Minor
+     - The drain reads a word every cycle, but arbitration by the rule of one read and one write every two cycles halves the drain rate.
+     - Access is arbitrated per macro, and the word interleave keeps every macro to one access a cycle.
+     - Bench ``workload`` (129 beats in 129 cycles with the port ready) and the bit store's assertion of one request per macro per cycle
+     - Open until the bench passes
+   * - R3
+     - Serious
+     - From a random power-up state, gated drain flops keep ``tvalid`` and a beat count through reset, and a garbage beat repeats after it.
+     - The internal reset is ORed into every clock-gate enable. Eight cycles cover both gate levels.
+     - Bench ``reset_page`` from a random start state, and the four-state check that no control output is unknown after reset
+     - Open until the bench passes
+   * - R4
+     - Serious
+     - ``rst_n`` falls inside a cycle. An asynchronous reset with a synchronously reset ``tready`` flop loses the beat at the next edge.
+     - ``rst_n`` is synchronized for assertion and release, and both port handshakes are ANDed with the registered reset.
+     - Bench ``reset_page`` and ``reset_drain``, which fail on any handshake while the internal reset is asserted and access the port in the first cycle after release
+     - Open until the bench passes
+   * - R5
+     - Serious
+     - Reset in mid-page, then the rest of the page and the second soft page. The merge reads channel decisions that were never written. A long page overwrote word 0.
+     - A malformed codeword is not decoded and is drained as 128 zero beats with error flags. Beats past the 288th are dropped. A soft page without a hard page opens such a codeword.
+     - Bench ``malformed`` and ``reset_page`` against the model's exact output
+     - Open until the bench passes
+   * - R6
+     - Minor
+     - ``bm_axis_tuser`` repeated ``tlast``, so a cut packet merged with the next one.
+     - ``bm_axis_tuser`` marks the first data beat of each codeword.
+     - Bench ``reset_drain``, which checks that the next packet starts with ``tuser``
+     - Open until the bench passes
+   * - R7
+     - Serious
+     - Partial load runs the decoder a third of the time, so partial over full is at least i + (1 - i) x 0.34, which is 43.7% at an idle share i of 15%.
+     - Idle is designed for 8% of full load. RVT by default, LVT where timing needs it, SLVT only where LVT fails. Port, configuration, status and load registers are gated.
+     - Power script at idle, partial and full load from the bench's activity
+     - Not yet measured
+   * - R8
+     - Serious
+     - Stage B needs 535 to 630 ps, and forming metric plus step after the metric adds a second carry chain (about 705 ps).
+     - The budget is 630 ps after the scan flop's clock-to-output and setup. Metric and metric plus step each come from a carry-save tree and one prefix adder, formed in parallel.
+     - Placed timing at SS, with the worst path of each loop stage in the placement run's record
+     - Open until placement
+   * - R9
+     - Minor
+     - The cell limit was read as a synthesis ceiling, but sign-off allows 1.5 times it.
+     - The limits' ``cells`` is 100,000, twice the 50,000 estimate.
+     - Cell count of the first synthesis
+     - Open until synthesis
+   * - R10
+     - Minor
+     - The macro Liberty charges 1.345 pJ per clock edge, so a free-running macro draws about 3.2 mW on top of the 3 mW that sign-off adds.
+     - Each macro's clock is gated with its chip enable inside ``sram_64x256``. The grid is sized for Liberty power plus 3 mW a macro.
+     - Sign-off's power and IR-drop checks
+     - Not yet run
+   * - S1
+     - Serious
+     - Partial load makes 1,280 macro accesses per 1,728 cycles against 1,568 per 864 at full load, 41% before leakage, so the macros alone miss 40%. With idle at 8%, standard cells meet it only if loading and draining take at most 8% of the full-load dynamic power.
+     - None yet. Packing the hard and first soft pages eight beats to a word would cut loading from 720 to 288 accesses and the macro ratio to 37%. It is held back until the power script measures the ratios, because it changes the memory plan.
+     - Power script at partial and full load, standard cells and macros together
+     - Open
+
+The reviewers also traced these and found them sound: the four-stage loop with whole-row writes under the four-column
+rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between passes; that
+the set of bits with an unsatisfied check is never empty while the syndrome is nonzero; the argument against 64 lanes;
+the rank bound of the code; the outline, the macro row's fit and the pin counts per edge; per-slot configuration
+copies; long back-pressure on either port; SRAM read and write timing with the 10% derate; clock-gate enable setup
+from registered signals; and the capacity of 40 scan chains.

@@ -1,0 +1,261 @@
+# Tests of the code search, the model and the committed vectors
+import filecmp
+import pathlib
+
+import numpy as np
+
+import code_search
+import ldpc_model as model
+import write_vectors
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+CODE = model.Code()
+
+
+def status(beats):
+    word = beats[-1][0]
+    return {
+        "sequence": word & 0xFFFF,
+        "converged": (word >> 16) & 1,
+        "passes": (word >> 20) & 0xF,
+        "flips": (word >> 24) & 0x3FFFF,
+        "flags": word >> 48,
+    }
+
+
+def codeword_pages(seed):
+    codeword = CODE.encode(np.random.default_rng(seed).integers(0, 2, model.DATA_BITS, dtype=np.uint8))
+    words = model.column_words(codeword)
+    return codeword, [words, words, words]
+
+
+def page(kind, words, count=None, override=None):
+    count = len(words) if count is None else count
+    override = override or {}
+    return [(int(words[j]) if j < len(words) else 0, j == count - 1, override.get(j, kind)) for j in range(count)]
+
+
+def full(pages):
+    return page(model.HARD, pages[0]) + page(model.SOFT1, pages[1]) + page(model.SOFT2, pages[2])
+
+
+def write(address, value, last=True):
+    return [((address << 24) | value, last, model.CONFIG)]
+
+
+# base matrix
+
+def test_base_matrix_meets_rules():
+    assert code_search.rule_faults(CODE.rows, CODE.shifts) == []
+
+
+def test_rule_checker_finds_broken_matrices():
+    rows, shifts = CODE.rows.copy(), CODE.shifts.copy()
+    repeated = rows.copy()
+    repeated[0, 2] = repeated[0, 0]
+    assert any("repeats a row" in fault for fault in code_search.rule_faults(repeated, shifts))
+    assert any("holds 37 circulants" in fault for fault in code_search.rule_faults(repeated, shifts))
+
+    # make two columns that share rows in groups 0 and 1 close a 4-cycle
+    shared = np.flatnonzero((rows[0] == rows[0, 0]) & (rows[1] == rows[1, 0]))[1]
+    cycle = shifts.copy()
+    cycle[1, shared] = (cycle[1, 0] - cycle[0, 0] + cycle[0, shared]) % model.LANES
+    assert any("4-cycle" in fault for fault in code_search.rule_faults(rows, cycle))
+
+    duplicate_rows, duplicate_shifts = rows.copy(), shifts.copy()
+    duplicate_rows[:, 257] = duplicate_rows[:, 256]
+    duplicate_shifts[:, 257] = duplicate_shifts[:, 256]
+    assert any("rank" in fault for fault in code_search.rule_faults(duplicate_rows, duplicate_shifts))
+
+
+def test_committed_code_files_match_search():
+    rows, shifts, attempts = code_search.search(code_search.SEED)
+    assert code_search.MATRIX_PATH.read_text() == code_search.matrix_text(rows, shifts, code_search.SEED)
+    assert code_search.PACKAGE_PATH.read_text() == code_search.package_text(rows, shifts, code_search.SEED)
+
+
+# encoder and decoder
+
+def test_encoded_codewords_satisfy_every_check():
+    matrix = CODE.parity_check_matrix().astype(np.int64)
+    for seed in range(4):
+        codeword, pages = codeword_pages(seed)
+        assert not ((matrix @ codeword.reshape(model.BITS)) & 1).any()
+
+
+def test_insert_and_replace():
+    assert model.insert(3, 3, 1) == (1, 3)
+    assert model.insert(1, 3, 2) == (1, 2)
+    assert model.insert(1, 2, 2) == (1, 2)
+    assert model.replace(0, 2, 0, 1) == (1, 2)
+    assert model.replace(0, 2, 3, 1) == (0, 1)
+    assert model.replace(1, 1, 1, 3) == (1, 1)
+
+
+def test_clean_codeword_is_left_unchanged():
+    codeword, pages = codeword_pages(10)
+    result = model.decode(CODE, codeword, np.full((model.COLUMNS, model.LANES), 3), model.Config(max_passes=15))
+    assert result.converged and result.passes == 0 and result.flips == 0
+    assert np.array_equal(result.hard, codeword)
+
+
+def test_decoder_corrects_known_patterns():
+    codeword, pages = codeword_pages(11)
+    for errors in ([0], [5000, 9215], [17, 900, 2222, 4000, 7777, 8300]):
+        hard = codeword.reshape(model.BITS).copy()
+        hard[errors] ^= 1
+        magnitude = np.full(model.BITS, 3)
+        magnitude[errors] = 0
+        result = model.decode(CODE, hard, magnitude, model.Config())
+        assert result.converged and result.passes == 1 and result.flips == len(errors)
+        assert np.array_equal(result.hard, codeword)
+
+
+def test_pass_limit_and_threshold_handover():
+    codeword, pages = codeword_pages(12)
+    hard = codeword.reshape(model.BITS).copy()
+    hard[[100, 3000]] ^= 1
+    magnitude = np.full(model.BITS, 3)
+    stopped = model.decode(CODE, hard, magnitude, model.Config(max_passes=0))
+    assert not stopped.converged and stopped.passes == 0 and np.array_equal(stopped.hard.reshape(model.BITS), hard)
+
+    # no flip in pass 1 at threshold 15, then pass 2 flips at 12 less the step
+    result = model.decode(CODE, hard, magnitude, model.Config(first_threshold=15, max_passes=2))
+    assert result.converged and result.passes == 2 and result.flips == 2
+
+
+# channel packets
+
+def test_good_codeword_packet():
+    codeword, pages = codeword_pages(20)
+    decoder = model.Decoder(CODE)
+    beats = decoder.run(full(pages) + full(pages))
+    assert len(beats) == 2 * 129
+    assert [beat[1] for beat in beats[:129]] == [True] + [False] * 128
+    assert [beat[2] for beat in beats[:129]] == [False] * 128 + [True]
+    words = model.column_words(codeword)
+    assert all(beats[i][0] == int(words[2 * i]) | (int(words[2 * i + 1]) << 32) for i in range(128))
+    assert status(beats[:129]) == {"sequence": 0, "converged": 1, "passes": 0, "flips": 0, "flags": 0}
+    assert status(beats[129:])["sequence"] == 1
+
+
+def test_type_change_drops_rest_of_packet():
+    codeword, pages = codeword_pages(21)
+    soft1 = pages[1].copy()
+    soft1[40] = (0x04 << 24) | 0
+    stream = page(model.HARD, pages[0]) + page(model.SOFT1, soft1, override={40: model.CONFIG, 41: model.HARD})
+    decoder = model.Decoder(CODE)
+    beats = decoder.run(stream + page(model.SOFT2, pages[2]))
+    assert status(beats)["flags"] == model.TYPE
+    assert decoder.config.max_passes == 2
+    assert all(beat[0] == 0 for beat in beats[:128])
+
+
+def test_configuration_type_change_keeps_earlier_writes():
+    decoder = model.Decoder(CODE)
+    decoder.run(write(0x04, 5, last=False) + [(0, False, model.HARD)] + write(0x01, 7))
+    assert decoder.config.max_passes == 5 and decoder.config.first_threshold == 3
+
+
+def test_short_page():
+    codeword, pages = codeword_pages(22)
+    beats = model.Decoder(CODE).run(page(model.HARD, pages[0], count=287) + full(pages)[288:])
+    assert status(beats)["flags"] == model.SHORT
+
+
+def test_long_page():
+    codeword, pages = codeword_pages(23)
+    stream = page(model.HARD, pages[0]) + page(model.SOFT1, pages[1], count=290) + page(model.SOFT2, pages[2])
+    beats = model.Decoder(CODE).run(stream)
+    assert status(beats)["flags"] == model.LONG
+
+
+def test_hard_page_closes_open_codeword():
+    codeword, pages = codeword_pages(24)
+    beats = model.Decoder(CODE).run(page(model.HARD, pages[0]) + page(model.SOFT1, pages[1]) + full(pages))
+    assert len(beats) == 2 * 129
+    assert status(beats[:129])["flags"] == model.ORDER
+    assert status(beats[129:]) == {"sequence": 1, "converged": 1, "passes": 0, "flips": 0, "flags": 0}
+
+
+def test_soft_page_without_hard_page():
+    codeword, pages = codeword_pages(25)
+    decoder = model.Decoder(CODE)
+    decoder.run(write(0x04, 7) + page(model.SOFT1, pages[1]) + write(0x04, 1))
+    assert decoder.open.flags == model.NOHARD and decoder.open.config.max_passes == 7
+    beats = decoder.run(page(model.SOFT2, pages[2]))
+    assert status(beats)["flags"] == model.NOHARD
+    beats = decoder.run(page(model.SOFT2, pages[2]))
+    assert status(beats) == {"sequence": 1, "converged": 0, "passes": 0, "flips": 0, "flags": model.NOHARD}
+
+
+def test_unexpected_soft_page():
+    codeword, pages = codeword_pages(26)
+    beats = model.Decoder(CODE).run(page(model.HARD, pages[0]) + page(model.SOFT2, pages[2]))
+    assert status(beats)["flags"] == model.ORDER
+    stream = page(model.HARD, pages[0], count=200) + page(model.SOFT2, pages[2])
+    assert status(model.Decoder(CODE).run(stream))["flags"] == model.SHORT | model.ORDER
+
+
+def test_open_codeword_is_never_sent():
+    codeword, pages = codeword_pages(27)
+    assert model.Decoder(CODE).run(page(model.HARD, pages[0]) + page(model.SOFT1, pages[1])) == []
+
+
+def test_configuration_registers():
+    decoder = model.Decoder(CODE)
+    assert decoder.config == model.Config(0xFAC053, 3, 1, 1, 2)
+    decoder.run(write(0x01, 0xFFFF10) + write(0x02, 0x0F) + write(0x03, 0x06) + write(0x04, 0x1F) + write(0x05, 9))
+    assert decoder.config == model.Config(0xFAC053, -16, 7, 2, 15)
+    decoder.reset()
+    assert decoder.config == model.Config() and decoder.sequence == 0
+
+
+def test_configuration_between_pages_applies_to_next_codeword():
+    codeword, pages = codeword_pages(28)
+    hard = codeword.reshape(model.BITS).copy()
+    hard[[10, 20]] ^= 1
+    noisy = [model.column_words(hard)] * 3
+    stream = page(model.HARD, noisy[0]) + write(0x04, 0) + page(model.SOFT1, noisy[1]) + page(model.SOFT2, noisy[2])
+    beats = model.Decoder(CODE).run(stream + full(noisy))
+    assert status(beats[:129])["passes"] == 1 and status(beats[:129])["converged"] == 1
+    assert status(beats[129:])["passes"] == 0 and status(beats[129:])["converged"] == 0
+
+
+def test_read_table():
+    hard_read = np.array([0, 0, 0, 0, 1, 1, 1, 1])
+    soft1 = np.array([0, 0, 1, 1, 0, 0, 1, 1])
+    soft2 = np.array([0, 1, 0, 1, 0, 1, 0, 1])
+    decision, magnitude = model.apply_read_table(0xFAC053, hard_read, soft1, soft2)
+    assert decision.tolist() == [0, 0, 0, 0, 1, 1, 1, 1]
+    assert magnitude.tolist() == [3, 2, 1, 0, 0, 1, 2, 3]
+
+    # inverted decisions give the complement, which is also a codeword
+    codeword, pages = codeword_pages(29)
+    inverted = sum((((0xFAC053 >> (3 * i)) & 0x7) ^ 0x4) << (3 * i) for i in range(8))
+    beats = model.Decoder(CODE).run(write(0x00, inverted) + full(pages))
+    words = model.column_words(codeword ^ 1)
+    assert beats[5][0] == int(words[10]) | (int(words[11]) << 32)
+    assert status(beats)["converged"] == 1
+
+
+# committed vectors
+
+def test_malformed_run_flags():
+    run = write_vectors.malformed(CODE)
+    flags = [fields[2] for fields in run.status_fields()]
+    assert flags == [0, model.SHORT, model.LONG, 0, model.ORDER, model.TYPE, model.TYPE, 0, model.NOHARD,
+                     model.NOHARD, model.NOHARD | model.ORDER, model.ORDER, 0, model.SHORT | model.ORDER, model.ORDER,
+                     0, model.SHORT, model.TYPE | model.SHORT, model.LONG, 0]
+
+
+def test_committed_vectors_match_writer():
+    output = REPOSITORY / "build" / "model" / "vectors"
+    code = model.Code()
+    for build in write_vectors.RUNS:
+        run = build(code)
+        run.write(output / run.name)
+        for name in ("stimulus.hex", "expected.hex", "segments.hex"):
+            assert filecmp.cmp(output / run.name / name, write_vectors.CASES_PATH / run.name / name, shallow=False)
+    committed = sorted(path.name for path in write_vectors.CASES_PATH.iterdir() if path.is_dir())
+    assert committed == sorted(build.__name__ for build in write_vectors.RUNS)

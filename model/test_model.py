@@ -111,6 +111,73 @@ def test_decoder_corrects_known_patterns():
         assert np.array_equal(result.hard, codeword)
 
 
+def scalar_decode(hard, magnitude, config):
+    hard = [int(bit) for bit in np.ravel(hard)]
+    magnitude = [int(value) for value in np.ravel(magnitude)]
+    syndrome, min1, min2 = [0] * model.CHECKS, [3] * model.CHECKS, [3] * model.CHECKS
+
+    def checks(j, k):
+        return [(8 * g + CODE.rows[g, j]) * 32 + (k + CODE.shifts[g, j]) % 32 for g in range(4)]
+
+    def insert(low, high, value):
+        if value < low:
+            return value, low
+        return low, min(high, value)
+
+    touched = set()
+    for j in range(model.COLUMNS):
+        for g in range(4):
+            block_row = 8 * g + CODE.rows[g, j]
+            if block_row not in touched:
+                touched.add(block_row)
+                for c in range(block_row * 32, block_row * 32 + 32):
+                    syndrome[c], min1[c], min2[c] = 0, 3, 3
+        for k in range(32):
+            for c in checks(j, k):
+                syndrome[c] ^= hard[32 * j + k]
+                min1[c], min2[c] = insert(min1[c], min2[c], magnitude[32 * j + k])
+
+    passes = flips = 0
+    largest = None
+    while any(syndrome) and passes < config.max_passes:
+        passes += 1
+        threshold = config.first_threshold if passes == 1 else largest - config.threshold_step
+        largest = None
+        for j in range(model.COLUMNS):
+            for k in range(32):
+                bit = 32 * j + k
+                metric = 0
+                for c in checks(j, k):
+                    excluded = min2[c] if magnitude[bit] == min1[c] else min1[c]
+                    metric += excluded if syndrome[c] else -excluded
+                if not any(syndrome[c] for c in checks(j, k)):
+                    continue
+                largest = metric if largest is None else max(largest, metric)
+                if metric < threshold:
+                    continue
+                flips += 1
+                for c in checks(j, k):
+                    syndrome[c] ^= 1
+                    if magnitude[bit] == min1[c]:
+                        min1[c] = min2[c]
+                    min1[c], min2[c] = insert(min1[c], min2[c], config.flip_magnitude)
+                hard[bit] ^= 1
+                magnitude[bit] = config.flip_magnitude
+    return hard, not any(syndrome), passes, flips
+
+
+def test_decoder_matches_scalar_transcription():
+    channel = write_vectors.Channel(CODE, 30)
+    configs = [model.Config(), model.Config(0xFAC053, 2, 6, 2, 4), model.Config(0xF9C853, -3, 0, 0, 3)]
+    for config in configs:
+        pages = channel.reads(0.004)
+        hard, magnitude = model.apply_read_table(config.read_table, *(model.column_bits(words) for words in pages))
+        result = model.decode(CODE, hard, magnitude, config)
+        expected = scalar_decode(hard, magnitude, config)
+        assert result.hard.reshape(model.BITS).tolist() == expected[0]
+        assert (result.converged, result.passes, result.flips) == expected[1:]
+
+
 def test_pass_limit_and_threshold_handover():
     codeword, pages = codeword_pages(12)
     hard = codeword.reshape(model.BITS).copy()

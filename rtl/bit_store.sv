@@ -1,0 +1,224 @@
+// The bit store holds the three codeword slots in nine macros, slot s in macros 3s to 3s + 2 and word w of a slot in
+// macro w mod 3 at address w div 3. It routes the read and write requests of the load unit, the decode core and
+// the drain to their macros in the cycle they are made, and registers each unit's read data after the macros, so
+// that the data reach the unit two cycles after its request.
+module bit_store (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         test_mode,
+
+  input  logic         load_read_enable,
+  input  logic [1:0]   load_read_slot,
+  input  logic [7:0]   load_read_word,
+  output logic [127:0] load_read_data,
+  input  logic         load_write_enable,
+  input  logic [1:0]   load_write_slot,
+  input  logic [7:0]   load_write_word,
+  input  logic [255:0] load_write_data,
+
+  input  logic         decode_read_enable,
+  input  logic [1:0]   decode_read_slot,
+  input  logic [7:0]   decode_read_word,
+  output logic [255:0] decode_read_data,
+  input  logic         decode_write_enable,
+  input  logic [1:0]   decode_write_slot,
+  input  logic [7:0]   decode_write_word,
+  input  logic [255:0] decode_write_data,
+
+  input  logic         drain_read_enable,
+  input  logic [1:0]   drain_read_slot,
+  input  logic [7:0]   drain_read_word,
+  output logic [63:0]  drain_read_data,
+
+  input  logic [2:0]   slot_loading,
+  input  logic [2:0]   slot_loaded,
+  input  logic [2:0]   slot_decoding,
+  input  logic [2:0]   slot_draining
+);
+
+  localparam logic [7:0] SLOT_WORDS = 8'd144;
+
+  // Bank and address of each request
+  logic [1:0] load_read_bank;
+  logic [1:0] load_write_bank;
+  logic [1:0] decode_read_bank;
+  logic [1:0] decode_write_bank;
+  logic [1:0] drain_read_bank;
+  logic [5:0] load_read_address;
+  logic [5:0] load_write_address;
+  logic [5:0] decode_read_address;
+  logic [5:0] decode_write_address;
+  logic [5:0] drain_read_address;
+
+  assign load_read_bank = 2'(load_read_word % 8'd3);
+  assign load_write_bank = 2'(load_write_word % 8'd3);
+  assign decode_read_bank = 2'(decode_read_word % 8'd3);
+  assign decode_write_bank = 2'(decode_write_word % 8'd3);
+  assign drain_read_bank = 2'(drain_read_word % 8'd3);
+  assign load_read_address = 6'(load_read_word / 8'd3);
+  assign load_write_address = 6'(load_write_word / 8'd3);
+  assign decode_read_address = 6'(decode_read_word / 8'd3);
+  assign decode_write_address = 6'(decode_write_word / 8'd3);
+  assign drain_read_address = 6'(drain_read_word / 8'd3);
+
+  // Write data of each slot
+  logic [255:0] slot_write_data [3];
+
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    assign slot_write_data[s] = decode_write_enable & decode_write_slot == 2'(s) ? decode_write_data : load_write_data;
+  end
+
+  // Macros
+  logic [8:0]   load_read_hit;
+  logic [8:0]   load_write_hit;
+  logic [8:0]   decode_read_hit;
+  logic [8:0]   decode_write_hit;
+  logic [8:0]   drain_read_hit;
+  logic [255:0] macro_data [9];
+
+  for (genvar m = 0; m < 9; m++) begin : g_macro
+    localparam logic [1:0] SLOT = 2'(m / 3);
+    localparam logic [1:0] BANK = 2'(m % 3);
+
+    logic       enable;
+    logic       write;
+    logic [5:0] address;
+
+    assign load_read_hit[m] = load_read_enable & load_read_slot == SLOT & load_read_bank == BANK;
+    assign load_write_hit[m] = load_write_enable & load_write_slot == SLOT & load_write_bank == BANK;
+    assign decode_read_hit[m] = decode_read_enable & decode_read_slot == SLOT & decode_read_bank == BANK;
+    assign decode_write_hit[m] = decode_write_enable & decode_write_slot == SLOT & decode_write_bank == BANK;
+    assign drain_read_hit[m] = drain_read_enable & drain_read_slot == SLOT & drain_read_bank == BANK;
+
+    assign enable = load_read_hit[m] | load_write_hit[m] | decode_read_hit[m] | decode_write_hit[m] | drain_read_hit[m];
+    assign write = load_write_hit[m] | decode_write_hit[m];
+
+    always_comb begin
+      address = '0;
+      address = address | {6{load_read_hit[m]}} & load_read_address;
+      address = address | {6{load_write_hit[m]}} & load_write_address;
+      address = address | {6{decode_read_hit[m]}} & decode_read_address;
+      address = address | {6{decode_write_hit[m]}} & decode_write_address;
+      address = address | {6{drain_read_hit[m]}} & drain_read_address;
+    end
+
+    sram_64x256 u_sram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .test_mode  (test_mode),
+      .enable     (enable),
+      .write      (write),
+      .address    (address),
+      .write_data (slot_write_data[m / 3]),
+      .read_data  (macro_data[m])
+    );
+  end
+
+  // Macro of each read, one cycle later
+  logic [8:0] load_select;
+  logic [8:0] decode_select;
+  logic [8:0] drain_select;
+  logic       select_clk;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (load_read_enable | decode_read_enable | drain_read_enable | |load_select | |decode_select | |drain_select | rst),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (rst) begin
+      load_select <= '0;
+      decode_select <= '0;
+      drain_select <= '0;
+    end else begin
+      load_select <= load_read_hit;
+      decode_select <= decode_read_hit;
+      drain_select <= drain_read_hit;
+    end
+  end
+
+  // Read data selection
+  logic [127:0] load_data;
+  logic [255:0] decode_data;
+  logic [63:0]  drain_data;
+
+  always_comb begin
+    load_data = '0;
+    decode_data = '0;
+    drain_data = '0;
+    for (int m = 0; m < 9; m++) begin
+      load_data = load_data | {128{load_select[m]}} & {macro_data[m][223:160], macro_data[m][95:32]};
+      decode_data = decode_data | {256{decode_select[m]}} & macro_data[m];
+      drain_data = drain_data | {64{drain_select[m]}} & {macro_data[m][159:128], macro_data[m][31:0]};
+    end
+  end
+
+  // Read data registers
+  logic load_data_clk;
+  logic decode_data_clk;
+  logic drain_data_clk;
+
+  clock_gate u_load_data_gate (
+    .clk         (clk),
+    .enable      (|load_select | rst),
+    .test_enable (scan_en),
+    .gated_clk   (load_data_clk)
+  );
+
+  clock_gate u_decode_data_gate (
+    .clk         (clk),
+    .enable      (|decode_select | rst),
+    .test_enable (scan_en),
+    .gated_clk   (decode_data_clk)
+  );
+
+  clock_gate u_drain_data_gate (
+    .clk         (clk),
+    .enable      (|drain_select | rst),
+    .test_enable (scan_en),
+    .gated_clk   (drain_data_clk)
+  );
+
+  always_ff @(posedge load_data_clk) begin
+    load_read_data <= load_data;
+  end
+
+  always_ff @(posedge decode_data_clk) begin
+    decode_read_data <= decode_data;
+  end
+
+  always_ff @(posedge drain_data_clk) begin
+    drain_read_data <= drain_data;
+  end
+
+  // Request checks
+  logic [4:0] macro_requests [9];
+
+  for (genvar m = 0; m < 9; m++) begin : g_requests
+    assign macro_requests[m] = {load_read_hit[m], load_write_hit[m], decode_read_hit[m], decode_write_hit[m], drain_read_hit[m]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int m = 0; m < 9; m++) begin
+        assert ((macro_requests[m] & macro_requests[m] - 5'd1) == 5'd0)
+          else $error("bit_store: macro %0d has two requests in one cycle", m);
+      end
+
+      assert (!load_read_enable || load_read_slot != 2'd3 && slot_loading[load_read_slot] && load_read_word < SLOT_WORDS)
+        else $error("bit_store: load read of slot %0d word %0d", load_read_slot, load_read_word);
+      assert (!load_write_enable || load_write_slot != 2'd3 && slot_loading[load_write_slot] && load_write_word < SLOT_WORDS)
+        else $error("bit_store: load write of slot %0d word %0d", load_write_slot, load_write_word);
+      assert (!decode_read_enable || decode_read_slot != 2'd3 && (slot_loaded[decode_read_slot] || slot_decoding[decode_read_slot]) && decode_read_word < SLOT_WORDS)
+        else $error("bit_store: decode read of slot %0d word %0d", decode_read_slot, decode_read_word);
+      assert (!decode_write_enable || decode_write_slot != 2'd3 && (slot_loaded[decode_write_slot] || slot_decoding[decode_write_slot]) && decode_write_word < SLOT_WORDS)
+        else $error("bit_store: decode write of slot %0d word %0d", decode_write_slot, decode_write_word);
+      assert (!drain_read_enable || drain_read_slot != 2'd3 && slot_draining[drain_read_slot] && drain_read_word < SLOT_WORDS)
+        else $error("bit_store: drain read of slot %0d word %0d", drain_read_slot, drain_read_word);
+    end
+  end
+
+endmodule

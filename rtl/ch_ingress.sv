@@ -144,6 +144,15 @@ module ch_ingress (
   logic [1:0] slot;
   logic [4:0] beat_flags;
   logic [4:0] flags;
+  logic       next_slot_free;
+
+  always_comb begin
+    case (open_pointer)
+      2'd1: next_slot_free = slot_free[1];
+      2'd2: next_slot_free = slot_free[2];
+      default: next_slot_free = slot_free[0];
+    endcase
+  end
 
   assign first_beat = ~in_packet;
   assign beat_type = first_beat ? main_user : packet_type;
@@ -151,7 +160,7 @@ module ch_ingress (
   assign page_packet = beat_type != CONFIG_PACKET;
   assign cut = first_beat & main_user == HARD_PAGE & codeword_open;
   assign opening = first_beat & page_packet & ~codeword_open;
-  assign stall = cut | opening & ~slot_free[open_pointer];
+  assign stall = cut | opening & ~next_slot_free;
   assign take = main_valid & ~stall;
   assign type_changed = ~first_beat & main_user != packet_type;
   assign dropped = ~first_beat & (dropping | type_changed) | page_packet & column == PAGE_BEATS;

@@ -40,7 +40,27 @@ module drain_unit (
   logic [2:0] credit;
   logic       issue;
 
-  assign drain_begin = ~active & slot_decoded[pointer];
+  logic       pointer_decoded;
+  logic       pointer_malformed;
+
+  always_comb begin
+    case (pointer)
+      2'd1: begin
+        pointer_decoded = slot_decoded[1];
+        pointer_malformed = slot_malformed[1];
+      end
+      2'd2: begin
+        pointer_decoded = slot_decoded[2];
+        pointer_malformed = slot_malformed[2];
+      end
+      default: begin
+        pointer_decoded = slot_decoded[0];
+        pointer_malformed = slot_malformed[0];
+      end
+    endcase
+  end
+
+  assign drain_begin = ~active & pointer_decoded;
   assign drain_begin_slot = pointer;
   assign issue = active & credit != 3'(QUEUE_DEPTH);
 
@@ -72,7 +92,7 @@ module drain_unit (
   logic unit_enable;
   logic unit_clk;
 
-  assign unit_enable = active | slot_decoded[pointer] | request_valid | read_valid | data_valid | beat_valid;
+  assign unit_enable = active | pointer_decoded | request_valid | read_valid | data_valid | beat_valid;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -109,7 +129,7 @@ module drain_unit (
 
   always_ff @(posedge unit_clk) begin
     if (drain_begin) begin
-      malformed <= slot_malformed[pointer];
+      malformed <= pointer_malformed;
       beat_index <= '0;
     end else if (issue) begin
       beat_index <= beat_index + 8'd1;

@@ -181,24 +181,28 @@ module load_unit (
     wait_data <= request_data;
   end
 
+  // The slot's read table is taken a stage early to keep its selection out of the merge
+  logic [23:0] wait_table;
+  logic [23:0] read_table;
+
+  always_comb begin
+    case (wait_slot)
+      2'd1: wait_table = slot_read_table[47:24];
+      2'd2: wait_table = slot_read_table[71:48];
+      default: wait_table = slot_read_table[23:0];
+    endcase
+  end
+
   always_ff @(posedge merge_clk) begin
     merge_page <= wait_page;
     merge_bank <= wait_bank;
     merge_word <= wait_word;
     merge_data <= wait_data;
+    read_table <= wait_table;
   end
 
   // Merge
-  logic [23:0]  read_table;
   logic [255:0] merged_word;
-
-  always_comb begin
-    case (merge_slot)
-      2'd1: read_table = slot_read_table[47:24];
-      2'd2: read_table = slot_read_table[71:48];
-      default: read_table = slot_read_table[23:0];
-    endcase
-  end
 
   for (genvar c = 0; c < 2; c++) begin : g_column
     logic [31:0] page_bits;

@@ -56,7 +56,7 @@ module decoder_config (
   end
 
   // Copy per slot
-  // The copies have no reset: reset opens their gates, so they load the register defaults.
+  // The copies need no reset of their own. Reset opens their gates, so they load the register defaults.
   for (genvar s = 0; s < 3; s++) begin : g_slot
     logic [37:0] copy;
     logic        copy_clk;

@@ -64,7 +64,7 @@ module drain_unit (
   assign drain_begin_slot = pointer;
   assign issue = active & credit != 3'(QUEUE_DEPTH);
 
-  // Beat tags: at the request, one cycle later, and with the read data
+  // Beat tags at the request, one cycle later and with the read data
   logic       request_valid;
   logic       request_first;
   logic       request_status;

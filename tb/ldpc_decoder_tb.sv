@@ -102,11 +102,13 @@ module ldpc_decoder_tb;
   int quiet_edges = 0;
   int pace_due = 0;
 
+  // Failure report
   task automatic fail(input string message);
     $display("BENCH FAIL run=%s %s", test_name, message);
     $fatal(1, "bench stopped at edge %0d", edge_count);
   endtask
 
+  // Random numbers, the same in every simulator
   function automatic logic [31:0] xorshift(input logic [31:0] value);
     logic [31:0] x;
     x = value;
@@ -125,7 +127,6 @@ module ldpc_decoder_tb;
   endfunction
 
   task automatic read_settings();
-    int value;
     if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
     void'($value$plusargs("cases=%s", cases_path));
     if (!$value$plusargs("period_ns=%f", period_ns)) fail("no +period_ns given");
@@ -141,7 +142,7 @@ module ldpc_decoder_tb;
     if ($value$plusargs("interval_from=%d", interval_from)) interval_enabled = 1'b1;
     if ($value$plusargs("interval_to=%d", interval_to)) interval_enabled = 1'b1;
     if ($value$plusargs("max_interval=%d", max_interval)) interval_enabled = 1'b1;
-    if ($value$plusargs("reset_cycles=%d", value)) reset_cycles = value;
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("tail=%d", tail));
     void'($value$plusargs("watchdog=%d", watchdog));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));

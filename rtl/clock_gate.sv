@@ -6,7 +6,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  ICGx2_ASAP7_75t_R cell (
+  ICGx2_ASAP7_75t_R icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -1,0 +1,86 @@
+# Layout settings of ldpc_decoder, by stage
+
+# design and run
+set DESIGN_NAME ldpc_decoder
+set SYNTH_NETLIST_FILES [expr {[info exists ::env(SYNTH_NETLIST_FILES)] ? $::env(SYNTH_NETLIST_FILES) : "build/synth/ldpc_decoder.v"}]
+set SDC_FILE [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+set RESULTS_DIR [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build"}]
+set NUM_CORES [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+# platform
+set FLOW_HOME [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set PLATFORM_DIR $FLOW_HOME/platforms/asap7
+set LIB_DIR $PLATFORM_DIR/lib/NLDM
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEFS {}
+set SLOW_LIB_FILES {}
+foreach vt {R L SL} {
+  lappend SC_LEFS $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+                 OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+                 SEQ_${vt}VT_SS_nldm_220123.lib} {
+    lappend SLOW_LIB_FILES $LIB_DIR/asap7sc7p5t_[subst $group]
+  }
+}
+set MACRO_NAME fakeram7_64x256
+set MACRO_LEFS [list $PLATFORM_DIR/lef/$MACRO_NAME.lef]
+lappend SLOW_LIB_FILES $LIB_DIR/$MACRO_NAME.lib
+set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
+set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
+set PLACE_SITE asap7sc7p5t
+
+# SLVT only where LVT fails, so repairs may not add it
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+
+# floorplan
+set CORE_UTILIZATION 52.0
+set CORE_ASPECT_RATIO 0.25
+# 2.16 um is a whole number of rows, sites and M4 tracks, so the macros that are flush with the core sit on track
+set CORE_MARGIN 2.16
+set MACRO_CHANNEL 10.0
+set MACRO_ROWS_HALO_Y 2.16
+set MACRO_ROWS_HALO_X 1.08
+
+# pins
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set PINS_WEST_CONTROL {clk rst_n test_mode scan_en}
+set PINS_WEST_SCAN {scan_in scan_out}
+set PINS_SOUTH {ch_axis_*}
+set PINS_NORTH {bm_axis_*}
+set PINS_SOUTH_SPAN 40.0
+set PINS_NORTH_SPAN 60.0
+
+# taps
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAPCELL_DISTANCE 25
+
+# power grid
+set GRID_PIN_LAYER M9
+
+# scan
+set SCAN_CELL SDFHx1_ASAP7_75t_R
+set SCAN_FLOP_PATTERN {DFFHQNx*_ASAP7_75t_*}
+set SCAN_ENABLE_PORT scan_en
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_CHAINS 40
+set SCAN_CHAIN_LENGTH_MAX 400
+set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
+set TIE_CELL_PATTERN TIE*
+set RESET_PORT rst_n
+
+# placement
+set PLACE_DENSITY 0.60
+set PLACE_UTILIZATION_MAX 58.0
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# check-update loop, each stage named by the registers that end it
+set LOOP_STAGES {
+  A {u_decode_core.u_flip_unit.r1_*}
+  B {u_decode_core.u_flip_unit.r2_*}
+  C {u_decode_core.u_flip_unit.update_* u_decode_core.u_flip_unit.flips* u_decode_core.u_flip_unit.row_write*
+     u_decode_core.u_flip_unit.running* u_decode_core.u_flip_unit.threshold*}
+  D {u_decode_core.u_check_array.*}
+}

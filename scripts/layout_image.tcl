@@ -1,0 +1,25 @@
+# Picture of a layout from its DEF
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_lef $TECH_LEF
+foreach lef [concat $SC_LEFS $MACRO_LEFS] {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# The viewer runs the drawing commands once it is up, and closes after them.
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
+  save_image -width $::env(IMAGE_WIDTH) $::env(LAYOUT_IMAGE)
+} false

@@ -18,7 +18,7 @@ define pnr_stage
 $(1): $(BUILD)/$(1)/$(TOP).odb
 
 $(BUILD)/$(1)/inputs.sha: $($(1)_INPUTS) FORCE
-	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/$(1).tcl tools/pnr.mk,$$(shell laypnr -version) $(THREADS))
+	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout stage $(1)"
@@ -32,7 +32,7 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(BUILD)/place/$(TOP).odb ;
 
 # Picture of the placed design
 layout-image: $(PLACE_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) LAYOUT_IMAGE=doc/layout.png IMAGE_WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) LAYOUT_IMAGE=doc/layout.png IMAGE_WIDTH=800 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/place/layout_image.log 2>&1 || \
 		{ tail -20 $(BUILD)/place/layout_image.log; exit 1; }
 

@@ -33,6 +33,8 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 file mkdir $RESULTS_DIR/grid
 pdngen -failed_via_report $RESULTS_DIR/grid/failed_vias.rpt
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 write_db $RESULTS_DIR/grid/$DESIGN_NAME.odb
 write_def $RESULTS_DIR/grid/$DESIGN_NAME.def

@@ -118,11 +118,16 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 global_placement -timing_driven -incremental -density $PLACE_DENSITY
 
 # repairs and legal placement
+# Setup repair sizes and buffers the late paths, mostly control fanout and wires across the decode core, and
+# keeps the logic and its pin order, so the placed netlist stays easy to prove equal to the RTL.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $out/$DESIGN_NAME.odb
 write_def $out/$DESIGN_NAME.def

@@ -21,5 +21,10 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  set group 0
+  foreach unit {u_decode_core.u_check_array u_decode_core.u_flip_unit u_bit_store u_load_unit u_ch_ingress u_drain_unit u_bm_egress} {
+    select -type Inst -name "$unit.*" -highlight $group
+    incr group
+  }
   save_image -width $::env(IMAGE_WIDTH) $::env(LAYOUT_IMAGE)
 } false

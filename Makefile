@@ -1,0 +1,60 @@
+# Build and checks of the ldpc_decoder block
+
+TOP := ldpc_decoder
+BUILD := build
+THREADS := 8
+CONFIG := signoff/$(TOP).toml
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth lint equiv early bench ci signoff clean FORCE
+
+all: synth
+
+# Design sources
+DESIGN := design.json
+RTL_FILES = $(shell python3 scripts/design_field.py $(DESIGN) files)
+RTL_INC = $(shell python3 scripts/design_field.py $(DESIGN) inc)
+
+# Stage outputs
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACE_DEF := $(BUILD)/place/$(TOP).def
+PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+FINAL_DEF := $(BUILD)/route/$(TOP).def
+FINAL_GDS := $(BUILD)/gds/$(TOP).gds
+
+# Content stamps
+# A stage's stamp holds a hash of its inputs' content and settings, and is rewritten only when that hash changes, so
+# a stage reruns on a change of content and never on a date alone. Call as $(call stamp,STAMP,FILES,SETTINGS).
+stamp = mkdir -p $(dir $1) && { sha256sum $2 && echo '$3'; } | sha256sum > $1.new && \
+	if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+# Stage rules, one include for each part of the flow
+include $(sort $(wildcard tools/*.mk))
+
+synth: $(SYNTH_NETLIST)
+
+# Sign-off checks
+BENCH_CHECKS := lock,design,bench
+
+bench:
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench
+
+EARLY_INPUT ?= $(PLACE_DEF)
+
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
+
+# Continuous integration, through global placement
+ci: bench place equiv early check-layout
+
+# Whole run to GDS, then the sign-off command and the project's own checks
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)
+	signoff run $(CONFIG) --out $(BUILD)/signoff-run
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/lint $(BUILD)/signoff-*
+
+FORCE:

@@ -1,0 +1,160 @@
+Floorplan of ldpc_decoder
+=========================
+
+``ldpc_decoder`` sits between the channel sequencer on its south side and the buffer manager on its north side.
+Its nine SRAM macros stand in one row along the south edge, and the logic fills a band above them. Data come
+in at the south edge, go through the load unit into the macro row, up into the decode core in the middle of the
+band, and leave through the drain and egress on the north edge. Clock, reset and scan enter on the west edge.
+The scripts in ``flow/`` build this floorplan from the synthesized netlist, one stage each (floorplan, scan,
+grid, place), and ``scripts/check_layout.tcl`` holds the placed design to it.
+
+The figures below are those of run place-03, on the first synthesized netlist (41,945 cells, 10,594 flops).
+They follow the netlist, so the next synthesis moves them a little.
+
+.. figure:: layout.png
+
+   The placed design (run place-03). Macros at the bottom; in the band, the check array is green, the flip unit
+   yellow, the bit store cyan, the load unit magenta, the ingress red, the drain dark green and the egress dark
+   magenta. Only registers keep their unit's name after synthesis, so the grey cells are unnamed logic.
+
+Outline
+-------
+
+The core is a 4:1 rectangle sized for 52% utilization, counting cells, taps and macros. The floorplan stage sums
+the cell area of the netlist with every flop at the size of its scan twin, because the scan stage swaps them right
+after, and adds the macros and the taps that the outline will need.
+
+=======================================  =================
+Item                                     Value
+=======================================  =================
+Cells, flops at scan size                7,287 um2
+Macros, 9 x 33.25 x 46.8 um              14,005 um2
+Taps and end caps, 3,330 cells           97 um2
+Core at 52%                              41,028 um2
+Core, 7,504 sites by 375 rows            405.22 x 101.25 um
+Margin on each side                      2.16 um
+Die                                      409.54 x 105.57 um
+Utilization after the scan swap          52.1%
+Utilization after placement              53.5%
+=======================================  =================
+
+The width is the square root of four times the core area, rounded to whole sites, and the height a quarter of
+it, rounded to whole rows. The margin of 2.16 um is 8 rows, 40 sites and 45 M4 tracks at once. The macros sit
+flush with the core, so their pins, at 48 nm steps on M4 from the macro's origin, land on the M4 tracks.
+
+Macro row
+---------
+
+The fakeram7_64x256 macro has all 521 signal pins on its left edge, on M4, one on every track over most of its
+height. We place the macros in pairs that face each other: the left one mirrored (MY) with its pins on its east
+edge, the right one as drawn (R0) with its pins on its west edge, and a 10 um channel between them. The ninth
+macro is mirrored and faces a channel of its own against the east edge of the core. A pair's back edges carry no
+pins, so the width that the row leaves over goes into four equal gaps between the backs.
+
+=============================  ============  ============  ===============
+Macro                          Orientation   x (um)        Pins face
+=============================  ============  ============  ===============
+``g_macro[0]``                 MY            2.16          channel 1
+``g_macro[1]``                 R0            45.41         channel 1
+``g_macro[2]``                 MY            92.66         channel 2
+``g_macro[3]``                 R0            135.92        channel 2
+``g_macro[4]``                 MY            183.17        channel 3
+``g_macro[5]``                 R0            226.37        channel 3
+``g_macro[6]``                 MY            273.62        channel 4
+``g_macro[7]``                 R0            316.87        channel 4
+``g_macro[8]``                 MY            364.12        channel 5
+=============================  ============  ============  ===============
+
+The row needs 9 x 33.25 + 5 x 10 = 349.25 um of the 405.22 um core, which leaves four gaps of 13.99 um. All
+macros stand on the south core edge (y = 2.16 um) and reach up to 48.96 um. Macros 3s to 3s + 2 form slot s, so
+each slot's three macros lie next to each other.
+
+The channels keep no placement rows and carry a hard blockage. A row there would bring M2 rails and their vias up
+to the M5 straps, and the via pads on M4 would sit on the very tracks that the macro pins use. The signals leave
+a channel upwards on M5 and M7, which are free over the macros, whose obstructions cover M1 to M4 only. The gaps
+keep short rows with a tap at each end, so that the rows of the design still span the whole core, and a hard
+blockage between those taps keeps the logic out of them.
+
+The logic band starts one halo of 2.16 um above the macros, rounded up to a row: 51.30 um to 103.41 um, 52.11 um
+high. It holds 7,926 um2 of cells after placement, 37.5% of its area.
+
+Pins
+----
+
+=======================================  ======  =====  ===================================================
+Ports                                    Edge    Layer  Place
+=======================================  ======  =====  ===================================================
+``ch_axis_*`` (37)                       south   M5     within 20 um of the centre (204.77 um)
+``bm_axis_*`` (68)                       north   M5     within 30 um of the centre
+``clk``, ``rst_n``, ``test_mode``,       west    M4     middle of the band, ``clk`` at 76.43 um
+``scan_en``
+``scan_in``, ``scan_out`` (80)           west    M4     in pairs, chains 0 to 19 below the control pins and
+                                                        20 to 39 above, from 51.90 um to 102.78 um
+=======================================  ======  =====  ===================================================
+
+The west pins are spread evenly over the band, 0.61 um apart, so none of them stands beside a macro's back, where
+M4 is blocked. The channel pins reach the band over the macro row on M5. Within their spans, the pin placer puts
+the two buses where the wires are shortest (in run place-03, both near x = 185 um).
+
+Power grid
+----------
+
+========  ================  =========  ==========  ========================================
+Layer     Width (um)        Pitch      Direction   Role
+========  ================  =========  ==========  ========================================
+M1, M2    0.018             0.54       horizontal  rails along the rows
+M5        0.12              5.4        vertical    straps over the band and the macros
+M6        0.288             5.4        horizontal  straps
+M8        1.6               21.6       horizontal  mesh
+M9        1.6               21.6       vertical    mesh, the block's supply pins
+========  ================  =========  ==========  ========================================
+
+Each pitch holds one strap of each net, 0.072 um (M5), 0.096 um (M6) or 1.0 um (M8, M9) apart; 1.0 um is the
+spacing that the technology asks for wires as long as the core. M8 runs parallel to M6, so it is fed from the M5
+straps by stacked vias through M6 and M7. Those stacks must not meet an M6 strap of the other net, so the M8 pair
+lies in the free part of every fourth M6 period: the M6 pair has its centres 0.513 and 0.897 um above the start
+of a period, and the M8 pair 2.1 and 4.7 um. The stacked vias take a cut pitch of 0.078 um and the M8 to M9 vias
+0.114 um, to keep the cuts above M6 as far apart as the kit's rules ask. The design rule deck has not been run on
+the grid yet.
+
+The macros' supply pins are M4 bars across the whole macro, and every M5 strap that crosses a macro joins them.
+Signals have M2 to M7. The grid and placement stages stop if a supply shape is cut off from its net. The static
+drop has not been analyzed yet.
+
+Taps
+----
+
+Every row of the band carries a tap (TAPCELL_ASAP7_75t_R) every 50 um, shifted by 25 um from one row to the
+next, so that each well, which two rows share, meets a tap every 25 um. The first and last rows carry one every
+25 um, and every row, the short ones in the gaps too, ends in a tap at both sides. The band holds 1,560 taps and
+the rows 1,770 end taps.
+
+Scan
+----
+
+The scan stage swaps every flop for SDFHx1, which has only an inverted output, and ties its shift enable to
+``scan_en``. After a first placement, the place stage stitches the flops into 40 chains by location. It sorts
+them by height and cuts them into 40 horizontal bands of equal count. Each chain runs east along the lower half of
+its band and back west along the upper half, so both of its ends lie near its pins. The synchronizer's first stage
+never ends a chain, because its output would then reach ``scan_out``. In run place-03 the chains hold 264 or 265
+flops, against the limit of 400.
+
+Placement
+---------
+
+Placement is timing driven at a target density of 0.60, with the functional constraints at the slow corner and
+ideal clocks. Design repair and setup repair follow, the latter sizing and buffering only, so that the logic keeps
+the form that synthesis gave it. The placer puts the four groups of the check array at the two ends of the band
+and the flip unit between them (see the figure). The run records in ``runs/`` give the timing of each loop
+stage, the congestion, and the regions and densities that were tried and dropped.
+
+Layout check
+------------
+
+``make check-layout`` runs ``scripts/check_layout.tcl`` on the placed DEF. It holds the flow's settings to the
+specification's targets (52% utilization, a 4:1 core, 40 chains of at most 400 flops, signals up to M7, the
+supply pins on M9) and the layout to this floorplan: the utilization, the macros' places, orientations and
+channels, the rows and blockages in the macro row, the side and span of every pin, every chain traced from its
+``scan_in`` to its ``scan_out`` through buffers, every flop in one chain and on ``scan_en``, no signal wire above
+M7, and the M8 and M9 mesh of both supply nets. Each item prints PASS or FAIL, and any FAIL, or a failure to run,
+fails the target.

@@ -37,7 +37,7 @@ include $(sort $(wildcard tools/*.mk))
 synth: $(SYNTH_NETLIST)
 
 # Sign-off checks
-BENCH_CHECKS := lock,design,bench
+BENCH_CHECKS := lock,design,bench,mutants
 
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench

@@ -8,12 +8,12 @@ band, and leave through the drain and egress on the north edge. Clock, reset and
 The scripts in ``flow/`` build this floorplan from the synthesized netlist, one stage each (floorplan, scan,
 grid, place), and ``scripts/check_layout.tcl`` holds the placed design to it.
 
-The figures below are those of run place-03, on the first synthesized netlist (41,945 cells, 10,594 flops).
+The figures below are those of run place-04, on the first synthesized netlist (41,945 cells, 10,594 flops).
 They follow the netlist, so the next synthesis moves them a little.
 
 .. figure:: layout.png
 
-   The placed design (run place-03). Macros at the bottom; in the band, the check array is green, the flip unit
+   The placed design (run place-04). Macros at the bottom; in the band, the check array is green, the flip unit
    yellow, the bit store cyan, the load unit magenta, the ingress red, the drain dark green and the egress dark
    magenta. Only registers keep their unit's name after synthesis, so the grey cells are unnamed logic.
 
@@ -76,7 +76,7 @@ keep short rows with a tap at each end, so that the rows of the design still spa
 blockage between those taps keeps the logic out of them.
 
 The logic band starts one halo of 2.16 um above the macros, rounded up to a row: 51.30 um to 103.41 um, 52.11 um
-high. It holds 7,926 um2 of cells after placement, 37.5% of its area.
+high. It holds 7,944 um2 of cells after placement, 37.6% of its area.
 
 Pins
 ----
@@ -94,7 +94,7 @@ Ports                                    Edge    Layer  Place
 
 The west pins are spread evenly over the band, 0.61 um apart, so none of them stands beside a macro's back, where
 M4 is blocked. The channel pins reach the band over the macro row on M5. Within their spans, the pin placer puts
-the two buses where the wires are shortest (in run place-03, both near x = 185 um).
+the two buses where the wires are shortest (in run place-04, both near x = 185 um).
 
 Power grid
 ----------
@@ -103,7 +103,7 @@ Power grid
 Layer     Width (um)        Pitch      Direction   Role
 ========  ================  =========  ==========  ========================================
 M1, M2    0.018             0.54       horizontal  rails along the rows
-M5        0.12              5.4        vertical    straps over the band and the macros
+M5        0.216             5.4        vertical    straps over the band and the macros
 M6        0.288             5.4        horizontal  straps
 M8        1.6               21.6       horizontal  mesh
 M9        1.6               21.6       vertical    mesh, the block's supply pins
@@ -117,9 +117,15 @@ of a period, and the M8 pair 2.1 and 4.7 um. The stacked vias take a cut pitch o
 0.114 um, to keep the cuts above M6 as far apart as the kit's rules ask. The design rule deck has not been run on
 the grid yet.
 
+The M5 straps are wider than the kit's flow has them. An estimate of the static drop (run place-04) found most of
+it between the mesh and the rails, and M5 carries few signals, whereas more M8 straps would add stacked vias whose
+pads block M6, the busiest signal layer. With the timer's default activity and 3 mW added to each macro, the
+estimate reads 1.86% on VDD and 2.25% on VSS, against the specification's 3%. Sign-off judges the drop again with
+the workload's activity.
+
 The macros' supply pins are M4 bars across the whole macro, and every M5 strap that crosses a macro joins them.
-Signals have M2 to M7. The grid and placement stages stop if a supply shape is cut off from its net. The static
-drop has not been analyzed yet.
+Signals have M2 to M7. The grid and placement stages stop if a supply shape is cut off from its net, and the
+placement stage joins the supply pins of the cells that it adds.
 
 Taps
 ----
@@ -136,7 +142,7 @@ The scan stage swaps every flop for SDFHx1, which has only an inverted output, a
 ``scan_en``. After a first placement, the place stage stitches the flops into 40 chains by location. It sorts
 them by height and cuts them into 40 horizontal bands of equal count. Each chain runs east along the lower half of
 its band and back west along the upper half, so both of its ends lie near its pins. The synchronizer's first stage
-never ends a chain, because its output would then reach ``scan_out``. In run place-03 the chains hold 264 or 265
+never ends a chain, because its output would then reach ``scan_out``. In run place-04 the chains hold 264 or 265
 flops, against the limit of 400.
 
 Placement
@@ -156,5 +162,5 @@ specification's targets (52% utilization, a 4:1 core, 40 chains of at most 400 f
 supply pins on M9) and the layout to this floorplan: the utilization, the macros' places, orientations and
 channels, the rows and blockages in the macro row, the side and span of every pin, every chain traced from its
 ``scan_in`` to its ``scan_out`` through buffers, every flop in one chain and on ``scan_en``, no signal wire above
-M7, and the M8 and M9 mesh of both supply nets. Each item prints PASS or FAIL, and any FAIL, or a failure to run,
+M7, the M8 and M9 mesh of both supply nets, and every cell's supply pins on them. Each item prints PASS or FAIL, and any FAIL, or a failure to run,
 fails the target.

@@ -113,6 +113,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 
   puts "Scan chain $chain: [llength $order] flops"
 }
+global_connect
 
 # timing-driven placement from the first placement
 global_placement -timing_driven -incremental -density $PLACE_DENSITY

@@ -35,12 +35,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "The reset pin is asynchronous to clk and passes the two-flop synchronizer for assertion and release."
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "In shift every flop takes its scan input, so rst_n reaches only the unselected data pin of the synchronizer's first stage."
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,7 +10,7 @@ EQUIV_LIBS = $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIB_FILES),'$(lib)
 
 equiv: $(EQUIV_DIR)/pass
 
-$(EQUIV_DIR)/inputs.sha: FORCE
+$(EQUIV_DIR)/inputs.sha: FORCE | $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@$(call stamp,$@,$(DESIGN) $(RTL_FILES) $(EQUIV_NETLIST) $(SYNTH_DIR)/inputs.sha tools/equiv.mk tools/equiv.yaml tools/remove_port.tcl,$(shell eqcheck --version) $(EQUIV_LIB_FILES) $(EQUIV_NETLIST))
 
 # The scan outputs leave both designs, and scan_en is held at 0, so the scan chains are compared in function only.
@@ -18,7 +18,7 @@ $(EQUIV_DIR)/inputs.sha: FORCE
 # The RTL reads some slot vectors past their end, which it leaves unknown, so an unknown of the RTL may take any value.
 # eqcheck refuses inputs reached through a link or lying in its working folder, so it runs in the real folder with
 # its inputs one folder below.
-$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log $@
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIB_FILES),--lib $(lib)) --remove-port scan_out \

@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint equiv early bench ci signoff clean FORCE
+.PHONY: all synth lint equiv early bench ci signoff threshold-mix clean FORCE
 
 all: synth
 
@@ -49,6 +49,12 @@ early: $(EARLY_INPUT)
 
 # Continuous integration, through global placement
 ci: bench place equiv early check-layout
+
+# SLVT share of the final layout
+OWN_CHECKS += threshold-mix
+
+threshold-mix: $(FINAL_DEF)
+	python3 scripts/threshold_mix.py $(FINAL_DEF)
 
 # Whole run to GDS, then the sign-off command and the project's own checks
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)

@@ -125,7 +125,7 @@ the workload's activity.
 
 The macros' supply pins are M4 bars across the whole macro, and every M5 strap that crosses a macro joins them.
 Signals have M2 to M7. The grid and placement stages stop if a supply shape is cut off from its net, and the
-placement stage joins the supply pins of the cells that it adds.
+placement stage stops if a cell's supply pin is left unconnected.
 
 Taps
 ----
@@ -162,5 +162,5 @@ specification's targets (52% utilization, a 4:1 core, 40 chains of at most 400 f
 supply pins on M9) and the layout to this floorplan: the utilization, the macros' places, orientations and
 channels, the rows and blockages in the macro row, the side and span of every pin, every chain traced from its
 ``scan_in`` to its ``scan_out`` through buffers, every flop in one chain and on ``scan_en``, no signal wire above
-M7, the M8 and M9 mesh of both supply nets, and every cell's supply pins on them. Each item prints PASS or FAIL, and any FAIL, or a failure to run,
+M7, and the M8 and M9 mesh of both supply nets. Each item prints PASS or FAIL, and any FAIL, or a failure to run,
 fails the target.

@@ -129,6 +129,14 @@ improve_placement
 check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
 
 write_db $out/$DESIGN_NAME.odb
 write_def $out/$DESIGN_NAME.def

@@ -8,8 +8,8 @@ grid stage had joined every cell to VDD and VSS, and the check of the supply sha
 
     [WARNING PSM-9092] 40 instances have power and draw no current from VDD ... The first is scan_out_buffer_0.
 
-The place stage now joins the supply pins again after stitching, and the layout check has a new item,
-``grid/cell_supplies``, which failed on the place-03 DEF (80 pins) and passes now.
+The place stage now joins the supply pins again after stitching, and stops if any cell's supply pin is left
+unconnected.
 
 The drop itself was over the specification's 3% on VSS. The estimate takes the timer's default switching activity,
 since no workload has run on a placed netlist yet, gives each macro its own power plus 3 mW, and feeds the grid from

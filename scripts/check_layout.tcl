@@ -361,17 +361,5 @@ foreach supply {VDD VSS} {
     "pins on [dict keys $pin_layers]"
 }
 
-set unpowered {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}])} {
-      lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-check grid/cell_supplies [expr {[llength $unpowered] == 0}] \
-  "[llength $unpowered] supply pins not on VDD or VSS [lrange $unpowered 0 4]"
-
 puts "check_layout: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -203,9 +203,11 @@ foreach bterm [$block getBTerms] {
                    : [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
   set placed_well [expr {$found eq $side}]
   if {$side eq "south"} {
-    set placed_well [expr {$placed_well && abs($x - $die_centre) <= $PINS_SOUTH_SPAN / 2 * $dbu}]
+    set placed_well [expr {$placed_well && [$box xMax] >= $die_centre - $PINS_SOUTH_SPAN / 2 * $dbu
+                           && [$box xMin] <= $die_centre + $PINS_SOUTH_SPAN / 2 * $dbu}]
   } elseif {$side eq "north"} {
-    set placed_well [expr {$placed_well && abs($x - $die_centre) <= $PINS_NORTH_SPAN / 2 * $dbu}]
+    set placed_well [expr {$placed_well && [$box xMax] >= $die_centre - $PINS_NORTH_SPAN / 2 * $dbu
+                           && [$box xMin] <= $die_centre + $PINS_NORTH_SPAN / 2 * $dbu}]
   } elseif {$side eq "west"} {
     set placed_well [expr {$placed_well && $y >= $band_bottom}]
   }

@@ -52,7 +52,7 @@ module decode_core (
   logic        valid_b;
   logic        init_b;
   logic        even_b;
-  logic        pass_one_b;
+  logic        pass_one_a;
   logic        valid_c;
   logic        init_c;
   logic        last_c;
@@ -115,10 +115,10 @@ module decode_core (
     .valid_a          (valid_a),
     .init_a           (init_a),
     .even_a           (even_a),
+    .pass_one_a       (pass_one_a),
     .valid_b          (valid_b),
     .init_b           (init_b),
     .even_b           (even_b),
-    .pass_one_b       (pass_one_b),
     .valid_c          (valid_c),
     .init_c           (init_c),
     .last_c           (last_c),
@@ -253,7 +253,7 @@ module decode_core (
     .first            (first_a),
     .metric_magnitude (pass_bits[127:64]),
     .column_bits      (column_bits),
-    .pass_one         (pass_one_b),
+    .pass_one         (pass_one_a),
     .threshold_step   (threshold_step),
     .flip_enable      (valid_c & ~init_c),
     .init             (init_c),

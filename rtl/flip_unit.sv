@@ -91,30 +91,33 @@ module flip_unit (
     prefix_add = propagate_one ^ {generate_four, 1'b0};
   endfunction
 
+  // Term plus step for each {syndrome, excluded minimum}, registered with the column's checks
+  logic [4:0] step_operand;
+  logic [4:0] stepped_terms_next [8];
+
+  assign step_operand = pass_one ? 5'd0 : {2'b00, threshold_step};
+
+  always_comb begin
+    for (int value = 0; value < 8; value++) begin
+      stepped_terms_next[value] = signed_term(value[2], value[1:0]) + step_operand;
+    end
+  end
+
   // R1
   logic [639:0] r1_state;
   logic [3:0]   r1_first;
+  logic [4:0]   stepped_terms [8];
 
   always_ff @(posedge a_clk) begin
     r1_state <= rotated_state;
     r1_first <= first;
+    stepped_terms <= stepped_terms_next;
   end
 
   // Stage B
-  logic [4:0]   step_operand;
-  logic [4:0]   stepped_terms [8];
   logic [4:0]   metric [LANES];
   logic [4:0]   metric_step [LANES];
   logic [639:0] entry_state;
-
-  assign step_operand = pass_one ? 5'd0 : {2'b00, threshold_step};
-
-  // Term plus step for each {syndrome, excluded minimum}, ready before the check state arrives
-  always_comb begin
-    for (int value = 0; value < 8; value++) begin
-      stepped_terms[value] = signed_term(value[2], value[1:0]) + step_operand;
-    end
-  end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin

@@ -30,10 +30,10 @@ module sweep_sequencer (
   output logic        valid_a,
   output logic        init_a,
   output logic        even_a,
+  output logic        pass_one_a,
   output logic        valid_b,
   output logic        init_b,
   output logic        even_b,
-  output logic        pass_one_b,
   output logic        valid_c,
   output logic        init_c,
   output logic        last_c,
@@ -443,10 +443,10 @@ module sweep_sequencer (
     valid_a = stage[STAGE_A].valid;
     init_a = stage[STAGE_A].init;
     even_a = ~stage[STAGE_A].column[0];
+    pass_one_a = stage[STAGE_A].pass_one;
     valid_b = stage[STAGE_B].valid;
     init_b = stage[STAGE_B].init;
     even_b = ~stage[STAGE_B].column[0];
-    pass_one_b = stage[STAGE_B].pass_one;
     valid_c = stage[STAGE_C].valid;
     init_c = stage[STAGE_C].init;
     last_c = stage[STAGE_C].last;

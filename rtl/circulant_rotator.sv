@@ -14,7 +14,7 @@ module circulant_rotator #(
 
   assign level[0] = data_in;
 
-  // Forward: lane k takes check (k + shift) mod 32; reverse: check c takes lane (c - shift) mod 32
+  // Lane k takes check (k + shift) mod 32 going forward, and check c takes lane (c - shift) mod 32 in reverse
   for (genvar i = 0; i < 5; i++) begin : g_level
     for (genvar k = 0; k < LANES; k++) begin : g_lane
       localparam int SOURCE = REVERSE ? (k + LANES - (1 << i)) % LANES : (k + (1 << i)) % LANES;

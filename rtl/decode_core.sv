@@ -27,6 +27,7 @@ module decode_core (
   output logic [255:0] write_data
 );
 
+  localparam int LANES = ldpc_code_pkg::LANES;
   localparam int GROUPS = ldpc_code_pkg::GROUPS;
   localparam int ROWS_PER_GROUP = ldpc_code_pkg::ROWS_PER_GROUP;
   localparam int ROW_BITS = 160;
@@ -176,7 +177,7 @@ module decode_core (
     .gated_clk   (d_clk)
   );
 
-  // The upper column of a word is held when the word arrives: in stage A for a pass, in stage B for an
+  // The upper column of a word is held when the word arrives, in stage A for a pass and in stage B for an
   // initializing sweep
   clock_gate u_hold_gate (
     .clk         (core_clk),
@@ -221,7 +222,7 @@ module decode_core (
     );
   end
 
-  // Column bits: a pass takes them from the word in stage A, an initializing sweep in stage B
+  // Column bits, taken from the word in stage A for a pass and in stage B for an initializing sweep
   logic [127:0] upper_bits;
   logic [127:0] pass_bits;
   logic [127:0] column_bits;
@@ -300,22 +301,26 @@ module decode_core (
     );
   end
 
-  // A squash stops the first write of the speculative sweep
+  // Row flags and write enables
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic nonzero;
       nonzero = 1'b0;
-      for (int k = 0; k < 32; k++) begin
+      for (int k = 0; k < LANES; k++) begin
         nonzero |= update_state[ROW_BITS*g + 5*k + 4];
       end
       row_nonzero[g] = nonzero;
+
+      // A squash stops the write of the speculative sweep's first column
       for (int r = 0; r < ROWS_PER_GROUP; r++) begin
         row_write_enable[ROWS_PER_GROUP*g+r] = valid_d & row_write & ~squash & (row_d[3*g +: 3] == 3'(r));
       end
     end
   end
 
-  // Write-back of a word after its odd column, skipped when neither column flipped
+  // Write-back of a word, skipped when neither column flipped. The write goes out one cycle after the odd
+  // column leaves stage D, so writes fall on the other cycles than the pass reads of the same slot and never
+  // meet a read of the same macro.
   logic [127:0] even_bits;
   logic [127:0] odd_bits;
   logic         even_flipped;

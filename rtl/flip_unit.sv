@@ -1,10 +1,10 @@
 // Metric, flip decision and update of the 32 lanes of one block column
-// Stage B takes each lane's four checks from R1 and forms the excluded minimums and the signed terms, then adds
-// the terms twice in parallel, as the metric and as the metric plus the threshold step, each by a carry-save
-// tree and one prefix adder. The step is folded into the term of group 3 through a table of its eight values,
-// so that both trees have two levels. Stage C indexes the threshold vector with the metric plus step, flips, and updates
-// the bit and its four checks. It also keeps the largest metric of the pass as a thermometer code, from which
-// the threshold vector of the next pass is loaded when the pass's last column leaves stage C.
+// Stage B takes each lane's four checks from R1, forms the excluded minimums and signed terms, and adds them in
+// parallel as the metric and as the metric plus the threshold step, each by a two-level carry-save tree and one
+// prefix adder, with the step entering through a registered table of group 3's term plus step. Stage C indexes
+// the threshold vector with the metric plus step, flips, and updates the bit and its four checks. It also keeps
+// the pass's largest metric as a thermometer code, which sets the next pass's threshold vector when the pass's
+// last column leaves stage C.
 module flip_unit (
   input  logic         a_clk,
   input  logic         b_clk,
@@ -54,7 +54,7 @@ module flip_unit (
     replace = insert(kept, min2, magnitude);
   endfunction
 
-  // Signed term plus 3: the excluded minimum where the check is unsatisfied, its negative where satisfied
+  // Signed term plus 3, the excluded minimum or its negative by the syndrome
   function automatic logic [4:0] signed_term(input logic syndrome, input logic [1:0] excluded);
     signed_term[0] = ~excluded[0];
     signed_term[1] = syndrome ? ~(excluded[1] ^ excluded[0]) : ~excluded[1];
@@ -62,7 +62,8 @@ module flip_unit (
     signed_term[4:3] = 2'b00;
   endfunction
 
-  // One carry-save level, {carry, sum}; every total stays below 32
+  // One carry-save level as {carry, sum}
+  // The carry out of bit 4 is dropped, because no total reaches 32.
   function automatic logic [9:0] compress(input logic [4:0] a, input logic [4:0] b, input logic [4:0] c);
     logic [3:0] majority;
     majority = (a[3:0] & b[3:0]) | (a[3:0] & c[3:0]) | (b[3:0] & c[3:0]);
@@ -239,7 +240,7 @@ module flip_unit (
     end
   end
 
-  // Threshold vectors: bit x is set where a metric plus step of x flips
+  // Threshold vectors, with bit x set where a metric plus step of x flips
   assign pass_levels = running | column_levels;
 
   always_comb begin

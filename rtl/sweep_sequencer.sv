@@ -50,7 +50,7 @@ module sweep_sequencer (
 
   localparam logic [8:0] LAST_COLUMN = 9'(ldpc_code_pkg::COLUMNS - 1);
 
-  // Stages behind the lead: middle, issue, A, B, C, D, E
+  // Stages behind the lead
   localparam int STAGES = 7;
   localparam int MIDDLE = 0;
   localparam int ISSUE = 1;
@@ -244,7 +244,8 @@ module sweep_sequencer (
     end
   end
 
-  // Column records behind the lead; a squash refills the stages up to A with the resumed pass
+  // Column records behind the lead
+  // A squash refills the stages up to A with the resumed pass.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < STAGES; i++) begin
@@ -381,8 +382,9 @@ module sweep_sequencer (
     end
   end
 
-  // Bit-store reads: a pass reads word w two cycles before column 2w is in stage A, an initializing sweep one
-  // cycle later, because it needs the bits only in stage C. A speculative initializing sweep also reads word 0 of
+  // Bit-store reads
+  // A pass reads word w two cycles before column 2w is in stage A, and an initializing sweep one cycle later,
+  // because it needs the bits only in stage C. A speculative initializing sweep also reads word 0 of
   // the current codeword, and a squash word 1, so that the resumed pass has its first words in time. A cancel
   // drops the read of the cancelled pass, which would else fall in the cycle of decode_end.
   logic       pass_read;

@@ -1,0 +1,103 @@
+# Stages after placement: clock tree, routing and finish by laypnr, GDS by KLayout, hand-off views
+
+# laypnr's own options and steps, which the flow scripts take through these variables
+CTS_ARGS := -clone_clock_gates
+REPAIR_DESIGN_ARGS := -case_ports
+DETAILED_ROUTE_ARGS := -droute_time_limit 2400
+POST_DETAIL_ROUTE_TCL := tools/route_repair.tcl
+
+BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) NUM_CORES=$(THREADS) \
+	CTS_ARGS="$(CTS_ARGS)" REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
+BACKEND_STAGES := cts route finish
+
+cts_INPUTS = $(BUILD)/place/$(TOP).odb constraints/func.sdc flow/corners.tcl
+route_INPUTS = $(BUILD)/cts/$(TOP).odb constraints/func.sdc flow/corners.tcl $(POST_DETAIL_ROUTE_TCL)
+finish_INPUTS = $(BUILD)/route/routed.odb constraints/func.sdc flow/corners.tcl
+
+# The finish stage writes the final database beside the routed one.
+cts_DIR = $(BUILD)/cts
+route_DIR = $(BUILD)/route
+finish_DIR = $(BUILD)/route
+cts_OUTPUT = $(BUILD)/cts/$(TOP).odb
+route_OUTPUT = $(BUILD)/route/routed.odb
+finish_OUTPUT = $(BUILD)/route/$(TOP).odb
+
+.PHONY: $(BACKEND_STAGES) gds views clock-report
+
+# A stage runs on its stamp alone, which changes only with the content of its inputs, scripts and tool version.
+define backend_stage
+$(1): $($(1)_OUTPUT)
+
+$($(1)_DIR)/$(1).sha: $($(1)_INPUTS) FORCE
+	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(DETAILED_ROUTE_ARGS))
+
+$($(1)_OUTPUT): $($(1)_DIR)/$(1).sha
+	@echo "layout stage $(1)"
+	@start=$$$$(date +%s); \
+	$(BACKEND_ENV) laypnr -exit flow/$(1).tcl > $($(1)_DIR)/$(1).log 2>&1 || { tail -30 $($(1)_DIR)/$(1).log; exit 1; }; \
+	echo "layout stage $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+$(FINAL_DEF) $(BUILD)/route/$(TOP).v: $(finish_OUTPUT) ;
+
+# GDS merge by KLayout from the final DEF
+# The macro ships no layout, so it stays an empty cell, which sign-off takes as a black box with its LEF pins.
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLACK_BOXES := fakeram7_64x256
+
+gds: $(FINAL_GDS)
+
+$(BUILD)/gds/gds.sha: $(FINAL_DEF) scripts/def_to_gds.py FORCE
+	@$(call stamp,$@,$(FINAL_DEF) scripts/def_to_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(GDS_BLACK_BOXES))
+
+$(FINAL_GDS): $(BUILD)/gds/gds.sha
+	$(PYTHON_EXE) scripts/def_to_gds.py $(FINAL_DEF) $@ --tech $(GDS_TECH) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach box,$(GDS_BLACK_BOXES),--black-box $(box)) \
+		> $(BUILD)/gds/gds.log 2>&1 || { cat $(BUILD)/gds/gds.log; exit 1; }
+	tail -1 $(BUILD)/gds/gds.log
+
+# Clock tree report at the slow, typical and fast corners
+clock-report: $(BUILD)/route/clock.rpt
+
+CLOCK_CORNERS := slow:SS typical:TT fast:FF
+
+$(BUILD)/route/clock.rpt: $(finish_OUTPUT) scripts/clock_report.tcl
+	printf '%-8s %9s %9s %9s %9s %9s %9s %11s\n' corner 'min (ps)' 'max (ps)' 'mean (ps)' 'skew (ps)' 'slew (ps)' \
+		'port (ps)' 'macro (ps)' > $@.new
+	for corner in $(CLOCK_CORNERS); do \
+		CLOCK_CORNER="$${corner/:/ }" LAYOUT_ODB=$(finish_OUTPUT) LAYOUT_SPEF=$(BUILD)/route/$(TOP).spef CLOCK_REPORT=$@.new \
+		$(BACKEND_ENV) laypnr -exit scripts/clock_report.tcl > $(BUILD)/route/clock_report.log 2>&1 || \
+		{ tail -20 $(BUILD)/route/clock_report.log; exit 1; }; \
+	done
+	mv $@.new $@
+	cat $@
+
+# Hand-off views: GDS, abstract LEF, Liberty and SPEF at SS and FF, netlist and SDC
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := slow:SS fast:FF
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc \
+	$(foreach corner,slow fast,$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef)
+
+views: $(VIEW_DIR)/views.done
+
+$(VIEW_DIR)/views.sha: $(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl constraints/func.sdc flow/corners.tcl FORCE
+	@$(call stamp,$@,$(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc,$(shell laypnr -version) $(VIEW_CORNERS))
+
+# The models are written from the functional constraints without their set_driving_cell lines.
+$(VIEW_DIR)/views.done: $(VIEW_DIR)/views.sha
+	rm -f $@ $(VIEW_FILES)
+	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$${corner%:*} VIEW_PROCESS=$${corner#*:} VIEW_SDC=$(VIEW_DIR)/func_views.sdc $(BACKEND_ENV) \
+		laypnr -exit flow/views.tcl > $(VIEW_DIR)/views_$${corner%:*}.log 2>&1 || \
+		{ tail -20 $(VIEW_DIR)/views_$${corner%:*}.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
+	ls $(VIEW_FILES) > /dev/null
+	touch $@

@@ -157,6 +157,7 @@ Port                    Dir    Function
 ======================  =====  =====================================================================================
 ``clk``                 in     Clock
 ``rst``                 in     Internal reset, active high, from ``reset_sync``
+``rst_n``               in     Reset pin, read only by assertions, which stay quiet until the pin has been low
 ``scan_en``             in     Test enable of the clock gates
 ``slot_loaded``         in     3 bits, slot ``i`` is loaded
 ``slot_malformed``      in     3 bits, slot ``i`` holds a malformed codeword (valid while loaded)

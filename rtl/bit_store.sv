@@ -5,6 +5,7 @@
 module bit_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
 
@@ -201,8 +202,10 @@ module bit_store (
     assign macro_requests[m] = {load_read_hit[m], load_write_hit[m], decode_read_hit[m], decode_write_hit[m], drain_read_hit[m]};
   end
 
+  // The checks wait for the reset pin as well, because the synchronized reset is itself unknown until the pin has
+  // been low for two cycles after power-up.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst_n && !rst) begin
       for (int m = 0; m < 9; m++) begin
         assert ((macro_requests[m] & macro_requests[m] - 5'd1) == 5'd0)
           else $error("bit_store: macro %0d has two requests in one cycle", m);

@@ -7,6 +7,7 @@
 module decode_core (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic [2:0]   slot_loaded,
   input  logic [2:0]   slot_malformed,
@@ -93,6 +94,7 @@ module decode_core (
   sweep_sequencer u_sequencer (
     .clk              (core_clk),
     .rst              (rst),
+    .rst_n            (rst_n),
     .slot_loaded      (slot_loaded),
     .slot_malformed   (slot_malformed),
     .slot_config      (slot_config),

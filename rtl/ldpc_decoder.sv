@@ -149,6 +149,7 @@ module ldpc_decoder (
   slot_control u_slot_control (
     .clk              (clk),
     .rst              (rst),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .open_valid       (open_valid),
     .open_slot        (open_slot),
@@ -191,6 +192,7 @@ module ldpc_decoder (
   decode_core u_decode_core (
     .clk              (clk),
     .rst              (rst),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .slot_loaded      (slot_loaded),
     .slot_malformed   (slot_malformed),
@@ -266,6 +268,7 @@ module ldpc_decoder (
   bit_store u_bit_store (
     .clk                 (clk),
     .rst                 (rst),
+    .rst_n               (rst_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .load_read_enable    (load_read_enable),

@@ -5,6 +5,7 @@
 module slot_control (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic        open_valid,
@@ -170,8 +171,10 @@ module slot_control (
     assign slot_status[s] = {11'd0, flags, 6'd0, flips, passes, 3'd0, converged, sequence_number};
 
     // Events only in their own states
+    // The checks wait for the reset pin as well, because the synchronized reset is itself unknown until the pin
+    // has been low for two cycles after power-up.
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (rst_n && !rst) begin
         assert (!open_event || state == FREE) else $error("slot_control: slot %0d opened while not free", s);
         assert (!close_event || state == LOADING || open_event) else $error("slot_control: slot %0d closed while not loading", s);
         assert (!loaded_event || state == LOADING) else $error("slot_control: slot %0d loaded while not loading", s);

@@ -7,6 +7,7 @@
 module sweep_sequencer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_n,
   input  logic [2:0]  slot_loaded,
   input  logic [2:0]  slot_malformed,
   input  logic [41:0] slot_config,
@@ -469,8 +470,10 @@ module sweep_sequencer (
   end
 
   // Events never meet, and a decision never falls on a plan
+  // The checks wait for the reset pin as well, because the synchronized reset is itself unknown until the pin has
+  // been low for two cycles after power-up.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst_n && !rst) begin
       assert (!(decode_begin && decode_end));
       assert (!(decide_now && lead_end));
     end

@@ -41,8 +41,8 @@
       "+test=backpressure +channel_gaps=25 +bm_stalls=40 +seed=7",
       "+test=malformed",
       "+test=limits",
-      "+test=reset_page",
-      "+test=reset_drain"
+      "+test=reset_page +verilator+rand+reset+2",
+      "+test=reset_drain +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint equiv early bench ci signoff threshold-mix clean FORCE
+.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix clean FORCE
 
 all: synth
 
@@ -36,6 +36,10 @@ include $(sort $(wildcard tools/*.mk))
 
 synth: $(SYNTH_NETLIST)
 
+# Reference model, its code rules and the committed vectors
+model-test:
+	python3 -m pytest -q model/test_model.py
+
 # Sign-off checks
 BENCH_CHECKS := lock,design,bench,mutants
 
@@ -48,7 +52,7 @@ early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 # Continuous integration, through global placement
-ci: bench place equiv early check-layout
+ci: model-test bench place equiv early check-layout
 
 # SLVT share of the final layout
 OWN_CHECKS += threshold-mix

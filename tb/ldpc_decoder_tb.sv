@@ -267,6 +267,11 @@ module ldpc_decoder_tb;
       fail($sformatf("segment=%0d beat=%0d edge=%0d output beat changed before it was taken, held=%h now valid=%b %h",
                      output_segment, output_seen, edge_count, held_beat, bm_axis_tvalid, actual));
     held_valid = 1'b0;
+
+    // Packet rate with the port always ready
+    if (bm_stalls == 0 && packet_beat > 0 && bm_axis_tvalid !== 1'b1)
+      fail($sformatf("segment=%0d beat=%0d edge=%0d gap before packet beat %0d while bm_axis_tready is held high",
+                     output_segment, output_seen, edge_count, packet_beat));
     if (bm_axis_tvalid !== 1'b1) return;
 
     if (output_seen >= expected_count[output_segment])

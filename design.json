@@ -42,7 +42,8 @@
       "+test=malformed",
       "+test=limits",
       "+test=reset_page +verilator+rand+reset+2",
-      "+test=reset_drain +verilator+rand+reset+2"
+      "+test=reset_drain +verilator+rand+reset+2",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -316,6 +316,38 @@ def test_malformed_run_flags():
                      0, model.SHORT, model.TYPE | model.SHORT, model.LONG, 0]
 
 
+def checked_status_words(folder):
+    # Status words that the bench compares: every output of the last segment, and of any other segment only the
+    # beats before the reset that ends it
+    def values(name):
+        lines = (folder / name).read_text().splitlines()[1:]
+        return [int(line, 16) for line in lines if line]
+
+    expected = values("expected.hex")
+    words = []
+    first = 0
+    segments = values("segments.hex")
+    for index, segment in enumerate(segments):
+        count = (segment >> 32) & 0xFFFFFFFF
+        checked = count if index == len(segments) - 1 else segment & 0xFFFFFFFF
+        words += [beat & ((1 << 64) - 1) for beat in expected[first:first + checked] if (beat >> 64) & 1]
+        first += count
+    return words
+
+
+def test_status_fields_seen_in_every_slot():
+    fields = {"sequence": (0, write_vectors.SEQUENCE_BITS), "converged": (16, 1), "passes": (20, 4),
+              "flips": (24, write_vectors.FLIP_BITS), "flags": (48, 5)}
+    seen = set()
+    for build in write_vectors.RUNS:
+        for word in checked_status_words(write_vectors.CASES_PATH / build.__name__):
+            slot = (word & 0xFFFF) % 3
+            seen |= {(slot, bit, (word >> bit) & 1) for bit in range(64)}
+    missing = [(name, slot, bit - low, value) for name, (low, width) in fields.items() for slot in range(3)
+               for bit in range(low, low + width) for value in (0, 1) if (slot, bit, value) not in seen]
+    assert missing == []
+
+
 def test_committed_vectors_match_writer():
     output = REPOSITORY / "build" / "model" / "vectors"
     code = model.Code()

@@ -1,5 +1,6 @@
 # Writes the vectors of every bench run into tests/cases
 import argparse
+import dataclasses
 import pathlib
 
 import numpy as np
@@ -21,6 +22,14 @@ TUNED = [(THRESHOLD_STEP, 6), (FLIP_MAGNITUDE, 2)]
 
 NEVER = "never"
 ANY = "any"
+
+# An address that no register uses, for configuration packets that only take time
+UNUSED = 0x05
+
+# A count of 2**17 flips would need nearly every bit to flip in 15 passes, so the field is exercised up to bit 16.
+# Every codeword costs a drain of 129 cycles, so sequence numbers are walked up to bit 7.
+FLIP_BITS = 17
+SEQUENCE_BITS = 8
 
 
 def default_entries():
@@ -402,7 +411,80 @@ def reset_drain(code):
     return run
 
 
-RUNS = [workload, passlimit4, partial, idle, config, backpressure, malformed, limits, reset_page, reset_drain]
+def status(code):
+    run = Run("status", 21, code)
+    entries = default_entries()
+
+    # Every magnitude 0 makes every metric 0, so a pass at threshold 0 flips most bits and counts run high
+    flat = pack_table([entry & 0x4 for entry in entries])
+    run.configure([(READ_TABLE, flat), (FIRST_THRESHOLD, 0), (THRESHOLD_STEP, 0), (FLIP_MAGNITUDE, 0)])
+
+    # flip counts that set every bit of the field in each slot, starting with 15 passes in each
+    missing = [set(range(FLIP_BITS)) for slot in range(3)]
+    for attempt in range(60):
+        if not any(missing):
+            break
+        slot = run.decoder.sequence % 3
+        first_round = run.decoder.sequence < 3
+        best = None
+        for candidate in range(4):
+            passes = 15 if first_round else int(run.rng.integers(1, 4))
+            error_rate = 0.5 if first_round else 10 ** run.rng.uniform(-4, -1.5)
+            pages = run.channel.reads(error_rate)
+            config = dataclasses.replace(run.config(), max_passes=passes)
+            hard, magnitude = model.apply_read_table(config.read_table, *(model.column_bits(page) for page in pages))
+            result = model.decode(code, hard, magnitude, config)
+            bits = {bit for bit in missing[slot] if result.flips >> bit & 1}
+            if best is None or len(bits) > len(best[0]):
+                best = (bits, passes, pages)
+        run.configure([(MAX_PASSES, best[1])])
+        run.codeword(best[2])
+        missing[slot] -= best[0]
+    if any(missing):
+        raise RuntimeError(f"flip count bits {missing} never set")
+    run.configure([(READ_TABLE, pack_table(entries)), (FIRST_THRESHOLD, 3), (THRESHOLD_STEP, 1), (FLIP_MAGNITUDE, 1),
+                   (MAX_PASSES, 2)])
+    words = run.random_words(model.COLUMNS + 1)
+
+    # Word 99 ends the short hard page, and the configuration beat delays word 0 of the soft page by the one cycle
+    # that brings both words into bank 0 together. The load unit drops that read, as the codeword is malformed.
+    run.page(model.HARD, words, count=200)
+    run.configure([(UNUSED, 0)])
+    run.page(model.SOFT1, words, count=2)
+    run.page(model.SOFT2, words, count=1)
+
+    # each error flag in each slot, from packets that close their own codewords
+    for number in range(12):
+        kind = number % 4
+        if kind == 0:
+            run.page(model.HARD, words, count=1)
+            run.page(model.SOFT1, words, count=1)
+            run.page(model.SOFT2, words, count=1)
+        elif kind == 1:
+            run.page(model.SOFT2, words, count=model.COLUMNS + 1)
+        elif kind == 2:
+            run.page(model.SOFT2, words, count=2, override={1: model.SOFT1})
+        else:
+            run.page(model.HARD, words, count=1)
+            run.page(model.SOFT2, words, count=1)
+
+    # Once all three slots are free, four one-beat hard pages in a row open each slot and ask for the first again a
+    # few cycles after it closes, and that page must wait for the slot's drain. Each pause is a configuration
+    # packet long enough for four drains.
+    for burst in range(3):
+        run.configure([(UNUSED, number) for number in range(4 * (model.OUTPUT_DATA_BEATS + 1) + 64)])
+        for page in range(4):
+            run.page(model.HARD, words, count=1)
+        run.page(model.SOFT2, words, count=1)
+
+    # sequence numbers with bit 7 set in each slot
+    while run.decoder.sequence < (1 << (SEQUENCE_BITS - 1)) + 3:
+        run.page(model.HARD, words, count=1)
+    run.page(model.SOFT2, words, count=1)
+    return run
+
+
+RUNS = [workload, passlimit4, partial, idle, config, backpressure, malformed, limits, reset_page, reset_drain, status]
 
 
 def main():

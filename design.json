@@ -43,7 +43,8 @@
       "+test=limits",
       "+test=reset_page +verilator+rand+reset+2",
       "+test=reset_drain +verilator+rand+reset+2",
-      "+test=status"
+      "+test=status",
+      "+test=thresholds"
     ]
   },
   "spec": "doc/specification.rst",

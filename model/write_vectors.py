@@ -80,6 +80,71 @@ class Channel:
         raise RuntimeError(f"no codeword ends at {passes} passes in 300 draws")
 
 
+class Threshold:
+    # Builds codewords whose pass-1 largest metric m comes from one wrong bit alone, with a second wrong bit at m - 1.
+    # Each of the four checks of a wrong bit holds one correct bit of low magnitude, which sets the term that the
+    # wrong bit takes from it. Every other bit with an unsatisfied check has a metric of -3 or less.
+    def __init__(self, code, seed):
+        self.code = code
+        self.rng = np.random.default_rng(seed)
+        order = np.argsort(code.bit_checks.ravel(), kind="stable")
+        self.check_bits = (order // model.GROUPS).reshape(model.CHECKS, -1)
+
+    def _place(self, bit, metric, claimed, weak):
+        # a magnitude of 3 needs no weak bit, as every other bit reads alike three times
+        checks = self.code.bit_checks[bit]
+        claimed |= set(checks.tolist())
+        for group, check in enumerate(checks):
+            magnitude = metric // model.GROUPS + (group < metric % model.GROUPS)
+            if magnitude == 3:
+                continue
+            for candidate in self.rng.permutation(self.check_bits[check]):
+                others = set(self.code.bit_checks[candidate].tolist()) - {int(check)}
+                if candidate != bit and not others & claimed:
+                    claimed |= others
+                    weak[int(candidate)] = magnitude
+                    break
+            else:
+                return False
+        return True
+
+    def pages(self, lane, metric):
+        code = self.code
+        for attempt in range(20):
+            codeword = code.encode(self.rng.integers(0, 2, model.DATA_BITS, dtype=np.uint8)).reshape(model.BITS)
+            top = int(self.rng.integers(0, model.DATA_COLUMNS)) * model.LANES + lane
+            other_lane = (lane + 1 + int(self.rng.integers(0, model.LANES - 1))) % model.LANES
+            second = int(self.rng.integers(0, model.DATA_COLUMNS)) * model.LANES + other_lane
+            claimed = set()
+            weak = {}
+            if not self._place(top, metric, claimed, weak):
+                continue
+            if set(code.bit_checks[second].tolist()) & claimed or not self._place(second, metric - 1, claimed, weak):
+                continue
+
+            hard = codeword.copy()
+            hard[[top, second]] ^= 1
+            reliability = np.full(model.BITS, 3)
+            for bit, magnitude in weak.items():
+                reliability[bit] = magnitude
+            soft1 = hard ^ (reliability <= 1)
+            soft2 = hard ^ ((reliability == 0) | (reliability == 2))
+            pages = np.stack([model.column_words(page) for page in (hard, soft1, soft2)])
+            if self._largest_metric_is(pages, metric):
+                return pages
+        raise RuntimeError(f"no codeword with its largest metric {metric} in lane {lane}")
+
+    def _largest_metric_is(self, pages, metric):
+        # Pass 1 flips the bits at or above its threshold, so the flip counts at m + 1, m and m - 1 give the bits
+        # with those metrics.
+        hard, magnitude = model.apply_read_table(model.Config().read_table, *(model.column_bits(page) for page in pages))
+        flips = []
+        for threshold in (metric + 1, metric, metric - 1):
+            config = model.Config(first_threshold=threshold, max_passes=1)
+            flips.append(model.decode(self.code, hard, magnitude, config).flips)
+        return flips == [0, 1, 2]
+
+
 class Run:
     def __init__(self, name, seed, code):
         self.name = name
@@ -484,7 +549,20 @@ def status(code):
     return run
 
 
-RUNS = [workload, passlimit4, partial, idle, config, backpressure, malformed, limits, reset_page, reset_drain, status]
+def thresholds(code):
+    run = Run("thresholds", 22, code)
+    builder = Threshold(code, 23)
+
+    # Pass 1 flips nothing, and pass 2 at a step of 0 flips exactly the bit that set the largest metric. A largest
+    # metric one too high flips nothing, and one too low also flips the second wrong bit.
+    run.configure([(FIRST_THRESHOLD, 15), (THRESHOLD_STEP, 0), (MAX_PASSES, 2)])
+    for lane in range(model.LANES):
+        metric = 1 + (5 * lane) % 12
+        run.codeword(builder.pages(lane, metric))
+    return run
+
+
+RUNS = [workload, passlimit4, partial, idle, config, backpressure, malformed, limits, reset_page, reset_drain, status, thresholds]
 
 
 def main():

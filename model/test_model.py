@@ -350,8 +350,9 @@ def test_status_fields_seen_in_every_slot():
 
 def test_threshold_run_flips_the_top_bit_alone():
     fields = [status([(word,)]) for word in checked_status_words(write_vectors.CASES_PATH / "thresholds")]
-    assert len(fields) == model.LANES
-    assert all((field["passes"], field["flips"], field["converged"]) == (2, 1, 0) for field in fields)
+    assert len(fields) == model.LANES + 2
+    assert all((field["passes"], field["flips"], field["converged"]) == (2, 1, 0) for field in fields[:model.LANES])
+    assert (fields[model.LANES]["passes"], fields[model.LANES]["flips"]) == (3, 1)
 
 
 def test_committed_vectors_match_writer():

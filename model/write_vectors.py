@@ -108,13 +108,13 @@ class Threshold:
                 return False
         return True
 
-    def pages(self, lane, metric):
+    def pages(self, lane, metric, columns=(0, model.DATA_COLUMNS)):
         code = self.code
         for attempt in range(20):
             codeword = code.encode(self.rng.integers(0, 2, model.DATA_BITS, dtype=np.uint8)).reshape(model.BITS)
-            top = int(self.rng.integers(0, model.DATA_COLUMNS)) * model.LANES + lane
+            top = int(self.rng.integers(*columns)) * model.LANES + lane
             other_lane = (lane + 1 + int(self.rng.integers(0, model.LANES - 1))) % model.LANES
-            second = int(self.rng.integers(0, model.DATA_COLUMNS)) * model.LANES + other_lane
+            second = int(self.rng.integers(*columns)) * model.LANES + other_lane
             claimed = set()
             weak = {}
             if not self._place(top, metric, claimed, weak):
@@ -559,6 +559,13 @@ def thresholds(code):
     for lane in range(model.LANES):
         metric = 1 + (5 * lane) % 12
         run.codeword(builder.pages(lane, metric))
+
+    # A codeword keeps its own step up to its last column while the next one starts behind it. Both wrong bits sit
+    # in the last three columns, where the step of 1 that the next codeword takes would flip the second one in pass 3.
+    run.configure([(MAX_PASSES, 3)])
+    run.codeword(builder.pages(7, 5, columns=(model.COLUMNS - 3, model.COLUMNS)))
+    run.configure([(THRESHOLD_STEP, 1), (MAX_PASSES, 2)])
+    run.codeword(builder.pages(20, 9))
     return run
 
 

@@ -350,7 +350,7 @@ def test_status_fields_seen_in_every_slot():
 
 def test_threshold_run_flips_the_top_bit_alone():
     fields = [status([(word,)]) for word in checked_status_words(write_vectors.CASES_PATH / "thresholds")]
-    assert len(fields) == model.LANES + 2
+    assert len(fields) == model.LANES + 6
     assert all((field["passes"], field["flips"], field["converged"]) == (2, 1, 0) for field in fields[:model.LANES])
     assert (fields[model.LANES]["passes"], fields[model.LANES]["flips"]) == (3, 1)
 

@@ -90,16 +90,18 @@ class Threshold:
         order = np.argsort(code.bit_checks.ravel(), kind="stable")
         self.check_bits = (order // model.GROUPS).reshape(model.CHECKS, -1)
 
-    def _place(self, bit, metric, claimed, weak):
-        # a magnitude of 3 needs no weak bit, as every other bit reads alike three times
-        checks = self.code.bit_checks[bit]
-        claimed |= set(checks.tolist())
-        for group, check in enumerate(checks):
-            magnitude = metric // model.GROUPS + (group < metric % model.GROUPS)
+    def _place(self, bit, total, claimed, weak, shared=None):
+        # Spreads the terms over the checks of the bit other than the shared one. A magnitude of 3 needs no weak
+        # bit, as every other bit reads alike three times.
+        checks = [int(check) for check in self.code.bit_checks[bit]]
+        claimed |= set(checks)
+        checks = [check for check in checks if check != shared]
+        for number, check in enumerate(checks):
+            magnitude = total // len(checks) + (number < total % len(checks))
             if magnitude == 3:
                 continue
             for candidate in self.rng.permutation(self.check_bits[check]):
-                others = set(self.code.bit_checks[candidate].tolist()) - {int(check)}
+                others = set(self.code.bit_checks[candidate].tolist()) - {check}
                 if candidate != bit and not others & claimed:
                     claimed |= others
                     weak[int(candidate)] = magnitude
@@ -108,10 +110,24 @@ class Threshold:
                 return False
         return True
 
+    def _pages(self, codeword, wrong, weak):
+        # wrong and weak map bits to their magnitudes; a wrong bit reads the same wrong value three times or less
+        hard = codeword.copy()
+        hard[list(wrong)] ^= 1
+        reliability = np.full(model.BITS, 3)
+        for bit, magnitude in {**weak, **wrong}.items():
+            reliability[bit] = magnitude
+        soft1 = hard ^ (reliability <= 1)
+        soft2 = hard ^ ((reliability == 0) | (reliability == 2))
+        return np.stack([model.column_words(page) for page in (hard, soft1, soft2)])
+
+    def _codeword(self):
+        return self.code.encode(self.rng.integers(0, 2, model.DATA_BITS, dtype=np.uint8)).reshape(model.BITS)
+
     def pages(self, lane, metric, columns=(0, model.DATA_COLUMNS)):
         code = self.code
         for attempt in range(20):
-            codeword = code.encode(self.rng.integers(0, 2, model.DATA_BITS, dtype=np.uint8)).reshape(model.BITS)
+            codeword = self._codeword()
             top = int(self.rng.integers(*columns)) * model.LANES + lane
             other_lane = (lane + 1 + int(self.rng.integers(0, model.LANES - 1))) % model.LANES
             second = int(self.rng.integers(*columns)) * model.LANES + other_lane
@@ -121,28 +137,55 @@ class Threshold:
                 continue
             if set(code.bit_checks[second].tolist()) & claimed or not self._place(second, metric - 1, claimed, weak):
                 continue
-
-            hard = codeword.copy()
-            hard[[top, second]] ^= 1
-            reliability = np.full(model.BITS, 3)
-            for bit, magnitude in weak.items():
-                reliability[bit] = magnitude
-            soft1 = hard ^ (reliability <= 1)
-            soft2 = hard ^ ((reliability == 0) | (reliability == 2))
-            pages = np.stack([model.column_words(page) for page in (hard, soft1, soft2)])
-            if self._largest_metric_is(pages, metric):
+            pages = self._pages(codeword, {top: 3, second: 3}, weak)
+            if self._pass_one_flips(pages, (metric + 1, metric, metric - 1)) == [0, 1, 2]:
                 return pages
         raise RuntimeError(f"no codeword with its largest metric {metric} in lane {lane}")
 
-    def _largest_metric_is(self, pages, metric):
+    def pair_pages(self, lane, metric):
+        # A largest metric of 0 or below needs a satisfied check on the top bit, so a second wrong bit of magnitude
+        # b = -metric shares one of its checks. The top bit then takes -b there and 0 from its other three checks,
+        # and the second bit takes -3 there and 2 + metric from its own other checks, or 0 at a metric of -3,
+        # where both bits have the largest metric and nothing lies one below.
+        code = self.code
+        for attempt in range(20):
+            codeword = self._codeword()
+            top = int(self.rng.integers(0, model.DATA_COLUMNS)) * model.LANES + lane
+            shared = int(code.bit_checks[top][self.rng.integers(0, model.GROUPS)])
+            second = int(self.rng.choice([bit for bit in self.check_bits[shared] if bit < top]))
+            claimed = set(code.bit_checks[second].tolist())
+            weak = {}
+            if not self._place(top, 0, claimed, weak, shared):
+                continue
+            if not self._place(second, max(2 + metric, 0), claimed, weak, shared):
+                continue
+            pages = self._pages(codeword, {top: 3, second: -metric}, weak)
+            if metric == -3:
+                if self._pass_one_flips(pages, (metric + 1, metric)) == [0, 2]:
+                    return pages
+            elif self._pass_one_flips(pages, (metric + 1, metric)) == [0, 1] and self._step_matters(pages):
+                return pages
+        raise RuntimeError(f"no codeword pair with its largest metric {metric} in lane {lane}")
+
+    def _pass_one_flips(self, pages, thresholds):
         # Pass 1 flips the bits at or above its threshold, so the flip counts at m + 1, m and m - 1 give the bits
         # with those metrics.
         hard, magnitude = model.apply_read_table(model.Config().read_table, *(model.column_bits(page) for page in pages))
         flips = []
-        for threshold in (metric + 1, metric, metric - 1):
+        for threshold in thresholds:
             config = model.Config(first_threshold=threshold, max_passes=1)
             flips.append(model.decode(self.code, hard, magnitude, config).flips)
-        return flips == [0, 1, 2]
+        return flips
+
+    def _step_matters(self, pages):
+        # a threshold one below the largest metric of pass 1 changes the outcome of pass 2
+        hard, magnitude = model.apply_read_table(model.Config().read_table, *(model.column_bits(page) for page in pages))
+        results = []
+        for step in (0, 1):
+            config = model.Config(first_threshold=15, threshold_step=step, max_passes=2)
+            result = model.decode(self.code, hard, magnitude, config)
+            results.append((result.hard.tobytes(), result.flips, result.converged))
+        return results[0] != results[1]
 
 
 class Run:
@@ -566,6 +609,11 @@ def thresholds(code):
     run.codeword(builder.pages(7, 5, columns=(model.COLUMNS - 3, model.COLUMNS)))
     run.configure([(THRESHOLD_STEP, 1), (MAX_PASSES, 2)])
     run.codeword(builder.pages(20, 9))
+
+    # largest metrics from 0 down to -3
+    run.configure([(THRESHOLD_STEP, 0)])
+    for lane, metric in ((2, 0), (13, -1), (24, -2), (31, -3)):
+        run.codeword(builder.pair_pages(lane, metric))
     return run
 
 

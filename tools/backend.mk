@@ -22,7 +22,7 @@ cts_OUTPUT = $(BUILD)/cts/$(TOP).odb
 route_OUTPUT = $(BUILD)/route/routed.odb
 finish_OUTPUT = $(BUILD)/route/$(TOP).odb
 
-.PHONY: $(BACKEND_STAGES) gds views clock-report
+.PHONY: $(BACKEND_STAGES) gds views clock-report routed-image
 
 # A stage runs on its stamp alone, which changes only with the content of its inputs, scripts and tool version.
 define backend_stage
@@ -101,3 +101,9 @@ $(VIEW_DIR)/views.done: $(VIEW_DIR)/views.sha
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
 	ls $(VIEW_FILES) > /dev/null
 	touch $@
+
+# Picture of the routed design
+routed-image: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png IMAGE_WIDTH=800 \
+		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/route/layout_image.log 2>&1 || \
+		{ tail -20 $(BUILD)/route/layout_image.log; exit 1; }

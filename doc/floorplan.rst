@@ -13,9 +13,10 @@ They follow the netlist, so the next synthesis moves them a little.
 
 .. figure:: layout.png
 
-   The placed design (run place-04). Macros at the bottom; in the band, the check array is green, the flip unit
-   yellow, the bit store cyan, the load unit magenta, the ingress red, the drain dark green and the egress dark
-   magenta. Only registers keep their unit's name after synthesis, so the grey cells are unnamed logic.
+   The routed design (run route-02), with its signal wires and without the power grid. The macros at the bottom
+   lie under the wires that leave their pin channels on M5 to M7. In the band, the check array is green, the flip
+   unit yellow, the bit store cyan, the load unit magenta, the ingress red, the drain dark green and the egress
+   dark magenta. Only registers keep their unit's name after synthesis, so the grey cells are unnamed logic.
 
 Outline
 -------

@@ -25,9 +25,21 @@ place-03        placement  49.1      0           -9.5       0 (23%)             
 place-03 s2     placement  44.0      0           -10.1      0 (21%)              not routed  7,962
 place-03 s3     placement  37.2      0           9.8        0 (22%)              not routed  7,983
 place-04        placement  34.5      0           -9.7       0 (22%)              not routed  7,944
+cts-01 stock    tree       -179.0    -484        -79.9      not routed           not routed  7,944
+cts-01 copies   tree       -94.4     -305        -98.1      not routed           not routed  7,944
+route-01        GDS        5.9       0           4.3        0 (22%)              0           8,796
+route-02        GDS        7.8       0           3.2        0 (23%)              0           8,929
+signoff-01      sign-off   18.6      0           3.7        0 (23%)              148         8,929
+route-03        GDS        12.5      0           3.7        0 (21%)              0           8,902
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
+
+From the clock tree on, clocks are propagated and hold is the worse of SS and FF. The cts-01 rows give timing on
+the tree before any repair. The route rows give the flow's own figures on extracted wires and the router's count
+of violations, and signoff-01 the sign-off figures of route-02's layout, with the count of markers of the design
+rule deck beyond those that stock blocks show. From route-01 on, each run takes the netlist that synthesis gave at
+the time, and its record gives the cell count.
 
 Records
 -------
@@ -37,3 +49,10 @@ Records
 * ``place-02.rst``: regions for the decode core or the flip unit, and a higher density, were tried and dropped.
 * ``place-03.rst``: setup repair after the design repair brings every draw to positive slack; the flow keeps it.
 * ``place-04.rst``: the scan-out buffers get their supply, and wider M5 straps bring the estimated drop under 3%.
+* ``cts-01.rst``: clock gate enables lose the tree below their gates, so the tree copies gates near their
+  registers; three trunk buffers and no skew limit keep the latency down.
+* ``route-01.rst``: the first route to GDS meets timing at sign-off, but leaves the scan enable 1 ps over its slew
+  limit and four ports without a buffer.
+* ``route-02.rst``: every switching port gets a buffer and the scan enable its tree.
+* ``signoff-01.rst``: the first whole sign-off fails the design rule deck on the grid's M6 via pads.
+* ``route-03.rst``: six rows of cuts in the grid's M5 to M8 stacks clear those markers, at 0.09 points more drop.

@@ -4,7 +4,7 @@ Clocking of ldpc_decoder
 ``ldpc_decoder`` has one clock, ``clk``, at 1.2 GHz (833 ps) in the functional mode and 100 MHz in scan shift. It
 enters on the west edge at mid-height of the logic band and reaches about 10,700 scan flops and, behind clock
 gates, the nine SRAM macros. The flow builds the tree in ``flow/cts.tcl`` after placement, and the figures here
-are those of run route-02 (``runs/route-02.rst``) and of the sign-off run on its layout (``runs/signoff-01.rst``).
+are those of run route-02 and of the sign-off run on its layout, signoff-01, whose records are in ``runs/``.
 
 Gates in the tree
 -----------------
@@ -43,9 +43,10 @@ Clock gates and their enables
 A unit gate sits where placement put it, near its enable logic, and the whole subtree of its registers lies
 below it. On the first tree (run cts-01) the decode core's gates received the clock about 200 ps before their
 registers, and their enable paths, which start at registers, lost that time: the issue gate's enable missed
-setup by 179 ps and five other gates by 44 to 56 ps. The tree builder therefore copies a gate that drives a spread-out group of
-registers, and places each copy near its cluster. In run route-02 it made 103 copies, which brought the worst
-enable path to -73 ps before repair, and setup repair closed the rest. The copies share the enable net of their
+setup by 179 ps and five other gates by 44 to 56 ps. The tree builder therefore copies a gate that drives a
+spread-out group of registers, and places each copy near its cluster. In run route-02 it made 103 copies, which brought the worst
+enable path to -73 ps before repair, and setup repair closed the rest. The macros' chip enables, which the gates
+in their wrappers also take, were the other late ends before repair. The copies share the enable net of their
 gate and are proved equal to the RTL by the equivalence check of sign-off.
 
 A copied gate sits lower in the tree, so more of the tree above the gates runs while a unit is idle. This costs
@@ -63,7 +64,7 @@ Timing after the tree
 
 The functional constraints are read again once the tree is built (``::clock_tree_built`` at 1), so that the
 port budgets count from the register nearest the mean clock arrival. Setup is then repaired at SS and hold at FF
-with the 10 ps hold uncertainty of the constraints. Hold repair adds about 4,400 buffers over the clock tree and
+with the 10 ps hold uncertainty of the constraints. Hold repair adds about 4,500 buffers over the clock tree and
 routing stages, nearly all on scan paths, where a flop's inverted output drives the next flop's scan input over a
 few microns of wire.
 
@@ -82,6 +83,6 @@ TT         269.0       302.0       280.0       33.1        29.6           11.6
 FF         209.8       234.4       218.4       24.6        25.5           7.9
 =========  ==========  ==========  ==========  ==========  =============  ==============
 
-The tree itself was built with 25.8 ps of skew. Setup repair then moved a few branches, which is why the latest
-registers, 64 ``upper_bits`` flops of the decode core, arrive 33 ps after the mean. The clock slew at TT is well
-under the limit of 60 ps.
+The tree was built with 25.8 ps of skew on placement estimates. On the routed layout after repair, the latest
+registers, ``upper_bits`` flops of the decode core, arrive 33 ps after the mean, and the port registers stay
+within 18.4 ps of it. The clock slew at TT is well under the limit of 60 ps.

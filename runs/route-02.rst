@@ -11,8 +11,8 @@ Clock tree
 
 ``buffer_ports`` put a buffer on the 71 inputs that had none. The trunk's three buffers stand at x = 2.2, 104.0
 and 205.8 um on y = 76.7 um. The tree builder made 103 copies of clock gates and built a tree with a latency of
-432 to 458 ps and 25.8 ps of skew at SS on placement estimates. Setup was -73.2 ps before repair, all on clock
-gate enables, and +19.4 ps after it. Hold repair added 2,828 buffers.
+432 to 458 ps and 25.8 ps of skew at SS on placement estimates. Setup was -73.2 ps before repair, at clock
+gate enables and the macros' chip enables, and +19.4 ps after it. Hold repair added 2,828 buffers.
 
 Routing
 -------
@@ -50,8 +50,9 @@ TT         269.0 - 302.0       33.1        29.6        11.6
 FF         209.8 - 234.4       24.6        25.5        7.9
 =========  ==================  ==========  ==========  ==================
 
-The skew grew from the tree's 25.8 ps because setup repair delayed a few branches, the latest being 64
-``upper_bits`` flops of the decode core at 422 ps. The port registers, which sign-off holds to 5% of the period
+The skew grew from the tree's 25.8 ps on placement estimates to 50.5 ps on the routed layout, the latest
+registers being ``upper_bits`` flops of the decode core at 422 ps. Whether repair or routing moved them was not
+traced. The port registers, which sign-off holds to 5% of the period
 (41.7 ps) from the mean, stay within 18.4 ps.
 
 What was not checked

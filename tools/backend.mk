@@ -62,21 +62,19 @@ $(FINAL_GDS): $(BUILD)/gds/gds.sha
 		> $(BUILD)/gds/gds.log 2>&1 || { cat $(BUILD)/gds/gds.log; exit 1; }
 	tail -1 $(BUILD)/gds/gds.log
 
-# Clock tree report at the slow, typical and fast corners
-clock-report: $(BUILD)/route/clock.rpt
-
+# Clock tree report at the slow, typical and fast corners, made afresh on each call
 CLOCK_CORNERS := slow:SS typical:TT fast:FF
+CLOCK_REPORT := $(BUILD)/route/clock.rpt
 
-$(BUILD)/route/clock.rpt: $(finish_OUTPUT) scripts/clock_report.tcl
+clock-report: $(finish_OUTPUT)
 	printf '%-8s %9s %9s %9s %9s %9s %9s %11s\n' corner 'min (ps)' 'max (ps)' 'mean (ps)' 'skew (ps)' 'slew (ps)' \
-		'port (ps)' 'macro (ps)' > $@.new
+		'port (ps)' 'macro (ps)' > $(CLOCK_REPORT)
 	for corner in $(CLOCK_CORNERS); do \
-		CLOCK_CORNER="$${corner/:/ }" LAYOUT_ODB=$(finish_OUTPUT) LAYOUT_SPEF=$(BUILD)/route/$(TOP).spef CLOCK_REPORT=$@.new \
-		$(BACKEND_ENV) laypnr -exit scripts/clock_report.tcl > $(BUILD)/route/clock_report.log 2>&1 || \
-		{ tail -20 $(BUILD)/route/clock_report.log; exit 1; }; \
+		CLOCK_CORNER="$${corner/:/ }" LAYOUT_ODB=$(finish_OUTPUT) LAYOUT_SPEF=$(BUILD)/route/$(TOP).spef \
+		CLOCK_REPORT=$(CLOCK_REPORT) $(BACKEND_ENV) laypnr -exit scripts/clock_report.tcl \
+		> $(BUILD)/route/clock_report.log 2>&1 || { tail -20 $(BUILD)/route/clock_report.log; rm $(CLOCK_REPORT); exit 1; }; \
 	done
-	mv $@.new $@
-	cat $@
+	cat $(CLOCK_REPORT)
 
 # Hand-off views: GDS, abstract LEF, Liberty and SPEF at SS and FF, netlist and SDC
 VIEW_DIR := $(BUILD)/views

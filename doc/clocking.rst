@@ -31,7 +31,8 @@ The clock pin sits at y = 76.7 um, level with the middle of the band. A trunk of
 the clock east along that line, from the core edge through x = 104 um to the centre of the core at x = 206 um, at
 about 100 um of wire a stage. The tree builder then makes a balanced tree of BUFx12f buffers below the trunk, with
 leaves that aim at a slew of 37.5 ps at the registers at SS and drive at most 64 pins. The trunk buffers are held
-while the tree is built, so the builder adds to the trunk but does not take it apart.
+while the tree is built, so the builder adds to the trunk but does not take it apart. In run route-02 the tree
+holds 558 buffers, 510 of them leaves, and 193 gates, the copies included.
 
 Clock nets are estimated as M5 wire (19 ohm/um) where the platform assumes 51 ohm/um for clocks, and the upper
 clock nets are routed on M4 to M7 to match. Fewer trunk buffers cost less insertion delay: with five, 60 um

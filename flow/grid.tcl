@@ -26,7 +26,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M6 pairs (centres 0.513 and 0.897 above the core edge, every 5.4 um), where those stacks meet no M6 strap.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Six rows of cuts keep each stack's M6 pad at 0.44 um, under the 0.64 um width limit of M6; a stack as tall as
+# the M8 strap left a 1.54 um pad.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros, whose supply pins are M4 bars across the whole macro

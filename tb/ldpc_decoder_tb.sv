@@ -101,6 +101,7 @@ module ldpc_decoder_tb;
   int packets_checked = 0;
   int quiet_edges = 0;
   int pace_due = 0;
+  bit packet_open = 1'b0;
 
   // Failure report
   task automatic fail(input string message);
@@ -349,9 +350,12 @@ module ldpc_decoder_tb;
     offer_beat(beat);
   endtask
 
-  task automatic reset_design(input int next_index);
+  // The sender keeps offering the next beat of a packet that the reset cuts, and the first reset meets a busy
+  // channel too. Every other reset finds the channel idle, so no accepted beat resets the ingress on its way.
+  task automatic reset_design(input int next_index, input bit channel_busy);
     rst_n = 1'b0;
-    offer_junk(next_index);
+    if (channel_busy) offer_junk(next_index);
+    else idle_channel();
     repeat (reset_cycles) begin
       next_cycle();
       if (channel_taken) offer_junk(next_index);
@@ -386,6 +390,7 @@ module ldpc_decoder_tb;
 
     offer_beat(beat);
     do next_cycle(); while (!channel_taken);
+    packet_open = !beat[32];
   endtask
 
   // Stimulus
@@ -396,7 +401,7 @@ module ldpc_decoder_tb;
     settings_ready = 1'b1;
 
     for (int k = 0; k < segment_count; k++) begin
-      reset_design(stimulus_first[k]);
+      reset_design(stimulus_first[k], k == 0 || packet_open);
       for (int i = 0; i < stimulus_count[k]; i++) send_beat(stimulus_first[k] + i, i == 0);
       if (k < segment_count - 1) begin
         if (stimulus_count[k] > 0) idle_channel();

@@ -22,67 +22,67 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Pass limit 4 with every codeword converging in pass 2. The stop decision came at T + 5, the next codeword started at T + 6 and took 869 cycles, and the channel was throttled once slots filled.
      - Per-row syndrome flags give the stop decision at the end of T + 3. After pass 2 or later with a codeword waiting, its initializing sweep issues at T + 1 and is squashed if the codeword has not converged.
      - Bench ``passlimit4`` (interval checked at 864, and a codeword that needs a third pass so that the speculative sweep is squashed)
-     - Open until the bench passes
+     - Met: the run passes
    * - R2
      - Minor
      - The drain reads a word every cycle, but arbitration by the rule of one read and one write every two cycles halves the drain rate.
      - Access is arbitrated per macro, and the word interleave keeps every macro to one access a cycle.
      - Bench ``workload`` (129 beats in 129 cycles with the port ready) and the bit store's assertion of one request per macro per cycle
-     - Open until the bench passes
+     - Met: the run passes
    * - R3
      - Serious
      - From a random power-up state, gated drain flops keep ``tvalid`` and a beat count through reset, and a garbage beat repeats after it.
      - The internal reset is ORed into every clock-gate enable. Eight cycles cover both gate levels.
      - Bench ``reset_page`` from a random start state, and the four-state check that no control output is unknown after reset
-     - Open until the bench passes
+     - Met: the run passes
    * - R4
      - Serious
      - ``rst_n`` falls inside a cycle. An asynchronous reset with a synchronously reset ``tready`` flop loses the beat at the next edge.
      - ``rst_n`` is synchronized for assertion and release, and both port handshakes are ANDed with the registered reset.
      - Bench ``reset_page`` and ``reset_drain``, which fail on any handshake while the internal reset is asserted and access the port in the first cycle after release
-     - Open until the bench passes
+     - Met: the run passes
    * - R5
      - Serious
      - Reset in mid-page, then the rest of the page and the second soft page. The merge reads channel decisions that were never written. A long page overwrote word 0.
      - A malformed codeword is not decoded and is drained as 128 zero beats with error flags. Beats past the 288th are dropped. A soft page without a hard page opens such a codeword.
      - Bench ``malformed`` and ``reset_page`` against the model's exact output
-     - Open until the bench passes
+     - Met: the run passes
    * - R6
      - Minor
      - ``bm_axis_tuser`` repeated ``tlast``, so a cut packet merged with the next one.
      - ``bm_axis_tuser`` marks the first data beat of each codeword.
      - Bench ``reset_drain``, which checks that the next packet starts with ``tuser``
-     - Open until the bench passes
+     - Met: the run passes
    * - R7
      - Serious
      - Partial load runs the decoder a third of the time, so partial over full is at least i + (1 - i) x 0.34, which is 43.7% at an idle share i of 15%.
      - Idle is designed for 8% of full load. RVT by default, LVT where timing needs it, SLVT only where LVT fails. Port, configuration, status and load registers are gated.
-     - Power script at idle, partial and full load from the bench's activity
-     - Not yet measured
+     - Power check (``make check-power``) at idle, partial and full load from the bench's activity
+     - Met on route-02 (checks-01): standard cells at 4.1% idle and 39.7% partial, a margin of 0.3 points
    * - R8
      - Serious
      - Stage B needs 535 to 630 ps, and forming metric plus step after the metric adds a second carry chain (about 705 ps).
      - The budget is 630 ps after the scan flop's clock-to-output and setup. Metric and metric plus step each come from a carry-save tree and one prefix adder, formed in parallel.
      - Placed timing at SS, with the worst path of each loop stage in the placement run's record
-     - Open until placement
+     - Met: stages A to D at +34.5, +46.3, +72.3 and +122.4 ps placed (place-04), +18.6 ps routed (signoff-01)
    * - R9
      - Minor
      - The cell limit was read as a synthesis ceiling, but sign-off allows 1.5 times it.
      - The limits' ``cells`` is 100,000, twice the 50,000 estimate.
      - Cell count of the first synthesis
-     - Open until synthesis
+     - 41,945 cells and 10,594 flops (place-01), under the estimate
    * - R10
      - Minor
      - The macro Liberty charges 1.345 pJ per clock edge, so a free-running macro draws about 3.2 mW on top of the 3 mW that sign-off adds.
      - Each macro's clock is gated with its chip enable inside ``sram_64x256``. The grid is sized for Liberty power plus 3 mW a macro.
      - Sign-off's power and IR-drop checks
-     - Not yet run
+     - Met: macro clocks gated, drop 0.57% with 3 mW a macro added (signoff-01)
    * - S1
      - Serious
      - Partial load makes 1,280 macro accesses per 1,728 cycles against 1,568 per 864 at full load, 41% before leakage, so the macros alone miss 40%. With idle at 8%, standard cells meet it only if loading and draining take at most 8% of the full-load dynamic power.
-     - None yet. Packing the hard and first soft pages eight beats to a word would cut loading from 720 to 288 accesses and the macro ratio to 37%. It is held back until the power script measures the ratios, because it changes the memory plan.
-     - Power script at partial and full load, standard cells and macros together
-     - Open
+     - None yet. Packing the hard and first soft pages eight beats to a word would cut loading from 720 to 288 accesses. Scaled from checks-01 it brings the ratio with macros only to about 42.6%, since full load saves too and the macros leak the same, so it does not close the case alone and is not taken.
+     - Power check at partial and full load, standard cells and macros together
+     - Confirmed and open (checks-01): the macros run at 58% of their full-load power at partial load, leakage included, and standard cells and macros together at 43.2%
 
 The reviewers also traced these and found them sound: the four-stage loop with whole-row writes under the four-column
 rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between passes; that

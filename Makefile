@@ -41,7 +41,7 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 # Sign-off checks
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-bench

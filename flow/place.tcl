@@ -50,7 +50,8 @@ if {$first_stage eq ""} {
   error "no flop samples $RESET_PORT"
 }
 
-set buffer_master [$db findMaster $SCAN_OUT_BUFFER]
+set gate_master [$db findMaster $SCAN_OUT_GATE]
+set scan_enable_net [[$block findBTerm $SCAN_ENABLE_PORT] getNet]
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   set band [lrange $flops [expr {$chain * $flop_count / $SCAN_CHAINS}] [expr {($chain + 1) * $flop_count / $SCAN_CHAINS - 1}]]
   set half [expr {[llength $band] / 2}]
@@ -81,7 +82,9 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     [[lindex $order $i] findITerm SI] connect $net
   }
 
-  # scan output: the constant that synthesis left on the port gives way to a buffer from the last flop
+  # scan output: the constant that synthesis left on the port gives way to a gate from the last flop
+  # scan_en holds each scan output low in function, so that the port is known from reset on and does not toggle
+  # with the check array's data.
   set scan_out [$block findBTerm "$SCAN_OUT_PORT\[$chain\]"]
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
@@ -104,12 +107,13 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     set last_net [odb::dbNet_create $block "scan_chain_${chain}_end"]
     $last connect $last_net
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $last_net
-  [$buffer findITerm Y] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $last_net
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $out_net
   set box [[lindex $order end] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
 
   puts "Scan chain $chain: [llength $order] flops"
 }

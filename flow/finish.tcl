@@ -1,5 +1,6 @@
 # Finish: fill, supply connections, final checks, final database and DEF, then timing on extracted wires
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 set_thread_count $NUM_CORES
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -62,3 +63,6 @@ report_clock_skew -hold -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# worst path of each loop stage
+report_loop_stages $out/loop_stages.rpt

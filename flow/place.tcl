@@ -1,5 +1,6 @@
 # Placement: scan chains by location, timing-driven global placement, repairs and legal placement
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 set_thread_count $NUM_CORES
 
 foreach lib $SLOW_LIB_FILES {
@@ -157,17 +158,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
 # worst path of each loop stage
-set stage_report $out/loop_stages.rpt
-close [open $stage_report w]
-dict for {stage patterns} $LOOP_STAGES {
-  set ends [get_cells -quiet $patterns]
-  set channel [open $stage_report a]
-  puts $channel "Loop stage $stage: [llength $ends] cells end it"
-  close $channel
-  if {[llength $ends]} {
-    report_checks -path_delay max -to $ends -fields {fanout capacitance} -digits 1 >> $stage_report
-  }
-}
+report_loop_stages $out/loop_stages.rpt
 
 # congestion from a trial route, which is not saved
 global_route -allow_congestion -verbose

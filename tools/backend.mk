@@ -29,7 +29,7 @@ define backend_stage
 $(1): $($(1)_OUTPUT)
 
 $($(1)_DIR)/$(1).sha: $($(1)_INPUTS) FORCE
-	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(DETAILED_ROUTE_ARGS))
+	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/reports.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(DETAILED_ROUTE_ARGS))
 
 $($(1)_OUTPUT): $($(1)_DIR)/$(1).sha
 	@echo "layout stage $(1)"

@@ -18,7 +18,7 @@ define pnr_stage
 $(1): $(BUILD)/$(1)/$(TOP).odb
 
 $(BUILD)/$(1)/inputs.sha: $($(1)_INPUTS) FORCE
-	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS))
+	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/reports.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout stage $(1)"

@@ -19,13 +19,30 @@ directions = pin_directions(args.lef)
 drivers, loads = netlist.connections(directions)
 flop = re.compile(r"^(DFF|SDF)")
 buffer = re.compile(r"^(BUF|HB)")
-inverter = re.compile(r"^INV")
+inverter = re.compile(r"^(INV|CKINV)")
+and_gate = re.compile(r"^AND2")
 
 flops = {name for name, (cell, pins) in netlist.instances.items() if flop.match(cell)}
 outputs = sorted((port for port in netlist.ports if port.startswith("scan_out[")), key=lambda p: int(p[9:-1]))
 failures = []
 chained = []
 table = []
+
+
+def from_port(net, port):
+    # True where the net is the port, through buffers alone
+    for _ in range(len(netlist.instances)):
+        if net == port:
+            return True
+        if net not in drivers:
+            return False
+        name, pin = drivers[net]
+        cell, pins = netlist.instances[name]
+        if not buffer.match(cell):
+            return False
+        net = pins["A"]
+    return False
+
 
 # from each scan output back to its scan input
 for port in outputs:
@@ -43,6 +60,8 @@ for port in outputs:
             net = pins["A"]
         elif inverter.match(cell):
             inverters += 1
+            net = pins["A"]
+        elif and_gate.match(cell) and from_port(pins["B"], "scan_en"):
             net = pins["A"]
         elif name in flops and pin == "QN" and "SI" in pins:
             length += 1

@@ -52,6 +52,7 @@ if {$first_stage eq ""} {
 }
 
 set gate_master [$db findMaster $SCAN_OUT_GATE]
+set buffer_master [$db findMaster $SCAN_OUT_BUFFER]
 set scan_enable_net [[$block findBTerm $SCAN_ENABLE_PORT] getNet]
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   set band [lrange $flops [expr {$chain * $flop_count / $SCAN_CHAINS}] [expr {($chain + 1) * $flop_count / $SCAN_CHAINS - 1}]]
@@ -83,7 +84,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     [[lindex $order $i] findITerm SI] connect $net
   }
 
-  # scan output: the constant that synthesis left on the port gives way to a gate from the last flop
+  # scan output: the constant that synthesis left on the port gives way to a gate and a buffer from the last flop
   # scan_en holds each scan output low in function, so that the port is known from reset on and does not toggle
   # with the check array's data.
   set scan_out [$block findBTerm "$SCAN_OUT_PORT\[$chain\]"]
@@ -109,12 +110,18 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     $last connect $last_net
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $last_net
   [$gate findITerm B] connect $scan_enable_net
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
   set box [[lindex $order end] getBBox]
-  $gate setLocation [$box xMin] [$box yMin]
-  $gate setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+  }
 
   puts "Scan chain $chain: [llength $order] flops"
 }

@@ -1,25 +1,30 @@
-# Stages after placement: clock tree, routing and finish by laypnr, GDS by KLayout, hand-off views
+# Stages after placement: clock tree, routing, ECO and finish by laypnr, GDS by KLayout, hand-off views
 
 # laypnr's own options and steps, which the flow scripts take through these variables
 CTS_ARGS := -clone_clock_gates
 REPAIR_DESIGN_ARGS := -case_ports
 DETAILED_ROUTE_ARGS := -droute_time_limit 2400
 POST_DETAIL_ROUTE_TCL := tools/route_repair.tcl
+ECO_REPAIR_TCL := tools/eco_repair.tcl
 
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) NUM_CORES=$(THREADS) \
-	CTS_ARGS="$(CTS_ARGS)" REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL)
-BACKEND_STAGES := cts route finish
+	CTS_ARGS="$(CTS_ARGS)" REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) \
+	ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
+BACKEND_STAGES := cts route eco finish
 
 cts_INPUTS = $(BUILD)/place/$(TOP).odb constraints/func.sdc flow/corners.tcl
 route_INPUTS = $(BUILD)/cts/$(TOP).odb constraints/func.sdc flow/corners.tcl $(POST_DETAIL_ROUTE_TCL)
-finish_INPUTS = $(BUILD)/route/routed.odb constraints/func.sdc flow/corners.tcl
+eco_INPUTS = $(BUILD)/route/routed.odb constraints/func.sdc flow/corners.tcl $(ECO_REPAIR_TCL)
+finish_INPUTS = $(BUILD)/eco/routed.odb constraints/func.sdc flow/corners.tcl
 
 # The finish stage writes the final database beside the routed one.
 cts_DIR = $(BUILD)/cts
 route_DIR = $(BUILD)/route
+eco_DIR = $(BUILD)/eco
 finish_DIR = $(BUILD)/route
 cts_OUTPUT = $(BUILD)/cts/$(TOP).odb
 route_OUTPUT = $(BUILD)/route/routed.odb
+eco_OUTPUT = $(BUILD)/eco/routed.odb
 finish_OUTPUT = $(BUILD)/route/$(TOP).odb
 
 .PHONY: $(BACKEND_STAGES) gds views clock-report routed-image

@@ -31,6 +31,11 @@ route-01        GDS        5.9       0           4.3        0 (22%)             
 route-02        GDS        7.8       0           3.2        0 (23%)              0           8,929
 signoff-01      sign-off   18.6      0           3.7        0 (23%)              148         8,929
 route-03        GDS        12.5      0           3.7        0 (21%)              0           8,902
+route-04        GDS        not kept  not kept    not kept   not kept             0           not kept
+signoff-02      sign-off   8.5       0           1.1        not kept             0           8,836
+route-05        GDS        20.8      0           5.4        0 (23%)              0           8,832
+signoff-03      sign-off   25.6      0           -0.8       0 (23%)              0           8,735
+eco-01          GDS        20.9      0           8.1        0 (23%)              0           8,837
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
@@ -56,3 +61,9 @@ Records
 * ``route-02.rst``: every switching port gets a buffer and the scan enable its tree.
 * ``signoff-01.rst``: the first whole sign-off fails the design rule deck on the grid's M6 via pads.
 * ``route-03.rst``: six rows of cuts in the grid's M5 to M8 stacks clear those markers, at 0.09 points more drop.
+* ``signoff-02.rst``: route-04 takes the grid fix into the flow and gates the scan outputs with ``scan_en``; the
+  markers are gone, but the gated scan outputs lack a port buffer.
+* ``checks-01.rst``: the project's own checks on route-02, with the power ratios and the unknown scan outputs.
+* ``checks-02.rst``: every own check passes on route-05, with partial load at 39.6% in standard cells.
+* ``signoff-03.rst``: route-05 buffers the gated scan outputs; a slew miss on the scan enable's tree and a
+  0.8 ps hold miss remain, which the ECO stage (eco-01) mends.

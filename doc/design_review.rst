@@ -34,7 +34,7 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - From a random power-up state, gated drain flops keep ``tvalid`` and a beat count through reset, and a garbage beat repeats after it.
      - The internal reset is ORed into every clock-gate enable. Eight cycles cover both gate levels.
      - Bench ``reset_page`` from a random start state, and the four-state check that no control output is unknown after reset
-     - Met: the run passes
+     - Met: the run passes from random starts, and the four-state check passes on the RTL and the routed netlist (checks-02)
    * - R4
      - Serious
      - ``rst_n`` falls inside a cycle. An asynchronous reset with a synchronously reset ``tready`` flop loses the beat at the next edge.
@@ -58,13 +58,13 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Partial load runs the decoder a third of the time, so partial over full is at least i + (1 - i) x 0.34, which is 43.7% at an idle share i of 15%.
      - Idle is designed for 8% of full load. RVT by default, LVT where timing needs it, SLVT only where LVT fails. Port, configuration, status and load registers are gated.
      - Power check (``make check-power``) at idle, partial and full load from the bench's activity
-     - Met on route-02 (checks-01): standard cells at 4.1% idle and 39.7% partial, a margin of 0.3 points
+     - Met on route-05 (checks-02): standard cells at 4.1% idle and 39.6% partial, a margin of 0.4 points
    * - R8
      - Serious
      - Stage B needs 535 to 630 ps, and forming metric plus step after the metric adds a second carry chain (about 705 ps).
      - The budget is 630 ps after the scan flop's clock-to-output and setup. Metric and metric plus step each come from a carry-save tree and one prefix adder, formed in parallel.
      - Placed timing at SS, with the worst path of each loop stage in the placement run's record
-     - Met: stages A to D at +34.5, +46.3, +72.3 and +122.4 ps placed (place-04), +18.6 ps routed (signoff-01)
+     - Met: stages A to D at +42.9, +25.9, +41.5 and +61.5 ps routed on the router's extraction (eco-01)
    * - R9
      - Minor
      - The cell limit was read as a synthesis ceiling, but sign-off allows 1.5 times it.
@@ -82,7 +82,7 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Partial load makes 1,280 macro accesses per 1,728 cycles against 1,568 per 864 at full load, 41% before leakage, so the macros alone miss 40%. With idle at 8%, standard cells meet it only if loading and draining take at most 8% of the full-load dynamic power.
      - None yet. Packing the hard and first soft pages eight beats to a word would cut loading from 720 to 288 accesses. Scaled from checks-01 it brings the ratio with macros only to about 42.6%, since full load saves too and the macros leak the same, so it does not close the case alone and is not taken.
      - Power check at partial and full load, standard cells and macros together
-     - Confirmed and open (checks-01): the macros run at 58% of their full-load power at partial load, leakage included, and standard cells and macros together at 43.2%
+     - Confirmed and open (checks-02): the macros run at 58% of their full-load power at partial load, leakage included, and standard cells and macros together at 43.2%
 
 The reviewers also traced these and found them sound: the four-stage loop with whole-row writes under the four-column
 rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between passes; that

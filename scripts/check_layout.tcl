@@ -219,6 +219,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan chains, traced from each scan input through buffers and inverters to its scan output
+# A chain's last flop reaches its port through an AND gate that scan_en holds low in function.
 proc repeater {master} {
   set name [$master getName]
   if {![info exists ::repeaters($name)]} {
@@ -226,6 +227,37 @@ proc repeater {master} {
     set ::repeaters($name) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
   }
   return $::repeaters($name)
+}
+proc from_port {net port} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![repeater [$driver getMaster]]} {
+      return 0
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return 0
+}
+proc scan_out_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![string match AND2* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  return [from_port [[$inst findITerm B] getNet] $::SCAN_ENABLE_PORT]
 }
 proc loads {net} {
   set found {}
@@ -239,7 +271,7 @@ proc loads {net} {
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {[repeater [[$iterm getInst] getMaster]]} {
+    if {[repeater [[$iterm getInst] getMaster]] || [scan_out_gate $iterm]} {
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal]} {
           lappend found {*}[loads [$output getNet]]

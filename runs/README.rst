@@ -36,6 +36,8 @@ signoff-02      sign-off   8.5       0           1.1        not kept            
 route-05        GDS        20.8      0           5.4        0 (23%)              0           8,832
 signoff-03      sign-off   25.6      0           -0.8       0 (23%)              0           8,735
 eco-01          GDS        20.9      0           8.1        0 (23%)              0           8,837
+eco-02          GDS        20.9      0           8.1        0 (23%)              0           8,837
+signoff-05      sign-off   25.6      0           1.2        0 (23%)              0           8,739
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
@@ -66,4 +68,5 @@ Records
 * ``checks-01.rst``: the project's own checks on route-02, with the power ratios and the unknown scan outputs.
 * ``checks-02.rst``: every own check passes on route-05, with partial load at 39.6% in standard cells.
 * ``signoff-03.rst``: route-05 buffers the gated scan outputs; a slew miss on the scan enable's tree and a
-  0.8 ps hold miss remain, which the ECO stage (eco-01) mends.
+  0.8 ps hold miss remain, which the ECO stage mends.
+* ``signoff-05.rst``: the ECO round times the scan enable's tree as a signal (eco-02), and the whole sign-off passes.

@@ -288,3 +288,11 @@ self-checking bench in ``tb/`` drives them and compares the output packets with 
 The bench has at most 12 runs within 40 seconds under Verilator. The workload run sends codewords back to back at
 two passes and prints ``FIGURE codeword_cycles N``, the steady-state interval between status beats, which must not
 exceed 864.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f6d5f33`` of 2026-12-23. On that RTL every bench run matches the model, the runs
+together reach 100% of lines and 99.6% of branches, the mutant bars are met, and the routed layout passes sign-off
+(``runs/signoff-05.rst``). A later change to ``rtl/`` must name in its commit message the report, review finding or
+failing test that calls for it.

@@ -13,7 +13,7 @@ They follow the netlist, so the next synthesis moves them a little.
 
 .. figure:: layout.png
 
-   The routed design (run route-02), with its signal wires and without the power grid. The macros at the bottom
+   The routed design (run eco-02), with its signal wires and without the power grid. The macros at the bottom
    lie under the wires that leave their pin channels on M5 to M7. In the band, the check array is green, the flip
    unit yellow, the bit store cyan, the load unit magenta, the ingress red, the drain dark green and the egress
    dark magenta. Only registers keep their unit's name after synthesis, so the grey cells are unnamed logic.

@@ -38,6 +38,7 @@ signoff-03      sign-off   25.6      0           -0.8       0 (23%)             
 eco-01          GDS        20.9      0           8.1        0 (23%)              0           8,837
 eco-02          GDS        20.9      0           8.1        0 (23%)              0           8,837
 signoff-05      sign-off   25.6      0           1.2        0 (23%)              0           8,739
+signoff-06      sign-off   25.6      0           1.2        0 (23%)              0           8,739
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
@@ -70,3 +71,4 @@ Records
 * ``signoff-03.rst``: route-05 buffers the gated scan outputs; a slew miss on the scan enable's tree and a
   0.8 ps hold miss remain, which the ECO stage mends.
 * ``signoff-05.rst``: the ECO round times the scan enable's tree as a signal (eco-02), and the whole sign-off passes.
+* ``signoff-06.rst``: ``make signoff`` from a clean checkout rebuilds the same layout and passes, own checks included.

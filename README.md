@@ -8,7 +8,7 @@ three codeword slots, so that loading, decoding and draining overlap.
 
 ![Routed layout](doc/layout.png)
 
-The installed sign-off command gives **SIGNOFF PASS** on the routed layout (run signoff-05). One item stays open
+The installed sign-off command gives **SIGNOFF PASS** on the routed layout, also from a clean checkout with `make signoff` (runs signoff-05 and signoff-06). One item stays open
 in `signoff/pending`: with the macros counted, partial load takes 43.2% of full-load power, against 40%. Standard cells
 alone take 39.6%, which is how the plan budgets it. The RTL is frozen at commit `f6d5f33`.
 

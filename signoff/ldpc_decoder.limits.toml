@@ -45,3 +45,9 @@ output_ns = [0.0, 0.375]
 [[goal]]
 figure = "bench_codeword_cycles"
 max = 864
+
+# Outline, fixed at RTL freeze: the 4:1 die that 52% starting utilization gives the frozen netlist
+# (cells at scan size, taps and nine macros), 43,668 um2 as built.
+[[goal]]
+figure = "die_area_um2"
+max = 43700

@@ -8,8 +8,8 @@ band, and leave through the drain and egress on the north edge. Clock, reset and
 The scripts in ``flow/`` build this floorplan from the synthesized netlist, one stage each (floorplan, scan,
 grid, place), and ``scripts/check_layout.tcl`` holds the placed design to it.
 
-The figures below are those of run place-04, on the first synthesized netlist (41,945 cells, 10,594 flops).
-They follow the netlist, so the next synthesis moves them a little.
+The outline was sized once, for the netlist frozen with the RTL, and is now fixed. The other figures below are
+those of run place-04, on the first synthesized netlist (41,945 cells, 10,594 flops).
 
 .. figure:: layout.png
 
@@ -21,27 +21,27 @@ They follow the netlist, so the next synthesis moves them a little.
 Outline
 -------
 
-The core is a 4:1 rectangle sized for 52% utilization, counting cells, taps and macros. The floorplan stage sums
-the cell area of the netlist with every flop at the size of its scan twin, because the scan stage swaps them right
-after, and adds the macros and the taps that the outline will need.
+The core is a 4:1 rectangle that was sized for 52% utilization on the netlist frozen with the RTL, counting
+cells, taps and macros. That sum took every flop at the size of its scan twin, because the scan stage swaps them
+right after the floorplan, and added the macros and the taps that the outline needs. The result is kept as fixed
+figures in ``flow/settings.tcl`` (``CORE_SITES`` and ``CORE_ROWS``), so a later netlist is placed in the same die
+and its utilization rises with any cells it adds. The layout check fails on any other core or on a die over
+43,700 um2.
 
 =======================================  =================
 Item                                     Value
 =======================================  =================
-Cells, flops at scan size                7,287 um2
+Cells of the frozen netlist, scan size   7,496 um2
 Macros, 9 x 33.25 x 46.8 um              14,005 um2
-Taps and end caps, 3,330 cells           97 um2
-Core at 52%                              41,028 um2
-Core, 7,504 sites by 375 rows            405.22 x 101.25 um
+Core, 7,541 sites by 377 rows            407.214 x 101.79 um
 Margin on each side                      2.16 um
-Die                                      409.54 x 105.57 um
-Utilization after the scan swap          52.1%
-Utilization after placement              53.5%
+Die                                      411.534 x 106.11 um
+Die area                                 43,668 um2
 =======================================  =================
 
-The width is the square root of four times the core area, rounded to whole sites, and the height a quarter of
-it, rounded to whole rows. The margin of 2.16 um is 8 rows, 40 sites and 45 M4 tracks at once. The macros sit
-flush with the core, so their pins, at 48 nm steps on M4 from the macro's origin, land on the M4 tracks.
+The width came from the square root of four times the core area, rounded to whole sites, and the height from a
+quarter of it, rounded to whole rows. The margin of 2.16 um is 8 rows, 40 sites and 45 M4 tracks at once. The
+macros sit flush with the core, so their pins, at 48 nm steps on M4 from the macro's origin, land on the M4 tracks.
 
 Macro row
 ---------
@@ -57,16 +57,16 @@ Macro                          Orientation   x (um)        Pins face
 =============================  ============  ============  ===============
 ``g_macro[0]``                 MY            2.16          channel 1
 ``g_macro[1]``                 R0            45.41         channel 1
-``g_macro[2]``                 MY            92.66         channel 2
-``g_macro[3]``                 R0            135.92        channel 2
-``g_macro[4]``                 MY            183.17        channel 3
-``g_macro[5]``                 R0            226.37        channel 3
-``g_macro[6]``                 MY            273.62        channel 4
-``g_macro[7]``                 R0            316.87        channel 4
-``g_macro[8]``                 MY            364.12        channel 5
+``g_macro[2]``                 MY            93.15         channel 2
+``g_macro[3]``                 R0            136.40        channel 2
+``g_macro[4]``                 MY            184.14        channel 3
+``g_macro[5]``                 R0            227.39        channel 3
+``g_macro[6]``                 MY            275.13        channel 4
+``g_macro[7]``                 R0            318.38        channel 4
+``g_macro[8]``                 MY            366.12        channel 5
 =============================  ============  ============  ===============
 
-The row needs 9 x 33.25 + 5 x 10 = 349.25 um of the 405.22 um core, which leaves four gaps of 13.99 um. All
+The row needs 9 x 33.25 + 5 x 10 = 349.25 um of the 407.214 um core, which leaves four gaps of about 14.5 um. All
 macros stand on the south core edge (y = 2.16 um) and reach up to 48.96 um. Macros 3s to 3s + 2 form slot s, so
 each slot's three macros lie next to each other.
 

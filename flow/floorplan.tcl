@@ -39,25 +39,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# core size at the starting utilization
-# Taps stand only in the rows above the macro row and depend on the outline, so the size is found in a few rounds.
+# outline frozen at RTL freeze
+# The core was sized once, for the frozen netlist at the starting utilization, and later netlists are placed in the
+# same outline, so their utilization rises with any cells they add.
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set tap_master [$db findMaster $TAP_CELL_NAME]
-set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set tap_cells 0
-for {set round 0} {$round < 4} {incr round} {
-  set core_area [expr {($cell_area + $macro_area + $tap_cells * $tap_area) / ($CORE_UTILIZATION / 100.0)}]
-  set core_width [expr {round(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width) * $site_width}]
-  set core_height [expr {round($core_width * $CORE_ASPECT_RATIO / $row_height) * $row_height}]
-  set band_rows [expr {int(($core_height - $macro_height - $MACRO_ROWS_HALO_Y) / $row_height)}]
-  set tap_cells [expr {$band_rows * (int($core_width / (2 * $TAPCELL_DISTANCE)) + 2)}]
-}
+set core_width [expr {$CORE_SITES * $site_width}]
+set core_height [expr {$CORE_ROWS * $row_height}]
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-        $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.2f um, die %.3f x %.2f um (%.0f um2),\
+  %.1f%% of the core before taps" $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
@@ -135,6 +129,7 @@ foreach channel $channels {
 tapcell -distance $TAPCELL_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME \
   -halo_width_x $MACRO_ROWS_HALO_X -halo_width_y $MACRO_ROWS_HALO_Y
 
+set tap_master [$db findMaster $TAP_CELL_NAME]
 set gap_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -33,8 +33,11 @@ set PLACE_SITE asap7sc7p5t
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # floorplan
+# The outline is the one that 52% starting utilization gave the frozen netlist at 4:1, kept as fixed figures.
 set CORE_UTILIZATION 52.0
 set CORE_ASPECT_RATIO 0.25
+set CORE_SITES 7541
+set CORE_ROWS 377
 # 2.16 um is a whole number of rows, sites and M4 tracks, so the macros that are flush with the core sit on track
 set CORE_MARGIN 2.16
 set MACRO_CHANNEL 10.0
@@ -68,6 +71,7 @@ set SCAN_CHAINS 40
 set SCAN_CHAIN_LENGTH_MAX 400
 set SCAN_OUT_GATE AND2x2_ASAP7_75t_R
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
+set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_R
 set TIE_CELL_PATTERN TIE*
 set RESET_PORT rst_n
 

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 # targets
 set TARGET_UTILIZATION 52.0
 set TARGET_ASPECT_RATIO 4.0
+set TARGET_DIE_AREA 43700.0
+set TARGET_CORE {407.214 101.79}
 set TARGET_MACROS 9
 set TARGET_CHAINS 40
 set TARGET_CHAIN_LENGTH 400
@@ -56,6 +58,10 @@ check settings/pin_sides [expr {[dict get $TARGET_SIDES south] eq $PINS_SOUTH &&
   "south $PINS_SOUTH, north $PINS_NORTH, west $PINS_WEST_CONTROL $PINS_WEST_SCAN"
 
 # outline
+set die_area [expr {[$die dx] * [$die dy] / $dbu / $dbu}]
+check outline/frozen [expr {abs($core_width - [lindex $TARGET_CORE 0]) < 0.001 && abs($core_height - [lindex $TARGET_CORE 1]) < 0.001}] \
+  [format "core %.3f x %.3f um, frozen at %.3f x %.3f um" $core_width $core_height {*}$TARGET_CORE]
+check outline/die_area [expr {$die_area <= $TARGET_DIE_AREA}] [format "%.0f um2, at most %.0f um2" $die_area $TARGET_DIE_AREA]
 check outline/aspect_ratio [expr {abs($core_width / $core_height - $TARGET_ASPECT_RATIO) < 0.02}] \
   [format "core %.2f x %.2f um" $core_width $core_height]
 
@@ -83,8 +89,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 if {$unplaced} {
-  check utilization [expr {abs($utilization - $TARGET_UTILIZATION) <= 0.5}] \
-    [format "%.2f %% before placement, target %.1f %%" $utilization $TARGET_UTILIZATION]
+  check utilization [expr {$utilization >= $TARGET_UTILIZATION - 0.5 && $utilization <= $PLACE_UTILIZATION_MAX}] \
+    [format "%.2f %% before placement in the frozen outline, from %.1f %% at freeze, at most %.1f %%" $utilization \
+     $TARGET_UTILIZATION $PLACE_UTILIZATION_MAX]
 } else {
   check utilization [expr {$utilization >= $TARGET_UTILIZATION - 0.5 && $utilization <= $PLACE_UTILIZATION_MAX}] \
     [format "%.2f %% placed, from %.1f %% at the start, at most %.1f %%" $utilization $TARGET_UTILIZATION $PLACE_UTILIZATION_MAX]

@@ -58,6 +58,10 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# scan_en is constant here, so these bounds only count where a flow step lifts the case analysis to repair its tree.
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
 # Reset
 # rst_n is asynchronous to clk and enters only the first stage of the reset synchronizer. Its wire is held to one
 # functional period, and its hold check is dropped because the second stage filters any late capture.

@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Mode
-# Every flop takes its scan input, the clock gates stay open and the macros' chip enables are held low.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode holds the macros' chip enables low. scan_en is left free and timed as a tester input below, so the
+# setup and hold of its tree to every scan flop and clock gate are checked in this mode.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -37,9 +37,10 @@ if {[info exists synthesis_port_clock]} {
 }
 
 # Tester ports
-# The tester drives and samples every data port, scan and functional, a fifth of the period from the edge.
+# The tester drives and samples every data port, scan and functional, and scan_en, a fifth of the period from the
+# edge.
 set tester_budget [expr {0.2 * $period}]
-set tester_in [get_ports {scan_in[*] ch_axis_tvalid ch_axis_tdata[*] ch_axis_tuser[*] ch_axis_tlast bm_axis_tready}]
+set tester_in [get_ports {scan_en scan_in[*] ch_axis_tvalid ch_axis_tdata[*] ch_axis_tuser[*] ch_axis_tlast bm_axis_tready}]
 set tester_out [get_ports {scan_out[*] ch_axis_tready bm_axis_tvalid bm_axis_tdata[*] bm_axis_tuser bm_axis_tlast}]
 set_input_delay {*}$outside -max $tester_budget $tester_in
 set_input_delay {*}$outside -min 0 $tester_in

@@ -67,8 +67,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# REPAIR_DESIGN_ARGS can take the nets of ports under case analysis into the repair. scan_en is held in both
-# modes, but it drives every scan flop and clock gate and needs its buffer tree all the same.
+# REPAIR_DESIGN_ARGS can take the nets of ports under case analysis into the repair. scan_en is held in
+# function, but it drives every scan flop and clock gate and needs its buffer tree all the same.
 set repair_design_args [expr {[info exists ::env(REPAIR_DESIGN_ARGS)] ? $::env(REPAIR_DESIGN_ARGS) : ""}]
 repair_design {*}$repair_design_args
 repair_timing -setup -skip_pin_swap

@@ -125,6 +125,22 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 
   puts "Scan chain $chain: [llength $order] flops"
 }
+
+# scan enable port buffer
+# Sign-off times scan_en in shift and wants a buffer between the port and its logic. The functional constraints
+# hold the port constant, so the repairs would not add one.
+set enable_buffer [odb::dbInst_create $block [$db findMaster $SCAN_ENABLE_BUFFER] scan_enable_buffer]
+set enable_loads [$scan_enable_net getITerms]
+set enable_tree [odb::dbNet_create $block scan_enable_tree]
+foreach iterm $enable_loads {
+  $iterm disconnect
+  $iterm connect $enable_tree
+}
+[$enable_buffer findITerm A] connect $scan_enable_net
+[$enable_buffer findITerm Y] connect $enable_tree
+set pin_box [[lindex [[$block findBTerm $SCAN_ENABLE_PORT] getBPins] 0] getBBox]
+$enable_buffer setLocation [expr {[$pin_box xMax] + $dbu}] [$pin_box yMin]
+$enable_buffer setPlacementStatus PLACED
 global_connect
 
 # timing-driven placement from the first placement

@@ -42,17 +42,29 @@ foreach {load activity} $::env(POWER_ACTIVITY) {
 set full $::env(POWER_FULL)
 set added [expr {$::env(POWER_MACRO_MW) * $macros}]
 set failures 0
-foreach {load limit} $::env(POWER_LIMITS) {
+foreach {load limit basis} $::env(POWER_LIMITS) {
   set cells [expr {100.0 * [dict get $power $load cells] / [dict get $power $full cells]}]
   set with_macros [expr {100.0 * ([dict get $power $load cells] + [dict get $power $load macros]) /
                          ([dict get $power $full cells] + [dict get $power $full macros])}]
   set with_added [expr {100.0 * ([dict get $power $load cells] + [dict get $power $load macros] + $added) /
                         ([dict get $power $full cells] + [dict get $power $full macros] + $added)}]
-  set verdict [expr {$cells <= $limit ? "PASS" : "FAIL"}]
-  if {$cells > $limit} {
+  switch -- $basis {
+    cells {
+      set judged $cells
+      set text [format "%.1f%% of %s in standard cells (at most %g%%), %.1f%% with the macros" $cells $full $limit $with_macros]
+    }
+    whole {
+      set judged $with_macros
+      set text [format "%.1f%% of %s with the macros (at most %g%%), %.1f%% in standard cells" $with_macros $full $limit $cells]
+    }
+    default {
+      error "power limit of $load has basis '$basis', not cells or whole"
+    }
+  }
+  set verdict [expr {$judged <= $limit ? "PASS" : "FAIL"}]
+  if {$judged > $limit} {
     incr failures
   }
-  puts [format "%s power_%s_ratio %.1f%% of %s in standard cells (at most %g%%), %.1f%% with the macros,\
-    %.1f%% with %.1f mW added for the macros" $verdict $load $cells $full $limit $with_macros $with_added $added]
+  puts [format "%s power_%s_ratio %s, %.1f%% with %.1f mW added for the macros" $verdict $load $text $with_added $added]
 }
 exit [expr {$failures ? 1 : 0}]

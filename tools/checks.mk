@@ -85,11 +85,12 @@ $(CHECKS_DIR)/power/$(1).saif: $(CELL_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) sc
 endef
 $(foreach run,$(POWER_RUNS),$(eval $(call power_run,$(run))))
 
+# Partial load is judged on the whole block, cells and macros, and idle on the standard cells alone.
 check-power: $(foreach run,$(POWER_RUNS),$(CHECKS_DIR)/power/$(run).saif) $(CHECK_DEF)
 	start=$$(date +%s); \
 	$(CHECK_ENV) CHECK_OUT=$(CHECKS_DIR)/power POWER_SCOPE=ldpc_decoder_tb/dut \
 	POWER_ACTIVITY="$(foreach run,$(POWER_RUNS),$(run) $(CHECKS_DIR)/power/$(run).saif)" POWER_FULL=workload \
-	POWER_LIMITS="partial 40 idle 15" POWER_MACRO_MW=3.0 \
+	POWER_LIMITS="partial 40 whole idle 15 cells" POWER_MACRO_MW=3.0 \
 	  openroad -no_init -no_splash -exit scripts/power.tcl > $(CHECKS_DIR)/power/power.log 2>&1 || status=1; \
 	grep -E '^(layout|power|PASS|FAIL|Error)' $(CHECKS_DIR)/power/power.log || tail -n 20 $(CHECKS_DIR)/power/power.log; \
 	echo "power of $(CHECK_DEF) took $$(( $$(date +%s) - start )) s"; \

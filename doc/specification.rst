@@ -277,6 +277,36 @@ has a gate per block row and the pipeline registers a gate per stage. At least 9
 Operand isolation comes from these gated registers. The row selects, shifts and stage registers hold their values in
 idle and converged cycles, so the rotators and metric adders see no change, and no gate is added to the loop.
 
+Size
+----
+
+``LANES`` is 32, one block column per cycle. The first synthesis at that size gave 41,945 cells and 10,594 flops
+(run place-01), against the 50,000 cells that were planned. We keep 32 lanes and do not take 64. At 32 lanes an
+initializing sweep and two passes already take the channel's 864 cycles per codeword, so more lanes would not raise
+the block's throughput. At 64 lanes two columns issue per cycle, so eight columns share the four-stage check-update
+loop, and no base matrix can keep eight consecutive columns in different block rows of a group without 4-cycles in
+every pair of groups. The planned size is therefore corrected to that of the frozen netlist, 43,152 synthesized cells
+and 10,672 flops (runs route-02 and signoff-05), and the outline was fixed from it, as the floorplan document
+describes.
+
+Power
+-----
+
+Power is measured at SS on the routed layout, from the activity of three bench runs in their steady state. The
+workload run sends codewords back to back at two passes (full load), the partial run one codeword per 1,728 cycles
+that converges in pass 1, and the idle run nothing for several thousand cycles after its traffic.
+
+==============  ======================================================  ==========
+Load            Ratio to full load                                      Limit
+==============  ======================================================  ==========
+Idle            Standard cells only, over full load's standard cells    15%
+Partial         Standard cells and macros, over the same at full load   40%
+==============  ======================================================  ==========
+
+The idle limit names standard-cell power and the partial limit does not, so partial load counts the block's whole
+power, macros included. The 3 mW per macro that sign-off adds for the power grid is an allowance for the static drop
+and is kept out of both ratios. The macro's Liberty view is typical only, so its share is an estimate.
+
 Verification
 ------------
 

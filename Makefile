@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix clean FORCE
+.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix unit-image clean FORCE
 
 all: synth
 
@@ -59,6 +59,13 @@ OWN_CHECKS += threshold-mix
 
 threshold-mix: $(FINAL_DEF)
 	python3 scripts/threshold_mix.py $(FINAL_DEF)
+
+# Layout picture with the cells coloured by unit
+UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+
+unit-image: $(FINAL_DEF) $(BUILD)/route/$(TOP).v
+	$(PYTHON_EXE) scripts/unit_picture.py $^ --lef $(UNIT_IMAGE_LEFS) --output doc/layout.png
 
 # Whole run to GDS, then the sign-off command and the project's own checks
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)

@@ -6,7 +6,10 @@ initializing sweep and up to a programmed number of flip passes, and returns the
 64-bit AXI4-Stream port. It is hardened as one flat block in ASAP7 at 1.2 GHz, with nine 64x256 SRAM macros holding
 three codeword slots, so that loading, decoding and draining overlap.
 
-![Routed layout](doc/layout.png)
+![Routed layout by unit](doc/layout.png)
+
+The picture shows the routed layout of run eco-02 without its wires, with every standard cell in the colour of its
+unit and the nine SRAM macros along the south edge.
 
 The installed sign-off command gives **SIGNOFF PASS** on the routed layout, also from a clean checkout with `make signoff` (runs signoff-05 and signoff-06). One item stays open
 in `signoff/pending`: with the macros counted, partial load takes 43.2% of full-load power, against 40%. Standard cells

@@ -105,8 +105,8 @@ $(VIEW_DIR)/views.done: $(VIEW_DIR)/views.sha
 	ls $(VIEW_FILES) > /dev/null
 	touch $@
 
-# Picture of the routed design
+# Picture of the routed design with its wires
 routed-image: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png IMAGE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout_routed.png IMAGE_WIDTH=800 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/route/layout_image.log 2>&1 || \
 		{ tail -20 $(BUILD)/route/layout_image.log; exit 1; }

@@ -32,7 +32,7 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(BUILD)/place/$(TOP).odb ;
 
 # Picture of the placed design
 layout-image: $(PLACE_DEF)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) LAYOUT_IMAGE=doc/layout.png IMAGE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DEF) LAYOUT_IMAGE=$(BUILD)/place/layout.png IMAGE_WIDTH=800 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/place/layout_image.log 2>&1 || \
 		{ tail -20 $(BUILD)/place/layout_image.log; exit 1; }
 

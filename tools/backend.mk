@@ -87,7 +87,7 @@ VIEW_CORNERS := slow:SS fast:FF
 VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc \
 	$(foreach corner,slow fast,$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef)
 
-views: $(VIEW_DIR)/views.done
+views: $(VIEW_DIR)/views.done check-views
 
 $(VIEW_DIR)/views.sha: $(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl constraints/func.sdc flow/corners.tcl FORCE
 	@$(call stamp,$@,$(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc,$(shell laypnr -version) $(VIEW_CORNERS))
@@ -104,6 +104,39 @@ $(VIEW_DIR)/views.done: $(VIEW_DIR)/views.sha
 	cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
 	ls $(VIEW_FILES) > /dev/null
 	touch $@
+
+# Hand-off views read back: abstract and netlist by laypnr, each Liberty view against flat timing of the netlist and
+# SPEF by sta, one session each, and the GDS by KLayout
+VIEW_CHECK_DIR ?= $(BUILD)/views-check
+VIEW_CHECK_TOLERANCE := 5
+VIEW_CHECK_EXEMPT := "rst_n=asynchronous input, bound by set_max_delay -ignore_clock_latency"
+VIEW_CHECK_ENV = VIEW_CHECK_NETLIST=$(VIEW_DIR)/$(TOP).v VIEW_CHECK_SDC=$(VIEW_CHECK_DIR)/clock_port.sdc FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: check-views
+check-views: $(VIEW_DIR)/views.done
+	rm -rf $(VIEW_CHECK_DIR)
+	mkdir -p $(VIEW_CHECK_DIR)
+	python3 scripts/view_check.py prepare --sdc $(VIEW_DIR)/$(TOP).sdc --output $(VIEW_CHECK_DIR)/clock_port.sdc $(VIEW_FILES)
+	status=0; \
+	VIEW_CHECK_LEF=$(VIEW_DIR)/$(TOP).lef VIEW_CHECK_DEF=$(FINAL_DEF) VIEW_CHECK_REPORT=$(VIEW_CHECK_DIR)/abstract.rpt \
+	  $(VIEW_CHECK_ENV) laypnr -exit scripts/view_check_abstract.tcl > $(VIEW_CHECK_DIR)/abstract.log 2>&1 || \
+	  { tail -5 $(VIEW_CHECK_DIR)/abstract.log; status=1; }; \
+	for corner in $(VIEW_CORNERS); do \
+	  name=$${corner%:*}; \
+	  VIEW_CHECK_ROLE=flat VIEW_CHECK_CORNER=$$name VIEW_CHECK_PROCESS=$${corner#*:} \
+	    VIEW_CHECK_SPEF=$(VIEW_DIR)/$(TOP)_$$name.spef VIEW_CHECK_REPORT=$(VIEW_CHECK_DIR)/flat_$$name.rpt \
+	    $(VIEW_CHECK_ENV) sta -no_splash -threads $(THREADS) -exit scripts/view_check_timing.tcl \
+	    > $(VIEW_CHECK_DIR)/flat_$$name.log 2>&1 || { tail -5 $(VIEW_CHECK_DIR)/flat_$$name.log; status=1; }; \
+	  VIEW_CHECK_ROLE=model VIEW_CHECK_CORNER=$$name VIEW_CHECK_PROCESS=$${corner#*:} \
+	    VIEW_CHECK_LIBERTY=$(VIEW_DIR)/$(TOP)_$$name.lib VIEW_CHECK_REPORT=$(VIEW_CHECK_DIR)/model_$$name.rpt \
+	    $(VIEW_CHECK_ENV) sta -no_splash -threads $(THREADS) -exit scripts/view_check_timing.tcl \
+	    > $(VIEW_CHECK_DIR)/model_$$name.log 2>&1 || { tail -5 $(VIEW_CHECK_DIR)/model_$$name.log; status=1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/view_check_gds.py $(VIEW_DIR)/$(TOP).gds --top $(TOP) --report $(VIEW_CHECK_DIR)/gds.rpt \
+	  > $(VIEW_CHECK_DIR)/gds.log 2>&1 || { tail -5 $(VIEW_CHECK_DIR)/gds.log; status=1; }; \
+	python3 scripts/view_check.py compare $(VIEW_CHECK_DIR) --top $(TOP) --tolerance $(VIEW_CHECK_TOLERANCE) \
+	  --latency-exempt $(VIEW_CHECK_EXEMPT) || status=1; \
+	exit $$status
 
 # Picture of the routed design with its wires
 routed-image: $(FINAL_DEF)

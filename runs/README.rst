@@ -72,3 +72,5 @@ Records
   0.8 ps hold miss remain, which the ECO stage mends.
 * ``signoff-05.rst``: the ECO round times the scan enable's tree as a signal (eco-02), and the whole sign-off passes.
 * ``signoff-06.rst``: ``make signoff`` from a clean checkout rebuilds the same layout and passes, own checks included.
+* ``bench-01.rst``: checks of the clock gates bound inside the design catch five more mutants but fail the design
+  check, so the bench stays as it was and its seven survivors are listed with their reasons.

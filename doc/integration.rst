@@ -1,0 +1,264 @@
+Integration of ldpc_decoder
+===========================
+
+``ldpc_decoder`` is hardened as one flat block for one NAND channel of the controller, placed between the channel
+sequencer on its south edge and the buffer manager on its north edge. It is handed over as GDS, an abstract LEF,
+Liberty views at SS and FF, a netlist, SPEF at both corners and the functional SDC, all written by ``make views``
+into ``build/views/`` from the signed-off layout (run eco-02, signed off in signoff-05 and rebuilt from a clean
+checkout in signoff-06). Each figure below names the run that made it. The records are in ``runs/``.
+
+Outline
+-------
+
+The block is a 4:1 rectangle whose origin is its lower left corner. The abstract obstructs M1 to M9 over the whole
+outline, so chip wires cross the block only above M9.
+
+=====================================  ==========================  ===========================
+Item                                   Value                       Run
+=====================================  ==========================  ===========================
+Die, from the abstract and the DEF     411.534 x 106.110 um        views-01
+Die area                               43,668 um2                  signoff-05
+Core                                   407.214 x 101.790 um        signoff-05
+Core margin on each side               2.16 um                     signoff-05
+Macro class in the abstract            ``BLOCK``                   views-01
+Obstructions in the abstract           M1 to M9, whole outline     views-01
+=====================================  ==========================  ===========================
+
+Pins
+----
+
+Signal pins are 0.024 um wide and reach 0.084 um into the outline from its edge. The table gives each group's edge,
+layer and span, measured along the edge from the block's origin (views-01, from the abstract).
+
+==================================  =====  =====  ====================  =================================================
+Pins                                Edge   Layer  Span (um)             Order
+==================================  =====  =====  ====================  =================================================
+``bm_axis_tdata[63:0]``             north  M5     x 175.788 to 181.836  0.096 um apart, in name order: 0, 10 to 19, 1,
+                                                                        20 to 29, 2 and so on
+``bm_axis_tlast``, ``tready``,      north  M5     x 181.932 to 182.220  in this order, east of the data
+``tuser``, ``tvalid``
+``ch_axis_tdata[31:0]``             south  M5     x 185.772 to 188.748  0.096 um apart, not in bit order
+``ch_axis_tlast``, ``tready``,      south  M5     x 188.844 to 189.228  in this order, east of the data
+``tuser[0]``, ``tuser[1]``,
+``tvalid``
+``scan_in[19:0]``,                  west   M4     y 51.900 to 76.092    pairs from ``scan_in[0]`` upward, 0.624 um
+``scan_out[19:0]``                                                      apart, ``scan_out[i]`` above ``scan_in[i]``
+``clk``, ``rst_n``, ``test_mode``,  west   M4     y 76.716 to 78.540    in this order upward, ``clk`` at 76.716
+``scan_en``
+``scan_in[39:20]``,                 west   M4     y 79.164 to 103.308   pairs as below the control pins
+``scan_out[39:20]``
+==================================  =====  =====  ====================  =================================================
+
+The exact place of every bit is in the abstract, ``build/views/ldpc_decoder.lef``. The pins of each bus lie in a
+narrow span at the middle of their edge, so the chip's channel sequencer and buffer manager should place their port
+registers across from x = 187 um and x = 179 um.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9 straps that run north to south across the block. The chip grid connects to them
+from above through V9 onto every strap, or with M9 straps of its own that land on the same x positions. The block's
+own grid below them is M1 and M2 rails, M5 and M6 straps at 5.4 um and an M8 mesh at 21.6 um, as *Floorplan of
+ldpc_decoder* describes in its section "Power grid".
+
+================  =======================  ===========================================  ==========
+Pin               Shapes                   Place                                        Run
+================  =======================  ===========================================  ==========
+``VDD``           19 straps on M9, 1.6 um  x = 10.16 to 398.96 um (centres), 21.6 um    views-01
+                  wide                     apart, y = 2.151 to 103.959 um
+``VSS``           19 straps on M9, 1.6 um  x = 7.56 to 396.36 um (centres), 21.6 um     views-01
+                  wide                     apart, y = 2.151 to 103.959 um
+================  =======================  ===========================================  ==========
+
+The specification allows a static drop of 3% per rail at SS, and the drops of the block and of the levels above it
+add. Sign-off measures the block's own part with ideal supplies on all 19 straps of each net, the workload's activity
+and 3 mW added to each macro. What remains is the budget of the package, the bumps and the chip grid down to the
+block's M9 pins.
+
+==============================  ==================  ==================  ====================
+Rail                            Block (signoff-05)  Budget              Left for the chip
+==============================  ==================  ==================  ====================
+``VDD``, 0.63 V                 0.61% (3.87 mV)     3% (18.9 mV)        2.39% (15.0 mV)
+``VSS``                         0.61% (3.86 mV)     3% (18.9 mV)        2.39% (15.0 mV)
+==============================  ==================  ==================  ====================
+
+signoff-06 measured the same 0.61%. The block's share holds only when the chip feeds every strap. With fewer straps
+fed, the drop inside the block grows, and we have not measured by how much.
+
+Clock
+-----
+
+``clk`` enters on the west edge on M4 at y = 76.716 um. A trunk takes it to the middle of the logic band, and a tree
+below it reaches the 10,672 registers (signoff-05) through their clock gates. The chip's tree should deliver the clock to the pin early by
+the block's insertion delay, so that the chip's port registers are clocked together with the block's own.
+
+==================================================  ==========  ==========  ==========  ================
+Figure                                              SS          TT          FF          Run
+==================================================  ==========  ==========  ==========  ================
+Mean clock arrival at the registers                 401.7 ps    290.1 ps    226.9 ps    signoff-05
+Skew between registers                              28.9 ps                             signoff-05
+Port registers' spread about the mean arrival       17.7 ps     11.1 ps     8.7 ps      signoff-05
+Largest slew at a register's clock pin                          31.3 ps                 signoff-05
+Insertion delay in the Liberty view, rising clock,  356.2 to                197.7 to    views-01
+0 ps slew at ``clk``, early to late                 410.9 ps                233.2 ps
+Insertion delay in the Liberty view, 40 ps slew     370.4 to                206.9 to    views-01
+at ``clk``                                          425.1 ps                242.3 ps
+Macros' clock pins                                  396.5 to    285.4 to    220.1 to    clock report
+                                                    412.7 ps    296.9 ps    231.5 ps    before eco-02
+Largest slew in the clock tree                      42.8 ps     29.6 ps     25.5 ps     clock report
+                                                                                        before eco-02
+==================================================  ==========  ==========  ==========  ================
+
+Sign-off drove ``clk`` from a ``BUFx4_ASAP7_75t_R``, the port driver of the specification. The slew at the pin moves
+the insertion delay by about 3.5 ps for each 10 ps at SS (from the Liberty view), so a chip driver with a slower edge
+should be allowed for in the chip's tree. The clock report (``make clock-report``) was last made on the routed layout
+before the ECO stage and has not been made again on eco-02, whose tree is the same apart from the ECO's buffers.
+
+Port budgets
+------------
+
+The specification leaves 330 ps outside the block on the channel port and 375 ps on the buffer-manager port, in both
+directions, counted from the mean clock arrival at the registers, with 25 ps of setup uncertainty and 10 ps of hold
+uncertainty. So the block has 833 - 25 - 330 = 478 ps inside for a channel path and 433 ps for a buffer-manager path.
+Minimum delays outside are 0 ps. The slack below is sign-off's, against the mean arrival, at SS for setup and at FF
+for hold (signoff-05). What the block uses is its inside time less the setup slack.
+
+=====================  ====  ========  ==========  ==============  ===========
+Port                   Dir   Outside   Used        Setup slack     Hold slack
+=====================  ====  ========  ==========  ==============  ===========
+``ch_axis_tdata``      in    330 ps    349.2 ps    +128.8 ps       +1.2 ps
+``ch_axis_tuser``      in    330 ps    324.5 ps    +153.5 ps       +13.8 ps
+``ch_axis_tlast``      in    330 ps    332.5 ps    +145.5 ps       +17.9 ps
+``ch_axis_tvalid``     in    330 ps    384.7 ps    +93.3 ps        +29.4 ps
+``ch_axis_tready``     out   330 ps    298.2 ps    +179.8 ps       +120.0 ps
+``bm_axis_tready``     in    375 ps    385.5 ps    +47.5 ps        +29.7 ps
+``bm_axis_tdata``      out   375 ps    318.7 ps    +114.3 ps       +88.0 ps
+``bm_axis_tuser``      out   375 ps    280.0 ps    +153.0 ps       +113.5 ps
+``bm_axis_tlast``      out   375 ps    291.9 ps    +141.1 ps       +115.3 ps
+``bm_axis_tvalid``     out   375 ps    316.2 ps    +116.8 ps       +114.5 ps
+=====================  ====  ========  ==========  ==============  ===========
+
+The hold slack of +1.2 ps on ``ch_axis_tdata`` is also the block's worst hold slack, so the channel sequencer must not
+launch its data earlier than its own clock edge at the mean arrival. The scan inputs are held to a fifth of the period
+in function (+354.9 ps setup slack at SS) and ``rst_n`` to one period of wire from its pin (+773.9 ps at SS).
+
+The Liberty views give the same port figures against the ``clk`` pin instead of the mean arrival. Check views-01
+compared them with flat timing of the netlist and SPEF, both from the clock pin and with the SDC's port delays, and
+found this (the largest figure of each group).
+
+===========================  ==================  ==========  ==========  ==========
+Ports                        Figure              SS, flat    SS, view    FF, view
+===========================  ==================  ==========  ==========  ==========
+``ch_axis_tdata``            setup               -96.5 ps    -96.4 ps    -76.6 ps
+``ch_axis_tdata``            hold                347.5 ps    347.6 ps    194.3 ps
+``ch_axis_tvalid``           setup               -57.5 ps    -57.0 ps    -41.3 ps
+``bm_axis_tready``           setup               -70.0 ps    -70.0 ps    -46.1 ps
+``bm_axis_tdata``            clock to output     748.7 ps    749.0 ps    396.3 ps
+``bm_axis_tvalid``           clock to output     734.9 ps    735.2 ps    404.6 ps
+``ch_axis_tready``           clock to output     720.4 ps    720.5 ps    412.5 ps
+===========================  ==================  ==========  ==========  ==========
+
+The views agree with flat timing within 1 ps, except for eight setup figures of channel data inputs, where the view
+asks 1.1 to 12.8 ps more. Three of these are beyond the check's 5 ps and are listed under open items. The view's
+output arcs carry no on-chip derate, so the chip's timer must apply its derates to the block's cell as to any other
+cell. The setup and hold arcs already include the block's own derates. The views' SDC sets no driving cell, so the
+chip sets its own drivers.
+
+Reset
+-----
+
+``rst_n`` is asynchronous to ``clk`` and passes a two-flop synchronizer for both edges. It must stay low for at least
+8 rising edges of a running clock, which covers the synchronizer, the two levels of clock gates and one reset edge.
+The internal reset starts at the second rising edge after ``rst_n`` falls and ends at the second rising edge after it
+rises (*Interface of ldpc_decoder*, section "Reset").
+
+========================  ===========================================  =============================================
+Port                      During the internal reset                    After its release
+========================  ===========================================  =============================================
+``ch_axis_tready``        0                                            1 from the first cycle, and a beat offered
+                                                                       then is accepted
+``bm_axis_tvalid``        0                                            0 until a codeword has been decoded
+``bm_axis_tuser``,        0 from the first reset edge                  0 until the first output beat
+``bm_axis_tlast``
+``bm_axis_tdata``         not reset, any value                         any value until the first output beat
+``scan_out``              0 while ``scan_en`` is 0                     0 while ``scan_en`` is 0
+========================  ===========================================  =============================================
+
+Between the fall of ``rst_n`` and the start of the internal reset the ports work as usual, and a beat accepted at the
+edge where the internal reset starts is lost. A reset drops every codeword in flight, and a cut output packet ends
+without its status beat. The buffer manager discards it when the next ``bm_axis_tuser`` comes.
+
+Scan
+----
+
+Every flop is in one of 40 chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched by location, and
+the scan-out path passes a gate held by ``scan_en``, so ``scan_out`` is 0 whenever ``scan_en`` is 0.
+
+==========================================  ===================================  ================
+Item                                        Value                                Run
+==========================================  ===================================  ================
+Chains                                      40, every flop in a chain            checks-02
+Longest chain                               267 flops                            checks-02
+Shift clock                                 100 MHz (10 ns)                      specification
+Setup slack in shift at SS                  +0.77 ns                             signoff-05
+Hold slack in shift at FF                   +1.2 ps                              signoff-05
+==========================================  ===================================  ================
+
+The scan flop has only an inverted output, so whether a chain inverts depends on its count of flops and clock-cell
+inverters. The tester takes each chain's polarity from the chain table that ``make check-scan-shift`` writes
+(``build/checks/scan/chains.hex``), not from this document.
+
+The protocol has two settings. In shift, ``scan_en`` and ``test_mode`` are both 1 and the clock runs at up to
+100 MHz. ``scan_en`` is also the test enable of every clock gate, so all registers shift. In capture, ``scan_en`` is
+0 and ``test_mode`` stays 1. ``test_mode`` holds the chip enables of the nine macros low, so a capture cycle neither
+reads nor writes them. The macros are in no chain and have no test of their own in this block, and their read data
+registers capture whatever the macros last returned. Sign-off times the functional mode (both at 0) and the shift
+mode (both at 1). Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own.
+
+Power
+-----
+
+The power figures come from the bench's activity on the routed netlist, at SS, with standard cells and macros apart
+(checks-02). Full load is codewords back to back at two passes, partial load one codeword every 1,728 cycles
+converging in one pass, and idle no traffic with the clock running.
+
+==========  ==============  ===============  ==========  ====================  =========
+Load        Standard cells  of it the clock  Macros      Whole block           Run
+==========  ==============  ===============  ==========  ====================  =========
+Full        23.98 mW        4.53 mW          5.77 mW     29.75 mW              checks-02
+Partial     9.50 mW         2.10 mW          3.34 mW     12.84 mW (43.2%)      checks-02
+Idle        0.97 mW         0.62 mW          1.16 mW     2.13 mW (7.2%)        checks-02
+==========  ==============  ===============  ==========  ====================  =========
+
+checks-02 ran on the layout before the ECO stage (route-05), which later added 64 buffers and five resizes. The own
+checks of signoff-06 on the final layout gave the same ratios (39.6% and 4.1% in standard cells, 43.2% and 7.2% with
+the macros), and sign-off's workload power there is 53.5 mW, of which 32.7 mW are the macros with 3 mW each added for
+the grid (signoff-05). These figures will be replaced by a power run on the final layout.
+
+Estimates
+---------
+
+The SRAM macro ``fakeram7_64x256`` has a typical-only Liberty view and no layout. Everything that rests on that view
+is an estimate:
+
+* timing of paths from and to the macros' pins, which sign-off derates by 10% instead of 5%. No port path starts or
+  ends at a macro in sign-off's timing (signoff-05), so the port figures above do not rest on it.
+* the macros' power in every table above, and so the ratios with the macros.
+* the static drop, which takes the macros' power from that view with 3 mW added to each.
+
+The GDS holds each macro as an empty cell, which the chip's GDS merge must fill with the memory's own layout.
+
+Open items
+----------
+
+* Partial load takes 43.2% of full-load power with the macros, against the 40% of the specification. Standard cells
+  alone take 39.6% (``signoff/pending``, checks-02).
+* The Liberty views differ from flat timing by more than 5 ps in setup at two channel data inputs, so the view check
+  fails: ``ch_axis_tdata[16]`` by 12.8 ps at SS and 6.5 ps at FF, ``ch_axis_tdata[12]`` by 7.4 ps at SS. The view is
+  the pessimistic side. The router's timer, which wrote the views, gives a 12.6 ps longer delay than OpenSTA on the first
+  net of ``ch_axis_tdata[16]``, whose slew is 125 ps (views-01).
+* The bound on ``rst_n`` ignores the clock's latency, which a Liberty arc cannot express, so the view's setup figure
+  for ``rst_n`` counts from the clock pin. At the chip, ``rst_n`` needs its own bound from its source to the block's
+  pin (views-01).
+* The design rule deck ran on a draw of 93 of the die's 462 windows, as sign-off runs it (signoff-05).
+* The clock report and the project's own checks were last made before the ECO stage (checks-02).

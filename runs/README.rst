@@ -74,3 +74,5 @@ Records
 * ``signoff-06.rst``: ``make signoff`` from a clean checkout rebuilds the same layout and passes, own checks included.
 * ``bench-01.rst``: checks of the clock gates bound inside the design catch five more mutants but fail the design
   check, so the bench stays as it was and its seven survivors are listed with their reasons.
+* ``views-01.rst``: the hand-off views read back by the tools that consume them; the Liberty views match flat timing
+  within 1 ps except the setup of eight channel data inputs, where they ask up to 12.8 ps more, so the check fails.

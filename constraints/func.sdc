@@ -58,8 +58,8 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# scan_en is constant here, so these bounds only count where a flow step lifts the case analysis to repair its tree.
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+# scan_en is constant here, so its bound only counts where a flow step lifts the case analysis to repair the tree.
+# It is a hold bound alone, because scan_en switches in shift only, where the period is 10 ns.
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Reset

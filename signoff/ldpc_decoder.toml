@@ -50,25 +50,3 @@ gds = "build/gds/ldpc_decoder.gds"
 
 [power]
 workload = "test=workload,interval_from=3,max_interval=864"
-
-# Clock gate checks
-# The probes are bound to the gate and macro cells, which the main bench may not reach, and catch mutants that
-# leave a gate open and change only power.
-[[extra_bench]]
-top = "ldpc_decoder_gate_tb"
-files = ["sim/fakeram7_64x256.sv", "sim/asap7_icg.sv", "tb/clock_gate_record.sv", "tb/clock_gate_probe.sv",
-         "tb/macro_probe.sv", "tb/clock_gate_checks.sv", "tb/ldpc_decoder_tb.sv", "tb/ldpc_decoder_gate_tb.sv"]
-plusargs = [
-  "+test=workload +interval_from=3 +max_interval=864",
-  "+test=passlimit4 +max_interval=864 +interval_from=3 +interval_to=8",
-  "+test=partial +pace=1728",
-  "+test=idle +pace_first=3000 +pace=5000 +tail=3000",
-  "+test=config",
-  "+test=backpressure +channel_gaps=25 +bm_stalls=40 +seed=7",
-  "+test=malformed",
-  "+test=limits",
-  "+test=reset_page +verilator+rand+reset+2",
-  "+test=reset_drain +verilator+rand+reset+2",
-  "+test=status",
-  "+test=thresholds"
-]

@@ -48,7 +48,7 @@ The checks in a bench of their own
 ----------------------------------
 
 Sign-off also takes an extra bench of the same top, which counts for the coverage and mutant checks but not at a
-release. We therefore kept the main bench and ``design.json`` as they were and moved the checks into a second bench,
+release. We therefore tried keeping the main bench and ``design.json`` as they were and moving the checks into a second bench,
 ``ldpc_decoder_gate_tb`` (``tb/ldpc_decoder_gate_tb.sv``). It instantiates the main bench module, binds the probes to
 the ``ICGx2_ASAP7_75t_R`` cells and the macros, and connects a checker to the port signals of the main bench. It has
 the main bench's twelve runs and reuses its file, so no stimulus or model comparison is copied. The checker judges the
@@ -116,6 +116,12 @@ Mutants caught, control     16 of 20             19 of 20                       
 Lines and branches covered  100%, 99.6%          100%, 99.6%                      100%, 99.6%
 Simulation of 12 runs       2.0 s                2.2 s                            1.9 s, main bench
 ==========================  ===================  ===============================  ================================
+
+The extra bench was then taken out of the configuration again (the files stay in the history). It reaches inside the
+design, which the sign-off rules forbid a bench to do, and it passes the design check only because that check does not
+examine an extra bench. Keeping it would work round the check, so the figures of record stay those of bench-01a, and
+the review finding on clock gate enables stays open: the mutants that leave a gate open change power alone, and only
+a bench that looks inside the design can see them.
 
 Survivors
 ---------

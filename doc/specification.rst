@@ -275,7 +275,9 @@ included. Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``clock_gate``, wit
 unit-level gate stops the decode core, the load unit and the drain when they have no work. Below it, the check array
 has a gate per block row and the pipeline registers a gate per stage. At least 92% of flops are behind a gate.
 Operand isolation comes from these gated registers. The row selects, shifts and stage registers hold their values in
-idle and converged cycles, so the rotators and metric adders see no change, and no gate is added to the loop.
+idle and converged cycles, so the rotators and metric adders see no change, and no gate is added to the loop. The bit store drives a slot's write data only from
+the unit that owns the slot, the load unit while it is loading and the decode core while it is loaded or decoding,
+and holds it at zero otherwise, so the macros of other slots see no change on their data pins.
 
 Size
 ----

@@ -64,10 +64,13 @@ module bit_store (
   assign drain_read_address = 6'(drain_read_word / 8'd3);
 
   // Write data of each slot
+  // A slot's macros see only the data of the unit that owns the slot, and zeros while it is free or draining, so
+  // that their data pins stay still when another slot is written.
   logic [255:0] slot_write_data [3];
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
-    assign slot_write_data[s] = decode_write_enable & decode_write_slot == 2'(s) ? decode_write_data : load_write_data;
+    assign slot_write_data[s] = {256{slot_loading[s]}} & load_write_data
+                              | {256{slot_loaded[s] | slot_decoding[s]}} & decode_write_data;
   end
 
   // Macros

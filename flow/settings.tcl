@@ -58,6 +58,10 @@ set PINS_NORTH_SPAN 60.0
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAPCELL_DISTANCE 25
 
+# leakage recovery in the ECO stage, slack bounds of its steps and the floor it keeps, in ps
+set VT_RECOVERY_BOUNDS {400 300 200 150 100 70}
+set VT_RECOVERY_FLOOR 15
+
 # power grid
 set GRID_PIN_LAYER M9
 

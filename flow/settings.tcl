@@ -29,7 +29,8 @@ set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
 set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
 set PLACE_SITE asap7sc7p5t
 
-# SLVT only where LVT fails, so repairs may not add it
+# SLVT only where LVT fails, so repairs may not add it. The fractional drives stay out as well: with them, full
+# load fell by 3.1 mW but partial load by only 1.2 mW, which raised the partial-load ratio by 0.7 points (power-02).
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 # floorplan

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the
 plan. Each hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode changes,
 and the budgets), traced cases cycle by cycle and recomputed the budgets from the kit's Liberty and LEF files. A second
-reading of the plan against the requirements added case S1. Every fix of R1 to R10 is in the specification, and no requirement was
+reading of the plan against the requirements added case S1, and a review of the signed-off layout and its documents
+added L1 to L5. Every fix of R1 to R10 is in the specification, and no requirement was
 eased. Bench runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -83,6 +84,36 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - None yet. Packing the hard and first soft pages eight beats to a word would cut loading from 720 to 288 accesses. Scaled from checks-01 it brings the ratio with macros only to about 42.6%, since full load saves too and the macros leak the same, so it does not close the case alone and is not taken.
      - Power check at partial and full load, standard cells and macros together
      - Confirmed and open (checks-02): the macros run at 58% of their full-load power at partial load, leakage included, and standard cells and macros together at 43.2%
+   * - L1
+     - Serious
+     - ``scan_en`` was held by case analysis in both modes, so sign-off never timed the scan enable tree. Timed as a free input in shift on the eco-02 layout, it missed hold by 61 ps into the reset synchronizer's scan enable, and the port drove logic with no buffer between.
+     - Shift mode times ``scan_en`` as a tester input, and only ``test_mode`` stays under case analysis. Placement puts a buffer at the port, and the functional constraints give ``scan_en`` a hold bound, which counts where the ECO stage lifts the case analysis to repair the tree.
+     - Sign-off's setup, hold and port-buffer checks in mode ``shift``
+     - RESULT_L1
+   * - L2
+     - Minor
+     - Mutants that leave a clock gate open survive, although the specification says when the unit gates and the row gates open.
+     - Checks of the specified enables were written as probes on the gate cells and macros. They catch 29 of 30 and 19 of 20 mutants, but a bench may not reach inside the design, which sign-off's design check enforces, so they are not kept. The survivors are listed with their reasons.
+     - bench-01
+     - Open: the figures of record stay 27 of 30 and 16 of 20, above the bars
+   * - L3
+     - Minor
+     - The list of cells that no step may use drops every fractional-drive cell without a written reason, although the smallest cells draw the least power.
+     - They were taken back in attempt a3. Full load fell by 3.1 mW but partial load by only 1.2 mW, so the partial-load ratio rose by 0.7 points, and they stay barred with that reason written beside the list.
+     - power-02, attempt a3
+     - Closed with the reason
+   * - L4
+     - Minor
+     - The README's picture shows signal wires over everything, and the macros cannot be told apart.
+     - The picture is drawn from the DEF with the macros outlined and named and the cells coloured by unit, without wires. The routed picture stays in the floorplan document.
+     - ``make unit-image``
+     - Done
+   * - L5
+     - Minor
+     - The specification did not state the sizing decision.
+     - Its section "Size" gives the first synthesis (41,945 cells against 50,000 planned), why 32 lanes are kept, and the corrected size of the frozen netlist.
+     - None needed
+     - Done
 
 The reviewers also traced these and found them sound: the four-stage loop with whole-row writes under the four-column
 rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between passes; that

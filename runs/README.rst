@@ -39,9 +39,17 @@ eco-01          GDS        20.9      0           8.1        0 (23%)             
 eco-02          GDS        20.9      0           8.1        0 (23%)              0           8,837
 signoff-05      sign-off   25.6      0           1.2        0 (23%)              0           8,739
 signoff-06      sign-off   25.6      0           1.2        0 (23%)              0           8,739
+a1 first form   global     -42.4     not kept    4.1        not kept             not routed  not kept
+power-02 base   GDS        11.4      0           8.1        1 track              0           8,880
+power-02 a1     GDS        24.3      0           8.1        2 tracks             0           8,782
+power-02 a2     GDS        27.3      0           8.1        3 tracks             0           8,828
+power-02 a3     GDS        8.0       0           8.1        6 tracks             0           8,211
+power-02 final  GDS        14.8      0           8.1        2 tracks             0           8,782
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
-Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
+The power-02 rows are the attempts at the partial-load ratio, each from synthesis on the frozen outline, with the
+flow's figures after the ECO stage. Their global routes left 1 to 6 tracks short on as many gcell edges, which
+detailed routing cleared. Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
 
 From the clock tree on, clocks are propagated and hold is the worse of SS and FF. The cts-01 rows give timing on
 the tree before any repair. The route rows give the flow's own figures on extracted wires and the router's count
@@ -76,3 +84,8 @@ Records
   check, so the bench stays as it was and its seven survivors are listed with their reasons.
 * ``views-01.rst``: the hand-off views read back by the tools that consume them; the Liberty views match flat timing
   within 1 ps except the setup of eight channel data inputs, where they ask up to 12.8 ps more, so the check fails.
+* ``power-01.rst``: power of the eco-02 layout by unit, clock part, macro pin and sweep, and the parts that move the
+  partial-load ratio.
+* ``power-02.rst``: three attempts at the partial-load ratio. Steering the macros' write data by slot owner takes it
+  from 44.8% to 42.9%, smaller clock tree buffers do not help, the smallest cells raise it, and an RVT swap in the ECO
+  stage brings the final run to 42.7%, against 40%.

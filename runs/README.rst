@@ -84,6 +84,8 @@ Records
   check, so the bench stays as it was and its seven survivors are listed with their reasons.
 * ``views-01.rst``: the hand-off views read back by the tools that consume them; the Liberty views match flat timing
   within 1 ps except the setup of eight channel data inputs, where they ask up to 12.8 ps more, so the check fails.
+* ``views-02.rst``: Liberty views written by OpenSTA leave out the on-chip derates and the early output delays, so they
+  miss flat timing by up to 64 ps and the router's views stay.
 * ``power-01.rst``: power of the eco-02 layout by unit, clock part, macro pin and sweep, and the parts that move the
   partial-load ratio.
 * ``power-02.rst``: three attempts at the partial-load ratio. Steering the macros' write data by slot owner takes it

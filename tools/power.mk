@@ -68,6 +68,6 @@ power-breakdown: $(BREAKDOWN_LOAD_SAIFS) $(BREAKDOWN_WINDOW_SAIFS) $(CHECK_DEF) 
 	    $(call load_saif,$(load)) $(call load_field,$(load),3)) \
 	  $(foreach window,$(BREAKDOWN_WINDOWS),--window $(window) $(window) $(BREAKDOWN_DIR)/windows/$(window).saif \
 	    $(word 4,$(WINDOW_$(window)))) \
-	  --full full --idle idle --period-ns $(POWER_PERIOD_NS) \
+	  --algebra --full full --idle idle --period-ns $(POWER_PERIOD_NS) \
 	  --text $(BREAKDOWN_DIR)/breakdown.txt --rst $(BREAKDOWN_DIR)/breakdown.rst; \
 	echo "power breakdown of $(CHECK_DEF) took $$(( $$(date +%s) - start )) s"

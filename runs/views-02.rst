@@ -58,6 +58,15 @@ router's three misses ask more setup than sign-off does, so they are on the safe
 optimistic for setup and hold at every port. Resizing the first buffer of the three inputs, the other way that
 views-01 names, remains open.
 
+Wider channel input nets
+------------------------
+
+A further trial routed the channel inputs' port nets at twice the M4 and M5 width and spacing, so that their
+resistance, and with it the slew on which the two timers differ, would fall. On the final power-02 layout rebuilt so,
+the view check failed on 45 figures instead of 3: every channel input's setup and hold now differed by 7 to 20 ps at
+SS, the view again the more pessimistic. The wider nets were not kept, and the three figures stay open as
+``views_liberty_match`` in ``signoff/pending``.
+
 Content of the two views
 ------------------------
 

@@ -67,9 +67,15 @@ UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 unit-image: $(FINAL_DEF) $(BUILD)/route/$(TOP).v
 	$(PYTHON_EXE) scripts/unit_picture.py $^ --lef $(UNIT_IMAGE_LEFS) --output doc/layout.png
 
-# Whole run to GDS, then the sign-off command and the project's own checks
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(OWN_CHECKS)
-	signoff run $(CONFIG) --out $(BUILD)/signoff-run
+# Whole run to GDS, then the project's own checks and the sign-off command
+# Every own check runs and the sign-off runs after them whatever they gave, and the target fails if any of them did.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff-run || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/lint $(BUILD)/signoff-*

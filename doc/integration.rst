@@ -213,7 +213,8 @@ The protocol has two settings. In shift, ``scan_en`` and ``test_mode`` are both 
 0 and ``test_mode`` stays 1. ``test_mode`` holds the chip enables of the nine macros low, so a capture cycle neither
 reads nor writes them. The macros are in no chain and have no test of their own in this block, and their read data
 registers capture whatever the macros last returned. Sign-off times the functional mode (both at 0) and the shift
-mode (both at 1). Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own.
+mode, in which ``test_mode`` is 1 and ``scan_en`` is a tester input with 2 ns on the tester side, so its switching
+before and after a capture edge is timed at 100 MHz. A capture at the functional clock rate is not timed.
 
 Power
 -----

@@ -262,7 +262,9 @@ Clocks, reset, modes and test
 -----------------------------
 
 There is one clock, ``clk``, and two modes. In ``func`` the clock runs at 1.2 GHz (833 ps) with ``scan_en`` and
-``test_mode`` at 0. In ``shift`` it runs at 100 MHz with both at 1.
+``test_mode`` at 0. In ``shift`` it runs at 100 MHz with ``test_mode`` at 1, and ``scan_en`` is timed as a tester
+input that is 1 while the chains shift, so the setup and hold of its tree to every scan flop and clock gate are
+checked.
 
 ``rst_n`` passes through the two-flop synchronizer in ``reset_sync`` for both assertion and release, so the internal
 reset ``rst`` is a registered signal two cycles behind the pin. Every other flop has a synchronous reset or none. The

@@ -32,8 +32,8 @@ model = ["sim/fakeram7_64x256.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
-reason = "The reset pin is asynchronous to clk and passes the two-flop synchronizer for assertion and release."
+modes = ["func", "shift"]
+reason = "The reset pin is asynchronous to clk and passes the two-flop synchronizer for assertion and release. In shift, scan_en is timed as a signal, so the synchronizer's functional input is a crossing there too."
 
 # Scan
 [[inserted]]

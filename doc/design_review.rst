@@ -59,7 +59,7 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Partial load runs the decoder a third of the time, so partial over full is at least i + (1 - i) x 0.34, which is 43.7% at an idle share i of 15%.
      - Idle is designed for 8% of full load. RVT by default, LVT where timing needs it, SLVT only where LVT fails. Port, configuration, status and load registers are gated.
      - Power check (``make check-power``) at idle, partial and full load from the bench's activity
-     - Met on route-05 (checks-02): standard cells at 4.1% idle and 39.6% partial, a margin of 0.4 points
+     - Idle met at 3.6% of full load in standard cells (power-02, final run). Partial load is 38.6% in standard cells but 42.7% with the macros, which the specification counts, so it is open with S1
    * - R8
      - Serious
      - Stage B needs 535 to 630 ps, and forming metric plus step after the metric adds a second carry chain (about 705 ps).
@@ -81,15 +81,15 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
    * - S1
      - Serious
      - Partial load makes 1,280 macro accesses per 1,728 cycles against 1,568 per 864 at full load, 41% before leakage, so the macros alone miss 40%. With idle at 8%, standard cells meet it only if loading and draining take at most 8% of the full-load dynamic power.
-     - None yet. Packing the hard and first soft pages eight beats to a word would cut loading from 720 to 288 accesses. Scaled from checks-01 it brings the ratio with macros only to about 42.6%, since full load saves too and the macros leak the same, so it does not close the case alone and is not taken.
+     - The breakdown of power-01 decided the attempts. Each slot's write data now come only from the unit that owns the slot, and the ECO stage returns LVT cells with slack to RVT. Packing the hard and first soft pages eight beats to a word would cut loading from 720 to 288 accesses, but its packed reads meet the write-back of every macro of the slot in turn, so it needs a write buffer, and by the figures of power-02 it would reach only about 42.1%. It was not built.
      - Power check at partial and full load, standard cells and macros together
-     - Confirmed and open (checks-02): the macros run at 58% of their full-load power at partial load, leakage included, and standard cells and macros together at 43.2%
+     - Confirmed and open after three attempts (power-02): steering the macros' write data by slot owner and returning LVT cells with slack to RVT bring partial load from 44.8% to 42.7% of full load, macros and their bus pins counted. Page packing is estimated at about 42.1% and was not built
    * - L1
      - Serious
      - ``scan_en`` was held by case analysis in both modes, so sign-off never timed the scan enable tree. Timed as a free input in shift on the eco-02 layout, it missed hold by 61 ps into the reset synchronizer's scan enable, and the port drove logic with no buffer between.
      - Shift mode times ``scan_en`` as a tester input, and only ``test_mode`` stays under case analysis. Placement puts a buffer at the port, and the functional constraints give ``scan_en`` a hold bound, which counts where the ECO stage lifts the case analysis to repair the tree.
      - Sign-off's setup, hold and port-buffer checks in mode ``shift``
-     - RESULT_L1
+     - Met: both modes pass at every corner, shift with +0.74 ns of setup and +7.3 ps of hold, and the reset crossing is listed for shift as well (signoff-07)
    * - L2
      - Minor
      - Mutants that leave a clock gate open survive, although the specification says when the unit gates and the row gates open.

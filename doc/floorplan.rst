@@ -13,20 +13,20 @@ those of run place-04, on the first synthesized netlist (41,945 cells, 10,594 fl
 
 .. figure:: layout.png
 
-   The routed design of run eco-02, drawn from its DEF by ``scripts/unit_picture.py`` without signal wires or
+   The routed design of release 1.0 (run signoff-08), drawn from its DEF by ``scripts/unit_picture.py`` without signal wires or
    power grid. Every standard cell is filled in the colour of its unit, as the legend gives, and the taps and
    fillers are light grey. The nine macros along the south edge are outlined with their names and slots, with a
    dark bar on the edge that carries their pins, and the block's pins are red ticks on the die edge. After
    synthesis only registers keep their unit's name, so every other cell is given the unit of the nearest
    register or macro in its fan-out, found breadth-first through the netlist, and the most frequent one where
-   several are equally near. The 228 cells with no register downstream, mostly output and scan-out buffers,
-   take the unit of their driver, and one scan enable buffer that has neither stays grey. The clock buffers and
+   several are equally near. The 216 cells with no register downstream, mostly output and scan-out buffers,
+   take the unit of their driver. The clock buffers and
    clock gates are black. The check array lies at both ends of the band, the flip unit in the north between
    them, and the bit store and load unit above the macros.
 
 .. figure:: layout_routed.png
 
-   The same design with its signal wires, drawn by ``scripts/layout_image.tcl``. Only the registers of seven
+   The routed design of run eco-02, before the release, with its signal wires, drawn by ``scripts/layout_image.tcl``. Only the registers of seven
    units are highlighted, and the wires that leave the macros' pin channels on M5 to M7 cover the macro row.
 
 Outline

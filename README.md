@@ -8,43 +8,56 @@ three codeword slots, so that loading, decoding and draining overlap.
 
 ![Routed layout by unit](doc/layout.png)
 
-The picture shows the routed layout of run eco-02 without its wires, with every standard cell in the colour of its
+The picture shows the routed layout of release 1.0 without its wires, with every standard cell in the colour of its
 unit and the nine SRAM macros along the south edge.
 
-The installed sign-off command gives **SIGNOFF PASS** on the routed layout, also from a clean checkout with `make signoff` (runs signoff-05 and signoff-06). One item stays open
-in `signoff/pending`: with the macros counted, partial load takes 43.2% of full-load power, against 40%. Standard cells
-alone take 39.6%, which is how the plan budgets it. The RTL is frozen at commit `f6d5f33`.
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layout was built from a clean checkout of commit `a37afb4` with `make signoff
+views` (run signoff-08), and the commits after it change documents and records only. The sign-off command passes
+every check of its own on that layout (SIGNOFF_VERDICT). **The block is not signed off on the partial-load power
+target**: with the macros counted, partial load takes 42.7% of full-load power against 40%, after three attempts
+(`runs/power-02.rst`). The hand-off views also ask up to 12.8 ps more setup than flat timing at two channel inputs,
+beyond the view check's 5 ps. Both stand in `signoff/pending`, and the release run (`--release`, run release-01)
+RELEASE_VERDICT. The RTL was frozen at `f6d5f33`, and one change since, for the partial-load row, steers the macros'
+write data by slot owner.
+
+Chip integration starts from [the integration notes](doc/integration.rst), and the tools that build the block are
+listed with their versions and steps in [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Timing is at SS 0.63 V 100 C with 5% OCV, hold at FF. Each figure names the run that made it, recorded in `runs/`.
+Timing is at SS 0.63 V 100 C with 5% OCV, hold at FF. Each figure names the run that made it, recorded in `runs/`;
+signoff-08 and checks-03 are the release build.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock, function | 833 ps (1.2 GHz), setup uncertainty 25 ps | setup slack +25.6 ps | signoff-05 |
-| Hold | 10 ps uncertainty, FF | hold slack +1.2 ps | signoff-05 |
-| Scan shift clock | 10 ns | setup slack +0.77 ns, hold slack +1.2 ps | signoff-05 |
-| Channel port budget | 330 ps outside the block | met in setup and hold | signoff-05 |
-| Buffer-manager port budget | 375 ps outside the block | met in setup and hold | signoff-05 |
-| Port registers | within 5% of the period of the mean arrival | 17.7 ps | signoff-05 |
-| Outline | 4:1, starting utilization 52% | core 405.22 x 101.25 um, 52.1% after the scan swap, 55.1% routed | place-04, signoff-05 |
-| Pins | channel south, buffer manager north, clock, reset and scan west | held by the layout check | CI |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | signoff-05 |
-| Static IR drop | 3% per rail, 3 mW per macro added | 0.61% | signoff-05 |
-| SLVT share | at most 35% of cells | 0% (72.3% RVT, 27.7% LVT), as no step is offered SLVT cells | eco-02 |
-| Scan | full scan, chains of at most 400 flops | 40 chains of at most 267 flops, every flop chained, all 40 shift | checks-02 |
-| Clock gating | at least 92% of flops behind a gate | 99.98% (10,670 of 10,672) | checks-02 |
-| Idle power | standard cells at most 15% of full load | 4.1% (7.2% with the macros) | checks-02 |
-| Partial-load power | at most 40% of full load | 39.6% in standard cells, 43.2% with the macros (open) | checks-02 |
-| Throughput | 864 cycles a codeword at two passes | 864 (`bench_codeword_cycles`) | signoff-05 |
-| Function | output equal to the reference model bit for bit | all 12 bench runs pass, on the RTL and in gate simulation | signoff-05 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 99.6%; 27 of 30 and 16 of 20 | signoff-05 |
-| DRC and LVS | no class of error beyond a stock block's | passed | signoff-05 |
+| Clock, function | 833 ps (1.2 GHz), setup uncertainty 25 ps | setup slack +3.4 ps | signoff-08 |
+| Hold | 10 ps uncertainty, FF | hold slack +7.3 ps | signoff-08 |
+| Scan shift clock | 10 ns, `scan_en` timed as a tester input | setup slack +0.74 ns, hold slack +7.3 ps | signoff-08 |
+| Channel port budget | 330 ps outside the block | met in setup and hold | signoff-08 |
+| Buffer-manager port budget | 375 ps outside the block | met in setup and hold, +3.4 ps on `bm_axis_tready` | signoff-08 |
+| Port registers | within 5% of the period of the mean arrival | 17.8 ps | signoff-08, checks-03 |
+| Outline | 4:1, starting utilization 52%, die at most 43,700 um2 | die 411.534 x 106.11 um (43,668 um2), fixed at RTL freeze; 55.0% routed | signoff-08 |
+| Pins | channel south, buffer manager north, clock, reset and scan west | held by the layout check | checks-03, CI |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | signoff-08 |
+| Static IR drop | 3% per rail, 3 mW per macro added | 0.64% | signoff-08 |
+| SLVT share | at most 35% of cells | 0% (85.7% RVT, 14.3% LVT) | checks-03 |
+| Scan | full scan, chains of at most 400 flops | 40 chains of at most 267 flops, every flop chained, all 40 shift | checks-03 |
+| Clock gating | at least 92% of flops behind a gate | 99.98% (10,670 of 10,672) | checks-03 |
+| Idle power | standard cells at most 15% of full load | 3.6% (6.4% with the macros) | checks-03 |
+| Partial-load power | at most 40% of full load, macros counted | **42.7%, open** (38.6% in standard cells) | checks-03, power-02 |
+| Throughput | 864 cycles a codeword at two passes | 864 (`bench_codeword_cycles`) | signoff-08 |
+| Function | output equal to the reference model bit for bit | all 12 bench runs pass, on the RTL and in gate simulation | signoff-08 |
+| Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 27 of 30 and 15 of 20 | signoff-08 |
+| DRC and LVS | no class of error beyond a stock block's | passed | signoff-08 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; three channel-input setup figures 6.5 to 12.8 ps pessimistic (open) | VIEWS_RUN |
 
-The first synthesis gave 41,945 cells and 10,594 flops against the planned 50,000 cells (`runs/place-01.rst`), and
-the frozen RTL gives 43,152 cells. Power at full load is 24.0 mW in standard cells and 5.8 mW in the macros at SS
-(checks-02). Figures that rest on the macro's typical-only view (its timing and power) are estimates, and the design
-rule deck runs on a draw of 93 of the die's 462 windows, as sign-off runs it.
+Power at full load is 22.3 mW in standard cells and 8.5 mW in the macros at SS, 2.7 mW of it on the macros' data
+and address pins, which the timer leaves out and the power check adds from the macro view (checks-03). The first
+synthesis gave 41,945 cells against the planned 50,000, and the released netlist has 43,155. Figures that rest on the
+macro's typical-only view (its timing and power) are estimates, and the design rule deck runs on a draw of the die's
+windows, as sign-off runs it.
 
 ## Building and testing
 
@@ -53,9 +66,10 @@ mutant checks, synthesis and the layout flow through placement, the equivalence 
 the RTL, the sign-off command's early checks on the placed design, and the layout check of floorplan and scan
 targets. `.ci/run` installs what it needs and calls it on a clean checkout.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, through the ECO stage, and runs the whole sign-off
-and the project's own checks. `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) under
-`build/views/`.
+`make signoff` rebuilds the block from a clean checkout to GDS, through the ECO stage, runs the project's own checks
+and then the whole sign-off, and fails if any of them failed. `make views` writes the hand-off views (GDS, LEF,
+Liberty at SS and FF, netlist, SPEF and SDC) under `build/views/` and reads each back with the tool that consumes it.
+`make power-breakdown` splits a layout's power by unit, clock part, macro pin and sweep.
 
 The project needs the installed `signoff` command, which is the sign-off of record, and the tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst). The ASAP7 platform is read where it is installed.
@@ -65,7 +79,7 @@ versions and steps in [tools/README.rst](tools/README.rst). The ASAP7 platform i
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review, floorplan and clocking |
+| `doc/` | Specification, interface, design review, floorplan, clocking and integration notes |
 | `rtl/` | The RTL, one module per file, and the generated code package |
 | `sim/` | Simulation models of the SRAM macro and the clock-gate cell |
 | `model/` | Reference model, code search, vector writer and their tests |

@@ -4,8 +4,9 @@ Integration of ldpc_decoder
 ``ldpc_decoder`` is hardened as one flat block for one NAND channel of the controller, placed between the channel
 sequencer on its south edge and the buffer manager on its north edge. It is handed over as GDS, an abstract LEF,
 Liberty views at SS and FF, a netlist, SPEF at both corners and the functional SDC, all written by ``make views``
-into ``build/views/`` from the signed-off layout (run eco-02, signed off in signoff-05 and rebuilt from a clean
-checkout in signoff-06). Each figure below names the run that made it. The records are in ``runs/``.
+into ``build/views/`` from the layout of release 1.0, built from a clean checkout (signoff-08, checks-03 and
+views-03). That layout passes every check of the sign-off command, but it is not signed off on the partial-load power
+target, as the open items below say. Each figure below names the run that made it. The records are in ``runs/``.
 
 Outline
 -------
@@ -16,10 +17,10 @@ outline, so chip wires cross the block only above M9.
 =====================================  ==========================  ===========================
 Item                                   Value                       Run
 =====================================  ==========================  ===========================
-Die, from the abstract and the DEF     411.534 x 106.110 um        views-01
-Die area                               43,668 um2                  signoff-05
-Core                                   407.214 x 101.790 um        signoff-05
-Core margin on each side               2.16 um                     signoff-05
+Die, from the abstract and the DEF     411.534 x 106.110 um        views-03
+Die area                               43,668 um2                  signoff-08
+Core                                   407.214 x 101.790 um        signoff-08
+Core margin on each side               2.16 um                     signoff-08
 Macro class in the abstract            ``BLOCK``                   views-01
 Obstructions in the abstract           M1 to M9, whole outline     views-01
 =====================================  ==========================  ===========================
@@ -28,7 +29,8 @@ Pins
 ----
 
 Signal pins are 0.024 um wide and reach 0.084 um into the outline from its edge. The table gives each group's edge,
-layer and span, measured along the edge from the block's origin (views-01, from the abstract).
+layer and span, measured along the edge from the block's origin (views-01, from the abstract of eco-02). The release
+abstract has the same spans, with the channel data bits in another order inside theirs (views-03).
 
 ==================================  =====  =====  ====================  =================================================
 Pins                                Edge   Layer  Span (um)             Order
@@ -76,43 +78,44 @@ and 3 mW added to each macro. What remains is the budget of the package, the bum
 block's M9 pins.
 
 ==============================  ==================  ==================  ====================
-Rail                            Block (signoff-05)  Budget              Left for the chip
+Rail                            Block (signoff-08)  Budget              Left for the chip
 ==============================  ==================  ==================  ====================
-``VDD``, 0.63 V                 0.61% (3.87 mV)     3% (18.9 mV)        2.39% (15.0 mV)
-``VSS``                         0.61% (3.86 mV)     3% (18.9 mV)        2.39% (15.0 mV)
+``VDD``, 0.63 V                 0.64% (4.03 mV)     3% (18.9 mV)        2.36% (14.9 mV)
+``VSS``                         0.64% (4.06 mV)     3% (18.9 mV)        2.36% (14.8 mV)
 ==============================  ==================  ==================  ====================
 
-signoff-06 measured the same 0.61%. The block's share holds only when the chip feeds every strap. With fewer straps
+signoff-07 measured the same 0.64%. The block's share holds only when the chip feeds every strap. With fewer straps
 fed, the drop inside the block grows, and we have not measured by how much.
 
 Clock
 -----
 
 ``clk`` enters on the west edge on M4 at y = 76.716 um. A trunk takes it to the middle of the logic band, and a tree
-below it reaches the 10,672 registers (signoff-05) through their clock gates. The chip's tree should deliver the clock to the pin early by
+below it reaches the 10,672 registers (signoff-08) through their clock gates. The chip's tree should deliver the clock to the pin early by
 the block's insertion delay, so that the chip's port registers are clocked together with the block's own.
 
 ==================================================  ==========  ==========  ==========  ================
 Figure                                              SS          TT          FF          Run
 ==================================================  ==========  ==========  ==========  ================
-Mean clock arrival at the registers                 401.7 ps    290.1 ps    226.9 ps    signoff-05
-Skew between registers                              28.9 ps                             signoff-05
-Port registers' spread about the mean arrival       17.7 ps     11.1 ps     8.7 ps      signoff-05
-Largest slew at a register's clock pin                          31.3 ps                 signoff-05
+Mean clock arrival at the registers                 394.1 ps    285.0 ps    223.2 ps    signoff-08
+Skew between registers                              42.3 ps                             signoff-08
+Port registers' spread about the mean arrival       17.8 ps     11.0 ps     7.8 ps      signoff-08
+Largest slew at a register's clock pin                          29.6 ps                 signoff-08
 Insertion delay in the Liberty view, rising clock,  356.2 to                197.7 to    views-01
-0 ps slew at ``clk``, early to late                 410.9 ps                233.2 ps
+0 ps slew at ``clk``, early to late, eco-02         410.9 ps                233.2 ps
 Insertion delay in the Liberty view, 40 ps slew     370.4 to                206.9 to    views-01
 at ``clk``                                          425.1 ps                242.3 ps
-Macros' clock pins                                  396.5 to    285.4 to    220.1 to    clock report
-                                                    412.7 ps    296.9 ps    231.5 ps    before eco-02
-Largest slew in the clock tree                      42.8 ps     29.6 ps     25.5 ps     clock report
-                                                                                        before eco-02
+Macros' clock pins                                  378.1 to    273.8 to    214.7 to    clock report
+                                                    394.3 ps    284.4 ps    223.1 ps    of signoff-08
+Largest slew in the clock tree                      40.8 ps     30.2 ps     25.2 ps     clock report
+                                                                                        of signoff-08
 ==================================================  ==========  ==========  ==========  ================
 
 Sign-off drove ``clk`` from a ``BUFx4_ASAP7_75t_R``, the port driver of the specification. The slew at the pin moves
 the insertion delay by about 3.5 ps for each 10 ps at SS (from the Liberty view), so a chip driver with a slower edge
-should be allowed for in the chip's tree. The clock report (``make clock-report``) was last made on the routed layout
-before the ECO stage and has not been made again on eco-02, whose tree is the same apart from the ECO's buffers.
+should be allowed for in the chip's tree. The insertion delays of the Liberty view were read from the views of eco-02
+(views-01), whose mean arrival at SS was 7.6 ps later than the release's, and were not read again from the release
+views. The clock report (``make clock-report``) was made on the release layout in the clone of signoff-08.
 
 Port budgets
 ------------
@@ -121,48 +124,50 @@ The specification leaves 330 ps outside the block on the channel port and 375 ps
 directions, counted from the mean clock arrival at the registers, with 25 ps of setup uncertainty and 10 ps of hold
 uncertainty. So the block has 833 - 25 - 330 = 478 ps inside for a channel path and 433 ps for a buffer-manager path.
 Minimum delays outside are 0 ps. The slack below is sign-off's, against the mean arrival, at SS for setup and at FF
-for hold (signoff-05). What the block uses is its inside time less the setup slack.
+for hold (signoff-08, read again from its parasitics and constraints port by port). What the block uses is its
+inside time less the setup slack.
 
 =====================  ====  ========  ==========  ==============  ===========
 Port                   Dir   Outside   Used        Setup slack     Hold slack
 =====================  ====  ========  ==========  ==============  ===========
-``ch_axis_tdata``      in    330 ps    349.2 ps    +128.8 ps       +1.2 ps
-``ch_axis_tuser``      in    330 ps    324.5 ps    +153.5 ps       +13.8 ps
-``ch_axis_tlast``      in    330 ps    332.5 ps    +145.5 ps       +17.9 ps
-``ch_axis_tvalid``     in    330 ps    384.7 ps    +93.3 ps        +29.4 ps
-``ch_axis_tready``     out   330 ps    298.2 ps    +179.8 ps       +120.0 ps
-``bm_axis_tready``     in    375 ps    385.5 ps    +47.5 ps        +29.7 ps
-``bm_axis_tdata``      out   375 ps    318.7 ps    +114.3 ps       +88.0 ps
-``bm_axis_tuser``      out   375 ps    280.0 ps    +153.0 ps       +113.5 ps
-``bm_axis_tlast``      out   375 ps    291.9 ps    +141.1 ps       +115.3 ps
-``bm_axis_tvalid``     out   375 ps    316.2 ps    +116.8 ps       +114.5 ps
+``ch_axis_tdata``      in    330 ps    369.9 ps    +108.1 ps       +21.9 ps
+``ch_axis_tuser``      in    330 ps    303.2 ps    +174.8 ps       +16.8 ps
+``ch_axis_tlast``      in    330 ps    385.8 ps    +92.2 ps        +46.9 ps
+``ch_axis_tvalid``     in    330 ps    469.1 ps    +8.9 ps         +41.1 ps
+``ch_axis_tready``     out   330 ps    401.3 ps    +76.7 ps        +124.3 ps
+``bm_axis_tready``     in    375 ps    429.6 ps    +3.4 ps         +30.5 ps
+``bm_axis_tdata``      out   375 ps    346.2 ps    +86.8 ps        +85.2 ps
+``bm_axis_tuser``      out   375 ps    290.8 ps    +142.2 ps       +109.4 ps
+``bm_axis_tlast``      out   375 ps    266.1 ps    +166.9 ps       +97.9 ps
+``bm_axis_tvalid``     out   375 ps    357.9 ps    +75.1 ps        +133.0 ps
 =====================  ====  ========  ==========  ==============  ===========
 
-The hold slack of +1.2 ps on ``ch_axis_tdata`` is also the block's worst hold slack, so the channel sequencer must not
-launch its data earlier than its own clock edge at the mean arrival. The scan inputs are held to a fifth of the period
-in function (+354.9 ps setup slack at SS) and ``rst_n`` to one period of wire from its pin (+773.9 ps at SS).
+The worst hold slack at a port is +16.8 ps at FF on ``ch_axis_tuser``, and the block's worst hold slack is +7.3 ps
+inside the flip unit, so the channel sequencer must not launch its data earlier than its own clock edge at the mean
+arrival. The scan inputs are held to a fifth of the period in function, and ``rst_n`` to one period of wire from its
+pin.
 
-The Liberty views give the same port figures against the ``clk`` pin instead of the mean arrival. Check views-01
-compared them with flat timing of the netlist and SPEF, both from the clock pin and with the SDC's port delays, and
-found this (the largest figure of each group).
+The Liberty views give the same port figures against the ``clk`` pin instead of the mean arrival. The view check
+compares them with flat timing of the netlist and SPEF, both from the clock pin and with the SDC's port delays. On the
+release views it found this (the worst figure of each group, views-03).
 
-===========================  ==================  ==========  ==========  ==========
-Ports                        Figure              SS, flat    SS, view    FF, view
-===========================  ==================  ==========  ==========  ==========
-``ch_axis_tdata``            setup               -96.5 ps    -96.4 ps    -76.6 ps
-``ch_axis_tdata``            hold                347.5 ps    347.6 ps    194.3 ps
-``ch_axis_tvalid``           setup               -57.5 ps    -57.0 ps    -41.3 ps
-``bm_axis_tready``           setup               -70.0 ps    -70.0 ps    -46.1 ps
-``bm_axis_tdata``            clock to output     748.7 ps    749.0 ps    396.3 ps
-``bm_axis_tvalid``           clock to output     734.9 ps    735.2 ps    404.6 ps
-``ch_axis_tready``           clock to output     720.4 ps    720.5 ps    412.5 ps
-===========================  ==================  ==========  ==========  ==========
+===========================  ==================  ==========  ==========  ==========  ==========
+Ports                        Figure              SS, flat    SS, view    FF, flat    FF, view
+===========================  ==================  ==========  ==========  ==========  ==========
+``ch_axis_tdata``            setup               -52.4 ps    -52.3 ps    -54.5 ps    -54.4 ps
+``ch_axis_tdata``            hold                314.9 ps    314.8 ps    173.3 ps    173.3 ps
+``ch_axis_tvalid``           setup               13.9 ps     13.9 ps     -7.9 ps     -7.9 ps
+``bm_axis_tready``           setup               -26.2 ps    -26.1 ps    -29.3 ps    -29.3 ps
+``bm_axis_tdata``            clock to output     753.1 ps    753.7 ps    383.9 ps    384.4 ps
+``bm_axis_tvalid``           clock to output     765.6 ps    766.1 ps    416.6 ps    417.1 ps
+``ch_axis_tready``           clock to output     812.0 ps    812.0 ps    427.1 ps    427.4 ps
+===========================  ==================  ==========  ==========  ==========  ==========
 
-The views agree with flat timing within 1 ps, except for eight setup figures of channel data inputs, where the view
-asks 1.1 to 12.8 ps more. Three of these are beyond the check's 5 ps and are listed under open items. The view's
-output arcs carry no on-chip derate, so the chip's timer must apply its derates to the block's cell as to any other
-cell. The setup and hold arcs already include the block's own derates. The views' SDC sets no driving cell, so the
-chip sets its own drivers.
+The worst figure of each group agrees within 1 ps. Of the single bits, 24 figures of 12 channel inputs differ by 5.1
+to 18.8 ps, beyond the check's 5 ps, and in each the view asks more setup or more hold than flat timing, which is
+the safe side. They are listed under open items. The view's output arcs carry no on-chip derate, so the chip's timer
+must apply its derates to the block's cell as to any other cell. The setup and hold arcs already include the block's
+own derates. The views' SDC sets no driving cell, so the chip sets its own drivers.
 
 Reset
 -----
@@ -197,11 +202,11 @@ the scan-out path passes a gate held by ``scan_en``, so ``scan_out`` is 0 whenev
 ==========================================  ===================================  ================
 Item                                        Value                                Run
 ==========================================  ===================================  ================
-Chains                                      40, every flop in a chain            checks-02
-Longest chain                               267 flops                            checks-02
+Chains                                      40, every flop in a chain            checks-03
+Longest chain                               267 flops                            checks-03
 Shift clock                                 100 MHz (10 ns)                      specification
-Setup slack in shift at SS                  +0.77 ns                             signoff-05
-Hold slack in shift at FF                   +1.2 ps                              signoff-05
+Setup slack in shift at SS                  +0.74 ns                             signoff-08
+Hold slack in shift at FF                   +7.3 ps                              signoff-08
 ==========================================  ===================================  ================
 
 The scan flop has only an inverted output, so whether a chain inverts depends on its count of flops and clock-cell
@@ -219,22 +224,24 @@ before and after a capture edge is timed at 100 MHz. A capture at the functional
 Power
 -----
 
-The power figures come from the bench's activity on the routed netlist, at SS, with standard cells and macros apart
-(checks-02). Full load is codewords back to back at two passes, partial load one codeword every 1,728 cycles
-converging in one pass, and idle no traffic with the clock running.
+The power figures come from the bench's activity on the routed netlist of the release, at SS, with standard cells and
+macros apart (checks-03). Full load is codewords back to back at two passes, partial load one codeword every 1,728
+cycles converging in one pass, and idle no traffic with the clock running. The macro columns give the timer's figure
+(clock pin, enables and leakage) and the internal power that the macro view gives on the address and write-data
+pins, which the timer leaves out and the power check adds from the activity.
 
-==========  ==============  ===============  ==========  ====================  =========
-Load        Standard cells  of it the clock  Macros      Whole block           Run
-==========  ==============  ===============  ==========  ====================  =========
-Full        23.98 mW        4.53 mW          5.77 mW     29.75 mW              checks-02
-Partial     9.50 mW         2.10 mW          3.34 mW     12.84 mW (43.2%)      checks-02
-Idle        0.97 mW         0.62 mW          1.16 mW     2.13 mW (7.2%)        checks-02
-==========  ==============  ===============  ==========  ====================  =========
+==========  ==============  ===============  =============  ============  ==================  =========
+Load        Standard cells  of it the clock  Macros, timer  Macros, pins  Whole block         Run
+==========  ==============  ===============  =============  ============  ==================  =========
+Full        22.25 mW        4.09 mW          5.77 mW        2.74 mW       30.75 mW            checks-03
+Partial     8.59 mW         1.91 mW          3.34 mW        1.21 mW       13.14 mW (42.7%)    checks-03
+Idle        0.81 mW         0.57 mW          1.16 mW        0.00 mW       1.97 mW (6.4%)      checks-03
+==========  ==============  ===============  =============  ============  ==================  =========
 
-checks-02 ran on the layout before the ECO stage (route-05), which later added 64 buffers and five resizes. The own
-checks of signoff-06 on the final layout gave the same ratios (39.6% and 4.1% in standard cells, 43.2% and 7.2% with
-the macros), and sign-off's workload power there is 53.5 mW, of which 32.7 mW are the macros with 3 mW each added for
-the grid (signoff-05). These figures will be replaced by a power run on the final layout.
+Idle takes 3.6% of full load in standard cells, against the specification's 15%, and partial load 42.7% of full load
+with the macros, against 40%. Sign-off's own power figure for the workload is 51.9 mW, which adds 3 mW to each macro
+for the grid and leaves out the macros' bus pins (signoff-08). ``runs/power-01.rst`` splits the power of the earlier
+eco-02 layout by unit, clock part, macro pin and sweep.
 
 Estimates
 ---------
@@ -243,7 +250,7 @@ The SRAM macro ``fakeram7_64x256`` has a typical-only Liberty view and no layout
 is an estimate:
 
 * timing of paths from and to the macros' pins, which sign-off derates by 10% instead of 5%. No port path starts or
-  ends at a macro in sign-off's timing (signoff-05), so the port figures above do not rest on it.
+  ends at a macro in sign-off's timing (signoff-08), so the port figures above do not rest on it.
 * the macros' power in every table above, and so the ratios with the macros.
 * the static drop, which takes the macros' power from that view with 3 mW added to each.
 
@@ -252,14 +259,14 @@ The GDS holds each macro as an empty cell, which the chip's GDS merge must fill 
 Open items
 ----------
 
-* Partial load takes 43.2% of full-load power with the macros, against the 40% of the specification. Standard cells
-  alone take 39.6% (``signoff/pending``, checks-02).
-* The Liberty views differ from flat timing by more than 5 ps in setup at two channel data inputs, so the view check
-  fails: ``ch_axis_tdata[16]`` by 12.8 ps at SS and 6.5 ps at FF, ``ch_axis_tdata[12]`` by 7.4 ps at SS. The view is
-  the pessimistic side. The router's timer, which wrote the views, gives a 12.6 ps longer delay than OpenSTA on the first
-  net of ``ch_axis_tdata[16]``, whose slew is 125 ps (views-01).
+* Partial load takes 42.7% of full-load power with the macros, against the 40% of the specification, after three
+  attempts (``runs/power-02.rst``). Standard cells alone take 38.6% (``signoff/pending``, checks-03). The block is
+  not signed off on this target.
+* The Liberty views differ from flat timing by more than 5 ps at 24 figures of 12 channel inputs, by 5.1 to 18.8 ps,
+  always on the pessimistic side, so the view check fails (``signoff/pending``, views-03). The router's timer, which
+  writes the views, reads the long first nets of these inputs over the macro row slower than the reference timer.
 * The bound on ``rst_n`` ignores the clock's latency, which a Liberty arc cannot express, so the view's setup figure
   for ``rst_n`` counts from the clock pin. At the chip, ``rst_n`` needs its own bound from its source to the block's
   pin (views-01).
-* The design rule deck ran on a draw of 93 of the die's 462 windows, as sign-off runs it (signoff-05).
-* The clock report and the project's own checks were last made before the ECO stage (checks-02).
+* The design rule deck ran on a draw of 93 of the die's 462 windows, as sign-off runs it (signoff-08).
+* The insertion delays of the Liberty view in the clock table are those of the eco-02 views (views-01).

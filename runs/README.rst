@@ -45,9 +45,13 @@ power-02 a1     GDS        24.3      0           8.1        2 tracks            
 power-02 a2     GDS        27.3      0           8.1        3 tracks             0           8,828
 power-02 a3     GDS        8.0       0           8.1        6 tracks             0           8,211
 power-02 final  GDS        14.8      0           8.1        2 tracks             0           8,782
+signoff-07      sign-off   3.4       0           7.3        not kept             0           8,684
+signoff-08      sign-off   3.4       0           7.3        not kept             0           8,684
+release-01      sign-off   3.4       0           7.3        not kept             0           8,684
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
-The power-02 rows are the attempts at the partial-load ratio, each from synthesis on the frozen outline, with the
+The signoff-07, signoff-08 and release-01 rows are the same layout, built from clean checkouts, with sign-off's
+figures. The power-02 rows are the attempts at the partial-load ratio, each from synthesis on the frozen outline, with the
 flow's figures after the ECO stage. Their global routes left 1 to 6 tracks short on as many gcell edges, which
 detailed routing cleared. Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
 
@@ -91,3 +95,9 @@ Records
 * ``power-02.rst``: three attempts at the partial-load ratio. Steering the macros' write data by slot owner takes it
   from 44.8% to 42.9%, smaller clock tree buffers do not help, the smallest cells raise it, and an RVT swap in the ECO
   stage brings the final run to 42.7%, against 40%.
+* ``signoff-07.rst``: the new layout from a clean checkout, with ``scan_en`` timed in shift. Every check passes but
+  the reset crossing in shift, which the configuration then lists, and the figures are recorded.
+* ``checks-03.rst``: the own checks of the release build. All pass but the partial-load ratio, at 42.7%.
+* ``signoff-08.rst``: ``make signoff`` from a clean checkout gives SIGNOFF PASS, and fails only on that own check.
+* ``views-03.rst``: the release views all load, and 24 figures of 12 channel inputs are 5.1 to 18.8 ps pessimistic.
+* ``release-01.rst``: the release run of the sign-off command gives SIGNOFF PASS on the release build.

@@ -63,9 +63,9 @@ Wider channel input nets
 
 A further trial routed the channel inputs' port nets at twice the M4 and M5 width and spacing, so that their
 resistance, and with it the slew on which the two timers differ, would fall. On the final power-02 layout rebuilt so,
-the view check failed on 30 figures instead of 3: the setup and hold of 10 channel inputs now differed by 6 to 20 ps,
-18 of the figures at SS and 12 at FF, the view again the more pessimistic. The wider nets were not kept, and the three figures stay open as
-``views_liberty_match`` in ``signoff/pending``.
+the view check failed on 30 figures of 10 channel inputs, differing by 6 to 20 ps, 18 of the figures at SS and 12 at
+FF, the view again the more pessimistic. The same layout without the wider nets fails on 24 figures (views-03), so
+the wider nets did not help and were not kept.
 
 Content of the two views
 ------------------------

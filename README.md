@@ -13,14 +13,15 @@ unit and the nine SRAM macros along the south edge.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layout was built from a clean checkout of commit `a37afb4` with `make signoff
-views` (run signoff-08), and the commits after it change documents and records only. The sign-off command passes
-every check of its own on that layout (SIGNOFF_VERDICT). **The block is not signed off on the partial-load power
-target**: with the macros counted, partial load takes 42.7% of full-load power against 40%, after three attempts
-(`runs/power-02.rst`). The hand-off views also ask up to 12.8 ps more setup than flat timing at two channel inputs,
-beyond the view check's 5 ps. Both stand in `signoff/pending`, and the release run (`--release`, run release-01)
-RELEASE_VERDICT. The RTL was frozen at `f6d5f33`, and one change since, for the partial-load row, steers the macros'
-write data by slot owner.
+Release 1.0 is tagged `v1.0`. Its layout was built from a clean checkout of commit `a37afb4` with `make signoff`
+and `make views` (runs signoff-08, checks-03 and views-03), and the commits after it change only documents, records
+and the wording of the pending list. The sign-off command passes every check of its own on that layout, and its
+release run gives SIGNOFF PASS (run release-01). **The block is not signed off on the partial-load power target**:
+with the macros counted, partial load takes 42.7% of full-load power against 40%, after three attempts
+(`runs/power-02.rst`). The hand-off views also ask up to 18.8 ps more setup or hold than flat timing at 12 channel
+inputs, beyond the view check's 5 ps. Both are the project's own checks, which the command does not run, and both
+stand in `signoff/pending`. The RTL was frozen at `f6d5f33`, and one change since, for the partial-load row, steers
+the macros' write data by slot owner.
 
 Chip integration starts from [the integration notes](doc/integration.rst), and the tools that build the block are
 listed with their versions and steps in [tools/README.rst](tools/README.rst).
@@ -51,7 +52,7 @@ signoff-08 and checks-03 are the release build.
 | Function | output equal to the reference model bit for bit | all 12 bench runs pass, on the RTL and in gate simulation | signoff-08 |
 | Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 27 of 30 and 15 of 20 | signoff-08 |
 | DRC and LVS | no class of error beyond a stock block's | passed | signoff-08 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; three channel-input setup figures 6.5 to 12.8 ps pessimistic (open) | VIEWS_RUN |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; 24 figures of 12 channel inputs 5.1 to 18.8 ps pessimistic, beyond 5 ps (open) | views-03 |
 
 Power at full load is 22.3 mW in standard cells and 8.5 mW in the macros at SS, 2.7 mW of it on the macros' data
 and address pins, which the timer leaves out and the power check adds from the macro view (checks-03). The first
@@ -67,7 +68,7 @@ the RTL, the sign-off command's early checks on the placed design, and the layou
 targets. `.ci/run` installs what it needs and calls it on a clean checkout.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, through the ECO stage, runs the project's own checks
-and then the whole sign-off, and fails if any of them failed. `make views` writes the hand-off views (GDS, LEF,
+and then the whole sign-off, and fails if any of them failed, so `make -k signoff views` is the release build. `make views` writes the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and SDC) under `build/views/` and reads each back with the tool that consumes it.
 `make power-breakdown` splits a layout's power by unit, clock part, macro pin and sweep.
 

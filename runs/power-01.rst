@@ -108,8 +108,8 @@ The write data of a macro toggles whether or not the macro is written. ``bit_sto
 from the load unit's write data unless the decoder writes that slot, so every change of the load unit's write data
 reaches all nine macros, and the decoder's write-back reaches the three of its slot. Per codeword each macro sees about 31,000 write-data toggles
 at full load and 33,000 at partial load, alike in all three slots. By the macro view these toggles cost 5.0 mW at
-full load and 2.7 mW at partial load, as much as the macro clocks, but OpenSTA's figures and so the specification's
-ratio leave them out. In the standard cells, the 817 cells that drive the ``wd_in`` nets take
+full load and 2.7 mW at partial load, as much as the macro clocks, but OpenSTA's figures leave them out. After this
+record the power check added them, which puts this layout at 44.7% (power-02). In the standard cells, the 817 cells that drive the ``wd_in`` nets take
 1.25 mW at full load and 0.68 mW at partial load, part of the bit store's row.
 
 ==================================  =======  ==========  =======

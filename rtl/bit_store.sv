@@ -12,7 +12,7 @@ module bit_store (
   input  logic         load_read_enable,
   input  logic [1:0]   load_read_slot,
   input  logic [7:0]   load_read_word,
-  output logic [127:0] load_read_data,
+  output logic [255:0] load_read_data,
   input  logic         load_write_enable,
   input  logic [1:0]   load_write_slot,
   input  logic [7:0]   load_write_word,
@@ -145,7 +145,7 @@ module bit_store (
   end
 
   // Read data selection
-  logic [127:0] load_data;
+  logic [255:0] load_data;
   logic [255:0] decode_data;
   logic [63:0]  drain_data;
 
@@ -154,7 +154,7 @@ module bit_store (
     decode_data = '0;
     drain_data = '0;
     for (int m = 0; m < 9; m++) begin
-      load_data = load_data | {128{load_select[m]}} & {macro_data[m][223:160], macro_data[m][95:32]};
+      load_data = load_data | {256{load_select[m]}} & macro_data[m];
       decode_data = decode_data | {256{decode_select[m]}} & macro_data[m];
       drain_data = drain_data | {64{drain_select[m]}} & {macro_data[m][159:128], macro_data[m][31:0]};
     end

@@ -94,7 +94,7 @@ module ldpc_decoder (
   logic         load_read_enable;
   logic [1:0]   load_read_slot;
   logic [7:0]   load_read_word;
-  logic [127:0] load_read_data;
+  logic [255:0] load_read_data;
   logic         load_write_enable;
   logic [1:0]   load_write_slot;
   logic [7:0]   load_write_word;

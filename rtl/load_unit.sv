@@ -1,8 +1,9 @@
-// The load unit merges the three pages of a codeword into its slot, one word of two block columns at a time. The
-// even beat of a word is held until the odd beat arrives, and the word then runs through a fixed four-stage
-// pipeline: a read request for the soft pages, a wait, the merge with the read data through the slot's read table,
-// and the write. A close from the ingress follows the same pipeline, so slot control marks the slot loaded only
-// with its last write.
+// The load unit merges the three pages of a codeword into its slot. The hard page and the first soft page are
+// collected eight beats to a word in the hold register and written packed, group p of the hard page into word 4p
+// and of the first soft page into word 4p + 1. The second soft page reads both packed words of a group at the
+// group's first two beats, and each of its words of two block columns then runs through a fixed four-stage
+// pipeline (request, wait, merge through the slot's read table, write) and is written once. A close from the
+// ingress follows the same pipeline, so slot control marks the slot loaded only with its last write.
 module load_unit (
   input  logic         clk,
   input  logic         rst,
@@ -21,7 +22,7 @@ module load_unit (
   output logic         load_read_enable,
   output logic [1:0]   load_read_slot,
   output logic [7:0]   load_read_word,
-  input  logic [127:0] load_read_data,
+  input  logic [255:0] load_read_data,
 
   output logic         load_write_enable,
   output logic [1:0]   load_write_slot,
@@ -32,57 +33,57 @@ module load_unit (
   output logic [1:0]   load_close_slot
 );
 
-  localparam logic [1:0] HARD_PAGE = 2'd0;
-  localparam logic [1:0] FIRST_SOFT_PAGE = 2'd1;
+  localparam logic [1:0] SECOND_SOFT_PAGE = 2'd2;
 
   // Pipeline registers
   logic        request_valid;
   logic        request_close;
   logic [1:0]  request_slot;
-  logic [1:0]  request_page;
-  logic [1:0]  request_bank;
+  logic [7:0]  request_word;
   logic [63:0] request_data;
   logic        wait_valid;
   logic        wait_close;
   logic [1:0]  wait_slot;
-  logic [1:0]  wait_page;
-  logic [1:0]  wait_bank;
   logic [7:0]  wait_word;
   logic [63:0] wait_data;
   logic        merge_valid;
   logic        merge_close;
   logic [1:0]  merge_slot;
-  logic [1:0]  merge_page;
-  logic [1:0]  merge_bank;
   logic [7:0]  merge_word;
   logic [63:0] merge_data;
   logic [31:0] even_data;
 
-  // Word arrival
-  logic       word_arrives;
-  logic [7:0] word;
-  logic [1:0] bank;
-  logic       bank_conflict;
+  // Packed words of the group being merged
+  logic         capture_wait;
+  logic         hold_capture;
+  logic [255:0] hold_data;
 
-  assign word_arrives = beat_valid & beat_column[0];
-  assign word = beat_column[8:1];
-  assign bank = 2'(word % 8'd3);
+  // Beat classes
+  logic second_soft;
+  logic packed_beat;
+  logic packed_write_arrives;
+  logic packed_read_arrives;
+  logic even_arrives;
+  logic word_arrives;
 
-  // The write issued together with this read belongs to the word now in the merge stage. Words of one page never
-  // meet in a bank, but the first word of a page can meet the last word of a short page of the same codeword, and
-  // that read is dropped because such a codeword is malformed and never decoded.
-  assign bank_conflict = merge_valid & merge_slot == beat_slot & merge_bank == bank;
+  assign second_soft = beat_page == SECOND_SOFT_PAGE;
+  assign packed_beat = beat_valid & ~second_soft;
+  assign packed_write_arrives = packed_beat & beat_column[2:0] == 3'd7;
+  assign packed_read_arrives = beat_valid & second_soft & beat_column[2:1] == 2'd0;
+  assign even_arrives = beat_valid & second_soft & ~beat_column[0];
+  assign word_arrives = beat_valid & second_soft & beat_column[0];
 
   // Clock gates
   logic unit_enable;
   logic unit_clk;
   logic even_clk;
+  logic read_clk;
   logic request_clk;
   logic wait_clk;
   logic merge_clk;
   logic write_clk;
 
-  assign unit_enable = beat_valid | close_valid | request_valid | request_close | wait_valid | wait_close | merge_valid | merge_close | load_write_enable | load_close;
+  assign unit_enable = beat_valid | close_valid | request_valid | request_close | wait_valid | wait_close | merge_valid | merge_close | load_read_enable | capture_wait | hold_capture | load_write_enable | load_close;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -93,9 +94,16 @@ module load_unit (
 
   clock_gate u_even_gate (
     .clk         (unit_clk),
-    .enable      (beat_valid & ~beat_column[0] | rst),
+    .enable      (even_arrives | rst),
     .test_enable (scan_en),
     .gated_clk   (even_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (unit_clk),
+    .enable      (packed_read_arrives | rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
   );
 
   clock_gate u_request_gate (
@@ -121,17 +129,22 @@ module load_unit (
 
   clock_gate u_write_gate (
     .clk         (unit_clk),
-    .enable      (merge_valid | rst),
+    .enable      (merge_valid | packed_write_arrives | rst),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   // Pipeline control
+  // A hard or first soft beat within three cycles of a packed hard read means that the second soft page before it
+  // was cut short. Its capture is dropped, because it would overwrite the beats just collected, and the codeword it
+  // belongs to is malformed and never decoded.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       request_valid <= 1'b0;
       request_close <= 1'b0;
       load_read_enable <= 1'b0;
+      capture_wait <= 1'b0;
+      hold_capture <= 1'b0;
       wait_valid <= 1'b0;
       wait_close <= 1'b0;
       merge_valid <= 1'b0;
@@ -141,26 +154,59 @@ module load_unit (
     end else begin
       request_valid <= word_arrives;
       request_close <= close_valid;
-      load_read_enable <= word_arrives & beat_page != HARD_PAGE & ~bank_conflict;
+      load_read_enable <= packed_read_arrives;
+      capture_wait <= load_read_enable & ~load_read_word[0] & ~packed_beat;
+      hold_capture <= capture_wait & ~packed_beat;
       wait_valid <= request_valid;
       wait_close <= request_close;
       merge_valid <= wait_valid;
       merge_close <= wait_close;
-      load_write_enable <= merge_valid;
+      load_write_enable <= merge_valid | packed_write_arrives;
       load_close <= merge_close;
     end
   end
 
-  // A close travels alone or with the last beat of its page, so one slot serves both
+  // A close travels alone or with the last beat of its page, so one slot serves both. A packed write never meets a
+  // merge or a close in the write stage, because it needs eight beats of a new page.
   always_ff @(posedge unit_clk) begin
     request_slot <= close_valid ? close_slot : beat_slot;
     wait_slot <= request_slot;
     merge_slot <= wait_slot;
-    load_write_slot <= merge_slot;
+    load_write_slot <= packed_write_arrives ? beat_slot : merge_slot;
   end
 
   assign load_read_slot = request_slot;
   assign load_close_slot = load_write_slot;
+
+  // Packed reads
+  always_ff @(posedge read_clk) begin
+    load_read_word <= {beat_column[8:3], 1'b0, beat_column[0]};
+  end
+
+  // Hold register
+  // It collects beats 0 to 6 of each group of a hard or first soft page, and takes the packed hard word of each
+  // group of a second soft page from the read data.
+  for (genvar b = 0; b < 8; b++) begin : g_segment
+    logic collect;
+    logic segment_clk;
+
+    if (b < 7) begin : g_collect
+      assign collect = packed_beat & beat_column[2:0] == 3'(b);
+    end else begin : g_last
+      assign collect = 1'b0;
+    end
+
+    clock_gate u_segment_gate (
+      .clk         (unit_clk),
+      .enable      (collect | hold_capture & ~packed_beat | rst),
+      .test_enable (scan_en),
+      .gated_clk   (segment_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      hold_data[32*b +: 32] <= collect ? beat_data : load_read_data[32*b +: 32];
+    end
+  end
 
   // Pipeline data
   always_ff @(posedge even_clk) begin
@@ -168,16 +214,12 @@ module load_unit (
   end
 
   always_ff @(posedge request_clk) begin
-    request_page <= beat_page;
-    request_bank <= bank;
-    load_read_word <= word;
+    request_word <= beat_column[8:1];
     request_data <= {beat_data, even_data};
   end
 
   always_ff @(posedge wait_clk) begin
-    wait_page <= request_page;
-    wait_bank <= request_bank;
-    wait_word <= load_read_word;
+    wait_word <= request_word;
     wait_data <= request_data;
   end
 
@@ -194,15 +236,20 @@ module load_unit (
   end
 
   always_ff @(posedge merge_clk) begin
-    merge_page <= wait_page;
-    merge_bank <= wait_bank;
     merge_word <= wait_word;
     merge_data <= wait_data;
     read_table <= wait_table;
   end
 
   // Merge
+  // The packed hard word is in the hold register and the packed first soft word in the read data, each with the
+  // two block columns of word 4p + i in bits 64i + 63 to 64i.
+  logic [63:0]  hard_pair;
+  logic [63:0]  soft_pair;
   logic [255:0] merged_word;
+
+  assign hard_pair = hold_data[64*merge_word[1:0] +: 64];
+  assign soft_pair = load_read_data[64*merge_word[1:0] +: 64];
 
   for (genvar c = 0; c < 2; c++) begin : g_column
     logic [31:0] page_bits;
@@ -210,42 +257,32 @@ module load_unit (
     logic [31:0] soft_bits;
 
     assign page_bits = merge_data[32*c +: 32];
-    assign hard_bits = load_read_data[64*c +: 32];
-    assign soft_bits = load_read_data[64*c+32 +: 32];
+    assign hard_bits = hard_pair[32*c +: 32];
+    assign soft_bits = soft_pair[32*c +: 32];
 
     for (genvar k = 0; k < 32; k++) begin : g_lane
       logic [2:0] reads;
       logic [2:0] entry;
-      logic       decision;
-      logic [1:0] magnitude;
 
       assign reads = {hard_bits[k], soft_bits[k], page_bits[k]};
       assign entry = read_table[3*reads +: 3];
 
-      always_comb begin
-        if (merge_page == HARD_PAGE) begin
-          decision = page_bits[k];
-          magnitude = 2'b00;
-        end else if (merge_page == FIRST_SOFT_PAGE) begin
-          decision = hard_bits[k];
-          magnitude = {1'b0, page_bits[k]};
-        end else begin
-          decision = entry[2];
-          magnitude = entry[1:0];
-        end
-      end
-
-      assign merged_word[128*c + k] = decision;
-      assign merged_word[128*c+32 + k] = decision;
-      assign merged_word[128*c+64 + k] = magnitude[0];
-      assign merged_word[128*c+96 + k] = magnitude[1];
+      assign merged_word[128*c + k] = entry[2];
+      assign merged_word[128*c+32 + k] = entry[2];
+      assign merged_word[128*c+64 + k] = entry[0];
+      assign merged_word[128*c+96 + k] = entry[1];
     end
   end
 
   // Write
   always_ff @(posedge write_clk) begin
-    load_write_word <= merge_word;
-    load_write_data <= merged_word;
+    if (packed_write_arrives) begin
+      load_write_word <= {beat_column[8:3], 1'b0, beat_page[0]};
+      load_write_data <= {beat_data, hold_data[223:0]};
+    end else begin
+      load_write_word <= merge_word;
+      load_write_data <= merged_word;
+    end
   end
 
 endmodule

@@ -21,7 +21,7 @@ module check_array (
   localparam int ROW_BITS = 160;
 
   logic [ROW_BITS-1:0]   rows [BLOCK_ROWS];
-  logic [BLOCK_ROWS-1:0] nonzero;
+  logic [BLOCK_ROWS-1:0] next_nonzero;
 
   // Row storage
   for (genvar b = 0; b < BLOCK_ROWS; b++) begin : g_row
@@ -44,7 +44,7 @@ module check_array (
     end
 
     assign rows[b] = state;
-    assign nonzero[b] = flag;
+    assign next_nonzero[b] = rst | write_enable[b] ? write_nonzero[GROUP] : flag;
   end
 
   // Row read
@@ -57,6 +57,11 @@ module check_array (
     end
   end
 
-  assign converged = ~|nonzero;
+  // Convergence
+  // The OR of the flags is registered from the values that this cycle's writes leave in them, so that the stop
+  // decision, which gates the next cycle's row writes, starts at one register and not at 32 flags across the array.
+  always_ff @(posedge clk) begin
+    converged <= ~|next_nonzero;
+  end
 
 endmodule

@@ -12,10 +12,12 @@ module bit_store (
   input  logic         load_read_enable,
   input  logic [1:0]   load_read_slot,
   input  logic [7:0]   load_read_word,
+  input  logic [1:0]   load_read_bank,
   output logic [255:0] load_read_data,
   input  logic         load_write_enable,
   input  logic [1:0]   load_write_slot,
   input  logic [7:0]   load_write_word,
+  input  logic [1:0]   load_write_bank,
   input  logic [255:0] load_write_data,
 
   input  logic         decode_read_enable,
@@ -41,8 +43,7 @@ module bit_store (
   localparam logic [7:0] SLOT_WORDS = 8'd144;
 
   // Bank and address of each request
-  logic [1:0] load_read_bank;
-  logic [1:0] load_write_bank;
+  // The load unit sends its banks with its words.
   logic [1:0] decode_read_bank;
   logic [1:0] decode_write_bank;
   logic [1:0] drain_read_bank;
@@ -52,8 +53,6 @@ module bit_store (
   logic [5:0] decode_write_address;
   logic [5:0] drain_read_address;
 
-  assign load_read_bank = 2'(load_read_word % 8'd3);
-  assign load_write_bank = 2'(load_write_word % 8'd3);
   assign decode_read_bank = 2'(decode_read_word % 8'd3);
   assign decode_write_bank = 2'(decode_write_word % 8'd3);
   assign drain_read_bank = 2'(drain_read_word % 8'd3);
@@ -214,9 +213,9 @@ module bit_store (
           else $error("bit_store: macro %0d has two requests in one cycle", m);
       end
 
-      assert (!load_read_enable || load_read_slot != 2'd3 && slot_loading[load_read_slot] && load_read_word < SLOT_WORDS)
+      assert (!load_read_enable || load_read_slot != 2'd3 && slot_loading[load_read_slot] && load_read_word < SLOT_WORDS && load_read_bank == 2'(load_read_word % 8'd3))
         else $error("bit_store: load read of slot %0d word %0d", load_read_slot, load_read_word);
-      assert (!load_write_enable || load_write_slot != 2'd3 && slot_loading[load_write_slot] && load_write_word < SLOT_WORDS)
+      assert (!load_write_enable || load_write_slot != 2'd3 && slot_loading[load_write_slot] && load_write_word < SLOT_WORDS && load_write_bank == 2'(load_write_word % 8'd3))
         else $error("bit_store: load write of slot %0d word %0d", load_write_slot, load_write_word);
       assert (!decode_read_enable || decode_read_slot != 2'd3 && (slot_loaded[decode_read_slot] || slot_decoding[decode_read_slot]) && decode_read_word < SLOT_WORDS)
         else $error("bit_store: decode read of slot %0d word %0d", decode_read_slot, decode_read_word);

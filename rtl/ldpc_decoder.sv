@@ -94,10 +94,12 @@ module ldpc_decoder (
   logic         load_read_enable;
   logic [1:0]   load_read_slot;
   logic [7:0]   load_read_word;
+  logic [1:0]   load_read_bank;
   logic [255:0] load_read_data;
   logic         load_write_enable;
   logic [1:0]   load_write_slot;
   logic [7:0]   load_write_word;
+  logic [1:0]   load_write_bank;
   logic [255:0] load_write_data;
   logic         load_close;
   logic [1:0]   load_close_slot;
@@ -117,10 +119,12 @@ module ldpc_decoder (
     .load_read_enable  (load_read_enable),
     .load_read_slot    (load_read_slot),
     .load_read_word    (load_read_word),
+    .load_read_bank    (load_read_bank),
     .load_read_data    (load_read_data),
     .load_write_enable (load_write_enable),
     .load_write_slot   (load_write_slot),
     .load_write_word   (load_write_word),
+    .load_write_bank   (load_write_bank),
     .load_write_data   (load_write_data),
     .load_close        (load_close),
     .load_close_slot   (load_close_slot)
@@ -274,10 +278,12 @@ module ldpc_decoder (
     .load_read_enable    (load_read_enable),
     .load_read_slot      (load_read_slot),
     .load_read_word      (load_read_word),
+    .load_read_bank      (load_read_bank),
     .load_read_data      (load_read_data),
     .load_write_enable   (load_write_enable),
     .load_write_slot     (load_write_slot),
     .load_write_word     (load_write_word),
+    .load_write_bank     (load_write_bank),
     .load_write_data     (load_write_data),
     .decode_read_enable  (read_enable),
     .decode_read_slot    (read_slot),

@@ -59,7 +59,7 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Partial load runs the decoder a third of the time, so partial over full is at least i + (1 - i) x 0.34, which is 43.7% at an idle share i of 15%.
      - Idle is designed for 8% of full load. RVT by default, LVT where timing needs it, SLVT only where LVT fails. Port, configuration, status and load registers are gated.
      - Power check (``make check-power``) at idle, partial and full load from the bench's activity
-     - Idle met at 3.6% of full load in standard cells (power-02, final run). Partial load is 38.6% in standard cells but 42.7% with the macros, which the specification counts, so it is open with S1
+     - Idle met at 3.9% of full load in standard cells (power-03-packing). Partial load is 38.0% in standard cells but 41.1% with the macros, which the specification counts, so it is open with S1
    * - R8
      - Serious
      - Stage B needs 535 to 630 ps, and forming metric plus step after the metric adds a second carry chain (about 705 ps).
@@ -81,9 +81,9 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
    * - S1
      - Serious
      - Partial load makes 1,280 macro accesses per 1,728 cycles against 1,568 per 864 at full load, 41% before leakage, so the macros alone miss 40%. With idle at 8%, standard cells meet it only if loading and draining take at most 8% of the full-load dynamic power.
-     - The breakdown of power-01 decided the attempts. Each slot's write data now come only from the unit that owns the slot, and the ECO stage returns LVT cells with slack to RVT. Packing the hard and first soft pages eight beats to a word would cut loading from 720 to 288 accesses, but its packed reads meet the write-back of every macro of the slot in turn, so it needs a write buffer, and by the figures of power-02 it would reach only about 42.1%. It was not built.
-     - Power check at partial and full load, standard cells and macros together
-     - Confirmed and open after three attempts (power-02): steering the macros' write data by slot owner and returning LVT cells with slack to RVT bring partial load from 44.8% to 42.7% of full load, macros and their bus pins counted. Page packing is estimated at about 42.1% and was not built
+     - The breakdown of power-01 decided the attempts. Each slot's write data now come only from the unit that owns the slot, and the ECO stage returns LVT cells with slack to RVT. The hard and first soft pages are now packed eight beats to a word into words 4p and 4p + 1 of the slot, and the second soft page reads them back and writes each word once, 288 accesses a codeword instead of 720. A packed read can meet only the final write of word 4p - 2 or 4p - 1, which lie in the slot's two other macros, so no write buffer is needed.
+     - Power check at partial and full load, standard cells and macros together; bench runs ``malformed``, ``reset_page`` and ``backpressure`` with the bit store's assertion of one request per macro per cycle
+     - Open at 41.1%: write-data steering and the RVT swap brought partial load from 44.8% to 42.7% of full load (power-02), and page packing to 41.1%, macros and their bus pins counted (power-03-packing). The bench does not reach the dropped capture after a cut second soft page
    * - L1
      - Serious
      - ``scan_en`` was held by case analysis in both modes, so sign-off never timed the scan enable tree. Timed as a free input in shift on the eco-02 layout, it missed hold by 61 ps into the reset synchronizer's scan enable, and the port drove logic with no buffer between.

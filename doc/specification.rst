@@ -51,6 +51,10 @@ When the second soft page arrives, each bit's three reads form the index ``{hard
 copy of ``read_table``, which gives its hard decision and magnitude. Both the current and the channel hard decision
 take the table's decision, and the current magnitude takes the table's magnitude.
 
+Until then the slot keeps the hard page and the first soft page as raw reads, eight block columns to a word, and the
+table is applied once for each bit as the second soft page passes. Page packing, under memories, gives the words
+and the order of the accesses.
+
 Initializing sweep
 ~~~~~~~~~~~~~~~~~~
 
@@ -113,8 +117,8 @@ Ingress                ``ch_ingress``                            Channel port re
                                                                  and codeword rules, configuration writes
 Configuration          ``decoder_config``                        Registers, and a copy for each slot taken when a
                                                                  codeword opens
-Load                   ``load_unit``                             Page writes, read-modify-write of the soft pages,
-                                                                 read table
+Load                   ``load_unit``                             Page packing, merge of the second soft page
+                                                                 through the read table
 Slot control           ``slot_control``                          State, sequence number, flags and decode status of
                                                                  the three slots
 Bit store              ``bit_store``, 9 x ``sram_64x256``        Three slots of three macros and their request
@@ -208,7 +212,9 @@ and the OR of the 32 flips, or the initializing sweep.
 The largest metric is kept as a 25-bit thermometer code, ORed over the lanes in stage C. At the end of a pass the
 previous-pass register loads the running code together with the last column's OR, so the next pass's threshold is
 ready when its first column reaches stage C. Each block row also keeps a flag that its syndrome is nonzero, written in
-stage D from the OR of the row's 32 new syndrome bits. The OR of the 32 flags is the stop decision.
+stage D from the OR of the row's 32 new syndrome bits. The OR of the 32 flags is the stop decision. It is kept in a
+register of its own, loaded in every cycle from the flags as that cycle's writes leave them, so that the decision,
+which gates the row writes of the next cycle, starts at one flop and not at 32 flags spread across the array.
 
 Let ``T`` be the cycle in which column 287 of a sweep is in stage A. Its write lands at the end of ``T + 3``, and the
 stop decision is known at the end of ``T + 3``. The sequencer issues the next column at ``T + 1``, before the
@@ -242,12 +248,53 @@ Word bits   Content
 255:128     The same four fields for column ``2w + 1``
 ==========  =====================================================
 
-The macro has no write mask, so every write is of a whole word. The hard page is written without a read, as the word
-of two columns is complete after its second beat. The first soft page is merged into magnitude bit 0 by
-read-modify-write. The second soft page reads the word, maps the three reads of each bit through the table and writes
-all four fields. The decoder reads one word and writes one word every two cycles, and the drain reads one word every
-cycle. Consecutive words lie in different macros, so no macro gets two requests in one cycle. ``bit_store`` routes each
-request to its macro and asserts that a macro never gets two.
+The macro has no write mask, so every write is of a whole word. The decoder reads one word and writes one word every
+two cycles, and the drain reads one word every cycle. Consecutive words lie in different macros, so no macro gets two
+requests in one cycle. ``bit_store`` routes each request to its macro and asserts that a macro never gets two. The
+load unit sends the bank of each request (``word mod 3``) from a register beside the word, because the macros' clock
+gates take their enables early in the clock tree and leave no time for a division by three after the word register.
+
+Page packing
+~~~~~~~~~~~~
+
+The load unit writes a slot in two phases. While the hard page and the first soft page arrive, it collects the raw
+reads of each group of eight block columns, beats ``8p`` to ``8p + 7``, into one packed word with beat ``8p + b`` in
+bits ``32b + 31`` to ``32b``. Group ``p`` of the hard page is written into word ``4p`` of the slot and group ``p`` of
+the first soft page into word ``4p + 1``, in the cycle after the group's last beat. While the second soft page
+arrives, the load unit reads the packed hard word of group ``p`` in the cycle after beat ``8p`` and the packed first
+soft word in the cycle after beat ``8p + 1``. Each word of two block columns then passes through a four-stage
+pipeline (request, wait, merge through the table, write), and its final word, with all four fields, is written four
+cycles after its second beat. A codeword's loading costs 288 accesses.
+
+============================  ======  ======  ==================================================
+Page                          Reads   Writes  Words written
+============================  ======  ======  ==================================================
+Hard                          0       36      Packed words ``4p``, hard reads of columns ``8p`` to ``8p + 7``
+First soft                    0       36      Packed words ``4p + 1``, first soft reads of the same columns
+Second soft                   72      144     Every word, final
+Codeword                      72      216
+============================  ======  ======  ==================================================
+
+The packed words of group ``p`` lie in words ``4p`` and ``4p + 1``, so the only final writes that replace them are
+those of the same words, and these follow both packed reads of the group. A packed read is made in the cycle after
+its beat and a final write four cycles after the second beat of its word, and beats arrive at most one a cycle, so a
+read at beat ``8p`` can meet only the write of word ``4p - 2`` or ``4p - 1``, and a read at beat ``8p + 1`` only
+that of word ``4p - 1``. Word ``4p`` lies in macro ``p mod 3`` and word ``4p + 1`` in macro ``(p + 1) mod 3``,
+whereas words ``4p - 2`` and ``4p - 1`` lie in macros ``(p + 1) mod 3`` and ``(p + 2) mod 3``. A packed read and a
+final write therefore never meet in one macro, whatever the gaps between beats, and the load unit needs no write
+buffer. With beats back to back, for example, the read of word 4 (group 1, macro 1) after beat 8 falls in the same
+cycle as the write of word 2 (macro 2) four cycles after beat 5. The packed writes of the first two pages meet no
+read, because those pages make none.
+
+The packed hard word of the group being merged is kept in the load unit's 256-bit hold register, and the packed first
+soft word stays in the bit store's read data register of the load unit, which the next packed read replaces only
+after the group's last merge. The hold register also collects beats ``8p`` to ``8p + 6`` of the first two pages,
+while beat ``8p + 7`` goes straight into the write register. A second soft page and the next codeword's hard page
+can follow each other without a gap. The last merges of the page read the top of the hold register while the new
+page fills it from the bottom, so a well-formed codeword never loses a word there. A second soft page that is cut
+short, by its last beat or by a type change, can leave a packed read whose capture would fall after the next
+page has started. The load unit drops that capture when a hard or first soft beat arrives in the cycle of the read or
+in one of the two cycles after it, because the codeword that made it is malformed and is never decoded.
 
 A read is requested in cycle ``t``, the macro samples it at the end of ``t``, and the bit store registers the macro's
 output at the end of ``t + 1``, so the data are in the unit's hands in cycle ``t + 2``. ``sram_64x256`` gates the macro's

@@ -48,12 +48,17 @@ power-02 final  GDS        14.8      0           8.1        2 tracks            
 signoff-07      sign-off   3.4       0           7.3        not kept             0           8,684
 signoff-08      sign-off   3.4       0           7.3        not kept             0           8,684
 release-01      sign-off   3.4       0           7.3        not kept             0           8,684
+packing first   global     -59.5     -769        1.1        1 track              not routed  not kept
+packing second  global     -37.3     -123        3.3        not kept             not routed  not kept
+packing final   GDS        14.6      0           8.1        4 tracks             0           9,460
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
-The signoff-07, signoff-08 and release-01 rows are the same layout, built from clean checkouts, with sign-off's
-figures. The power-02 rows are the attempts at the partial-load ratio, each from synthesis on the frozen outline, with the
-flow's figures after the ECO stage. Their global routes left 1 to 6 tracks short on as many gcell edges, which
-detailed routing cleared. Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
+The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
+after the global route (first and second) or after the ECO stage (final). The signoff-07, signoff-08 and release-01
+rows are the same layout, built from clean checkouts, with sign-off's figures. The power-02 rows are the attempts at
+the partial-load ratio, each from synthesis on the frozen outline, with the flow's figures after the ECO stage. Their
+global routes left 1 to 6 tracks short on as many gcell edges, which detailed routing cleared. Runs marked s2 and s3
+draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
 
 From the clock tree on, clocks are propagated and hold is the worse of SS and FF. The cts-01 rows give timing on
 the tree before any repair. The route rows give the flow's own figures on extracted wires and the router's count
@@ -101,3 +106,6 @@ Records
 * ``signoff-08.rst``: ``make signoff`` from a clean checkout gives SIGNOFF PASS, and fails only on that own check.
 * ``views-03.rst``: the release views all load, and 24 figures of 12 channel inputs are 5.1 to 18.8 ps pessimistic.
 * ``release-01.rst``: the release run of the sign-off command gives SIGNOFF PASS on the release build.
+* ``power-03-packing.rst``: page packing cuts loading from 720 to 288 macro accesses a codeword. Two layouts stop
+  on the global routes, at the row gates' stop decision and at the load unit's banks, which become registers, and
+  the third closes with partial load at 41.1%, against 40%.

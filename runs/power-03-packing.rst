@@ -89,15 +89,25 @@ with 864 cycles a codeword, 100% of lines and 99.6% of branches, and 28 of 30 mu
 against 27 of 30 and 15 of 20. One new survivor is the load unit's unit clock enable stuck at 1, which changes only
 power.
 
+The gate-level and timing checks of the sign-off command were run on this layout (``--only gatesim`` and ``--only
+corners,parasitics,slack,clocks,electrical``), and all pass. Every bench run passes on the synthesized and the final
+netlist from four starts. Setup slack is +11.7 ps at SS (release +3.4 ps), on the widened load read path, and hold
+slack +5.4 ps at FF (release +7.3 ps), on a scan path::
+
+    slack setup/func/SS | 0.011702 ns, u_bit_store.g_macro[8].u_sram.u_macro/rd_out[137] to u_bit_store.load_read_data[137]$_DFF_P_/D
+    slack hold/func/FF  | 0.005369 ns, u_decode_core.shift_c[19]$_DFF_P_/QN to u_decode_core.shift_d[19]$_DFF_P_/SI
+
+The setup path starts at a macro, whose timing view is typical only, so that figure is an estimate.
+
 Not run or not checked
 ----------------------
 
-* The whole sign-off (timing at every corner, IR drop, DRC, LVS), the gate-level bench runs and the hand-off views
-  were not run on this layout.
+* The whole sign-off was not run. Its IR drop, DRC, LVS, routing, power, equivalence and record checks and the hand-off
+  views were not run on this layout, and ``runs/signoff.csv`` still holds the release figures.
 * The bench has no run in which a hard or first soft page follows at once a second soft page that was cut within
-  three beats after a beat ``8p``, where the load unit drops the capture of the packed hard word. We checked that case with vectors of our
-  own from the model's writer (short and cut second soft pages followed at once by good codewords, with gaps of 0 to
-  40 beats), which pass with the drop and fail without it, but those vectors are not in the project, because the
-  bench and its vectors are locked. A mutant that removes the drop would survive the bench.
+  three beats after a beat ``8p``, where the load unit drops the capture of the packed hard word. We checked that
+  case with vectors of our own from the model's writer (short and cut second soft pages followed at once by good
+  codewords, with gaps of 0 to 40 beats), which pass with the drop and fail without it, but those vectors are not in
+  the project, because the bench and its vectors are locked. A mutant that removes the drop would survive the bench.
 * The split of power by unit (``make power-breakdown``) was not run, so the figures above do not say how much of the
   rise in the standard cells is the new logic and how much the different placement and clock tree.

@@ -3,7 +3,8 @@
 // forward, B forms the metrics, C flips and updates, and D rotates back and writes the four rows, in time for
 // the column issued four cycles later. Bit-state words come from the bit store ahead of their columns and go
 // back once both of their columns have left stage C. The whole core sits behind one clock gate, each stage's
-// registers behind another, and each block row behind its own.
+// registers behind another, and each block row behind its own. The metric operands of stages A and B have gates of
+// their own that open only for pass columns, so an initializing sweep leaves the metric trees still.
 module decode_core (
   input  logic         clk,
   input  logic         rst,
@@ -39,6 +40,8 @@ module decode_core (
   logic b_clk;
   logic c_clk;
   logic d_clk;
+  logic metric_a_clk;
+  logic metric_b_clk;
   logic table_clk;
   logic hold_clk;
 
@@ -55,6 +58,8 @@ module decode_core (
   logic        init_b;
   logic        even_b;
   logic        pass_one_a;
+  logic        pass_a;
+  logic        pass_b;
   logic        valid_c;
   logic        init_c;
   logic        last_c;
@@ -119,6 +124,8 @@ module decode_core (
     .init_a           (init_a),
     .even_a           (even_a),
     .pass_one_a       (pass_one_a),
+    .pass_a           (pass_a),
+    .pass_b           (pass_b),
     .valid_b          (valid_b),
     .init_b           (init_b),
     .even_b           (even_b),
@@ -179,6 +186,21 @@ module decode_core (
     .gated_clk   (d_clk)
   );
 
+  // Metric operands in stages A and B, clocked only for pass columns
+  clock_gate u_metric_a_gate (
+    .clk         (core_clk),
+    .enable      (rst | pass_a),
+    .test_enable (scan_en),
+    .gated_clk   (metric_a_clk)
+  );
+
+  clock_gate u_metric_b_gate (
+    .clk         (core_clk),
+    .enable      (rst | pass_b),
+    .test_enable (scan_en),
+    .gated_clk   (metric_b_clk)
+  );
+
   // The upper column of a word is held when the word arrives, in stage A for a pass and in stage B for an
   // initializing sweep
   clock_gate u_hold_gate (
@@ -233,7 +255,7 @@ module decode_core (
     upper_bits <= read_data[255:128];
   end
 
-  always_ff @(posedge a_clk) begin
+  always_ff @(posedge metric_a_clk) begin
     pass_bits <= even_a ? read_data[127:0] : upper_bits;
   end
 
@@ -252,6 +274,8 @@ module decode_core (
     .a_clk            (a_clk),
     .b_clk            (b_clk),
     .c_clk            (c_clk),
+    .metric_a_clk     (metric_a_clk),
+    .metric_b_clk     (metric_b_clk),
     .rotated_state    (rotated_state),
     .first            (first_a),
     .metric_magnitude (pass_bits[127:64]),

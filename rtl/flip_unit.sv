@@ -1,14 +1,17 @@
 // Metric, flip decision and update of the 32 lanes of one block column
 // Stage B takes each lane's four checks from R1, forms the excluded minimums and signed terms, and adds them in
 // parallel as the metric and as the metric plus the threshold step, each by a two-level carry-save tree and one
-// prefix adder, with the step entering through a registered table of group 3's term plus step. Stage C indexes
-// the threshold vector with the metric plus step, flips, and updates the bit and its four checks. It also keeps
-// the pass's largest metric as a thermometer code, which sets the next pass's threshold vector when the pass's
-// last column leaves stage C.
+// prefix adder, with the step entering through a registered table of group 3's term plus step. The trees read
+// their own copy of the checks, which loads only in flip passes, so they stay still through an initializing sweep.
+// Stage C indexes the threshold vector with the metric plus step, flips, and updates the bit and its four checks.
+// It also keeps the pass's largest metric as a thermometer code, which sets the next pass's threshold vector when
+// the pass's last column leaves stage C.
 module flip_unit (
   input  logic         a_clk,
   input  logic         b_clk,
   input  logic         c_clk,
+  input  logic         metric_a_clk,
+  input  logic         metric_b_clk,
   input  logic [639:0] rotated_state,
   input  logic [3:0]   first,
   input  logic [63:0]  metric_magnitude,
@@ -107,11 +110,17 @@ module flip_unit (
   // R1
   logic [639:0] r1_state;
   logic [3:0]   r1_first;
+  logic [639:0] r1_metric_state;
   logic [4:0]   stepped_terms [8];
 
   always_ff @(posedge a_clk) begin
     r1_state <= rotated_state;
     r1_first <= first;
+  end
+
+  // Metric operands, loaded only by pass columns
+  always_ff @(posedge metric_a_clk) begin
+    r1_metric_state <= rotated_state;
     stepped_terms <= stepped_terms_next;
   end
 
@@ -136,9 +145,9 @@ module flip_unit (
         logic [1:0] min1;
         logic [1:0] min2;
         logic       excludes_min1;
-        syndrome = r1_state[ROW_BITS*g + 5*k + 4];
-        min1 = r1_state[ROW_BITS*g + 5*k + 2 +: 2];
-        min2 = r1_state[ROW_BITS*g + 5*k +: 2];
+        syndrome = r1_metric_state[ROW_BITS*g + 5*k + 4];
+        min1 = r1_metric_state[ROW_BITS*g + 5*k + 2 +: 2];
+        min2 = r1_metric_state[ROW_BITS*g + 5*k +: 2];
         excludes_min1 = magnitude == min1;
         term[g] = excludes_min1 ? signed_term(syndrome, min2) : signed_term(syndrome, min1);
         if (g == GROUPS - 1) begin
@@ -174,6 +183,9 @@ module flip_unit (
   always_ff @(posedge b_clk) begin
     r2_state <= entry_state;
     r2_bits <= column_bits;
+  end
+
+  always_ff @(posedge metric_b_clk) begin
     r2_metric <= metric;
     r2_metric_step <= metric_step;
   end

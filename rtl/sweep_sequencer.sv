@@ -32,6 +32,8 @@ module sweep_sequencer (
   output logic        init_a,
   output logic        even_a,
   output logic        pass_one_a,
+  output logic        pass_a,
+  output logic        pass_b,
   output logic        valid_b,
   output logic        init_b,
   output logic        even_b,
@@ -246,16 +248,21 @@ module sweep_sequencer (
   end
 
   // Column records behind the lead
-  // A squash refills the stages up to A with the resumed pass.
+  // A squash refills the stages up to A with the resumed pass. The pass flags of stages A and B are registered
+  // beside the records, because they drive clock-gate enables directly.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < STAGES; i++) begin
         stage[i].valid <= 1'b0;
       end
+      pass_a <= 1'b0;
+      pass_b <= 1'b0;
     end else if (kill) begin
       for (int i = 0; i < STAGES; i++) begin
         stage[i].valid <= 1'b0;
       end
+      pass_a <= squash;
+      pass_b <= 1'b0;
       if (squash) begin
         for (int i = MIDDLE; i <= STAGE_A; i++) begin
           stage[i].valid <= 1'b1;
@@ -271,6 +278,8 @@ module sweep_sequencer (
       for (int i = ISSUE; i < STAGES; i++) begin
         stage[i] <= stage[i-1];
       end
+      pass_a <= stage[ISSUE].valid & ~stage[ISSUE].init;
+      pass_b <= pass_a;
     end
   end
 

@@ -199,6 +199,14 @@ C      t + 2    Threshold compare, flip, new bit state, new syndrome and minimum
 D      t + 3    Reverse rotation and write of the four block rows
 =====  =======  ==============================================================================================
 
+Stage B's metric trees have operands of their own. In stage A, a copy of the rotated check state and the pass bits,
+which give each lane's magnitude, load only for columns of a flip pass, and the metric and metric plus step of R2
+load likewise one stage later. An initializing sweep forms no metric, so its columns leave the trees and the metric
+registers still. The clock gates of these registers take flags that the sequencer registers beside its column
+records, so their enables are fixed for the whole sweep and come straight from flops. R2's check state, which stage
+C updates, still comes from R1's own check state through the selection of the fresh state at a first touch, so no
+gate is added to the loop.
+
 The code table, the row selects and the shifts are looked up and registered ahead of stage A. Bit-state words are read
 ahead so that they meet their column at stage B, and are written back once both columns of a word have left stage C.
 These paths are outside the loop and can be pipelined freely. Because four consecutive columns never share a block row,
@@ -275,7 +283,8 @@ which the logic starts resetting.
 Full scan uses 40 chains of at most 400 flops, stitched by placement, with every flop in a chain, the synchronizer's
 included. Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``clock_gate``, with ``scan_en`` as their test enable. A
 unit-level gate stops the decode core, the load unit and the drain when they have no work. Below it, the check array
-has a gate per block row and the pipeline registers a gate per stage. At least 92% of flops are behind a gate.
+has a gate per block row, the pipeline registers a gate per stage, and the metric operands of stages A and B a gate
+each that opens only for flip passes. At least 92% of flops are behind a gate.
 Operand isolation comes from these gated registers. The row selects, shifts and stage registers hold their values in
 idle and converged cycles, so the rotators and metric adders see no change, and no gate is added to the loop. The bit store drives a slot's write data only from
 the unit that owns the slot, the load unit while it is loading and the decode core while it is loaded or decoding,

@@ -48,11 +48,13 @@ power-02 final  GDS        14.8      0           8.1        2 tracks            
 signoff-07      sign-off   3.4       0           7.3        not kept             0           8,684
 signoff-08      sign-off   3.4       0           7.3        not kept             0           8,684
 release-01      sign-off   3.4       0           7.3        not kept             0           8,684
+power-04        GDS        13.9      0           8.1        2 tracks             0           8,750
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The signoff-07, signoff-08 and release-01 rows are the same layout, built from clean checkouts, with sign-off's
 figures. The power-02 rows are the attempts at the partial-load ratio, each from synthesis on the frozen outline, with the
-flow's figures after the ECO stage. Their global routes left 1 to 6 tracks short on as many gcell edges, which
+flow's figures after the ECO stage. The power-04 row, which gives stage B's metric operands clocks of their own, is
+built and reported the same way. Their global routes left 1 to 6 tracks short on as many gcell edges, which
 detailed routing cleared. Runs marked s2 and s3 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
 
 From the clock tree on, clocks are propagated and hold is the worse of SS and FF. The cts-01 rows give timing on

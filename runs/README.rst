@@ -51,10 +51,12 @@ release-01      sign-off   3.4       0           7.3        not kept            
 packing first   global     -59.5     -769        1.1        1 track              not routed  not kept
 packing second  global     -37.3     -123        3.3        not kept             not routed  not kept
 packing final   GDS        14.6      0           8.1        4 tracks             0           9,460
+power-04        GDS        13.9      0           8.1        2 tracks             0           8,750
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
-after the global route (first and second) or after the ECO stage (final). The signoff-07, signoff-08 and release-01
+after the global route (first and second) or after the ECO stage (final). The power-04 row gives stage B's metric
+operands clocks of their own and is built and reported the same way. The signoff-07, signoff-08 and release-01
 rows are the same layout, built from clean checkouts, with sign-off's figures. The power-02 rows are the attempts at
 the partial-load ratio, each from synthesis on the frozen outline, with the flow's figures after the ECO stage. Their
 global routes left 1 to 6 tracks short on as many gcell edges, which detailed routing cleared. Runs marked s2 and s3

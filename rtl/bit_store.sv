@@ -68,9 +68,21 @@ module bit_store (
   // that their data pins stay still when another slot is written.
   logic [255:0] slot_write_data [3];
 
+  // Slot clocks
+  // A slot's three macro gates hang below a gate of their own, which runs only while a unit owns the slot, so the
+  // clock wires to the macros of an idle slot stay still. Every request meets its slot in one of these states.
+  logic [2:0] slot_clk;
+
   for (genvar s = 0; s < 3; s++) begin : g_slot
     assign slot_write_data[s] = {256{slot_loading[s]}} & load_write_data
                               | {256{slot_loaded[s] | slot_decoding[s]}} & decode_write_data;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_loading[s] | slot_loaded[s] | slot_decoding[s] | slot_draining[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[s])
+    );
   end
 
   // Macros
@@ -108,7 +120,7 @@ module bit_store (
     end
 
     sram_64x256 u_sram (
-      .clk        (clk),
+      .clk        (slot_clk[m / 3]),
       .scan_en    (scan_en),
       .test_mode  (test_mode),
       .enable     (enable),

@@ -14,7 +14,7 @@ The RTL gates almost every register, so the tree is mostly a tree of clock gates
 ==================================================  ======  ======================================================
 Gates                                               Count   Drive
 ==================================================  ======  ======================================================
-Unit gates on ``clk``                               32      Ports, configuration, slot control, load unit, drain,
+Unit gates on ``clk``                               33      Ports, configuration, slot control, load unit, drain,
                                                             bit-store data and the decode core
 Macro gates in ``sram_64x256``                      9       One macro clock pin each
 Below the decode core's unit gate                   39      One gate per block row of the check array (32), the

@@ -138,6 +138,33 @@ Bits     Field               Value
 63:53    zero
 =======  ==================  ============================================================================
 
+Flow control
+~~~~~~~~~~~~
+
+Only the port stage of the egress reads ``bm_axis_tready``. The stage holds the beat on the port and, in a skid
+register behind it, at most one more beat. ``bm_axis_tready`` goes to the registers that drive ``bm_axis_tvalid``,
+``bm_axis_tdata``, ``bm_axis_tuser`` and ``bm_axis_tlast`` and to the skid register's valid flag, and nowhere else.
+The drain hands the egress a beat whenever the skid register is empty, so it sees the buffer manager's ready only
+through that flag, one cycle late. The skid register takes the one beat that the drain can still hand over at the edge
+where ``bm_axis_tready`` is low, so the skid depth is one beat.
+
+=============================================  ===============================================================
+Case                                           At the port
+=============================================  ===============================================================
+``bm_axis_tready`` high in every cycle         One beat per cycle, so a packet takes 129 cycles.
+``bm_axis_tready`` low at an edge where a      The beat stays on the port with ``bm_axis_tvalid`` high and its
+beat is offered                                data, ``bm_axis_tuser`` and ``bm_axis_tlast`` unchanged. No other
+                                               beat is offered until it is taken.
+``bm_axis_tready`` high again                  The waiting beat is taken at the first rising edge with
+                                               ``bm_axis_tready`` high, and the next beat is offered right after
+                                               that edge, from the skid register. Beats then follow one per cycle
+                                               while ``bm_axis_tready`` stays high.
+=============================================  ===============================================================
+
+So ``bm_axis_tready`` rising costs no cycle. For example, with beat 5 offered and ``bm_axis_tready`` low at edges 20
+to 22 and high from edge 23, beat 5 is taken at edge 23, beat 6 at edge 24 and beat 7 at edge 25, as if the port had
+been ready from edge 23 on.
+
 Reset
 -----
 

@@ -129,7 +129,7 @@ Flip unit              ``flip_unit``                             32 lanes of met
                                                                  update, largest-metric tracking
 Drain                  ``drain_unit``                            Reads a decoded slot and sends 128 data beats and
                                                                  the status beat
-Egress                 ``bm_egress``                             Buffer-manager port registers
+Egress                 ``bm_egress``                             Buffer-manager port registers and skid register
 Wrappers               ``clock_gate``, ``reset_sync``,           ICG cell, reset synchronizer, SRAM macro
                        ``sram_64x256``
 =====================  ========================================  ==============================================

@@ -51,6 +51,38 @@ if {$first_stage eq ""} {
   error "no flop samples $RESET_PORT"
 }
 
+# Nor may a chain end on a port register, whose output would then also carry the scan-out gate and its wire to the
+# west edge. Such a flop reaches an output port through buffers and inverters.
+proc drives_output {net depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [drives_output [$output getNet] [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc port_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [drives_output [$iterm getNet] 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gate_master [$db findMaster $SCAN_OUT_GATE]
 set buffer_master [$db findMaster $SCAN_OUT_BUFFER]
 set scan_enable_net [[$block findBTerm $SCAN_ENABLE_PORT] getNet]
@@ -60,9 +92,14 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   set order [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
                     [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
   set order [lmap entry $order {lindex $entry 0}]
-  if {[lindex $order end] eq $first_stage} {
-    set order [linsert [lrange $order 0 end-1] end-1 $first_stage]
+
+  # the last flop that may end the chain goes to the end
+  set last [llength $order]
+  while {[incr last -1] > 0} {
+    set flop [lindex $order $last]
+    if {$flop ne $first_stage && ![port_register $flop]} break
   }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   # scan input
   set scan_in [$block findBTerm "$SCAN_IN_PORT\[$chain\]"]

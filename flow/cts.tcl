@@ -53,8 +53,8 @@ puts [format "Clock trunk: %d buffers from x = %.2f to %.2f um at y = %.2f um" \
 # Every gate that the clock reaches first sits at the end of the trunk, so that a unit's whole branch stops with its
 # gate and with no work pending only the trunk runs. These gates are kept whole: a copy near each register cluster
 # would bring back an always-on tree across the band. Their enables are registers or short logic, which leave a
-# cycle less the trunk's delay to reach the root. The gates whose enables come from a port in the same cycle stay
-# beside their ports, since an input that arrives 330 or 375 ps into the cycle cannot also cross to the root.
+# cycle less the trunk's delay to reach the root. The channel port's gates, whose enables come from the port in the
+# same cycle, stay beside it, since an input that arrives 330 ps into the cycle cannot also cross to the root.
 set root_net_name [$net getName]
 set root_x [expr {round($trunk_end * $dbu)}]
 set root_y [expr {round($trunk_y * $dbu)}]

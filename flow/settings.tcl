@@ -29,9 +29,8 @@ set MAKE_TRACKS $PLATFORM_DIR/openRoad/make_tracks.tcl
 set SET_RC_TCL $PLATFORM_DIR/setRC.tcl
 set PLACE_SITE asap7sc7p5t
 
-# SLVT only where LVT fails, so repairs may not add it. The fractional drives stay out as well: with them, full
-# load fell by 3.1 mW but partial load by only 1.2 mW, which raised the partial-load ratio by 0.7 points (power-02).
-set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+# SLVT only where LVT fails, so repairs may not add it
+set DONT_USE_CELLS {*_ASAP7_75t_SL}
 
 # floorplan
 # The outline is the one that 52% starting utilization gave the frozen netlist at 4:1, kept as fixed figures.
@@ -61,8 +60,8 @@ set TAPCELL_DISTANCE 25
 
 # clock gates on the clock root, which the tree stage gathers at the end of the trunk
 set CLOCK_GATE_PATTERN ICG*
-set PORT_CLOCK_GATES {^u_ch_ingress\.u_(port|main|skid)_gate\.|^u_bm_egress\.u_(control|data)_gate\.}
-set ROOT_CLOCK_GATE_COUNT 30
+set PORT_CLOCK_GATES {^u_ch_ingress\.u_(port|main|skid)_gate\.}
+set ROOT_CLOCK_GATE_COUNT 33
 set CLOCK_TREE_BUFFERS {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # leakage recovery in the ECO stage, slack bounds of its steps and the floor it keeps, in ps

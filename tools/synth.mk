@@ -14,10 +14,9 @@ vt_libs = $(ASAP7_LIB)/asap7sc7p5t_AO_$1_SS_nldm_211120.lib.gz \
 SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt))) $(ASAP7_LIB)/fakeram7_64x256.lib
 
 # Cells that synthesis must not use
-# Fractional drives are barred, since they lower full-load power more than partial-load power and so raise the
-# partial-load ratio (power-02). Flops without a rising-edge scan twin (DFFHQx4, the falling-edge
-# and set-reset flops), latches, scan flops and clock gates are left to the scan swap and the RTL's own wrappers.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+# Flops without a rising-edge scan twin (DFFHQx4, the falling-edge and set-reset flops), latches, scan flops and
+# clock gates are left to the scan swap and the RTL's own wrappers.
+SYNTH_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 
 SYNTH_EFFORT := high
 SYNTH_SDC := constraints/func.sdc

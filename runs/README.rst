@@ -48,6 +48,10 @@ power-02 final  GDS        14.8      0           8.1        2 tracks            
 signoff-07      sign-off   3.4       0           7.3        not kept             0           8,684
 signoff-08      sign-off   3.4       0           7.3        not kept             0           8,684
 release-01      sign-off   3.4       0           7.3        not kept             0           8,684
+timing-01a      GDS        11.0      0           8.1        0 (25%)              0           8,828
+timing-01a      sign-off   11.8      0           7.3        not kept             not run     not run
+timing-01       GDS        9.1       0           8.0        0 (24%)              0           8,975
+timing-01       sign-off   4.1       0           6.4        not kept             not run     not run
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The signoff-07, signoff-08 and release-01 rows are the same layout, built from clean checkouts, with sign-off's
@@ -101,3 +105,6 @@ Records
 * ``signoff-08.rst``: ``make signoff`` from a clean checkout gives SIGNOFF PASS, and fails only on that own check.
 * ``views-03.rst``: the release views all load, and 24 figures of 12 channel inputs are 5.1 to 18.8 ps pessimistic.
 * ``release-01.rst``: the release run of the sign-off command gives SIGNOFF PASS on the release build.
+* ``timing-01-tready.rst``: a skid register in the egress keeps ``bm_axis_tready`` out of the drain, and no scan
+  chain ends on a port register. The port path reaches +33.6 ps on the first layout and +5.3 ps on the second, whose
+  worst setup at sign-off is +4.1 ps on a macro read path.

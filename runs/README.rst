@@ -52,6 +52,10 @@ packing first   global     -59.5     -769        1.1        1 track             
 packing second  global     -37.3     -123        3.3        not kept             not routed  not kept
 packing final   GDS        14.6      0           8.1        4 tracks             0           9,460
 power-04        GDS        13.9      0           8.1        2 tracks             0           8,750
+timing-01a      GDS        11.0      0           8.1        0 (25%)              0           8,828
+timing-01a      sign-off   11.8      0           7.3        not kept             not run     not run
+timing-01       GDS        9.1       0           8.0        0 (24%)              0           8,975
+timing-01       sign-off   4.1       0           6.4        not kept             not run     not run
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
@@ -111,3 +115,6 @@ Records
 * ``power-03-packing.rst``: page packing cuts loading from 720 to 288 macro accesses a codeword. Two layouts stop
   on the global routes, at the row gates' stop decision and at the load unit's banks, which become registers, and
   the third closes with partial load at 41.1%, against 40%.
+* ``timing-01-tready.rst``: a skid register in the egress keeps ``bm_axis_tready`` out of the drain, and no scan
+  chain ends on a port register. The port path reaches +33.6 ps on the first layout and +5.3 ps on the second, whose
+  worst setup at sign-off is +4.1 ps on a macro read path.

@@ -53,8 +53,9 @@ puts [format "Clock trunk: %d buffers from x = %.2f to %.2f um at y = %.2f um" \
 # Every gate that the clock reaches first sits at the end of the trunk, so that a unit's whole branch stops with its
 # gate and with no work pending only the trunk runs. These gates are kept whole: a copy near each register cluster
 # would bring back an always-on tree across the band. Their enables are registers or short logic, which leave a
-# cycle less the trunk's delay to reach the root. The channel port's gates, whose enables come from the port in the
-# same cycle, stay beside it, since an input that arrives 330 ps into the cycle cannot also cross to the root.
+# cycle less the trunk's delay to reach the root. The gates whose enables come from the channel port in the same
+# cycle, or gather flags from across the band, stay beside their registers, since those enables cannot also cross
+# to the root in time.
 set root_net_name [$net getName]
 set root_x [expr {round($trunk_end * $dbu)}]
 set root_y [expr {round($trunk_y * $dbu)}]
@@ -62,7 +63,7 @@ set root_gates {}
 foreach iterm [$net getITerms] {
   set inst [$iterm getInst]
   if {[string match $CLOCK_GATE_PATTERN [[$inst getMaster] getName]] &&
-      ![regexp $PORT_CLOCK_GATES [$inst getName]]} {
+      ![regexp $LEAF_CLOCK_GATES [$inst getName]]} {
     $inst setLocation $root_x $root_y
     $inst setPlacementStatus PLACED
     lappend root_gates $inst

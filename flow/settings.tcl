@@ -60,8 +60,8 @@ set TAPCELL_DISTANCE 25
 
 # clock gates on the clock root, which the tree stage gathers at the end of the trunk
 set CLOCK_GATE_PATTERN ICG*
-set PORT_CLOCK_GATES {^u_ch_ingress\.u_(port|main|skid)_gate\.}
-set ROOT_CLOCK_GATE_COUNT 33
+set LEAF_CLOCK_GATES {^u_ch_ingress\.|^u_bit_store\.u_select_gate\.|^u_drain_unit\.u_unit_gate\.}
+set ROOT_CLOCK_GATE_COUNT 28
 set CLOCK_TREE_BUFFERS {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # leakage recovery in the ECO stage, slack bounds of its steps and the floor it keeps, in ps

@@ -1,7 +1,7 @@
 // The bit store holds the three codeword slots in nine macros, slot s in macros 3s to 3s + 2 and word w of a slot in
-// macro w mod 3 at address w div 3. It routes the read and write requests of the load unit, the decode core and
-// the drain to their macros in the cycle they are made, and registers each unit's read data after the macros, so
-// that the data reach the unit two cycles after its request.
+// bank w mod 3 at address w div 3. It routes the read and write requests of the load unit, the decode core and the
+// drain, each given as slot, bank and address registers, to their macros in the cycle they are made, and registers
+// each unit's read data after the macros, so that the data reach the unit two cycles after its request.
 module bit_store (
   input  logic         clk,
   input  logic         rst,
@@ -11,27 +11,30 @@ module bit_store (
 
   input  logic         load_read_enable,
   input  logic [1:0]   load_read_slot,
-  input  logic [7:0]   load_read_word,
   input  logic [1:0]   load_read_bank,
+  input  logic [5:0]   load_read_address,
   output logic [255:0] load_read_data,
   input  logic         load_write_enable,
   input  logic [1:0]   load_write_slot,
-  input  logic [7:0]   load_write_word,
   input  logic [1:0]   load_write_bank,
+  input  logic [5:0]   load_write_address,
   input  logic [255:0] load_write_data,
 
   input  logic         decode_read_enable,
   input  logic [1:0]   decode_read_slot,
-  input  logic [7:0]   decode_read_word,
+  input  logic [1:0]   decode_read_bank,
+  input  logic [5:0]   decode_read_address,
   output logic [255:0] decode_read_data,
   input  logic         decode_write_enable,
   input  logic [1:0]   decode_write_slot,
-  input  logic [7:0]   decode_write_word,
+  input  logic [1:0]   decode_write_bank,
+  input  logic [5:0]   decode_write_address,
   input  logic [255:0] decode_write_data,
 
   input  logic         drain_read_enable,
   input  logic [1:0]   drain_read_slot,
-  input  logic [7:0]   drain_read_word,
+  input  logic [1:0]   drain_read_bank,
+  input  logic [5:0]   drain_read_address,
   output logic [63:0]  drain_read_data,
 
   input  logic [2:0]   slot_loading,
@@ -40,27 +43,7 @@ module bit_store (
   input  logic [2:0]   slot_draining
 );
 
-  localparam logic [7:0] SLOT_WORDS = 8'd144;
-
-  // Bank and address of each request
-  // The load unit sends its banks with its words.
-  logic [1:0] decode_read_bank;
-  logic [1:0] decode_write_bank;
-  logic [1:0] drain_read_bank;
-  logic [5:0] load_read_address;
-  logic [5:0] load_write_address;
-  logic [5:0] decode_read_address;
-  logic [5:0] decode_write_address;
-  logic [5:0] drain_read_address;
-
-  assign decode_read_bank = 2'(decode_read_word % 8'd3);
-  assign decode_write_bank = 2'(decode_write_word % 8'd3);
-  assign drain_read_bank = 2'(drain_read_word % 8'd3);
-  assign load_read_address = 6'(load_read_word / 8'd3);
-  assign load_write_address = 6'(load_write_word / 8'd3);
-  assign decode_read_address = 6'(decode_read_word / 8'd3);
-  assign decode_write_address = 6'(decode_write_word / 8'd3);
-  assign drain_read_address = 6'(drain_read_word / 8'd3);
+  localparam logic [5:0] SLOT_ADDRESSES = 6'd48;
 
   // Write data of each slot
   // A slot's macros see only the data of the unit that owns the slot, and zeros while it is free or draining, so
@@ -225,16 +208,16 @@ module bit_store (
           else $error("bit_store: macro %0d has two requests in one cycle", m);
       end
 
-      assert (!load_read_enable || load_read_slot != 2'd3 && slot_loading[load_read_slot] && load_read_word < SLOT_WORDS && load_read_bank == 2'(load_read_word % 8'd3))
-        else $error("bit_store: load read of slot %0d word %0d", load_read_slot, load_read_word);
-      assert (!load_write_enable || load_write_slot != 2'd3 && slot_loading[load_write_slot] && load_write_word < SLOT_WORDS && load_write_bank == 2'(load_write_word % 8'd3))
-        else $error("bit_store: load write of slot %0d word %0d", load_write_slot, load_write_word);
-      assert (!decode_read_enable || decode_read_slot != 2'd3 && (slot_loaded[decode_read_slot] || slot_decoding[decode_read_slot]) && decode_read_word < SLOT_WORDS)
-        else $error("bit_store: decode read of slot %0d word %0d", decode_read_slot, decode_read_word);
-      assert (!decode_write_enable || decode_write_slot != 2'd3 && (slot_loaded[decode_write_slot] || slot_decoding[decode_write_slot]) && decode_write_word < SLOT_WORDS)
-        else $error("bit_store: decode write of slot %0d word %0d", decode_write_slot, decode_write_word);
-      assert (!drain_read_enable || drain_read_slot != 2'd3 && slot_draining[drain_read_slot] && drain_read_word < SLOT_WORDS)
-        else $error("bit_store: drain read of slot %0d word %0d", drain_read_slot, drain_read_word);
+      assert (!load_read_enable || load_read_slot != 2'd3 && slot_loading[load_read_slot] && load_read_bank != 2'd3 && load_read_address < SLOT_ADDRESSES)
+        else $error("bit_store: load read of slot %0d bank %0d address %0d", load_read_slot, load_read_bank, load_read_address);
+      assert (!load_write_enable || load_write_slot != 2'd3 && slot_loading[load_write_slot] && load_write_bank != 2'd3 && load_write_address < SLOT_ADDRESSES)
+        else $error("bit_store: load write of slot %0d bank %0d address %0d", load_write_slot, load_write_bank, load_write_address);
+      assert (!decode_read_enable || decode_read_slot != 2'd3 && (slot_loaded[decode_read_slot] || slot_decoding[decode_read_slot]) && decode_read_bank != 2'd3 && decode_read_address < SLOT_ADDRESSES)
+        else $error("bit_store: decode read of slot %0d bank %0d address %0d", decode_read_slot, decode_read_bank, decode_read_address);
+      assert (!decode_write_enable || decode_write_slot != 2'd3 && (slot_loaded[decode_write_slot] || slot_decoding[decode_write_slot]) && decode_write_bank != 2'd3 && decode_write_address < SLOT_ADDRESSES)
+        else $error("bit_store: decode write of slot %0d bank %0d address %0d", decode_write_slot, decode_write_bank, decode_write_address);
+      assert (!drain_read_enable || drain_read_slot != 2'd3 && slot_draining[drain_read_slot] && drain_read_bank != 2'd3 && drain_read_address < SLOT_ADDRESSES)
+        else $error("bit_store: drain read of slot %0d bank %0d address %0d", drain_read_slot, drain_read_bank, drain_read_address);
     end
   end
 

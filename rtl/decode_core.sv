@@ -21,11 +21,13 @@ module decode_core (
   output logic [17:0]  decode_flips,
   output logic         read_enable,
   output logic [1:0]   read_slot,
-  output logic [7:0]   read_word,
+  output logic [1:0]   read_bank,
+  output logic [5:0]   read_address,
   input  logic [255:0] read_data,
   output logic         write_enable,
   output logic [1:0]   write_slot,
-  output logic [7:0]   write_word,
+  output logic [1:0]   write_bank,
+  output logic [5:0]   write_address,
   output logic [255:0] write_data
 );
 
@@ -114,7 +116,8 @@ module decode_core (
     .decode_flips     (decode_flips),
     .read_enable      (read_enable),
     .read_slot        (read_slot),
-    .read_word        (read_word),
+    .read_bank        (read_bank),
+    .read_address     (read_address),
     .table_valid      (table_valid),
     .table_column     (table_column),
     .issue_valid      (issue_valid),
@@ -367,12 +370,14 @@ module decode_core (
     if (rst) begin
       write_enable <= 1'b0;
       write_slot <= 2'd0;
-      write_word <= 8'd0;
+      write_bank <= 2'd0;
+      write_address <= 6'd0;
     end else begin
       write_enable <= write_next;
       if (write_next) begin
         write_slot <= slot_d;
-        write_word <= word_d;
+        write_bank <= 2'(word_d % 8'd3);
+        write_address <= 6'(word_d / 8'd3);
       end
     end
   end

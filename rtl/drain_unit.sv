@@ -19,7 +19,8 @@ module drain_unit (
 
   output logic        drain_read_enable,
   output logic [1:0]  drain_read_slot,
-  output logic [7:0]  drain_read_word,
+  output logic [1:0]  drain_read_bank,
+  output logic [5:0]  drain_read_address,
   input  logic [63:0] drain_read_data,
 
   output logic        beat_valid,
@@ -136,7 +137,8 @@ module drain_unit (
     end
 
     drain_read_slot <= pointer;
-    drain_read_word <= beat_index;
+    drain_read_bank <= 2'(beat_index % 8'd3);
+    drain_read_address <= 6'(beat_index / 8'd3);
     request_first <= beat_index == 8'd0;
     request_status <= beat_index == STATUS_BEAT;
     request_zero <= malformed;

@@ -93,13 +93,13 @@ module ldpc_decoder (
   // Load
   logic         load_read_enable;
   logic [1:0]   load_read_slot;
-  logic [7:0]   load_read_word;
   logic [1:0]   load_read_bank;
+  logic [5:0]   load_read_address;
   logic [255:0] load_read_data;
   logic         load_write_enable;
   logic [1:0]   load_write_slot;
-  logic [7:0]   load_write_word;
   logic [1:0]   load_write_bank;
+  logic [5:0]   load_write_address;
   logic [255:0] load_write_data;
   logic         load_close;
   logic [1:0]   load_close_slot;
@@ -118,13 +118,13 @@ module ldpc_decoder (
     .slot_read_table   (slot_read_table),
     .load_read_enable  (load_read_enable),
     .load_read_slot    (load_read_slot),
-    .load_read_word    (load_read_word),
     .load_read_bank    (load_read_bank),
+    .load_read_address (load_read_address),
     .load_read_data    (load_read_data),
     .load_write_enable (load_write_enable),
     .load_write_slot   (load_write_slot),
-    .load_write_word   (load_write_word),
     .load_write_bank   (load_write_bank),
+    .load_write_address (load_write_address),
     .load_write_data   (load_write_data),
     .load_close        (load_close),
     .load_close_slot   (load_close_slot)
@@ -186,11 +186,13 @@ module ldpc_decoder (
   // Decode core
   logic         read_enable;
   logic [1:0]   read_slot;
-  logic [7:0]   read_word;
+  logic [1:0]   read_bank;
+  logic [5:0]   read_address;
   logic [255:0] read_data;
   logic         write_enable;
   logic [1:0]   write_slot;
-  logic [7:0]   write_word;
+  logic [1:0]   write_bank;
+  logic [5:0]   write_address;
   logic [255:0] write_data;
 
   decode_core u_decode_core (
@@ -209,18 +211,21 @@ module ldpc_decoder (
     .decode_flips     (decode_flips),
     .read_enable      (read_enable),
     .read_slot        (read_slot),
-    .read_word        (read_word),
+    .read_bank        (read_bank),
+    .read_address     (read_address),
     .read_data        (read_data),
     .write_enable     (write_enable),
     .write_slot       (write_slot),
-    .write_word       (write_word),
+    .write_bank       (write_bank),
+    .write_address    (write_address),
     .write_data       (write_data)
   );
 
   // Drain
   logic        drain_read_enable;
   logic [1:0]  drain_read_slot;
-  logic [7:0]  drain_read_word;
+  logic [1:0]  drain_read_bank;
+  logic [5:0]  drain_read_address;
   logic [63:0] drain_read_data;
   logic        drain_beat_valid;
   logic [63:0] drain_beat_data;
@@ -242,7 +247,8 @@ module ldpc_decoder (
     .status_word       (status_word),
     .drain_read_enable (drain_read_enable),
     .drain_read_slot   (drain_read_slot),
-    .drain_read_word   (drain_read_word),
+    .drain_read_bank   (drain_read_bank),
+    .drain_read_address (drain_read_address),
     .drain_read_data   (drain_read_data),
     .beat_valid        (drain_beat_valid),
     .beat_data         (drain_beat_data),
@@ -277,25 +283,28 @@ module ldpc_decoder (
     .test_mode           (test_mode),
     .load_read_enable    (load_read_enable),
     .load_read_slot      (load_read_slot),
-    .load_read_word      (load_read_word),
     .load_read_bank      (load_read_bank),
+    .load_read_address   (load_read_address),
     .load_read_data      (load_read_data),
     .load_write_enable   (load_write_enable),
     .load_write_slot     (load_write_slot),
-    .load_write_word     (load_write_word),
     .load_write_bank     (load_write_bank),
+    .load_write_address  (load_write_address),
     .load_write_data     (load_write_data),
     .decode_read_enable  (read_enable),
     .decode_read_slot    (read_slot),
-    .decode_read_word    (read_word),
+    .decode_read_bank    (read_bank),
+    .decode_read_address (read_address),
     .decode_read_data    (read_data),
     .decode_write_enable (write_enable),
     .decode_write_slot   (write_slot),
-    .decode_write_word   (write_word),
+    .decode_write_bank   (write_bank),
+    .decode_write_address (write_address),
     .decode_write_data   (write_data),
     .drain_read_enable   (drain_read_enable),
     .drain_read_slot     (drain_read_slot),
-    .drain_read_word     (drain_read_word),
+    .drain_read_bank     (drain_read_bank),
+    .drain_read_address  (drain_read_address),
     .drain_read_data     (drain_read_data),
     .slot_loading        (slot_loading),
     .slot_loaded         (slot_loaded),

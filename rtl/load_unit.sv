@@ -21,14 +21,14 @@ module load_unit (
 
   output logic         load_read_enable,
   output logic [1:0]   load_read_slot,
-  output logic [7:0]   load_read_word,
   output logic [1:0]   load_read_bank,
+  output logic [5:0]   load_read_address,
   input  logic [255:0] load_read_data,
 
   output logic         load_write_enable,
   output logic [1:0]   load_write_slot,
-  output logic [7:0]   load_write_word,
   output logic [1:0]   load_write_bank,
+  output logic [5:0]   load_write_address,
   output logic [255:0] load_write_data,
 
   output logic         load_close,
@@ -181,15 +181,17 @@ module load_unit (
   assign load_close_slot = load_write_slot;
 
   // Packed reads
-  // The bank of each request goes out as a register, because the macro clock gates take their enables early in
-  // the clock tree and leave no time for a division by three after the word register.
+  // Each request goes out as its bank and address registers, because the macro clock gates take their enables
+  // early in the clock tree and leave no time for a division by three after the word register.
   logic [7:0] read_word;
+  logic [7:0] load_read_word;
 
   assign read_word = {beat_column[8:3], 1'b0, beat_column[0]};
 
   always_ff @(posedge read_clk) begin
     load_read_word <= read_word;
     load_read_bank <= 2'(read_word % 8'd3);
+    load_read_address <= 6'(read_word / 8'd3);
   end
 
   // Hold register
@@ -289,8 +291,8 @@ module load_unit (
   assign write_word = packed_write_arrives ? {beat_column[8:3], 1'b0, beat_page[0]} : merge_word;
 
   always_ff @(posedge write_clk) begin
-    load_write_word <= write_word;
     load_write_bank <= 2'(write_word % 8'd3);
+    load_write_address <= 6'(write_word / 8'd3);
     if (packed_write_arrives) begin
       load_write_data <= {beat_data, hold_data[223:0]};
     end else begin

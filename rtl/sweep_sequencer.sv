@@ -22,7 +22,8 @@ module sweep_sequencer (
   output logic [17:0] decode_flips,
   output logic        read_enable,
   output logic [1:0]  read_slot,
-  output logic [7:0]  read_word,
+  output logic [1:0]  read_bank,
+  output logic [5:0]  read_address,
   output logic        table_valid,
   output logic [8:0]  table_column,
   output logic        issue_valid,
@@ -426,12 +427,14 @@ module sweep_sequencer (
     if (rst) begin
       read_enable <= 1'b0;
       read_slot <= 2'd0;
-      read_word <= 8'd0;
+      read_bank <= 2'd0;
+      read_address <= 6'd0;
     end else begin
       read_enable <= read_next;
       if (read_next) begin
         read_slot <= read_slot_next;
-        read_word <= read_word_next;
+        read_bank <= 2'(read_word_next % 8'd3);
+        read_address <= 6'(read_word_next / 8'd3);
       end
     end
   end

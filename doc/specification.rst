@@ -175,11 +175,13 @@ Port                    Dir    Function
 ``decode_flips``        out    18 bits
 ``read_enable``         out    Bit-store read of one word
 ``read_slot``           out    2 bits
-``read_word``           out    8 bits, word 0 to 143
+``read_bank``           out    2 bits, ``w mod 3`` of word ``w``, 0 to 143
+``read_address``        out    6 bits, ``w div 3``
 ``read_data``           in     256 bits, the word read, valid exactly two cycles after ``read_enable``
 ``write_enable``        out    Bit-store write of one word
 ``write_slot``          out    2 bits
-``write_word``          out    8 bits
+``write_bank``          out    2 bits
+``write_address``       out    6 bits
 ``write_data``          out    256 bits
 ======================  =====  =====================================================================================
 
@@ -258,9 +260,10 @@ Word bits   Content
 
 The macro has no write mask, so every write is of a whole word. The decoder reads one word and writes one word every
 two cycles, and the drain reads one word every cycle. Consecutive words lie in different macros, so no macro gets two
-requests in one cycle. ``bit_store`` routes each request to its macro and asserts that a macro never gets two. The
-load unit sends the bank of each request (``word mod 3``) from a register beside the word, because the macros' clock
-gates take their enables early in the clock tree and leave no time for a division by three after the word register.
+requests in one cycle. ``bit_store`` routes each request to its macro and asserts that a macro never gets two.
+Every unit sends a request as its slot, bank (``w mod 3``) and address (``w div 3``), each from a register, because
+the macros' clock gates take their enables early in the clock tree and leave no time for a division by three after
+a word register.
 
 Page packing
 ~~~~~~~~~~~~

@@ -326,7 +326,9 @@ checked.
 
 ``rst_n`` passes through the two-flop synchronizer in ``reset_sync`` for both assertion and release, so the internal
 reset ``rst`` is a registered signal two cycles behind the pin. Every other flop has a synchronous reset or none. The
-internal reset is ORed into every clock-gate enable so that gated flops see the edges that reset them.
+internal reset is ORed into the enable of every clock gate that has flops below it, so that they see the edges that
+reset them. The slot gates and macro gates of the bit store drive only macro clock pins and leave it out, so a reset
+does not clock the macros.
 ``ch_axis_tready`` and ``bm_axis_tvalid`` are ANDed with the registered reset, so both ports close in the cycle in
 which the logic starts resetting.
 

@@ -57,6 +57,7 @@ module load_unit (
 
   // Packed words of the group being merged
   logic         capture_wait;
+  logic         read_odd_word;
   logic         hold_capture;
   logic [255:0] hold_data;
 
@@ -157,7 +158,7 @@ module load_unit (
       request_valid <= word_arrives;
       request_close <= close_valid;
       load_read_enable <= packed_read_arrives;
-      capture_wait <= load_read_enable & ~load_read_word[0] & ~packed_beat;
+      capture_wait <= load_read_enable & ~read_odd_word & ~packed_beat;
       hold_capture <= capture_wait & ~packed_beat;
       wait_valid <= request_valid;
       wait_close <= request_close;
@@ -184,12 +185,11 @@ module load_unit (
   // Each request goes out as its bank and address registers, because the macro clock gates take their enables
   // early in the clock tree and leave no time for a division by three after the word register.
   logic [7:0] read_word;
-  logic [7:0] load_read_word;
 
   assign read_word = {beat_column[8:3], 1'b0, beat_column[0]};
 
   always_ff @(posedge read_clk) begin
-    load_read_word <= read_word;
+    read_odd_word <= read_word[0];
     load_read_bank <= 2'(read_word % 8'd3);
     load_read_address <= 6'(read_word / 8'd3);
   end

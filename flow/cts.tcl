@@ -1,5 +1,4 @@
-# Clock tree: trunk from the west pin to the centre of the band, unit gates at its end, balanced tree below them,
-# then timing repair
+# Clock tree: trunk from the west pin to the centre of the band, balanced tree below it, then timing repair
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $NUM_CORES
 
@@ -46,99 +45,17 @@ for {set i 0} {$i < $trunk_buffers} {incr i} {
   set net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
 }
 set_dont_touch [get_cells clock_trunk_*]
+detailed_placement
 puts [format "Clock trunk: %d buffers from x = %.2f to %.2f um at y = %.2f um" \
         $trunk_buffers $trunk_start $trunk_end $trunk_y]
 
-# unit gates at the root
-# Every gate that the clock reaches first sits at the end of the trunk, so that a unit's whole branch stops with its
-# gate and with no work pending only the trunk runs. These gates are kept whole: a copy near each register cluster
-# would bring back an always-on tree across the band. Their enables are registers or short logic, which leave a
-# cycle less the trunk's delay to reach the root. The gates whose enables come from the channel port in the same
-# cycle, or gather flags from across the band, stay beside their registers, since those enables cannot also cross
-# to the root in time.
-set root_net_name [$net getName]
-set root_x [expr {round($trunk_end * $dbu)}]
-set root_y [expr {round($trunk_y * $dbu)}]
-set root_gates {}
-foreach iterm [$net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match $CLOCK_GATE_PATTERN [[$inst getMaster] getName]] &&
-      ![regexp $LEAF_CLOCK_GATES [$inst getName]]} {
-    $inst setLocation $root_x $root_y
-    $inst setPlacementStatus PLACED
-    lappend root_gates $inst
-  }
-}
-if {[llength $root_gates] != $ROOT_CLOCK_GATE_COUNT} {
-  error "found [llength $root_gates] gates on the clock root, expected $ROOT_CLOCK_GATE_COUNT"
-}
-detailed_placement
-foreach inst $root_gates {
-  $inst setDoNotTouch 1
-}
-puts "Root clock gates: [llength $root_gates] at x = $trunk_end um, y = $trunk_y um"
-
 # balanced tree
-# The gates below the root gates sit far above their registers, so their enable paths lose the delay of the tree
-# below them. CTS_ARGS lets the tree builder copy such gates near their register clusters, which gives that delay
-# back. The smaller buffers serve the lightly loaded branches, where a BUFx12f burns power for nothing.
+# Every unit gates its registers, and a gate that drives a whole unit sits far above its registers in the tree, so
+# its enable path loses the delay of the tree below it. CTS_ARGS lets the tree builder copy such gates near their
+# register clusters, which gives that delay back to the enable paths.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -buf_list $CLOCK_TREE_BUFFERS -root_buf $clock_buffer {*}$cts_args
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$cts_args
 unset_dont_touch [get_cells clock_trunk_*]
-
-# delay below the root gates
-# The tree builder evens out the branches of the root gates with buffers above the shallow ones, and those run in
-# every cycle. Each gate's chain moves below the gate, with the same cells, so that it runs only with its unit. The
-# gate's clock then comes earlier, which its registered enable can afford.
-set root_net [$block findNet $root_net_name]
-set delay_buffers 0
-foreach gate $root_gates {
-  set clock_pin [$gate findITerm CLK]
-  set clock_net [$clock_pin getNet]
-  set chain {}
-  while {[$clock_net getName] ne $root_net_name} {
-    set driver [$clock_net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "clock net [$clock_net getName] above [$gate getName] has no driver"
-    }
-    set buffer [$driver getInst]
-    lappend chain [[$buffer getMaster] getName]
-    set clock_net [[$buffer findITerm A] getNet]
-  }
-  if {![llength $chain]} continue
-  $gate setDoNotTouch 0
-  $clock_pin disconnect
-  $clock_pin connect $root_net
-  set gated_net [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] gate_x gate_y
-  foreach master $chain {
-    set buffer [insert_buffer -buffer_cell $master -net [$gated_net getName] \
-                  -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
-                  -buffer_name root_delay_$delay_buffers -net_name root_delay_$delay_buffers]
-    incr delay_buffers
-  }
-  $gate setDoNotTouch 1
-}
-
-# The buffers that fed only those gates are left without loads.
-set removed_buffers 0
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set out_net [[$inst findITerm Y] getNet]
-    if {$out_net ne "NULL" && ([llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 0)} continue
-    odb::dbInst_destroy $inst
-    if {$out_net ne "NULL"} {
-      odb::dbNet_destroy $out_net
-    }
-    incr removed_buffers
-    set removed 1
-  }
-}
-detailed_placement
-puts "Root gate delay: $delay_buffers buffers below the gates, $removed_buffers left above them removed"
 
 # constraints again on the propagated clock
 # The port budgets now count from the register nearest the mean clock arrival.

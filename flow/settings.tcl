@@ -58,12 +58,6 @@ set PINS_NORTH_SPAN 60.0
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAPCELL_DISTANCE 25
 
-# clock gates on the clock root, which the tree stage gathers at the end of the trunk
-set CLOCK_GATE_PATTERN ICG*
-set LEAF_CLOCK_GATES {^u_ch_ingress\.|^u_bit_store\.u_select_gate\.|^u_drain_unit\.u_unit_gate\.}
-set ROOT_CLOCK_GATE_COUNT 28
-set CLOCK_TREE_BUFFERS {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-
 # leakage recovery in the ECO stage, slack bounds of its steps and the floor it keeps, in ps
 set VT_RECOVERY_BOUNDS {400 300 200 150 100 70}
 set VT_RECOVERY_FLOOR 15

@@ -14,12 +14,14 @@ The RTL gates almost every register, so the tree is mostly a tree of clock gates
 ==================================================  ======  ======================================================
 Gates                                               Count   Drive
 ==================================================  ======  ======================================================
-Unit gates on ``clk``                               33      Ports, configuration, slot control, load unit, drain,
-                                                            bit-store data and the decode core
-Macro gates in ``sram_64x256``                      9       One macro clock pin each
-Below the decode core's unit gate                   39      One gate per block row of the check array (32), the
-                                                            pipeline stages A to D, code table, issue and hold
-Below the load unit's and the drain's unit gates    10      Their data and entry registers
+Unit gates on ``clk``                               36      Ports, configuration, slot control, load unit, drain,
+                                                            bit-store data, the three slots' macros, the egress
+                                                            and the decode core
+Macro gates in ``sram_64x256``                      9       One macro clock pin each, below its slot's gate
+Below the decode core's unit gate                   41      One gate per block row of the check array (32), the
+                                                            pipeline stages A to D, code table, issue, hold and
+                                                            the two gates of stage B's metric operands
+Below the load unit's and the drain's unit gates    19      Their data, packing and entry registers
 ==================================================  ======  ======================================================
 
 Only the two flops of the reset synchronizer hang on ``clk`` directly.

@@ -19,6 +19,9 @@ What changed
   cycle. The tree stage moves each gate's chain below the gate, with the same cells, and removes the buffers that
   are left without loads. A smaller buffer list serves the lightly loaded branches.
 
+The tree stage of these runs is that of commit ``9aab9c5``. Release 1.1 keeps the slot gates but not the root
+gates (see the combined design below), so ``flow/cts.tcl`` builds the tree as in release 1.0.
+
 Runs
 ----
 
@@ -65,12 +68,32 @@ The tree's insertion delay rose from 425-446 ps to 463-484 ps, since every branc
 trunk's end. Skew stayed at 21 ps. The root gates' enables lost the trunk's whole delay; the worst of them after
 the ECO stage had +10.3 ps, and the worst setup path of G is a macro gate enable.
 
-Kept
-----
+On the combined design
+----------------------
 
-Run G is kept. The later combined layout showed that more root gates miss setup when the other changes add logic
-and latency: the channel port's gates, the bit store's read select (whose enable ORs the read flags of three units)
-and the drain's gate, by 25 to 48 ps on the global routes. Those gates now stay beside their registers as well.
+Run G was first taken into the combined design of release 1.1, with page packing (power-03-packing), stage B's
+own metric operands (power-04), the egress skid register (timing-01) and the fractional-drive cells (power-06).
+There more root gates missed setup on the global routes, when the other changes had added logic and 30 to 50 ps
+of insertion delay: the channel port's gates by 48 ps, the bit store's read select (whose enable ORs the read flags
+of three units) by 36 ps, the drain's gate by 25 ps, and later the slot control's gates by 31 ps from the drain's
+pointer. The request paths into the macros missed as well, by up to 109 ps, which led to the bank and address
+registers of every request (specification, bit store section). The last form kept at the root only the gates of
+the decode core, the load unit, the three slots, the egress and the bit store's read data, eleven in all, and left
+the rest beside their registers. Both combined layouts below went from synthesis through the ECO stage with eight
+threads, from the same RTL.
+
+=====================================  ========  ========  ======  =======  ======  ================  =========  =======
+Combined layout                        Full mW   Partial   Idle    Partial  Idle,   Clock, full /     Setup,     Hold,
+                                                 mW        mW      /full    cells   partial / idle    ECO (ps)   ECO (ps)
+=====================================  ========  ========  ======  =======  ======  ================  =========  =======
+Tree as in release 1.0                 26.00     10.64     2.00    40.9%    4.3%    4.39/2.00/0.63    +14.9      +8.1
+Eleven gates at the root               26.31     10.65     1.78    40.5%    3.1%    4.71/1.99/0.40    +10.7      +8.1
+=====================================  ========  ========  ======  =======  ======  ================  =========  =======
+
+The root gates cut idle by 0.22 mW, all of it clock, but left partial load where it was, and the full-load clock
+rose by 0.33 mW. The ratio fell by 0.4 points only because full load rose, which is no gain, and setup margin fell
+by 4 ps. So the root gates are not kept, and the flow builds the tree as in release 1.0. The slot gates stay in the
+RTL, since they hold the clock wires of an idle slot's macros still whatever the tree.
 
 Not run or not checked
 ----------------------
@@ -78,4 +101,5 @@ Not run or not checked
 * Sign-off was not run on these layouts, only the flow's own timing and ``make check-power``.
 * A power breakdown by unit was not run, so the logic's rise in run G is not split by unit.
 * Registering each root gate's enable a cycle ahead, next to the gate, was not tried. It would let the gates with
-  late enables join the root, but each needs its unit's control to know its work a cycle earlier.
+  late enables join the root, but each needs its unit's control to know its work a cycle earlier, and on these
+  layouts the gated branches below the root cost as much at partial load as the always-on tree that they replace.

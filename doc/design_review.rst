@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 plan. Each hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode changes,
 and the budgets), traced cases cycle by cycle and recomputed the budgets from the kit's Liberty and LEF files. A second
 reading of the plan against the requirements added case S1, and a review of the signed-off layout and its documents
-added L1 to L5. Every fix of R1 to R10 is in the specification, and no requirement was
+added L1 to L5. The review of release 1.0 added V1 to V3, and a review of the changes for release 1.1 (page packing,
+stage B's own operands, the egress skid register, the registered convergence flag, the bank and address registers of
+bit-store requests and the slot gates) added M1 to M3. Every fix of R1 to R10 is in the specification, and no requirement was
 eased. Bench runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -99,9 +101,9 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
    * - L3
      - Minor
      - The list of cells that no step may use drops every fractional-drive cell without a written reason, although the smallest cells draw the least power.
-     - They were taken back in attempt a3. Full load fell by 3.1 mW but partial load by only 1.2 mW, so the partial-load ratio rose by 0.7 points, and they stay barred with that reason written beside the list.
-     - power-02, attempt a3
-     - Closed with the reason
+     - They were taken back in attempt a3 and barred again because the partial-load ratio rose. Finding V1 reopened that reason, and the cells are now allowed (power-06).
+     - power-02, attempt a3; power-06
+     - Closed by V1
    * - L4
      - Minor
      - The README's picture shows signal wires over everything, and the macros cannot be told apart.
@@ -114,6 +116,42 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Its section "Size" gives the first synthesis (41,945 cells against 50,000 planned), why 32 lanes are kept, and the corrected size of the frozen netlist.
      - None needed
      - Done
+   * - V1
+     - Serious
+     - The fractional-drive cells were barred because they raise the partial-load ratio, although attempt a3 showed that they lower power at every load. Keeping full-load power up is no way to meet a ratio.
+     - The cells were judged on the release commit alone: full load fell from 30.75 to 28.40 mW, partial load from 13.14 to 12.30 mW and idle from 1.97 to 1.93 mW, setup closed at +12.6 ps and the router reported no violation, so they are allowed in synthesis and every repair.
+     - power-06
+     - Closed: allowed, the ratio stated with them
+   * - V2
+     - Minor
+     - Setup at SS held only +3.4 ps, on the path from ``bm_axis_tready`` through the egress to the drain's credit counter.
+     - A one-beat skid register in the egress. Only the port stage reads ``bm_axis_tready``, and the drain sees a registered take (interface, section "Flow control"). A sender that learns ``tready`` only through a register cannot meet AXI4-Stream, so the port stage's 68 flops still read the pin.
+     - timing-01; bench ``backpressure``
+     - Met: the drain's path has +137 ps, and the pin's worst path is on the port stage
+   * - V3
+     - Minor
+     - Items open at release 1.0 must stay listed until closed.
+     - The partial-load row, the view match, finding L2 and the typical-only macro view stay listed in the pending list, the README and the integration notes.
+     - None needed
+     - Done
+   * - M1
+     - Minor
+     - The clocking document's gate counts no longer matched the RTL of release 1.1 (33 unit gates against 36, 39 gates below the decode core against 41, no slot gates above the macro gates).
+     - The table follows the RTL.
+     - Count of ``clock_gate`` instances in the RTL
+     - Fixed
+   * - M2
+     - Minor
+     - The specification said that the internal reset is ORed into every clock-gate enable, but the new slot gates and the macro gates leave it out. No register sits below them.
+     - The rule now covers the gates that have flops below them, and names the two that do not.
+     - None needed
+     - Fixed
+   * - M3
+     - Minor
+     - The load unit used its read word register before declaring it, which a strict tool may reject.
+     - Only the odd-word bit is kept, declared with the unit's other registers.
+     - Lint and the four-state simulation's compile
+     - Fixed
 
 The reviewers also traced these and found them sound: the four-stage loop with whole-row writes under the four-column
 rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between passes; that
@@ -121,3 +159,14 @@ the set of bits with an unsatisfied check is never empty while the syndrome is n
 the rank bound of the code; the outline, the macro row's fit and the pin counts per edge; per-slot configuration
 copies; long back-pressure on either port; SRAM read and write timing with the 10% derate; clock-gate enable setup
 from registered signals; and the capacity of 40 scan chains.
+
+The review of the changes for release 1.1 traced these and found them sound: packing with back-to-back and gapped
+beats, a second soft page cut after 1 to 287 beats and followed at once by a new page, a reset in mid-page, and the
+argument that a packed read can meet only the final writes of the slot's two other macros; the pass flags of stage B's
+operands on a normal advance, a squash, a cancel and a reset, and that the loop gains no logic; every state of the
+egress skid register under stalls, with no beat lost or repeated; the registered convergence flag against the OR of
+the row flags; the bank and address registers against the old word registers; and that every request meets its slot
+in an owned state. Besides the locked bench, it ran its own vectors from the model's writer (cut pages, resets in mid
+second soft page, 18 codewords back to back) with channel gaps of 5 to 50% and stalls of up to 90% on
+``bm_axis_tready``, all bit-exact. It ran no synthesis, layout or timing, so the rotators' doubled load (1,280 flops
+instead of 640) was judged by the layout runs alone.

@@ -92,8 +92,14 @@ Eleven gates at the root               26.31     10.65     1.78    40.5%    3.1%
 
 The root gates cut idle by 0.22 mW, all of it clock, but left partial load where it was, and the full-load clock
 rose by 0.33 mW. The ratio fell by 0.4 points only because full load rose, which is no gain, and setup margin fell
-by 4 ps. So the root gates are not kept, and the flow builds the tree as in release 1.0. The slot gates stay in the
-RTL, since they hold the clock wires of an idle slot's macros still whatever the tree.
+by 4 ps. So the root gates are not kept. The slot gates stay in the RTL, since they hold the clock wires of an idle
+slot's macros still whatever the tree.
+
+What the root gates showed is that the always-on part came from copies of the unit gates spread over the band, and
+from the chains that evened out branches above the gates. The form that release 1.1 keeps leaves every unit gate
+where placement put it but makes no copies of it, and gives the tree builder the smaller buffers. On the combined
+design it took the clock at partial load from 2.03 to 1.86 mW and at idle from 0.56 to 0.28 mW, with the full-load
+clock 0.07 mW lower (power-07, layouts C and D).
 
 Not run or not checked
 ----------------------

@@ -1,0 +1,82 @@
+power-07: the changes of release 1.1 together
+=============================================
+
+Release 1.0 took 42.7% of full-load power at partial load, macros counted, against the specification's 40%. Three
+attempts at causes that the breakdown of power-01 names were made one by one on the release commit, each measured
+on a routed layout with ``make check-power`` and the same three bench runs, and recorded on its own: unit gates at
+the root of the clock tree (power-05), an initializing sweep that leaves stage B's metric trees still (power-04) and
+page packing during loading (power-03-packing). Beside them, the fractional-drive cells were decided on power,
+timing and routing (power-06), and a skid register in the egress took ``bm_axis_tready`` out of the drain's paths
+(timing-01). This record puts them together.
+
+Each change alone
+-----------------
+
+Every run went from synthesis on the frozen outline through the ECO stage with four threads, from the release
+commit with one change. Power counts the macros and their bus pins.
+
+================================  ========  ========  ======  =======  ======  =========  =======
+Run                               Full mW   Partial   Idle    Partial  Idle,   Setup,     Hold,
+                                            mW        mW      /full    cells   ECO (ps)   ECO (ps)
+================================  ========  ========  ======  =======  ======  =========  =======
+release commit                    30.75     13.14     1.97    42.7%    3.6%    +14.8      +8.1
+page packing (power-03-packing)   29.19     11.99     2.05    41.1%    3.9%    +14.6      +8.1
+stage B operands (power-04)       30.38     12.88     2.13    42.4%    4.4%    +13.9      +8.1
+root gates, run G (power-05)      31.04     13.13     1.72    42.3%    2.5%    +10.3      +8.1
+fractional drives (power-06)      28.40     12.30     1.93    43.3%    3.9%    +12.6      +8.1
+egress skid register (timing-01)  31.15     13.33     2.04    42.8%    3.9%    +9.1       +8.0
+================================  ========  ========  ======  =======  ======  =========  =======
+
+Page packing is the only change that moves partial load far by itself, by 1.15 mW. Stage B's operands save 0.91 nJ
+in each initializing sweep. The fractional drives lower power most at full load, so they raise the ratio, and are
+kept because they lower it at every load. The skid register adds 67 flops and moves power only within the spread
+between placements.
+
+Together
+--------
+
+The first combined layouts stopped on the global routes. The root gates' enables and the request paths into the
+macros missed setup by up to 109 ps, because the changes together added logic and 30 to 80 ps of insertion delay,
+and the macro paths divided the word by three after its register. Every unit now sends its bit-store requests as
+bank and address registers (specification, bit store section), and the runs below closed. They went from synthesis
+through the ECO stage with eight threads, the thread count of the release build.
+
+==========================================  ========  ========  ======  =======  ======  ================  =========  =======
+Combined layout                             Full mW   Partial   Idle    Partial  Idle,   Clock, full /     Setup,     Hold,
+                                                      mW        mW      /full    cells   partial / idle    ECO (ps)   ECO (ps)
+==========================================  ========  ========  ======  =======  ======  ================  =========  =======
+A, tree as in release 1.0                   26.00     10.64     2.00    40.9%    4.3%    4.39/2.00/0.63    +14.9      +8.1
+B, eleven unit gates at the root            26.31     10.65     1.78    40.5%    3.1%    4.71/1.99/0.40    +10.7      +8.1
+C, tree as in release 1.0, smaller buffers  26.94     10.95     1.97    40.6%    3.9%    4.59/2.03/0.56    +8.0       +8.1
+D, unit gates kept whole, smaller buffers   26.85     10.79     1.70    40.2%    2.7%    4.53/1.86/0.28    +14.9      +8.0
+==========================================  ========  ========  ======  =======  ======  ================  =========  =======
+
+Layout A came from the RTL before the load unit kept only the odd-word bit of its read register (review case M3).
+That change leaves the function as it was, yet layouts C and D, which carry it, spend 0.7 mW more in combinational
+logic at full load than A. Layouts of the same design here differ by that much from one placement to the next, so
+figures within 0.3 points of each other cannot be told apart. Within one RTL, C and D differ only in the tree.
+
+Layout B gathered the gates of the decode core, the load unit, the three slots, the egress and the bit store's read
+data at the end of the trunk (power-05). It cut idle by 0.22 mW against A but left partial load where it was, and the
+full-load clock rose by 0.33 mW, so its lower ratio came from full load alone. Layout D keeps every gate on the clock
+root whole, where it was placed, so the tree builder makes no copies of them and the tree above them no longer
+reaches across the band. Against C, its clock is 0.17 mW lower at partial load and 0.28 mW lower at idle, with the
+full-load clock 0.07 mW lower as well, and the insertion delay at SS rose from 422 to 629 ps (mean, ``check-clock``),
+with 52.6 ps of skew and 21.5 ps of port register spread. Layout D is the form of release 1.1.
+
+What limits the ratio
+---------------------
+
+By the algebra of power-01 on layout D, the constant part is 1.70 mW, of which 1.16 mW is macro leakage, 0.28 mW
+the clock up to the unit gates and about 0.26 mW cell leakage (0.17 mW of it in LVT cells). One codeword at one pass
+costs 13.1 nJ above it, and one at two passes 18.1 nJ. Reaching 40% from 40.2% would take 0.45 nJ less per codeword
+in loading, the initializing sweep or the drain, or 0.1 mW less constant power, which is less than the spread
+between placements above.
+
+Not run or not checked
+----------------------
+
+* Layouts A to D were not signed off. The release build of release 1.1 and its sign-off runs are recorded in
+  signoff-09, checks-04, views-04 and release-02.
+* Layouts B to D come from experimental edits of the tree stage, not from commits of their own. Layout D's edit is
+  the commit that release 1.1 keeps.

@@ -56,9 +56,20 @@ timing-01a      GDS        11.0      0           8.1        0 (25%)             
 timing-01a      sign-off   11.8      0           7.3        not kept             not run     not run
 timing-01       GDS        9.1       0           8.0        0 (24%)              0           8,975
 timing-01       sign-off   4.1       0           6.4        not kept             not run     not run
+power-05 A      GDS        8.6       0           8.1        not kept             not kept    not kept
+power-05 B      GDS        15.0      0           8.1        not kept             not kept    8,843
+power-05 E      global     -32.1     not kept    not kept   not kept             not routed  not kept
+power-05 F      GDS        14.9      0           8.1        not kept             not kept    8,783
+power-05 G      GDS        10.3      0           8.1        2 tracks             0           8,971
+power-06        GDS        12.6      0           8.1        1 track              0           8,107
+power-07 A      GDS        14.9      0           8.1        1 track              not kept    8,934
+power-07 B      GDS        10.7      0           8.1        6 tracks             not kept    8,853
+power-07 C      GDS        8.0       0           8.1        2 tracks             0           9,195
+power-07 D      GDS        14.9      0           8.0        2 tracks             0           9,125
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
-The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
+The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
+Their area is the design area of the flow's report less the nine macros. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
 after the global route (first and second) or after the ECO stage (final). The power-04 row gives stage B's metric
 operands clocks of their own and is built and reported the same way. The signoff-07, signoff-08 and release-01
 rows are the same layout, built from clean checkouts, with sign-off's figures. The power-02 rows are the attempts at
@@ -115,6 +126,12 @@ Records
 * ``power-03-packing.rst``: page packing cuts loading from 720 to 288 macro accesses a codeword. Two layouts stop
   on the global routes, at the row gates' stop decision and at the load unit's banks, which become registers, and
   the third closes with partial load at 41.1%, against 40%.
+* ``power-05-root-gates.rst``: unit clock gates at the end of the trunk cut idle power, but on the combined design
+  they leave partial load where it was and raise the full-load clock, so they are not kept.
+* ``power-06-drive-cells.rst``: the fractional-drive cells lower power at every load, close timing and route clean,
+  so they are allowed, although they raise the ratio by 0.6 points.
+* ``power-07.rst``: the changes together. Bank and address registers close the macro paths, and unit gates kept
+  whole without copies bring partial load to 40.2% of full load.
 * ``timing-01-tready.rst``: a skid register in the egress keeps ``bm_axis_tready`` out of the drain, and no scan
   chain ends on a port register. The port path reaches +33.6 ps on the first layout and +5.3 ps on the second, whose
   worst setup at sign-off is +4.1 ps on a macro read path.

@@ -1,8 +1,7 @@
-// The port registers hold the beat offered to the buffer manager, and a skid register holds one more beat behind
-// them, so that the drain sees only a registered ready and bm_axis_tready stops at the port stage. The drain hands
-// over a beat whenever the skid register is empty. A beat that arrives while the port beat waits goes into the skid
-// register and moves to the port registers when the port beat is taken, so a free-flowing port still takes one beat
-// per cycle.
+// A two-entry buffer holds the beats for the buffer manager, and the port shows the older one. The drain hands over a
+// beat whenever an entry is free, so it sees only registered flags, and bm_axis_tready reaches no more than the two
+// valid flags and the read pointer. A beat that arrives while the port beat waits takes the other entry, so a
+// free-flowing port still takes one beat per cycle.
 module bm_egress (
   input  logic        clk,
   input  logic        rst,
@@ -21,77 +20,70 @@ module bm_egress (
   output logic        bm_axis_tlast
 );
 
-  logic        out_valid;
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic        skid_user;
-  logic        skid_last;
-  logic        advance;
+  logic [1:0]  entry_valid;
+  logic        read_pointer;
+  logic        write_pointer;
+  logic [63:0] entry_data [2];
+  logic [1:0]  entry_user;
+  logic [1:0]  entry_last;
+  logic        port_take;
   logic        control_clk;
-  logic        data_clk;
-  logic        skid_clk;
 
-  assign beat_take = beat_valid & ~skid_valid;
-  assign bm_axis_tvalid = out_valid & ~rst;
+  assign beat_take = beat_valid & ~&entry_valid;
+  assign port_take = entry_valid[read_pointer] & bm_axis_tready;
 
-  // The port beat moves on when it is taken or the port is empty
-  assign advance = ~out_valid | bm_axis_tready;
+  // Port
+  assign bm_axis_tvalid = entry_valid[read_pointer] & ~rst;
+  assign bm_axis_tdata = entry_data[read_pointer];
+  assign bm_axis_tuser = entry_user[read_pointer];
+  assign bm_axis_tlast = entry_last[read_pointer];
 
-  // Clock gates
+  // Flags and pointers
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (beat_valid | out_valid | rst),
+    .enable      (beat_valid | |entry_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
-  clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (beat_valid | skid_valid | rst),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (beat_take & out_valid | rst),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  // Port and skid state
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= 2'b00;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
-      out_valid <= beat_take | skid_valid | out_valid & ~bm_axis_tready;
-      skid_valid <= (beat_take | skid_valid) & out_valid & ~bm_axis_tready;
+      for (int i = 0; i < 2; i++) begin
+        entry_valid[i] <= entry_valid[i] & ~(port_take & read_pointer == 1'(i)) | beat_take & write_pointer == 1'(i);
+      end
+      read_pointer <= read_pointer ^ port_take;
+      write_pointer <= write_pointer ^ beat_take;
     end
   end
 
-  // Port registers
-  always_ff @(posedge data_clk) begin
-    if (rst) begin
-      bm_axis_tuser <= 1'b0;
-      bm_axis_tlast <= 1'b0;
-    end else if (advance) begin
-      bm_axis_tuser <= skid_valid ? skid_user : beat_user;
-      bm_axis_tlast <= skid_valid ? skid_last : beat_last;
-    end
-  end
+  // Entries
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clk;
 
-  always_ff @(posedge data_clk) begin
-    if (advance) begin
-      bm_axis_tdata <= skid_valid ? skid_data : beat_data;
-    end
-  end
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (beat_take & write_pointer == 1'(i) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  // Skid register
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat_data;
-    skid_user <= beat_user;
-    skid_last <= beat_last;
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        entry_user[i] <= 1'b0;
+        entry_last[i] <= 1'b0;
+      end else begin
+        entry_user[i] <= beat_user;
+        entry_last[i] <= beat_last;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[i] <= beat_data;
+    end
   end
 
 endmodule

@@ -6,7 +6,7 @@ plan. Each hunted one kind of failure across the whole design (ordinary operatio
 and the budgets), traced cases cycle by cycle and recomputed the budgets from the kit's Liberty and LEF files. A second
 reading of the plan against the requirements added case S1, and a review of the signed-off layout and its documents
 added L1 to L5. The review of release 1.0 added V1 to V3, and a review of the changes for release 1.1 (page packing,
-stage B's own operands, the egress skid register, the registered convergence flag, the bank and address registers of
+stage B's own operands, the egress buffer, the registered convergence flag, the bank and address registers of
 bit-store requests and the slot gates) added M1 to M3. Every fix of R1 to R10 is in the specification, and no requirement was
 eased. Bench runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
@@ -125,9 +125,9 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
    * - V2
      - Minor
      - Setup at SS held only +3.4 ps, on the path from ``bm_axis_tready`` through the egress to the drain's credit counter.
-     - A one-beat skid register in the egress. Only the port stage reads ``bm_axis_tready``, and the drain sees a registered take (interface, section "Flow control"). A sender that learns ``tready`` only through a register cannot meet AXI4-Stream, so the port stage's 68 flops still read the pin.
-     - timing-01; bench ``backpressure``
-     - Met: the drain's path has +137 ps, and the pin's worst path is on the port stage
+     - A one-beat skid register in the egress first (timing-01), which took the pin out of the drain's paths but left it on the hold select of the 66 port data registers. On the layout of release 1.1, with its longer insertion delay, sign-off read -9.0 ps from the pin to those registers, so the egress now holds two entries and shows the older one through a multiplexer, and the pin reaches only two valid flags and the read pointer (interface, section "Flow control"). A sender that learns ``tready`` only through a register cannot meet AXI4-Stream, so those three flops still read the pin.
+     - timing-01, signoff-09; bench ``backpressure``
+     - Met with the figures of signoff-09
    * - V3
      - Minor
      - Items open at release 1.0 must stay listed until closed.
@@ -164,7 +164,7 @@ The review of the changes for release 1.1 traced these and found them sound: pac
 beats, a second soft page cut after 1 to 287 beats and followed at once by a new page, a reset in mid-page, and the
 argument that a packed read can meet only the final writes of the slot's two other macros; the pass flags of stage B's
 operands on a normal advance, a squash, a cancel and a reset, and that the loop gains no logic; every state of the
-egress skid register under stalls, with no beat lost or repeated; the registered convergence flag against the OR of
+egress skid register (the one-beat form before the two-entry buffer) under stalls, with no beat lost or repeated; the registered convergence flag against the OR of
 the row flags; the bank and address registers against the old word registers; and that every request meets its slot
 in an owned state. Besides the locked bench, it ran its own vectors from the model's writer (cut pages, resets in mid
 second soft page, 18 codewords back to back) with channel gaps of 5 to 50% and stalls of up to 90% on

@@ -141,12 +141,13 @@ Bits     Field               Value
 Flow control
 ~~~~~~~~~~~~
 
-Only the port stage of the egress reads ``bm_axis_tready``. The stage holds the beat on the port and, in a skid
-register behind it, at most one more beat. ``bm_axis_tready`` goes to the registers that drive ``bm_axis_tvalid``,
-``bm_axis_tdata``, ``bm_axis_tuser`` and ``bm_axis_tlast`` and to the skid register's valid flag, and nowhere else.
-The drain hands the egress a beat whenever the skid register is empty, so it sees the buffer manager's ready only
-through that flag, one cycle late. The skid register takes the one beat that the drain can still hand over at the edge
-where ``bm_axis_tready`` is low, so the skid depth is one beat.
+The egress holds at most two beats in a two-entry buffer, and the port shows the older one. ``bm_axis_tready`` goes
+only to the entries' two valid flags and the read pointer. ``bm_axis_tvalid`` is the older entry's valid flag, and
+``bm_axis_tdata``, ``bm_axis_tuser`` and ``bm_axis_tlast`` come from that entry through a multiplexer that the read
+pointer selects, so every port output comes from flops through at most that multiplexer. The drain hands the egress a
+beat whenever an entry is free, so it sees the buffer manager's ready only through the valid flags, one cycle late.
+The second entry takes the one beat that the drain can still hand over at the edge where ``bm_axis_tready`` is low,
+so the skid depth is one beat.
 
 =============================================  ===============================================================
 Case                                           At the port
@@ -157,7 +158,7 @@ beat is offered                                data, ``bm_axis_tuser`` and ``bm_
                                                beat is offered until it is taken.
 ``bm_axis_tready`` high again                  The waiting beat is taken at the first rising edge with
                                                ``bm_axis_tready`` high, and the next beat is offered right after
-                                               that edge, from the skid register. Beats then follow one per cycle
+                                               that edge, from the other entry. Beats then follow one per cycle
                                                while ``bm_axis_tready`` stays high.
 =============================================  ===============================================================
 

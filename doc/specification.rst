@@ -133,7 +133,7 @@ Flip unit              ``flip_unit``                             32 lanes of met
                                                                  update, largest-metric tracking
 Drain                  ``drain_unit``                            Reads a decoded slot and sends 128 data beats and
                                                                  the status beat
-Egress                 ``bm_egress``                             Buffer-manager port registers and skid register
+Egress                 ``bm_egress``                             Two-entry buffer of the buffer-manager port
 Wrappers               ``clock_gate``, ``reset_sync``,           ICG cell, reset synchronizer, SRAM macro
                        ``sram_64x256``
 =====================  ========================================  ==============================================

@@ -88,3 +88,12 @@ acted the egress's port data are unknown in a four-state run, because their hold
 and the check of known outputs after reset passes on the RTL and the netlist. Not run: the whole sign-off, with its
 DRC, LVS, IR drop and power checks, the record check against ``runs/signoff.csv``, whose figures this layout changes,
 and the hand-off views.
+
+Later form
+----------
+
+On the combined layout of release 1.1, whose unit gates are kept whole and whose insertion delay is about 630 ps,
+sign-off read -9.0 ps at SS from ``bm_axis_tready`` to ``bm_axis_tdata[50]``, through a hold buffer on the pin and the
+hold select of the 66 port data registers (13 endpoints). The egress therefore holds its beats in a two-entry buffer
+and shows the older entry through a multiplexer, so that the pin reaches only the two valid flags and the read
+pointer. The drain and the ports see the same cycles as with the skid register. Its figures are in signoff-09.

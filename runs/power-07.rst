@@ -49,6 +49,7 @@ A, tree as in release 1.0                   26.00     10.64     2.00    40.9%   
 B, eleven unit gates at the root            26.31     10.65     1.78    40.5%    3.1%    4.71/1.99/0.40    +10.7      +8.1
 C, tree as in release 1.0, smaller buffers  26.94     10.95     1.97    40.6%    3.9%    4.59/2.03/0.56    +8.0       +8.1
 D, unit gates kept whole, smaller buffers   26.85     10.79     1.70    40.2%    2.7%    4.53/1.86/0.28    +14.9      +8.0
+E, D with the two-entry egress buffer       26.00     10.47     1.73    40.3%    2.9%    4.40/1.83/0.34    +8.1       +8.1
 ==========================================  ========  ========  ======  =======  ======  ================  =========  =======
 
 Layout A came from the RTL before the load unit kept only the odd-word bit of its read register (review case M3).
@@ -62,21 +63,35 @@ full-load clock rose by 0.33 mW, so its lower ratio came from full load alone. L
 root whole, where it was placed, so the tree builder makes no copies of them and the tree above them no longer
 reaches across the band. Against C, its clock is 0.17 mW lower at partial load and 0.28 mW lower at idle, with the
 full-load clock 0.07 mW lower as well, and the insertion delay at SS rose from 422 to 629 ps (mean, ``check-clock``),
-with 52.6 ps of skew and 21.5 ps of port register spread. Layout D is the form of release 1.1.
+with 52.6 ps of skew and 21.5 ps of port register spread.
+
+Sign-off of layout D failed on setup by 9.0 ps at SS, from ``bm_axis_tready`` to ``bm_axis_tdata[50]`` (13 endpoints),
+through a hold buffer on the pin and the hold select of the 66 port data registers behind the skid register. The
+longer insertion delay gives the on-chip derates more clock path to act on, and the flow's own timing had read
++14.9 ps. The egress now holds two entries and shows the older one through a multiplexer (timing-01, later form), so
+the pin reaches three flops. Layout E is that RTL with the tree of D, and it is the form of release 1.1. Sign-off's
+timing on it gives +4.5 ps of setup at SS and +4.8 ps of hold at FF, with an insertion delay of 599 to 637 ps at SS,
+37.8 ps of skew and 20.8 ps of port register spread.
+
+One more form moved the buffers that fed one unit gate alone, just above it, below the gate, as run G of power-05
+did at the root. Its global routes missed setup by 198.1 ps on the bit store's read data registers, so it stopped
+there and is not kept.
 
 What limits the ratio
 ---------------------
 
-By the algebra of power-01 on layout D, the constant part is 1.70 mW, of which 1.16 mW is macro leakage, 0.28 mW
-the clock up to the unit gates and about 0.26 mW cell leakage (0.17 mW of it in LVT cells). One codeword at one pass
-costs 13.1 nJ above it, and one at two passes 18.1 nJ. Reaching 40% from 40.2% would take 0.45 nJ less per codeword
-in loading, the initializing sweep or the drain, or 0.1 mW less constant power, which is less than the spread
-between placements above.
+By the algebra of power-01 on layout E, the constant part is 1.73 mW, of which 1.16 mW is macro leakage, 0.34 mW
+the clock up to the unit gates and about 0.23 mW cell leakage (on layout D, 0.17 mW of it in LVT cells). One
+codeword at one pass costs 12.6 nJ above it, and one at two passes 17.5 nJ. Reaching 40% from 40.3% would take
+about 0.5 nJ less per codeword in loading, the initializing sweep or the drain, or about 0.12 mW less constant
+power, which is within the spread between placements above. The macro leakage alone is two thirds of the constant
+part, and no design change reaches it.
 
 Not run or not checked
 ----------------------
 
-* Layouts A to D were not signed off. The release build of release 1.1 and its sign-off runs are recorded in
-  signoff-09, checks-04, views-04 and release-02.
+* Layouts A to C were not signed off, and of D only its failing timing is recorded here. The release build of
+  release 1.1, the same layout as E, and its sign-off runs are recorded in signoff-09, checks-04, views-04 and
+  release-02.
 * Layouts B to D come from experimental edits of the tree stage, not from commits of their own. Layout D's edit is
-  the commit that release 1.1 keeps.
+  the commit that release 1.1 keeps, and layout E is built from commits alone.

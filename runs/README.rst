@@ -66,6 +66,9 @@ power-07 A      GDS        14.9      0           8.1        1 track             
 power-07 B      GDS        10.7      0           8.1        6 tracks             not kept    8,853
 power-07 C      GDS        8.0       0           8.1        2 tracks             0           9,195
 power-07 D      GDS        14.9      0           8.0        2 tracks             0           9,125
+power-07 D      sign-off   -9.0      -33         not kept   not kept             not run     not kept
+power-07 E      GDS        8.1       0           8.1        2 tracks             0           8,893
+power-07 E      sign-off   4.5       0           4.8        not kept             not run     not kept
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.

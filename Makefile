@@ -8,7 +8,7 @@ CONFIG := signoff/$(TOP).toml
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix unit-image clean FORCE
+.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix unit-image port-slack clean FORCE
 
 all: synth
 
@@ -66,6 +66,17 @@ UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 
 unit-image: $(FINAL_DEF) $(BUILD)/route/$(TOP).v
 	$(PYTHON_EXE) scripts/unit_picture.py $^ --lef $(UNIT_IMAGE_LEFS) --output doc/layout.png
+
+# Worst slack of each port group, setup at SS and hold at FF, on the parasitics of the last sign-off run
+PORT_SLACK_SPEF_DIR ?= $(BUILD)/signoff-run/parasitics
+
+port-slack: $(FINAL_DEF)
+	for corner in SS FF; do \
+	  PORT_CORNER=$$corner PORT_SPEF=$(PORT_SLACK_SPEF_DIR)/$$corner.spef LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc \
+	    openroad -no_init -no_splash -exit scripts/port_slack.tcl > $(BUILD)/route/port_slack_$$corner.log 2>&1 || \
+	    { tail -5 $(BUILD)/route/port_slack_$$corner.log; exit 1; }; \
+	  grep '^port' $(BUILD)/route/port_slack_$$corner.log; \
+	done
 
 # Whole run to GDS, then the project's own checks and the sign-off command
 # Every own check runs and the sign-off runs after them whatever they gave, and the target fails if any of them did.

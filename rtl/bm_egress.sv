@@ -23,7 +23,7 @@ module bm_egress (
   logic [1:0]  entry_valid;
   logic        read_pointer;
   logic        write_pointer;
-  logic [63:0] entry_data [2];
+  logic [1:0][63:0] entry_data;
   logic [1:0]  entry_user;
   logic [1:0]  entry_last;
   logic        port_take;

@@ -49,21 +49,11 @@ detailed_placement
 puts [format "Clock trunk: %d buffers from x = %.2f to %.2f um at y = %.2f um" \
         $trunk_buffers $trunk_start $trunk_end $trunk_y]
 
-# unit gates kept whole
-# A copy of a unit gate near each of its register clusters needs a tree above it that reaches across the band and
-# switches in every cycle. Kept whole, a unit gate stops its unit's whole branch, so with no work pending only the
-# trunk and the few buffers up to the gates run.
-foreach iterm [$net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match $CLOCK_GATE_PATTERN [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # balanced tree
-# A gate below a unit gate sits far above its registers in the tree, so its enable path loses the delay of the
-# tree below it. CTS_ARGS lets the tree builder copy such gates near their register clusters, which gives that delay
-# back to the enable paths. The smaller buffers serve the lightly loaded branches.
+# Every unit gates its registers, and a gate that drives a whole unit sits far above its registers in the tree, so
+# its enable path loses the delay of the tree below it. CTS_ARGS lets the tree builder copy such gates near their
+# register clusters, which gives that delay back to the enable paths. The smaller buffers serve the lightly loaded
+# branches.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -buf_list $CLOCK_TREE_BUFFERS -root_buf $clock_buffer {*}$cts_args
 unset_dont_touch [get_cells clock_trunk_*]

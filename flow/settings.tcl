@@ -58,9 +58,8 @@ set PINS_NORTH_SPAN 60.0
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAPCELL_DISTANCE 25
 
-# clock tree cells, and the gates on the clock root, which the tree stage keeps whole
+# clock tree cells
 set CLOCK_TREE_BUFFERS {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
-set CLOCK_GATE_PATTERN ICG*
 
 # leakage recovery in the ECO stage, slack bounds of its steps and the floor it keeps, in ps
 set VT_RECOVERY_BOUNDS {400 300 200 150 100 70}

@@ -69,6 +69,8 @@ power-07 D      GDS        14.9      0           8.0        2 tracks            
 power-07 D      sign-off   -9.0      -33         not kept   not kept             not run     not kept
 power-07 E      GDS        8.1       0           8.1        2 tracks             0           8,893
 power-07 E      sign-off   4.5       0           4.8        not kept             not run     not kept
+power-07 F      GDS        10.9      0           8.1        not kept             0           not kept
+power-07 G      GDS        4.8       0           8.1        not kept             0           not kept
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -133,8 +135,9 @@ Records
   they leave partial load where it was and raise the full-load clock, so they are not kept.
 * ``power-06-drive-cells.rst``: the fractional-drive cells lower power at every load, close timing and route clean,
   so they are allowed, although they raise the ratio by 0.6 points.
-* ``power-07.rst``: the changes together. Bank and address registers close the macro paths, and unit gates kept
-  whole without copies bring partial load to 40.2% of full load.
+* ``power-07.rst``: the changes together. Bank and address registers close the macro paths. Unit gates kept whole
+  bring partial load to 40.2% of full load, but clock a far macro late, so release 1.1 keeps copies of the unit
+  gates with smaller tree buffers, at 40.9%.
 * ``timing-01-tready.rst``: a skid register in the egress keeps ``bm_axis_tready`` out of the drain, and no scan
   chain ends on a port register. The port path reaches +33.6 ps on the first layout and +5.3 ps on the second, whose
   worst setup at sign-off is +4.1 ps on a macro read path.

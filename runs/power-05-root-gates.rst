@@ -96,10 +96,10 @@ by 4 ps. So the root gates are not kept. The slot gates stay in the RTL, since t
 slot's macros still whatever the tree.
 
 What the root gates showed is that the always-on part came from copies of the unit gates spread over the band, and
-from the chains that evened out branches above the gates. The form that release 1.1 keeps leaves every unit gate
-where placement put it but makes no copies of it, and gives the tree builder the smaller buffers. On the combined
-design it took the clock at partial load from 2.03 to 1.86 mW and at idle from 0.56 to 0.28 mW, with the full-load
-clock 0.07 mW lower (power-07, layouts C and D).
+from the chains that evened out branches above the gates. Keeping every unit gate whole where placement put it took
+the clock at partial load from 2.03 to 1.86 mW and at idle from 0.56 to 0.28 mW on the combined design (power-07,
+layouts C and D), but a slot gate kept whole then clocked a far macro 150 ps late, and the release build's RTL missed
+setup on that path. Release 1.1 therefore keeps the tree of release 1.0 with the smaller buffers (power-07, layout F).
 
 Not run or not checked
 ----------------------

@@ -50,6 +50,8 @@ B, eleven unit gates at the root            26.31     10.65     1.78    40.5%   
 C, tree as in release 1.0, smaller buffers  26.94     10.95     1.97    40.6%    3.9%    4.59/2.03/0.56    +8.0       +8.1
 D, unit gates kept whole, smaller buffers   26.85     10.79     1.70    40.2%    2.7%    4.53/1.86/0.28    +14.9      +8.0
 E, D with the two-entry egress buffer       26.00     10.47     1.73    40.3%    2.9%    4.40/1.83/0.34    +8.1       +8.1
+F, C with the egress entries packed         27.11     11.08     2.11    40.9%    4.6%    5.03/2.26/0.69    +10.9      +8.1
+G, D with copies of the slot gates          27.02     10.86     1.78    40.2%    3.0%    4.87/2.01/0.36    +4.8       +8.1
 ==========================================  ========  ========  ======  =======  ======  ================  =========  =======
 
 Layout A came from the RTL before the load unit kept only the odd-word bit of its read register (review case M3).
@@ -69,9 +71,19 @@ Sign-off of layout D failed on setup by 9.0 ps at SS, from ``bm_axis_tready`` to
 through a hold buffer on the pin and the hold select of the 66 port data registers behind the skid register. The
 longer insertion delay gives the on-chip derates more clock path to act on, and the flow's own timing had read
 +14.9 ps. The egress now holds two entries and shows the older one through a multiplexer (timing-01, later form), so
-the pin reaches three flops. Layout E is that RTL with the tree of D, and it is the form of release 1.1. Sign-off's
-timing on it gives +4.5 ps of setup at SS and +4.8 ps of hold at FF, with an insertion delay of 599 to 637 ps at SS,
-37.8 ps of skew and 20.8 ps of port register spread.
+the pin reaches three flops. Layout E is that RTL with the tree of D. Sign-off's timing on it gives +4.5 ps of setup
+at SS and +4.8 ps of hold at FF, with an insertion delay of 599 to 637 ps at SS, 37.8 ps of skew and 20.8 ps of port
+register spread. Its whole sign-off run failed the RTL check, because the reader inferred a memory from the egress
+entries, an unpacked array read through the read pointer.
+
+With the entries as a packed array, which gives the same logic under other register names, the tree of D missed
+setup by 20.8 ps on the global routes, from macro 8 at the east end to the decode core's read data registers. The
+macro's clock came 150 ps after those registers', because its slot gate, kept whole, drove the three macros of its
+slot across 90 um of the macro row. A useful-skew allowance of 5% for the tree builder left that figure as it was.
+Layout G let the tree builder copy the slot gates alone, and closed at +4.8 ps after the ECO stage, which has read 3
+to 11 ps more than sign-off on these layouts. Layout F goes back to copies of every unit gate, with the smaller
+buffers, and closes at +10.9 ps. With the time left for the release, layout F is the form of release 1.1, and the
+0.7 points between F and G stay unused, since G's margin would need a sign-off run of its own before a release.
 
 One more form moved the buffers that fed one unit gate alone, just above it, below the gate, as run G of power-05
 did at the root. Its global routes missed setup by 198.1 ps on the bit store's read data registers, so it stopped
@@ -80,18 +92,19 @@ there and is not kept.
 What limits the ratio
 ---------------------
 
-By the algebra of power-01 on layout E, the constant part is 1.73 mW, of which 1.16 mW is macro leakage, 0.34 mW
+On layout E, as an example of the kept-whole tree, the constant part is 1.73 mW, of which 1.16 mW is macro leakage, 0.34 mW
 the clock up to the unit gates and about 0.23 mW cell leakage (on layout D, 0.17 mW of it in LVT cells). One
 codeword at one pass costs 12.6 nJ above it, and one at two passes 17.5 nJ. Reaching 40% from 40.3% would take
 about 0.5 nJ less per codeword in loading, the initializing sweep or the drain, or about 0.12 mW less constant
 power, which is within the spread between placements above. The macro leakage alone is two thirds of the constant
-part, and no design change reaches it.
+part, and no design change reaches it. On layout F, the form of release 1.1, the constant part is 2.11 mW, 0.69 mW
+of it the clock above the unit gates, and 40% would take about 0.25 mW less of it.
 
 Not run or not checked
 ----------------------
 
-* Layouts A to C were not signed off, and of D only its failing timing is recorded here. The release build of
-  release 1.1, the same layout as E, and its sign-off runs are recorded in signoff-09, checks-04, views-04 and
-  release-02.
-* Layouts B to D come from experimental edits of the tree stage, not from commits of their own. Layout D's edit is
-  the commit that release 1.1 keeps, and layout E is built from commits alone.
+* Layouts A to C and G were not signed off, of D only its failing timing is recorded here, and of E its timing and
+  the failed RTL check. The release build of release 1.1, from the same commit as F, and its sign-off runs are
+  recorded in signoff-09, checks-04, views-04 and release-02.
+* Layouts B, C, D and G come from experimental edits of the tree stage, not from commits of their own. D's edit is
+  commit ``a7ab0f1``, E is built from commits alone, and F's tree is commit ``67b42c7``.

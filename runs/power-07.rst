@@ -98,7 +98,7 @@ codeword at one pass costs 12.6 nJ above it, and one at two passes 17.5 nJ. Reac
 about 0.5 nJ less per codeword in loading, the initializing sweep or the drain, or about 0.12 mW less constant
 power, which is within the spread between placements above. The macro leakage alone is two thirds of the constant
 part, and no design change reaches it. On layout F, the form of release 1.1, the constant part is 2.11 mW, 0.69 mW
-of it the clock above the unit gates, and 40% would take about 0.25 mW less of it.
+of it the clock above the unit gates, and 40% would take about 0.4 mW less of it.
 
 Not run or not checked
 ----------------------

@@ -34,7 +34,9 @@ the clock east along that line, from the core edge through x = 104 um to the cen
 about 100 um of wire a stage. The tree builder then makes a balanced tree of BUFx12f buffers below the trunk, with
 leaves that aim at a slew of 37.5 ps at the registers at SS and drive at most 64 pins. The trunk buffers are held
 while the tree is built, so the builder adds to the trunk but does not take it apart. In run route-02 the tree
-holds 558 buffers, 510 of them leaves, and 193 gates, the copies included.
+holds 558 buffers, 510 of them leaves, and 193 gates, the copies included. Since release 1.1 the builder may also
+use BUFx6f, BUFx4f and BUFx2, which it picks for lightly loaded branches, where a BUFx12f burns power for nothing
+(power-07).
 
 Clock nets are estimated as M5 wire (19 ohm/um) where the platform assumes 51 ohm/um for clocks, and the upper
 clock nets are routed on M4 to M7 to match. Fewer trunk buffers cost less insertion delay: with five, 60 um

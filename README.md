@@ -8,20 +8,33 @@ three codeword slots, so that loading, decoding and draining overlap.
 
 ![Routed layout by unit](doc/layout.png)
 
-The picture shows the routed layout of release 1.0 without its wires, with every standard cell in the colour of its
+The picture shows the routed layout of release 1.1 without its wires, with every standard cell in the colour of its
 unit and the nine SRAM macros along the south edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its layout was built from a clean checkout of commit `a37afb4` with `make signoff`
-and `make views` (runs signoff-08, checks-03 and views-03), and the commits after it change only documents, records
-and the wording of the pending list. The sign-off command passes every check of its own on that layout, and its
-release run gives SIGNOFF PASS (run release-01). **The block is not signed off on the partial-load power target**:
-with the macros counted, partial load takes 42.7% of full-load power against 40%, after three attempts
-(`runs/power-02.rst`). The hand-off views also ask up to 18.8 ps more setup or hold than flat timing at 12 channel
-inputs, beyond the view check's 5 ps. Both are the project's own checks, which the command does not run, and both
-stand in `signoff/pending`. The RTL was frozen at `f6d5f33`, and one change since, for the partial-load row, steers
-the macros' write data by slot owner.
+Release 1.1 is tagged `v1.1`. Its layout was built from a clean checkout of commit `67b42c7` with
+`make -k signoff views` (runs signoff-09, checks-04 and views-04), and its release run of the sign-off command is
+release-02. The commits after `67b42c7` change only documents, records and the pending list. **The block is not signed
+off on the partial-load power target**: with the macros counted, partial load takes 40.9% of full-load power against
+40% (42.7% in release 1.0). The hand-off views also ask more setup or hold than flat timing at channel inputs, beyond
+the view check's 5 ps. Both are the project's own checks, which the sign-off command does not run, and both stand in
+`signoff/pending`.
+
+What changed from release 1.0 (`v1.0`), each with its run record in `runs/`:
+
+* Page packing: the hard and first soft pages are packed eight beats to a word while loading, so loading takes 288
+  macro accesses a codeword instead of 720 (`1a5fa07`, power-03-packing).
+* Stage B's metric trees take operands of their own, which hold still through the initializing sweep (`54eec43`,
+  power-04).
+* The fractional-drive cells are allowed, because they lower power at every load (`5a47225`, `1acd3ab`, power-06).
+* Each slot's three macro gates sit below a slot gate of their own (`9aab9c5`), and the clock tree may use smaller
+  buffers (`67b42c7`). Unit gates at the root of the tree, or kept whole without copies, cut idle power but were not
+  kept (power-05, power-07).
+* The egress holds its beats in a two-entry buffer, so `bm_axis_tready` reaches three flops and no longer the drain
+  (`a701775`, `ac79ae7`, timing-01), and every bit-store request goes out as bank and address registers (`2378631`).
+* The convergence flag is a register (`60f156c`), and the review findings V1 to V3 and M1 to M3 are in the design
+  review.
 
 Chip integration starts from [the integration notes](doc/integration.rst), and the tools that build the block are
 listed with their versions and steps in [tools/README.rst](tools/README.rst).
@@ -29,7 +42,7 @@ listed with their versions and steps in [tools/README.rst](tools/README.rst).
 ## Targets and results
 
 Timing is at SS 0.63 V 100 C with 5% OCV, hold at FF. Each figure names the run that made it, recorded in `runs/`;
-signoff-08 and checks-03 are the release build.
+signoff-09 and checks-04 are the release build.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|

@@ -71,6 +71,8 @@ power-07 E      GDS        8.1       0           8.1        2 tracks            
 power-07 E      sign-off   4.5       0           4.8        not kept             not run     not kept
 power-07 F      GDS        10.9      0           8.1        not kept             0           not kept
 power-07 G      GDS        4.8       0           8.1        not kept             0           not kept
+signoff-09      sign-off   3.5       0           6.9        not kept             0           9,003
+release-02      sign-off   3.5       0           6.9        not kept             0           9,003
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -138,6 +140,8 @@ Records
 * ``power-07.rst``: the changes together. Bank and address registers close the macro paths. Unit gates kept whole
   bring partial load to 40.2% of full load, but clock a far macro late, so release 1.1 keeps copies of the unit
   gates with smaller tree buffers, at 40.9%.
+* ``release-02.rst``: the release build of release 1.1 from a clean checkout (signoff-09, checks-04, views-04) and
+  its release run, SIGNOFF PASS. The own power check fails at 40.9% and the view check on one figure.
 * ``timing-01-tready.rst``: a skid register in the egress keeps ``bm_axis_tready`` out of the drain, and no scan
   chain ends on a port register. The port path reaches +33.6 ps on the first layout and +5.3 ps on the second, whose
   worst setup at sign-off is +4.1 ps on a macro read path.

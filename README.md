@@ -8,7 +8,7 @@ three codeword slots, so that loading, decoding and draining overlap.
 
 ![Routed layout by unit](doc/layout.png)
 
-The picture shows the routed layout of release 1.1 without its wires, with every standard cell in the colour of its
+The picture shows the routed layout of release 1.0 without its wires (the release 1.1 picture was not redrawn), with every standard cell in the colour of its
 unit and the nine SRAM macros along the south edge.
 
 ## Release 1.1
@@ -46,32 +46,33 @@ signoff-09 and checks-04 are the release build.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock, function | 833 ps (1.2 GHz), setup uncertainty 25 ps | setup slack +3.4 ps | signoff-08 |
-| Hold | 10 ps uncertainty, FF | hold slack +7.3 ps | signoff-08 |
-| Scan shift clock | 10 ns, `scan_en` timed as a tester input | setup slack +0.74 ns, hold slack +7.3 ps | signoff-08 |
-| Channel port budget | 330 ps outside the block | met in setup and hold | signoff-08 |
-| Buffer-manager port budget | 375 ps outside the block | met in setup and hold, +3.4 ps on `bm_axis_tready` | signoff-08 |
-| Port registers | within 5% of the period of the mean arrival | 17.8 ps | signoff-08, checks-03 |
-| Outline | 4:1, starting utilization 52%, die at most 43,700 um2 | die 411.534 x 106.11 um (43,668 um2), fixed at RTL freeze; 55.0% routed | signoff-08 |
-| Pins | channel south, buffer manager north, clock, reset and scan west | held by the layout check | checks-03, CI |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | signoff-08 |
-| Static IR drop | 3% per rail, 3 mW per macro added | 0.64% | signoff-08 |
-| SLVT share | at most 35% of cells | 0% (85.7% RVT, 14.3% LVT) | checks-03 |
-| Scan | full scan, chains of at most 400 flops | 40 chains of at most 267 flops, every flop chained, all 40 shift | checks-03 |
-| Clock gating | at least 92% of flops behind a gate | 99.98% (10,670 of 10,672) | checks-03 |
-| Idle power | standard cells at most 15% of full load | 3.6% (6.4% with the macros) | checks-03 |
-| Partial-load power | at most 40% of full load, macros counted | **42.7%, open** (38.6% in standard cells) | checks-03, power-02 |
-| Throughput | 864 cycles a codeword at two passes | 864 (`bench_codeword_cycles`) | signoff-08 |
-| Function | output equal to the reference model bit for bit | all 12 bench runs pass, on the RTL and in gate simulation | signoff-08 |
-| Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 27 of 30 and 15 of 20 | signoff-08 |
-| DRC and LVS | no class of error beyond a stock block's | passed | signoff-08 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; 24 figures of 12 channel inputs 5.1 to 18.8 ps pessimistic, beyond 5 ps (open) | views-03 |
+| Clock, function | 833 ps (1.2 GHz), setup uncertainty 25 ps | setup slack +3.5 ps | signoff-09 |
+| Hold | 10 ps uncertainty, FF | hold slack +6.9 ps | signoff-09 |
+| Scan shift clock | 10 ns, `scan_en` timed as a tester input | setup slack +0.76 ns, hold slack +6.9 ps | signoff-09 |
+| Channel port budget | 330 ps outside the block | met in setup and hold | signoff-09 |
+| Buffer-manager port budget | 375 ps outside the block | met in setup and hold, +92.5 ps on `bm_axis_tready` | signoff-09 |
+| Port registers | within 5% of the period of the mean arrival | 23.7 ps | checks-04 |
+| Outline | 4:1, starting utilization 52%, die at most 43,700 um2 | die 411.534 x 106.11 um (43,668 um2), fixed at RTL freeze; 55.7% routed | signoff-09 |
+| Pins | channel south, buffer manager north, clock, reset and scan west | held by the layout check | checks-04, CI |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | signoff-09 |
+| Static IR drop | 3% per rail, 3 mW per macro added | 0.56% | signoff-09 |
+| SLVT share | at most 35% of cells | 0% (73.9% RVT, 26.1% LVT) | checks-04 |
+| Scan | full scan, chains of at most 400 flops | 40 chains of at most 295 flops, every flop chained, all 40 shift | checks-04 |
+| Clock gating | at least 92% of flops behind a gate | 99.98% (11,765 of 11,767) | checks-04 |
+| Idle power | standard cells at most 15% of full load | 4.6% (7.8% with the macros) | checks-04 |
+| Partial-load power | at most 40% of full load, macros counted | **40.9%, open** (37.4% in standard cells) | checks-04, power-07 |
+| Throughput | 864 cycles a codeword at two passes | 864 (`bench_codeword_cycles`) | signoff-09 |
+| Function | output equal to the reference model bit for bit | all 12 bench runs pass, on the RTL and in gate simulation | signoff-09 |
+| Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 29 of 30 and 16 of 20 | signoff-09 |
+| DRC and LVS | no class of error beyond a stock block's | passed | signoff-09 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; one figure of `ch_axis_tlast` 6.3 ps pessimistic, beyond 5 ps (open) | views-04 |
 
-Power at full load is 22.3 mW in standard cells and 8.5 mW in the macros at SS, 2.7 mW of it on the macros' data
-and address pins, which the timer leaves out and the power check adds from the macro view (checks-03). The first
-synthesis gave 41,945 cells against the planned 50,000, and the released netlist has 43,155. Figures that rest on the
-macro's typical-only view (its timing and power) are estimates, and the design rule deck runs on a draw of the die's
-windows, as sign-off runs it.
+Power at full load is 20.7 mW in standard cells and 6.4 mW in the macros at SS, 2.0 mW of it on the macros' data
+and address pins, which the timer leaves out and the power check adds from the macro view (checks-04). The first
+synthesis gave 41,945 cells against the planned 50,000, and the release 1.1 netlist has 49,636. Figures that rest on
+the macro's typical-only view (its timing and power) are estimates, and the design rule deck runs on a draw of the
+die's windows, as sign-off runs it. The integration notes still give the figures of release 1.0 except where they
+name a run of release 1.1.
 
 ## Building and testing
 

@@ -49,20 +49,146 @@ detailed_placement
 puts [format "Clock trunk: %d buffers from x = %.2f to %.2f um at y = %.2f um" \
         $trunk_buffers $trunk_start $trunk_end $trunk_y]
 
+# unit gates at their registers
+set CLOCK_GATE_ENABLE_MARGIN 60.0
+# The gates on the trunk's last net are the unit gates. Each is kept whole and placed at the centre of the
+# registers and macro gates below it, so that the tree above the gates is only the trunk and a few branches, and
+# each unit's own tree starts where its registers lie. With no work pending, only that part runs.
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set below [$output getNet]
+      set macro_gate [expr {[llength [$below getITerms]] == 2}]
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal] && ![string match fakeram* [[[$load getInst] getMaster] getName]]} {
+          set macro_gate 0
+        }
+      }
+      if {!$macro_gate} {
+        lappend leaves {*}[clock_leaves $below]
+        continue
+      }
+    }
+    lappend leaves [$inst getLocation]
+  }
+  return $leaves
+}
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set unit_gates {}
+foreach iterm [$net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set leaves [clock_leaves [[$inst findITerm GCLK] getNet]]
+  set x 0
+  set y 0
+  foreach leaf $leaves {
+    incr x [lindex $leaf 0]
+    incr y [lindex $leaf 1]
+  }
+  set x [expr {$x / [llength $leaves]}]
+  set y [expr {max($y / [llength $leaves], $band_bottom)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  lappend unit_gates $inst
+  puts [format "Unit gate %s: %d leaves, placed at (%.1f, %.1f) um" [$inst getName] [llength $leaves] \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+detailed_placement
+
 # balanced tree
-# Every unit gates its registers, and a gate that drives a whole unit sits far above its registers in the tree, so
-# its enable path loses the delay of the tree below it. CTS_ARGS lets the tree builder copy such gates near their
-# register clusters, which gives that delay back to the enable paths. The smaller buffers serve the lightly loaded
-# branches.
+# A gate below a unit gate sits far above its registers in the tree, so its enable path loses the delay of the
+# tree below it. CTS_ARGS lets the tree builder copy such gates near their register clusters, which gives that delay
+# back to the enable paths. The smaller buffers serve the lightly loaded branches.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -buf_list $CLOCK_TREE_BUFFERS -root_buf $clock_buffer {*}$cts_args
 unset_dont_touch [get_cells clock_trunk_*]
+foreach inst $unit_gates {
+  $inst setDoNotTouch 0
+}
 
 # constraints again on the propagated clock
 # The port budgets now count from the register nearest the mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]
+
+# delay below the unit gates
+# A small unit needs as much delay up to its registers as the decode core, and the tree builder puts that delay in
+# a chain of buffers above the unit's gate, which runs in every cycle. Where a gate's enable has the slack, the
+# lower buffers of its chain go below the gate, next to it: its registers keep their arrival, and the buffers stop
+# with the unit. The enable loses the delay moved, and keeps CLOCK_GATE_ENABLE_MARGIN of slack.
+estimate_parasitics -placement
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising clock arrival at $pin"
+  }
+  return $late
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set moved_buffers 0
+foreach gate $unit_gates {
+  set name [$gate getName]
+  set path [lindex [find_timing_paths -to [get_pins $name/ENA] -path_delay max] 0]
+  if {$path eq ""} continue
+  set budget [expr {[get_property $path slack] - $CLOCK_GATE_ENABLE_MARGIN}]
+  set gate_arrival [clock_arrival $name/CLK]
+
+  # the buffers that feed this gate alone, from the gate up
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] ||
+        [string match clock_trunk_* [$driver getName]]} break
+    set input [$driver findITerm A]
+    if {$gate_arrival - [clock_arrival [$driver getName]/A] > $budget} break
+    lappend chain $driver
+    set net [$input getNet]
+  }
+  if {$chain eq {}} continue
+
+  # the chain moves below the gate: gate fed from above the chain, chain fed by the gate
+  set top [lindex $chain end]
+  set above [[$top findITerm A] getNet]
+  set chain_output [[[lindex $chain 0] findITerm Y] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $above
+  [$top findITerm A] disconnect
+  [$top findITerm A] connect $gated
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $chain_output
+  }
+  set location [$gate getLocation]
+  foreach buffer $chain {
+    $buffer setLocation {*}$location
+  }
+  incr moved_buffers [llength $chain]
+  puts [format "Unit gate %s: %d buffers moved below it, %.1f ps of %.1f ps enable budget" $name [llength $chain] \
+          [expr {$gate_arrival - [clock_arrival $name/CLK]}] $budget]
+}
+puts "Delay below the unit gates: $moved_buffers buffers moved"
+detailed_placement
 
 # repair at the slow and fast corners
 estimate_parasitics -placement

@@ -51,9 +51,13 @@ puts [format "Clock trunk: %d buffers from x = %.2f to %.2f um at y = %.2f um" \
 
 # unit gates at their registers
 set CLOCK_GATE_ENABLE_MARGIN 60.0
+set CLOCK_GATE_SPAN_MAX 150.0
 # The gates on the trunk's last net are the unit gates. Each is kept whole and placed at the centre of the
 # registers and macro gates below it, so that the tree above the gates is only the trunk and a few branches, and
-# each unit's own tree starts where its registers lie. With no work pending, only that part runs.
+# each unit's own tree starts where its registers lie. With no work pending, only that part runs. A gate whose
+# registers spread wider than CLOCK_GATE_SPAN_MAX (the decode core's and the load unit's) is placed but left free, so
+# that the tree builder may copy it near each cluster: kept whole, its tree crossed the band and added about 40 ps of
+# insertion delay.
 proc clock_leaves {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -94,12 +98,18 @@ foreach iterm [$net getITerms] {
     incr x [lindex $leaf 0]
     incr y [lindex $leaf 1]
   }
+  set xs [lsort -integer [lmap leaf $leaves {lindex $leaf 0}]]
+  set span [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
   set x [expr {$x / [llength $leaves]}]
   set y [expr {max($y / [llength $leaves], $band_bottom)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
-  lappend unit_gates $inst
+  if {$span > $CLOCK_GATE_SPAN_MAX} {
+    puts [format "Unit gate %s: registers over %.0f um, copies allowed" [$inst getName] $span]
+  } else {
+    $inst setDoNotTouch 1
+    lappend unit_gates $inst
+  }
   puts [format "Unit gate %s: %d leaves, placed at (%.1f, %.1f) um" [$inst getName] [llength $leaves] \
           [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }

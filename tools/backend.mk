@@ -81,6 +81,19 @@ clock-report: $(finish_OUTPUT)
 	done
 	cat $(CLOCK_REPORT)
 
+# Clock structure at SS: register arrivals, each unit gate's clock and enable slack, and macro clocks, on the clock
+# tree stage's database with global routes and on the final database with its SPEF
+CLOCK_STRUCTURE_DIR := $(BUILD)/route/clock_structure
+
+.PHONY: clock-structure
+clock-structure: $(cts_OUTPUT) $(finish_OUTPUT)
+	mkdir -p $(CLOCK_STRUCTURE_DIR)
+	LAYOUT_ODB=$(cts_OUTPUT) LAYOUT_PARASITICS=global $(BACKEND_ENV) laypnr -exit scripts/clock_structure.tcl \
+		> $(CLOCK_STRUCTURE_DIR)/global.log 2>&1 || { tail -20 $(CLOCK_STRUCTURE_DIR)/global.log; exit 1; }
+	LAYOUT_ODB=$(finish_OUTPUT) LAYOUT_PARASITICS=$(BUILD)/route/$(TOP).spef $(BACKEND_ENV) laypnr -exit scripts/clock_structure.tcl \
+		> $(CLOCK_STRUCTURE_DIR)/final.log 2>&1 || { tail -20 $(CLOCK_STRUCTURE_DIR)/final.log; exit 1; }
+	for stage in global final; do echo "== $$stage"; grep '^clock' $(CLOCK_STRUCTURE_DIR)/$$stage.log; done
+
 # Hand-off views: GDS, abstract LEF, Liberty and SPEF at SS and FF, netlist and SDC
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := slow:SS fast:FF

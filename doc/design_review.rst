@@ -1,14 +1,15 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the
-plan. Each hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode changes,
-and the budgets), traced cases cycle by cycle and recomputed the budgets from the kit's Liberty and LEF files. A second
-reading of the plan against the requirements added case S1, and a review of the signed-off layout and its documents
-added L1 to L5. The review of release 1.0 added V1 to V3, and a review of the changes for release 1.1 (page packing,
-stage B's own operands, the egress buffer, the registered convergence flag, the bank and address registers of
-bit-store requests and the slot gates) added M1 to M3. Every fix of R1 to R10 is in the specification, and no requirement was
-eased. Bench runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
+Before any design work the plan was checked against the requirements alone, one kind of failure at a time across the
+whole design (ordinary operation, limits, errors and mode changes, and the budgets). Cases were traced cycle by cycle
+and the budgets were recomputed from the kit's Liberty and LEF files. Each row gives a failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. A second reading of the plan against the requirements
+added case S1, and a check of the signed-off layout and its documents added L1 to L5. A reading of the records and
+documents of release 1.0 added V1 to V3, and a reading of the changes for release 1.1 (page packing, stage B's own
+operands, the egress buffer, the registered convergence flag, the bank and address registers of bit-store requests and
+the slot gates) added M1 to M3. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
+runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +132,7 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
    * - V3
      - Minor
      - Items open at release 1.0 must stay listed until closed.
-     - The partial-load row, the view match, finding L2 and the typical-only macro view stay listed in the pending list, the README and the integration notes.
+     - The partial-load row, the view match, finding L2 and the typical-only macro view stay listed in the README's open items. The first two also stand in the pending list and in the integration notes' open items, and the integration notes list what rests on the macro view as estimates.
      - None needed
      - Done
    * - M1
@@ -153,20 +154,21 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Lint and the four-state simulation's compile
      - Fixed
 
-The reviewers also traced these and found them sound: the four-stage loop with whole-row writes under the four-column
-rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between passes; that
-the set of bits with an unsatisfied check is never empty while the syndrome is nonzero; the argument against 64 lanes;
-the rank bound of the code; the outline, the macro row's fit and the pin counts per edge; per-slot configuration
-copies; long back-pressure on either port; SRAM read and write timing with the 10% derate; clock-gate enable setup
-from registered signals; and the capacity of 40 scan chains.
+These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
+four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between
+passes; that the set of bits with an unsatisfied check is never empty while the syndrome is nonzero; the argument
+against 64 lanes; the rank bound of the code; the outline, the macro row's fit and the pin counts per edge; per-slot
+configuration copies; long back-pressure on either port; SRAM read and write timing with the 10% derate; clock-gate
+enable setup from registered signals; and the capacity of 40 scan chains.
 
-The review of the changes for release 1.1 traced these and found them sound: packing with back-to-back and gapped
+For the changes of release 1.1 these cases were traced, and none showed a fault: packing with back-to-back and gapped
 beats, a second soft page cut after 1 to 287 beats and followed at once by a new page, a reset in mid-page, and the
 argument that a packed read can meet only the final writes of the slot's two other macros; the pass flags of stage B's
 operands on a normal advance, a squash, a cancel and a reset, and that the loop gains no logic; every state of the
-egress skid register (the one-beat form before the two-entry buffer) under stalls, with no beat lost or repeated; the registered convergence flag against the OR of
-the row flags; the bank and address registers against the old word registers; and that every request meets its slot
-in an owned state. Besides the locked bench, it ran its own vectors from the model's writer (cut pages, resets in mid
-second soft page, 18 codewords back to back) with channel gaps of 5 to 50% and stalls of up to 90% on
-``bm_axis_tready``, all bit-exact. It ran no synthesis, layout or timing, so the rotators' doubled load (1,280 flops
-instead of 640) was judged by the layout runs alone.
+egress skid register (the one-beat form before the two-entry buffer) under stalls, with no beat lost or repeated; the
+registered convergence flag against the OR of the row flags; the bank and address registers against the old word
+registers; and that every request meets its slot in an owned state. Besides the locked bench, further vectors from the
+model's writer (cut pages, resets in mid second soft page, 18 codewords back to back), which are not in the project,
+were run with channel gaps of 5 to 50% and stalls of up to 90% on ``bm_axis_tready``, and all were bit-exact. No
+synthesis, layout or timing was run for this check, so the rotators' doubled load (1,280 flops instead of 640) was
+judged by the layout runs alone.

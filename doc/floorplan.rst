@@ -58,7 +58,7 @@ Macro row
 ---------
 
 The fakeram7_64x256 macro has all 521 signal pins on its left edge, on M4, one on every track over most of its
-height. We place the macros in pairs that face each other: the left one mirrored (MY) with its pins on its east
+height. The macros are placed in pairs that face each other: the left one mirrored (MY) with its pins on its east
 edge, the right one as drawn (R0) with its pins on its west edge, and a 10 um channel between them. The ninth
 macro is mirrored and faces a channel of its own against the east edge of the core. A pair's back edges carry no
 pins, so the width that the row leaves over goes into four equal gaps between the backs.

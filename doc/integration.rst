@@ -85,7 +85,7 @@ Rail                            Block (signoff-08)  Budget              Left for
 ==============================  ==================  ==================  ====================
 
 signoff-07 measured the same 0.64%. The block's share holds only when the chip feeds every strap. With fewer straps
-fed, the drop inside the block grows, and we have not measured by how much.
+fed, the drop inside the block grows, by an amount that no run has measured.
 
 Clock
 -----

@@ -346,7 +346,7 @@ Size
 ----
 
 ``LANES`` is 32, one block column per cycle. The first synthesis at that size gave 41,945 cells and 10,594 flops
-(run place-01), against the 50,000 cells that were planned. We keep 32 lanes and do not take 64. At 32 lanes an
+(run place-01), against the 50,000 cells that were planned. The design keeps 32 lanes and does not take 64. At 32 lanes an
 initializing sweep and two passes already take the channel's 864 cycles per codeword, so more lanes would not raise
 the block's throughput. At 64 lanes two columns issue per cycle, so eight columns share the four-stage check-update
 loop, and no base matrix can keep eight consecutive columns in different block rows of a group without 4-cycles in

@@ -6,9 +6,9 @@ and 16 of 20 again (run bench-01a, the lock, design, bench, coverage and mutant 
 leave a clock gate open: the drain's unit enable stuck at 1 (mutant 96) and the request OR of macro 4 stuck at 1
 (mutant 92). Neither changes a port in any cycle, and the proof that would replace them does not finish in its minute.
 
-We tried checks of the specified enables inside the bench. The mutant runs simulate the RTL flattened into one module,
+Checks of the specified enables were tried inside the bench. The mutant runs simulate the RTL flattened into one module,
 in which only the clock-gate cells and the macros remain as instances, and the RTL's own assertions are taken out of
-the mutants. A check bound to an RTL module therefore never meets a mutant. We bound a probe to the clock-gate cell and
+the mutants. A check bound to an RTL module therefore never meets a mutant. A probe was bound to the clock-gate cell and
 to the macro instead. Each probe counts its gate's clock pulses, or its macro's accesses and reads, and the bench
 finds the gates by the paths of their cells and holds them, at every edge outside reset, to these rules.
 
@@ -28,7 +28,7 @@ Macros                      Clocked only with the chip enable high, and only aft
                             the load unit or the drain was clocked
 ==========================  ========================================================================================
 
-The checks failed on each of nine copies of the RTL with one gate left open by hand, that of the drain, the decode
+The checks failed on each of nine copies of the RTL with one gate edited open, that of the drain, the decode
 core, the load unit, macro 4, block row 8, stage B, the decode read data, the row write of every pass column and the
 macro clock. On the RTL itself, with the probes, all twelve runs passed in 2.2 s of simulation, coverage stayed at
 100% of lines and 99.6% of branches, and the mutant check caught 29 of 30 and 19 of 20 (run bench-01b). The design
@@ -42,14 +42,14 @@ check, however, fails a bench that reaches inside the design.
 
 Sign-off builds the same bench files with the same defines for its bench, coverage, mutant and gate-level runs, so no
 file list or define can keep the probes out of the main bench. A cell model of the bench that counted its own pulses
-would look inside the design just the same, so we did not write one.
+would look inside the design just the same, so none was written.
 
 The checks in a bench of their own
 ----------------------------------
 
 Sign-off also takes an extra bench of the same top, which counts for the coverage and mutant checks but not at a
-release. We therefore tried keeping the main bench and ``design.json`` as they were and moving the checks into a second bench,
-``ldpc_decoder_gate_tb`` (``tb/ldpc_decoder_gate_tb.sv``). It instantiates the main bench module, binds the probes to
+release. The next attempt therefore kept the main bench and ``design.json`` as they were and moved the checks into a
+second bench, ``ldpc_decoder_gate_tb`` (``tb/ldpc_decoder_gate_tb.sv``). It instantiates the main bench module, binds the probes to
 the ``ICGx2_ASAP7_75t_R`` cells and the macros, and connects a checker to the port signals of the main bench. It has
 the main bench's twelve runs and reuses its file, so no stimulus or model comparison is copied. The checker judges the
 row writes of a whole run after the main bench's ``BENCH PASS`` line and prints only a failure.
@@ -63,7 +63,7 @@ of rows clocked, none or one, since stage D writes the selected row of all four 
 all 32 rows, the four stages, the three read data gates, the three unit scopes and the nine macros are found, fail
 where only some of them are, and stay off where fewer than half are, as in a netlist.
 
-The extra bench was run by hand on the RTL and on ten copies of it. Each copy of the first nine leaves one gate open,
+The extra bench was run directly on the RTL and on ten copies of it. Each copy of the first nine leaves one gate open,
 as in bench-01b. The tenth adds a gate in the decode core (enabled by stage B outside initializing sweeps), one in the
 flip unit and one in the bit store, the last two always enabled. That copy passes every run, with 42 gates judged in
 the decode core and 35 left unjudged elsewhere, so added gates break nothing.

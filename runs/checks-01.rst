@@ -57,8 +57,8 @@ added to each of the nine macros. Idle takes 4.1%, 7.2% and 51.3%. Partial load 
 only. On the placed design, with an ideal clock and estimated wires, it missed it at 41.9%.
 
 The decode core runs a third of the time at partial load, and its registers draw 35% of their full-load power
-there. What lifts the ratio is the logic that works for every codeword, whatever its passes. We split the routed
-figures by the units in the instance names (repair buffers and the combinational cells carry no unit name).
+there. What lifts the ratio is the logic that works for every codeword, whatever its passes. The routed figures
+were split by the units in the instance names (repair buffers and the combinational cells carry no unit name).
 
 =====================================  ==========  ===========  ==========  ============
 Part                                   Full (mW)   Partial      Idle (mW)   Partial over

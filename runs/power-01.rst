@@ -2,8 +2,8 @@ power-01: where the power of the eco-02 layout goes
 ===================================================
 
 Partial load takes 43.2% of full-load power with the macros counted, against the specification's 40%. To find what
-moves that ratio, we split the power of the routed layout at idle, partial and full load into units, clock network
-parts and macro pins, and measured the energy of single sweeps. The layout is that of eco-02 as ``make signoff``
+moves that ratio, the power of the routed layout at idle, partial and full load was split into units, clock network
+parts and macro pins, and the energy of single sweeps was measured. The layout is that of eco-02 as ``make signoff``
 rebuilt it in ``build/route`` (signoff-06), with DEF sha256 ``9a205671...`` and netlist sha256 ``d0272541...``.
 
 The activity comes from the bench runs ``workload``, ``partial`` and ``idle`` simulated on that netlist, over the

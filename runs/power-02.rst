@@ -6,7 +6,7 @@ ratio comes from. Per sweep, the decode core costs about the same in an initiali
 sits near one third. Loading and draining sit near one half, and the constant part (macro leakage, the always-on
 clock and cell leakage) counts fully at both loads. A saving that scales with the work of both loads therefore leaves
 the ratio as it is or raises it. What lowers it is energy spent per codeword loaded, initialized and drained, and the
-constant part. We made three attempts at causes that the breakdown names, each on a routed layout and measured with
+constant part. Three attempts were made at causes that the breakdown names, each on a routed layout and measured with
 the same three bench runs by ``check-power``.
 
 Every run below starts from the same commit, which already has the frozen outline and the scan enable buffer, and goes

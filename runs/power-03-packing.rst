@@ -2,12 +2,12 @@ power-03-packing: page packing during loading
 =============================================
 
 Review case S1 found that loading a codeword costs 720 macro accesses: 144 writes for the hard page, a
-read-modify-write of every word for the first soft page and another for the second. Each access pulses a macro
-clock, and every write toggles the data pins of the slot's three macros. We now collect the hard and first soft
-pages eight beats to a word and write them packed into words ``4p`` and ``4p + 1`` of the slot, read both packed words
-back at the first two beats of each group of the second soft page, and write every final word once. A codeword's
-loading takes 72 reads and 216 writes, 288 accesses, which a count in simulation confirmed on every codeword of the
-workload run (72 reads and 216 writes between closes).
+read-modify-write of every word for the first soft page and another for the second. Each access pulses a macro clock,
+and every write toggles the data pins of the slot's three macros. The load unit now collects the hard and first soft
+pages eight beats to a word and writes them packed into words ``4p`` and ``4p + 1`` of the slot, reads both packed
+words back at the first two beats of each group of the second soft page, and writes every final word once. A
+codeword's loading takes 72 reads and 216 writes, 288 accesses, which a count in simulation confirmed on every
+codeword of the workload run (72 reads and 216 writes between closes).
 
 No write buffer was needed. A packed read can meet only the final write of word ``4p - 2`` or ``4p - 1``, whatever
 the gaps between beats, and with the packed words at ``4p`` and ``4p + 1`` those writes always go to the two other
@@ -105,8 +105,8 @@ Not run or not checked
 * The whole sign-off was not run. Its IR drop, DRC, LVS, routing, power, equivalence and record checks and the hand-off
   views were not run on this layout, and ``runs/signoff.csv`` still holds the release figures.
 * The bench has no run in which a hard or first soft page follows at once a second soft page that was cut within
-  three beats after a beat ``8p``, where the load unit drops the capture of the packed hard word. We checked that
-  case with vectors of our own from the model's writer (short and cut second soft pages followed at once by good
+  three beats after a beat ``8p``, where the load unit drops the capture of the packed hard word. That case was
+  checked with further vectors from the model's writer (short and cut second soft pages followed at once by good
   codewords, with gaps of 0 to 40 beats), which pass with the drop and fail without it, but those vectors are not in
   the project, because the bench and its vectors are locked. A mutant that removes the drop would survive the bench.
 * The split of power by unit (``make power-breakdown``) was not run, so the figures above do not say how much of the

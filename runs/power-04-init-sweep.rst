@@ -13,7 +13,7 @@ check state still take ``r1_state``, so the loop gains no logic. The specificati
 operands.
 
 The first form of this idea (power-02, attempt 1) missed setup by 42.4 ps at global route on the enable of a
-check-array row gate. Here the new gates have registered enables, and we read the global-route report as soon as it
+check-array row gate. Here the new gates have registered enables, and the global-route report was read as soon as it
 was written, while detailed routing ran. After the repair on global routes the worst setup path was -0.4 ps, from
 ``flips`` to the sequencer's flip count, outside the loop, and within the 2% of the period at which the flow stops.
 The ten worst endpoints held stage B at +2.9 ps and two macro gates at +4.8 and +5.9 ps. No gate of the decode core
@@ -75,7 +75,7 @@ grew from 44 to 71 BUFx12f buffers. That tree switches at every load, so idle ro
 the always-on buffers), and the gates below gates took 0.61 mW at full load instead of 0.32 mW. By the breakdown's
 algebra the ratio went from 42.6% to 42.2%, and without the larger always-on tree it would be about 41.9%. The
 change adds two gates and 642 flops below the unit gate, and the row flops are no more spread out than before, so
-we do not know why the tree builder copies the row gates so often. Its copying is the next place to look. The row
+the cause of the tree builder's many copies of the row gates is not known. Its copying is the next place to look. The row
 ``power_partial_with_macros`` stays pending at 42.4%.
 
 Checks

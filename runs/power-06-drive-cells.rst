@@ -5,8 +5,8 @@ The flow barred the fractional-drive cells (``*xp*``, ``*x1p*``) from synthesis 
 own flow does and after power-02 on the grounds that they lower full-load power more than partial-load power and
 so raise the partial-load ratio. That reason judged a change by the ratio alone. A change that lowers power at
 every load, closes timing and routes clean lowers the block's power, and the ratio has to be met by cutting the
-energy per codeword and the power spent with no work pending. So we built the release commit again with the cells
-allowed and nothing else changed, and judged them on power, timing and routing.
+energy per codeword and the power spent with no work pending. So the release commit was built again with the cells
+allowed and nothing else changed, and the cells were judged on power, timing and routing.
 
 Both runs went from synthesis through the ECO stage with four threads. Power is from ``make check-power``, with the
 macros and their bus pins counted. The first column is the release commit built the same way, which repeated the

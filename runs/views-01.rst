@@ -2,7 +2,7 @@ views-01: the hand-off views read back by the tools that consume them
 =====================================================================
 
 The views of eco-02 in ``build/views/`` were read back, each by a tool that consumes it, with the commands of the
-``check-views`` rule run by hand into a scratch folder (``make views`` itself was not run, so the views are those that
+``check-views`` rule run directly into a scratch folder (``make views`` itself was not run, so the views are those that
 signoff-05 and signoff-06 handed over). The router read the kit's, the macro's and the block's abstracts and linked
 the netlist view. OpenSTA read each corner's Liberty view in a session of its own, with the block alone in a wrapper,
 and in another session the netlist with that corner's SPEF. Both sessions read the views' SDC, with its port delays
@@ -53,8 +53,8 @@ figure is negative because the clock reaches the registers some 400 ps after the
 Tolerance
 ---------
 
-We allow 5 ps. That is half the hold uncertainty, so a view error inside it cannot take more than half of the hold
-margin that the chip keeps at the block's ports. Table lookup adds nothing here, since the SDC gives the inputs no
+The check allows 5 ps. That is half the hold uncertainty, so a view error inside it cannot take more than half of the
+hold margin that the chip keeps at the block's ports. Table lookup adds nothing here, since the SDC gives the inputs no
 driver and both sessions time them at the tables' first slew, and the two timers agree within 1 ps on all but eight
 figures.
 

@@ -2,11 +2,11 @@ views-02: Liberty views written by OpenSTA in place of the router
 =================================================================
 
 In views-01 the router's Liberty views asked up to 12.8 ps more setup than flat timing at three channel data inputs,
-because the router's timer gives their long first net more delay than OpenSTA does. We tried OpenROAD's own timer
+because the router's timer gives their long first net more delay than OpenSTA does. OpenROAD's own timer was tried
 for these two views. For each corner, one OpenROAD session read the kit's and the macro's LEFs, the final DEF of
 eco-02, the views' SPEF of that corner and the views' SDC without its ``set_driving_cell`` lines, and wrote the view
 with ``write_timing_model``. A session took under two minutes. The abstract, netlist, SPEF and GDS views stayed as
-the router wrote them. The commands of the ``check-views`` rule were then run by hand on the new views, and once more
+the router wrote them. The commands of the ``check-views`` rule were then run directly on the new views, and once more
 on the router's views, which gave the figures of views-01 again. ``make views`` was not run.
 
 Result
@@ -74,8 +74,8 @@ The library and cell names are the same (``ldpc_decoder_slow``, ``ldpc_decoder``
 capacitances, but for 0.1 aF of rounding on ``scan_out``. Neither view has leakage. ``write_timing_model`` gave
 an area of 22,403.057 um2, where the router gives 22,396.202 um2, the sum of the cells' Liberty areas (fill, decap and
 tap cells have no Liberty view). It also wrote ``VDD`` and ``VSS`` as signal inputs. For the check, the session set the
-area to that sum and turned the two supplies into ``pg_pin`` groups with a ``voltage_map``. We did not find what the
-extra 6.855 um2 counts.
+area to that sum and turned the two supplies into ``pg_pin`` groups with a ``voltage_map``. What the
+extra 6.855 um2 counts is not known.
 
 Further differences remain. OpenSTA's output tables index the load alone and its check arcs are scalars, where the
 router's tables also index the input slew. OpenSTA's view has no ``max_transition`` or ``max_capacitance`` on its

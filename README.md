@@ -74,6 +74,19 @@ the macro's typical-only view (its timing and power) are estimates, and the desi
 die's windows, as sign-off runs it. The integration notes still give the figures of release 1.0 except where they
 name a run of release 1.1.
 
+## Still open
+
+These items were open at release 1.1 and stay listed until they close:
+
+* Partial-load power takes 40.9% of full load with the macros counted, against 40% (checks-04). It stands in
+  `signoff/pending` as `power_partial_with_macros`, and the block is not signed off on this target.
+* The Liberty views ask 6.3 ps more setup than flat timing at `ch_axis_tlast` at SS, against the view check's 5 ps
+  (views-04). It stands in `signoff/pending` as `views_liberty_match`.
+* Finding L2 of the design review: a mutant that leaves a clock gate open changes power alone, and only a bench that
+  reaches inside the design, which sign-off's design check forbids, can catch it (bench-01).
+* The SRAM macro has a typical-only Liberty view, so the timing of paths at the macros' pins, the macros' power and
+  the ratios that count it, and the static IR drop are estimates (integration notes, section "Estimates").
+
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the sign-off command's lock, design, bench and
@@ -89,6 +102,35 @@ Liberty at SS and FF, netlist, SPEF and SDC) under `build/views/` and reads each
 The project needs the installed `signoff` command, which is the sign-off of record, and the tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst). The ASAP7 platform is read where it is installed.
 `build/` holds every output and is never committed.
+
+## Releases
+
+A release is built from its layout commit. The commits after it, up to the release's records commit, change only
+documents, records and the pending list, and the release's tag marks the records commit.
+
+Release 1.0 (tag `v1.0`) has its layout from commit `a37afb4` and its records up to `9e9f8e9`. Its layout was built
+with `make signoff` and then `make views` (signoff-08, checks-03 and views-03), and its release run of the sign-off
+command is release-01.
+
+Release 1.1 (tag `v1.1`) has its layout from commit `67b42c7` and its records up to `83b3e14`. Its layout was built
+with `make -k signoff views` (signoff-09, checks-04 and views-04), and its release run of the sign-off command is
+release-02.
+
+To rebuild a release, clone the repository and check out the release's layout commit, for release 1.1:
+
+```
+git clone <repository> <dir> && cd <dir> && git checkout 67b42c7
+make -k signoff views
+```
+
+This rebuilds the block from synthesis to GDS through the ECO stage under `build/`, runs the project's own checks and
+the whole sign-off command (`build/signoff-run/`), and writes the hand-off views in `build/views/` and reads each back.
+`-k` lets make go on to the views after the power check fails on its open row, and the view check then fails on its
+own, so the build ends with an error at both releases. The release run of the sign-off command,
+`signoff run signoff/ldpc_decoder.toml --release`, then runs on the same layout. Its record check compares the layout
+with `runs/signoff.csv`, so for release 1.1 the checkout was first moved to `caa3379`, which brings that file to
+signoff-09 and changes nothing the build reads. A plain clone may lack the tags. The commits are what count, and
+`git tag -a v1.1 83b3e14 -m "Release 1.1"` re-creates a tag.
 
 ## Repository
 

@@ -19,6 +19,85 @@ file mkdir $out
 # outputs still met logic directly.
 buffer_ports
 
+# channel input buffers at their pins
+# The channel pins face a gap between macro backs, and each input's buffer is placed in that gap's rows in pin
+# order, then fixed and kept with its port net. Left to the placer, the buffer lands in the band, and the port's
+# driver pays for a net of 52 um or more across the macro row. The buffer is sized for the wire up through the gap.
+set channel_buffer_cell BUFx4f_ASAP7_75t_R
+set channel_buffers {}
+foreach port [get_ports -filter "direction == input" $PINS_SOUTH] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set loads [[$bterm getNet] getITerms]
+  set load_cell [lindex [get_lib_cells */[[[[lindex $loads 0] getInst] getMaster] getName]] 0]
+  if {[llength $loads] != 1 || ![get_property $load_cell is_buffer]} {
+    error "[$bterm getName] does not end on a port buffer"
+  }
+  set pin_box [$bterm getBBox]
+  lappend channel_buffers [list [[lindex $loads 0] getInst] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$bterm getNet]]
+}
+set channel_buffers [lsort -integer -index 1 $channel_buffers]
+set pins_x [lindex $channel_buffers [expr {[llength $channel_buffers] / 2}] 1]
+set macro_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+  }
+}
+set gap_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $macro_top && [$box xMin] <= $pins_x && [$box xMax] >= $pins_x} {
+    lappend gap_rows [list $row [$box yMin]]
+  }
+}
+set gap_rows [lmap entry [lsort -integer -index 1 $gap_rows] {lindex $entry 0}]
+set tap_width [[[ord::get_db] findMaster $TAP_CELL_NAME] getWidth]
+set buffer_master [[ord::get_db] findMaster $channel_buffer_cell]
+set row_index -1
+set x 0
+set row_end 0
+set row_rests {}
+foreach entry $channel_buffers {
+  lassign $entry inst pin_x net
+  $inst swapMaster $buffer_master
+  if {$x + [$buffer_master getWidth] > $row_end} {
+    if {$row_index >= 0} {
+      lappend row_rests [list $x [$row_box yMin] $row_end [$row_box yMax]]
+    }
+    incr row_index
+    if {$row_index >= [llength $gap_rows]} {
+      error "the gap at x = [expr {$pins_x / double($dbu)}] um has no room for [llength $channel_buffers] channel buffers"
+    }
+    set row [lindex $gap_rows $row_index]
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$row_box xMin] + int(ceil(double($tap_width) / $site_width)) * $site_width}]
+    set row_end [expr {[$row_box xMax] - $tap_width}]
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [$buffer_master getWidth]}]
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+lappend row_rests [list $x [$row_box yMin] $row_end [$row_box yMax]]
+
+# The gap's hard blockage gives way to the buffers, which may not lie under one, and covers the rest of the gap.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] || [$box xMin] > $pins_x || [$box xMax] < $pins_x || [$box yMin] >= [$row_box yMax]} continue
+  set region [list [$box xMin] [$row_box yMax] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+  foreach rest [linsert $row_rests 0 $region] {
+    if {[lindex $rest 0] < [lindex $rest 2]} {
+      create_blockage -region [lmap coordinate $rest {expr {$coordinate / double($dbu)}}]
+    }
+  }
+}
+puts [format "Channel buffers: %d %s in %d rows of the gap at x = %.2f um" [llength $channel_buffers] \
+        $channel_buffer_cell [expr {$row_index + 1}] [expr {$pins_x / double($dbu)}]]
+
 # clock wires
 # The upper clock nets are routed on M4 to M7, so they are estimated as M5, whose resistance is well under the
 # platform's clock estimate.

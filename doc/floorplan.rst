@@ -85,9 +85,7 @@ The channels keep no placement rows and carry a hard blockage. A row there would
 to the M5 straps, and the via pads on M4 would sit on the very tracks that the macro pins use. The signals leave
 a channel upwards on M5 and M7, which are free over the macros, whose obstructions cover M1 to M4 only. The gaps
 keep short rows with a tap at each end, so that the rows of the design still span the whole core, and a hard
-blockage between those taps keeps the logic out of them. The one exception is the gap between ``g_macro[3]`` and
-``g_macro[4]``, which the channel pins face. The clock tree stage places the 36 channel input buffers in its two
-lowest rows and lets the blockage start above them.
+blockage between those taps keeps the logic out of them.
 
 The logic band starts one halo of 2.16 um above the macros, rounded up to a row: 51.30 um to 103.41 um, 52.11 um
 high. It holds 7,944 um2 of cells after placement, 37.6% of its area.
@@ -98,8 +96,7 @@ Pins
 =======================================  ======  =====  ===================================================
 Ports                                    Edge    Layer  Place
 =======================================  ======  =====  ===================================================
-``ch_axis_*`` (37)                       south   M5     within 4 um of the middle of the gap nearest the
-                                                        centre, x = 176.90 um
+``ch_axis_*`` (37)                       south   M5     within 20 um of the centre (204.77 um)
 ``bm_axis_*`` (68)                       north   M5     within 30 um of the centre
 ``clk``, ``rst_n``, ``test_mode``,       west    M4     middle of the band, ``clk`` at 76.43 um
 ``scan_en``
@@ -108,14 +105,8 @@ Ports                                    Edge    Layer  Place
 =======================================  ======  =====  ===================================================
 
 The west pins are spread evenly over the band, 0.61 um apart, so none of them stands beside a macro's back, where
-M4 is blocked. Within their spans, the pin placer puts each bus where the wires are shortest.
-
-The channel pins face a gap between macro backs rather than the middle of the edge, so that each input's first net
-is short. Every channel input has a buffer of its own (BUFx4f), which the clock tree stage places in pin order in
-the lowest two rows of that gap and fixes together with its port net, so that no repair moves it or buffers the
-port net again. The first nets are 2 to 9 um long, and the buffers drive the wire up through the gap to the load
-unit. In release 1.1, with the pins over the back of ``g_macro[4]`` and the buffers placed in the band, every
-first net crossed the macro row on M5 and was 52 to 110 um long (run views-05).
+M4 is blocked. The channel pins reach the band over the macro row on M5. Within their spans, the pin placer puts
+the two buses where the wires are shortest (in run place-04, both near x = 185 um).
 
 Power grid
 ----------

@@ -157,19 +157,10 @@ foreach name $west_pins {
   place_pin -pin_name $name -layer $IO_PLACER_H -location [list 0 $y] -force_to_die_boundary
 }
 
-# channel port across from the gap nearest the south centre, buffer-manager port at the north centre
-# The channel inputs' buffers are placed in that gap at their pins by the clock tree stage, so that no input's
-# first net crosses the macro row.
+# channel port at the south centre, buffer-manager port at the north centre
 set centre [expr {$die_width / 2}]
-set south_centre ""
-foreach gap $gaps {
-  set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0 / $dbu}]
-  if {$south_centre eq "" || abs($middle - $centre) < abs($south_centre - $centre)} {
-    set south_centre $middle
-  }
-}
 set_io_pin_constraint -pin_names [get_ports $PINS_SOUTH] \
-  -region bottom:[expr {$south_centre - $PINS_SOUTH_SPAN / 2}]-[expr {$south_centre + $PINS_SOUTH_SPAN / 2}]
+  -region bottom:[expr {$centre - $PINS_SOUTH_SPAN / 2}]-[expr {$centre + $PINS_SOUTH_SPAN / 2}]
 set_io_pin_constraint -pin_names [get_ports $PINS_NORTH] \
   -region top:[expr {$centre - $PINS_NORTH_SPAN / 2}]-[expr {$centre + $PINS_NORTH_SPAN / 2}]
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V

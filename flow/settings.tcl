@@ -51,8 +51,7 @@ set PINS_WEST_CONTROL {clk rst_n test_mode scan_en}
 set PINS_WEST_SCAN {scan_in scan_out}
 set PINS_SOUTH {ch_axis_*}
 set PINS_NORTH {bm_axis_*}
-# The channel pins face a gap between macro backs, whose rows are 12.3 um wide between the halos.
-set PINS_SOUTH_SPAN 8.0
+set PINS_SOUTH_SPAN 40.0
 set PINS_NORTH_SPAN 60.0
 
 # taps

@@ -159,30 +159,15 @@ foreach row [$block getRows] {
 }
 check keepouts/rows [expr {$stray_rows == 0}] \
   [format "%d rows in the macro row outside the gaps between macro backs" $stray_rows]
-# Past the clock tree stage, the channel inputs' buffers stand in a gap too.
-proc channel_buffer {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach bterm [[$iterm getNet] getBTerms] {
-      if {[string match $::PINS_SOUTH [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
 set intruders {}
-set channel_buffers 0
 foreach inst $cells {
-  if {![$inst isPlaced] || [[$inst getBBox] yMin] >= $band_bottom} continue
-  if {[in_gap [$inst getBBox]] && [channel_buffer $inst]} {
-    incr channel_buffers
-  } elseif {![in_gap [$inst getBBox]] || [[$inst getMaster] getName] ne $TAP_CELL_NAME} {
+  if {[$inst isPlaced] && [[$inst getBBox] yMin] < $band_bottom
+      && (![in_gap [$inst getBBox]] || [[$inst getMaster] getName] ne $TAP_CELL_NAME)} {
     lappend intruders [$inst getName]
   }
 }
 check keepouts/cells [expr {[llength $intruders] == 0}] \
-  "[llength $intruders] cells other than taps and $channel_buffers channel buffers in the macro row [lrange $intruders 0 4]"
+  "[llength $intruders] cells other than taps in the macro row [lrange $intruders 0 4]"
 foreach channel $channels {
   set covered 0
   foreach blockage [$block getBlockages] {
@@ -196,16 +181,8 @@ foreach channel $channels {
     [format "hard blockage over the channel from %.3f to %.3f um" [expr {[lindex $channel 0] / $dbu}] [expr {[lindex $channel 1] / $dbu}]]
 }
 
-# pins: side, span and layer
-# The channel pins face the gap between macro backs nearest the middle of the south edge.
+# pins: side, centre span and layer
 set die_centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set south_centre ""
-foreach gap $gaps {
-  set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
-  if {$south_centre eq "" || abs($middle - $die_centre) < abs($south_centre - $die_centre)} {
-    set south_centre $middle
-  }
-}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -233,8 +210,8 @@ foreach bterm [$block getBTerms] {
                    : [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside"}]
   set placed_well [expr {$found eq $side}]
   if {$side eq "south"} {
-    set placed_well [expr {$placed_well && [$box xMax] >= $south_centre - $PINS_SOUTH_SPAN / 2 * $dbu
-                           && [$box xMin] <= $south_centre + $PINS_SOUTH_SPAN / 2 * $dbu}]
+    set placed_well [expr {$placed_well && [$box xMax] >= $die_centre - $PINS_SOUTH_SPAN / 2 * $dbu
+                           && [$box xMin] <= $die_centre + $PINS_SOUTH_SPAN / 2 * $dbu}]
   } elseif {$side eq "north"} {
     set placed_well [expr {$placed_well && [$box xMax] >= $die_centre - $PINS_NORTH_SPAN / 2 * $dbu
                            && [$box xMin] <= $die_centre + $PINS_NORTH_SPAN / 2 * $dbu}]

@@ -145,3 +145,5 @@ Records
 * ``timing-01-tready.rst``: a skid register in the egress keeps ``bm_axis_tready`` out of the drain, and no scan
   chain ends on a port register. The port path reaches +33.6 ps on the first layout and +5.3 ps on the second, whose
   worst setup at sign-off is +4.1 ps on a macro read path.
+* ``mutants-01.rst``: four runs of the mutant check on the release commit give 28 or 29 of 30, because one proof that
+  sets aside an equivalent mutant needs nearly all of its CPU time limit. No survivor changes an output.

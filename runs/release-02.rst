@@ -79,3 +79,14 @@ Not run
 
 * ``make power-breakdown`` ran on layout E of power-07, not on this layout, for lack of time before the release.
 * ``make ci`` was not run on a clean clone of the release commit.
+
+Later runs of the mutant check
+------------------------------
+
+The mutant figure of signoff-09, 29 of 30, is not the figure of every run of this commit. A later clean build, which has
+no record of its own, gave 28 of 30, and the mutant check alone, run four times on the same RTL and bench (mutants-01),
+gave 28 of 30 twice and 29 of 30 twice, with 16 of 20 in control logic each time. The draw and all other verdicts were
+the same in every run. Mutant 20, which leaves lane 31 out of bit 2 of the flip unit's largest-metric code and changes
+no output, is set aside and redrawn only when the check's first proof of it ends inside its limit of 26 s of CPU time.
+It needs nearly all of that time, so the figure moves with the machine's load. 28 of 30 is the figure that every run
+reached.

@@ -2,13 +2,14 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the
-plan. Each hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode changes,
-and the budgets), traced cases cycle by cycle and recomputed the budgets from the kit's Liberty and LEF files. A second
+plan. Each hunted one kind of failure across the whole design (ordinary operation, limits, errors and mode changes, and
+the budgets), traced cases cycle by cycle and recomputed the budgets from the kit's Liberty and LEF files. A second
 reading of the plan against the requirements added case S1, and a review of the signed-off layout and its documents
 added L1 to L5. The review of release 1.0 added V1 to V3, and a review of the changes for release 1.1 (page packing,
-stage B's own operands, the egress buffer, the registered convergence flag, the bank and address registers of
-bit-store requests and the slot gates) added M1 to M3. Every fix of R1 to R10 is in the specification, and no requirement was
-eased. Bench runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
+stage B's own operands, the egress buffer, the registered convergence flag, the bank and address registers of bit-store
+requests and the slot gates) added M1 to M3. The survivors of the mutant check on release 1.1, and why its figure moves
+between runs, are U1 to U7 (mutants-01). Every fix of R1 to R10 is in the specification, and no requirement was eased.
+Bench runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +97,8 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Minor
      - Mutants that leave a clock gate open survive, although the specification says when the unit gates and the row gates open.
      - Checks of the specified enables were written as probes on the gate cells and macros. They catch 29 of 30 and 19 of 20 mutants, but a bench may not reach inside the design, which sign-off's design check enforces, so they are not kept. The survivors are listed with their reasons.
-     - bench-01
-     - Open: the figures of record stay 27 of 30 and 16 of 20, above the bars
+     - bench-01, mutants-01
+     - Open: release 1.0's figures of record were 27 of 30 and 16 of 20. On release 1.1 the survivors that leave a gate open are U3 to U5, at 28 of 30 and 16 of 20 (U7), above the bars
    * - L3
      - Minor
      - The list of cells that no step may use drops every fractional-drive cell without a written reason, although the smallest cells draw the least power.
@@ -152,6 +153,48 @@ eased. Bench runs are named by their test name in ``design.json``, and layout ru
      - Only the odd-word bit is kept, declared with the unit's other registers.
      - Lint and the four-state simulation's compile
      - Fixed
+   * - U1
+     - Minor
+     - Mutant 3 of the draw over all modules inverts bit 0 of the sequencer's held decision slot on every edge but the lead's last column (``rtl/sweep_sequencer.sv`` line 302), and no bench run fails.
+     - None possible. The slot is loaded at the lead's last column and read only by the stop decision seven edges later, and the core clock runs on the six edges between because a decision is pending. Bit 0 inverts an even number of times and is right whenever it is read, so the mutant is equivalent.
+     - mutants-01 runs a to d, and a simulation of the mutant beside the design (slot wrong in 896,246 cycles, right at all 527 decisions, no port changed)
+     - Listed: equivalent, but the check's proofs do not end within their limits, so it stays a survivor
+   * - U2
+     - Minor
+     - Mutant 20 of the draw over all modules leaves lane 31 out of bit 2 of the flip unit's largest-metric code (``rtl/flip_unit.sv`` line 250), and no bench run fails.
+     - None possible. A bit with an unsatisfied check has a metric of at least -9, level 3 of the biased code, so bits 0 to 3 of every lane's code agree. The mutant can clear only bit 2 of a pass's code, which sets bit 1 of the next threshold vector, and bit 1 is read only for a metric plus step of -11, which no bit with an unsatisfied check has. No flip changes, so the mutant is equivalent.
+     - mutants-01 runs a to d, and a simulation of the mutant beside the design (lane code different in 1,654 cycles, pass code in 10, threshold never, no port changed)
+     - Listed: set aside by the check in runs b and c, a survivor in runs a and d (U7)
+   * - U3
+     - Minor
+     - Mutant 91 of the control draw holds the load unit's clock enable high (``rtl/load_unit.sv`` line 89), and no bench run fails.
+     - None at the ports. In idle cycles the clocked registers keep their values, except the slot registers of the four pipeline stages, which follow the ingress's slot. Each of them is loaded again together with its valid bit, so no macro pin or port sees them. Only power changes, which a bench sees only from inside the design (L2).
+     - mutants-01, and a simulation of the mutant beside the design (3,431,849 idle cycles clocked, no macro pin or port changed)
+     - Listed with L2
+   * - U4
+     - Minor
+     - Mutant 93 of the control draw holds the chip enable of macro 4 high (``rtl/bit_store.sv`` line 92), and no bench run fails.
+     - None at the ports. Macro 4 then reads address 0 at every edge of its slot clock that has no request. A macro's data reach a unit only in the cycle after a requested read, through the select registers, and the idle read comes after that capture. Only power changes (L2).
+     - mutants-01, and a simulation of the mutant beside the design (macro 4's read data different in 3,645,942 cycles, the units' read data registers never, no port changed)
+     - Listed with L2
+   * - U5
+     - Minor
+     - Mutant 97 of the control draw holds the drain's clock enable high (``rtl/drain_unit.sv`` line 100), and no bench run fails.
+     - None at the ports. In idle cycles, with no beat in flight, an empty queue and no take, every drain register already holds its next value, so clocking it changes nothing. Only power changes (L2).
+     - mutants-01, and a simulation of the mutant beside the design (3,589,134 idle cycles clocked, no port changed)
+     - Listed with L2
+   * - U6
+     - Minor
+     - Mutant 110 of the control draw marks every planned sweep speculative (``rtl/sweep_sequencer.sv`` line 289), and no bench run fails.
+     - None at the ports. An initializing sweep that follows a pass at the limit, as in the workload, then also reads word 0 of the finishing codeword's slot at its lead column 4. The word reaches the decode read register while column 3 is in stage B, which takes its bits from the upper-half register, and word 2 replaces it a cycle later. The slot is still decoding and no other unit uses that macro then, so one macro read a codeword is added and only power changes.
+     - mutants-01, and a simulation of the mutant beside the design (98 extra reads, none in a cycle that uses the read data, no port changed)
+     - Listed
+   * - U7
+     - Minor
+     - The mutant check gives 29 of 30 on the release commit in some runs (signoff-09) and 28 of 30 in others, with the same draw and the same bench.
+     - None in the project, because neither the design nor the draw changes for a mutant and no test can catch U2. The check sets U2 aside only when its first proof ends inside 26 s of CPU time, and it needs nearly all of them, so the machine's load decides. The records give 28 of 30 as the figure that every run reached.
+     - mutants-01 runs a to d (28, 29, 29 and 28 of 30, run d on shared cores)
+     - Listed: both figures meet the bar of 26 of 30
 
 The reviewers also traced these and found them sound: the four-stage loop with whole-row writes under the four-column
 rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between passes; that

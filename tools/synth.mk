@@ -4,8 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SIGNOFF_SDC_DIR := /opt/signoff
 
-# Slow-corner libraries by threshold voltage, RVT first
-SYNTH_VT := RVT LVT
+# Slow-corner libraries by threshold voltage
+# Synthesis maps to RVT alone, and the layout's repairs take LVT cells only where a path needs them. With LVT
+# offered here as well, a quarter of the cells came out LVT and leaked at every load.
+SYNTH_VT := RVT
 vt_libs = $(ASAP7_LIB)/asap7sc7p5t_AO_$1_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$1_SS_nldm_220122.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_OA_$1_SS_nldm_211120.lib.gz \

@@ -147,3 +147,10 @@ Records
   worst setup at sign-off is +4.1 ps on a macro read path.
 * ``mutants-01.rst``: four runs of the mutant check on the release commit give 28 or 29 of 30, because one proof that
   sets aside an equivalent mutant needs nearly all of its CPU time limit. No survivor changes an output.
+* ``power-09-clock-structure.rst``: the unit gates placed at their registers and kept whole, with the two widest
+  copied and their own delay moved below them, take the clock at idle from 0.69 mW to 0.29 mW at an insertion delay
+  near release 1.1's, and partial load from 40.9% to 40.1% of full load.
+* ``power-10-breakdown.rst``: the power breakdown of release 1.1. Holding the write data of macros that are not
+  written, or trimming the load and drain datapaths, would not lower the ratio, so neither was built.
+* ``views-05.rst``: the channel inputs' buffers at their pins, in a gap of the macro row, make the first nets short
+  but leave the view figure of ``ch_axis_tlast`` at 8.0 ps, so the change is reverted.

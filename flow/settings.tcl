@@ -61,9 +61,13 @@ set TAPCELL_DISTANCE 25
 # clock tree cells
 set CLOCK_TREE_BUFFERS {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
-# leakage recovery in the ECO stage, slack bounds of its steps and the floor it keeps, in ps
-set VT_RECOVERY_BOUNDS {400 300 200 150 100 70}
+# leakage recovery in the ECO stage: the slack it keeps, the slack that a cell off the endpoints' worst paths needs,
+# in ps, and the delay that an RVT twin adds, as a share of the LVT cell's
+# The kit's RVT cells take 24 to 31% longer than their LVT twins at SS, and their slower edges cost the next stage
+# too. On the release 1.1 layout, the endpoints' worst paths lost a median of 0.40 of the swapped cells' LVT delay.
 set VT_RECOVERY_FLOOR 15
+set VT_RECOVERY_BOUND 100
+set VT_RECOVERY_COST 0.4
 
 # power grid
 set GRID_PIN_LAYER M9

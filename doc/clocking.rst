@@ -2,9 +2,9 @@ Clocking of ldpc_decoder
 ========================
 
 ``ldpc_decoder`` has one clock, ``clk``, at 1.2 GHz (833 ps) in the functional mode and 100 MHz in scan shift. It
-enters on the west edge at mid-height of the logic band and reaches about 10,700 scan flops and, behind clock
-gates, the nine SRAM macros. The flow builds the tree in ``flow/cts.tcl`` after placement, and the figures here
-are those of run route-02 and of the sign-off run on its layout, signoff-01, whose records are in ``runs/``.
+enters on the west edge at mid-height of the logic band and reaches 11,767 scan flops and, behind clock gates, the
+nine SRAM macros. The flow builds the tree in ``flow/cts.tcl`` after placement. The structure was designed for the
+part of the tree that runs when no work is pending, because that part counts at every load (power-09).
 
 Gates in the tree
 -----------------
@@ -31,12 +31,24 @@ Trunk and tree
 
 The clock pin sits at y = 76.7 um, level with the middle of the band. A trunk of three BUFx12f buffers carries
 the clock east along that line, from the core edge through x = 104 um to the centre of the core at x = 206 um, at
-about 100 um of wire a stage. The tree builder then makes a balanced tree of BUFx12f buffers below the trunk, with
-leaves that aim at a slew of 37.5 ps at the registers at SS and drive at most 64 pins. The trunk buffers are held
-while the tree is built, so the builder adds to the trunk but does not take it apart. In run route-02 the tree
-holds 558 buffers, 510 of them leaves, and 193 gates, the copies included. Since release 1.1 the builder may also
-use BUFx6f, BUFx4f and BUFx2, which it picks for lightly loaded branches, where a BUFx12f burns power for nothing
-(power-07).
+about 100 um of wire a stage. The trunk buffers are held while the tree is built, so the builder adds to the trunk
+but does not take it apart.
+
+Each unit gate on the trunk's last net is then placed at the centroid of the registers and macro gates that it
+clocks (macro gates count at their own place, so a slot gate sits above its three macros), and is kept whole while
+the tree builder runs. The tree above the unit gates is therefore only the trunk and the branches that lead to the
+gates, and each unit's own tree starts where its registers lie. Two unit gates are exceptions. The decode core's
+registers spread over 322 um of the band and the load unit's over 174 um, and a single gate there needs a tree that
+crosses the band, which added about 40 ps of insertion delay (layout H3 of power-09). Gates whose registers span
+more than 150 um are placed the same way but left to the tree builder, which copies them near each cluster (two
+copies of the decode core's gate in power-09).
+
+The tree builder then makes a balanced tree of BUFx12f, BUFx6f, BUFx4f and BUFx2 buffers below the trunk, with
+leaves that aim at a slew of 37.5 ps at the registers at SS and drive at most 64 pins. A small unit needs as much
+delay up to its registers as the decode core, and the builder puts that delay in a chain of buffers above the unit's
+gate, which would run in every cycle. After the tree, each kept gate takes the buffers that fed it alone below it,
+next to the gate, as far as its enable path keeps 60 ps of slack at SS. The registers keep their arrival, and those
+buffers stop with the unit.
 
 Clock nets are estimated as M5 wire (19 ohm/um) where the platform assumes 51 ohm/um for clocks, and the upper
 clock nets are routed on M4 to M7 to match. Fewer trunk buffers cost less insertion delay: with five, 60 um
@@ -45,17 +57,18 @@ apart, the tree's latency at placement was 495 to 516 ps, and with three, 426 to
 Clock gates and their enables
 -----------------------------
 
-A unit gate sits where placement put it, near its enable logic, and the whole subtree of its registers lies
-below it. On the first tree (run cts-01) the decode core's gates received the clock about 200 ps before their
-registers, and their enable paths, which start at registers, lost that time: the issue gate's enable missed
-setup by 179 ps and five other gates by 44 to 56 ps. The tree builder therefore copies a gate that drives a
-spread-out group of registers, and places each copy near its cluster. In run route-02 it made 103 copies, which brought the worst
-enable path to -73 ps before repair, and setup repair closed the rest. The macros' chip enables, which the gates
-in their wrappers also take, were the other late ends before repair. The copies share the enable net of their
-gate and are proved equal to the RTL by the equivalence check of sign-off.
+A unit gate's enable path starts at a register clocked at the leaves and ends at the gate, which receives the clock
+earlier, so the path loses the difference. The enables come from the sweep sequencer, the slot control and the
+units' own control registers, not from the decode loop. At global route, before any repair, the worst enable path is
+-53 ps (the bit store's load data gate), and after the ECO stage every unit gate has 16 ps or more at SS (power-09
+lists each gate). The gates below the decode core's gate (one per check-array row and pipeline stage) are copied by
+the tree builder near their clusters, as before, because they sit deep below the trunk and their enables would
+otherwise lose about 200 ps. The copies share the enable net of their gate and are proved equal to the RTL by the
+equivalence check of sign-off.
 
-A copied gate sits lower in the tree, so more of the tree above the gates runs while a unit is idle. This costs
-idle power, which the power check of the project measures.
+No unit gate takes its enable from a register clocked ahead on the trunk. Such a register would gain on the enable
+the delay that it loses on its own input, whose logic starts at registers clocked at the leaves, and every enable
+closes as it is.
 
 SRAM clocks
 -----------

@@ -3,6 +3,9 @@
 TOP := ldpc_decoder
 BUILD := build
 THREADS := 8
+
+# ASAP7 platform of the installed flow, where the environment names none
+FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/$(TOP).toml
 
 SHELL := /bin/bash

@@ -149,6 +149,12 @@ FF, and the ECO stage had read +8.0 ps there. The ECO stage's hold margin was ra
 for that reason. On that build the ECO stage read +11.3 ps and +12.1 ps, and sign-off timing gave setup +8.2 ps at SS
 and hold +8.2 ps at FF, with the layout as before up to the ECO stage.
 
+One more try moved more of the delay below the gates: with an enable margin of 40 ps instead of 60 ps (on the
+layout of RVT synthesis and path-judged leakage recovery, power-08), one more buffer went below a gate, the power at
+each load stayed within 0.01 mW, and the ECO stage's setup fell from +12.8 ps to +1.4 ps. The chains that feed one
+gate alone are short in this structure, and most of the clock above the gates sits in branches that several gates
+share, so the margin stays at 60 ps.
+
 What was not done
 -----------------
 

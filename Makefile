@@ -11,7 +11,8 @@ CONFIG := signoff/$(TOP).toml
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix unit-image port-slack clean FORCE
+.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix threshold-paths unit-image port-slack clean \
+	FORCE
 
 all: synth
 
@@ -62,6 +63,18 @@ OWN_CHECKS += threshold-mix
 
 threshold-mix: $(FINAL_DEF)
 	python3 scripts/threshold_mix.py $(FINAL_DEF)
+
+# LVT cells of the final layout by unit, path group and slack band, with their leakage at idle
+THRESHOLD_DIR := $(BUILD)/threshold
+
+threshold-paths: $(CHECK_DEF) $(CHECKS_DIR)/power/idle.saif
+	mkdir -p $(THRESHOLD_DIR)
+	$(CHECK_ENV) CHECK_OUT=$(THRESHOLD_DIR) CELL_TABLE=$(THRESHOLD_DIR)/cells.tsv CELL_PATHS=$(THRESHOLD_DIR)/paths.tsv \
+	CELL_ACTIVITY=$(CHECKS_DIR)/power/idle.saif POWER_SCOPE=ldpc_decoder_tb/dut \
+	  openroad -no_init -no_splash -exit scripts/cell_slack.tcl > $(THRESHOLD_DIR)/cell_slack.log 2>&1 || \
+	  { tail -n 5 $(THRESHOLD_DIR)/cell_slack.log; exit 1; }
+	python3 scripts/threshold_paths.py $(THRESHOLD_DIR)/cells.tsv $(THRESHOLD_DIR)/paths.tsv \
+	  | tee $(THRESHOLD_DIR)/summary.txt
 
 # Layout picture with the cells coloured by unit
 UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

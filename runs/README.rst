@@ -73,10 +73,16 @@ power-07 F      GDS        10.9      0           8.1        not kept            
 power-07 G      GDS        4.8       0           8.1        not kept             0           not kept
 signoff-09      sign-off   3.5       0           6.9        not kept             0           9,003
 release-02      sign-off   3.5       0           6.9        not kept             0           9,003
+power-08 a      GDS        11.6      0           8.1        0 (26%)              0           9,101
+power-08 b      GDS        12.5      0           8.1        0 (26%)              0           9,101
+power-08 c      GDS        10.0      0           8.0        0 (23%)              0           9,028
+power-08 c      sign-off   5.0       0           7.5        not kept             not run     not run
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
-Their area is the design area of the flow's report less the nine macros. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
+Their area is the design area of the flow's report less the nine macros. The power-08 rows are built and reported like
+the power-07 rows, a and b from the ECO stage on the routed database of the release build, c from synthesis, and
+its sign-off row gives sign-off's slack check alone. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
 after the global route (first and second) or after the ECO stage (final). The power-04 row gives stage B's metric
 operands clocks of their own and is built and reported the same way. The signoff-07, signoff-08 and release-01
 rows are the same layout, built from clean checkouts, with sign-off's figures. The power-02 rows are the attempts at
@@ -140,6 +146,10 @@ Records
 * ``power-07.rst``: the changes together. Bank and address registers close the macro paths. Unit gates kept whole
   bring partial load to 40.2% of full load, but clock a far macro late, so release 1.1 keeps copies of the unit
   gates with smaller tree buffers, at 40.9%.
+* ``power-08-leakage.rst``: the LVT cells, 26.1% of the release's, sit in the flip unit's loop stages at 30 to 100 ps
+  of slack. The ECO stage judged its return to RVT on a timer without wires; it now reads them and lets each
+  endpoint's worst path spend its slack, and synthesis maps to RVT alone, so 7.3% of the cells are LVT and cell
+  leakage at idle falls from 271 to 187 uW.
 * ``release-02.rst``: the release build of release 1.1 from a clean checkout (signoff-09, checks-04, views-04) and
   its release run, SIGNOFF PASS. The own power check fails at 40.9% and the view check on one figure.
 * ``timing-01-tready.rst``: a skid register in the egress keeps ``bm_axis_tready`` out of the drain, and no scan

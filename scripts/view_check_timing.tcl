@@ -23,12 +23,32 @@ if {$role eq "flat"} {
   link_design $DESIGN_NAME
   emit netlist [file tail $netlist] [llength [get_cells *]] [llength [get_ports *]]
 
-  # Every driven net must take its parasitics from the SPEF.
+  # Every driven net with a load must take its parasitics from the SPEF. A net that only an unused output drives,
+  # such as a full adder's carry, has no wire and no entry there.
   set spef $::env(VIEW_CHECK_SPEF)
   read_spef $spef
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers\.?\n(.*?)Found \d+ partially} $annotation -> count listed]} {
     error "no count of unannotated drivers in the parasitic annotation report"
+  }
+  set drivers [regexp -all -inline {\S+} $listed]
+  if {[llength $drivers] != $count} {
+    error "the parasitic annotation report names [llength $drivers] unannotated drivers and counts $count"
+  }
+  set unannotated 0
+  foreach driver $drivers {
+    set object [get_pins -quiet $driver]
+    if {$object eq ""} {
+      set object [get_ports -quiet $driver]
+    }
+    if {$object eq ""} {
+      error "unannotated driver $driver is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+      incr unannotated
+    }
   }
   if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "no count of partially annotated drivers in the parasitic annotation report"

@@ -25,8 +25,8 @@ The view check still failed on the same figure, by more::
     ch_axis_tlast          setup                       -42.3    -38.7    3.5        3.5     (FF)
     VIEWS FAIL
 
-Every other channel figure agreed within 0.4 ps, as in release 1.1. Flat timing of the path at SS shows where the two
-timers part::
+Every other channel figure agreed within 0.4 ps, as in release 1.1. Flat timing of the path at SS
+reads::
 
      1   18.3   80.9   35.3  365.3 ^ rebuffer17787/Y (BUFx4f_ASAP7_75t_R)
      3    6.6  154.6  140.9  506.2 ^ rebuffer30230/Y (HB1xp67_ASAP7_75t_R)
@@ -34,14 +34,13 @@ timers part::
 
 The long net now follows the buffer in the gap, and an HB1xp67 from the repairs drives three loads of
 ``u_ch_ingress`` with a slew of 155 ps. The path has 523 ps of slack, so no repair sizes it up. The first net's
-length is therefore not the cause of the figure. The slow edge of a weak cell on this input's fan-out is, which both
-layouts share and which the two timers read differently. This layout also closed at only +0.7 ps of setup after the
+length is therefore not the cause of the figure, and the cause was not found. This layout also closed at only +0.7 ps of setup after the
 ECO stage (from macro 7 to ``u_bit_store.drain_read_data[53]``, a path that the change does not touch), and its
 partial-load ratio was 40.2%.
 
 The change gained nothing for the view check, moved the pins away from the centre that the floorplan gives, and was
-reverted (``5e6e0be``). ``views_liberty_match`` stays in ``signoff/pending`` with the figure of the release
-build. Sizing the cells along the channel inputs for a sharp edge was not tried.
+reverted (``5e6e0be``). Sizing the cells along the channel inputs for a sharp edge was not tried. On the release 1.2
+layout, without the change, the figure is 0.3 ps and the view check passes (release-03).
 
 ========================  ===================  ==========================
 Figure                    Release 1.1 (F)      Buffers at the pins

@@ -73,34 +73,37 @@ closes as it is.
 SRAM clocks
 -----------
 
-Each macro's clock pin is driven by the gate in its ``sram_64x256`` wrapper. The tree builder takes the macro pin
-as a sink behind that gate and balances it with the registers, so no separate macro tree is needed. At SS the
-macro pins receive the clock 397 to 413 ps after the edge, against a mean of 389 ps at the registers.
+Each macro's clock pin is driven by the gate in its ``sram_64x256`` wrapper, below its slot's unit gate. The tree
+builder takes the macro pin as a sink behind that gate and balances it with the registers, so no separate macro tree
+is needed. Because a slot gate sits at the centroid of its three macros' gates, on the band's lower edge above them,
+it reaches each macro with a short branch. At SS the macro pins receive the clock 409.9 to 434.9 ps after the edge,
+against a mean of 416.6 ps at the registers (release-03).
 
 Timing after the tree
 ---------------------
 
 The functional constraints are read again once the tree is built (``::clock_tree_built`` at 1), so that the
 port budgets count from the register nearest the mean clock arrival. Setup is then repaired at SS and hold at FF
-with the 10 ps hold uncertainty of the constraints. Hold repair adds about 4,500 buffers over the clock tree and
-routing stages, nearly all on scan paths, where a flop's inverted output drives the next flop's scan input over a
-few microns of wire.
+with the 10 ps hold uncertainty of the constraints. Most hold buffers sit on scan paths, where a flop's inverted
+output drives the next flop's scan input over a few microns of wire. The ECO stage repairs hold with a margin of 12 ps,
+because sign-off read up to 4 ps less hold than the flow on the scan hops between check-array rows (power-09).
 
 Results
 -------
 
-These are the arrivals of the rising edge at the register clock pins of run route-02, midway between their early
-and late arrival, from ``make clock-report`` on the final layout and its extracted wires. The port column is the
-largest distance of a register on a port path from the mean, against the limit of 5% of the period (41.7 ps).
+These are the arrivals of the rising edge at the register clock pins of the release 1.2 layout, midway between their
+early and late arrival, from ``make clock-report`` on the final layout and its extracted wires (release-03). The port
+column is the largest distance of a register on a port path from the mean, against the limit of 5% of the period
+(41.7 ps).
 
 =========  ==========  ==========  ==========  ==========  =============  ==============
 Corner     Min (ps)    Max (ps)    Mean (ps)   Skew (ps)   Slew (ps)      Port (ps)
 =========  ==========  ==========  ==========  ==========  =============  ==============
-SS         371.5       422.0       389.0       50.5        42.8           18.4
-TT         269.0       302.0       280.0       33.1        29.6           11.6
-FF         209.8       234.4       218.4       24.6        25.5           7.9
+SS         399.8       441.4       416.6       41.6        48.8           15.8
+TT         286.2       310.5       297.8       24.3        33.9           8.0
+FF         221.7       238.9       230.5       17.2        29.2           7.6
 =========  ==========  ==========  ==========  ==========  =============  ==============
 
-The tree was built with 25.8 ps of skew on placement estimates. On the routed layout after repair, the latest
-registers, ``upper_bits`` flops of the decode core, arrive 33 ps after the mean, and the port registers stay
-within 18.4 ps of it. The clock slew at TT is well under the limit of 60 ps.
+The tree holds 486 buffers and 443 clock gates, copies included. With no work pending, the clock above the unit gates
+takes 0.254 mW, against 0.675 mW in release 1.1 (``make power-breakdown``, release-03 and power-10). The clock slew at
+TT is well under the limit of 60 ps.

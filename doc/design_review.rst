@@ -9,7 +9,8 @@ added case S1, and a check of the signed-off layout and its documents added L1 t
 documents of release 1.0 added V1 to V3, and a reading of the changes for release 1.1 (page packing, stage B's own
 operands, the egress buffer, the registered convergence flag, the bank and address registers of bit-store requests and
 the slot gates) added M1 to M3. The survivors of the mutant check on release 1.1, and why its figure moves
-between runs, are U1 to U7 (mutants-01). Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
+between runs, are U1 to U7 (mutants-01), and the changes for release 1.2 (the clock structure at the unit gates, the
+leakage work and the channel buffers that were tried) added C1 to C4. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
 runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -196,6 +197,30 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - None in the project, because neither the design nor the draw changes for a mutant and no test can catch U2. The check sets U2 aside only when its first proof ends inside 26 s of CPU time, and it needs nearly all of them, so the machine's load decides. The records give 28 of 30 as the figure that every run reached.
      - mutants-01 runs a to d (28, 29, 29 and 28 of 30, run d on shared cores)
      - Listed: both figures meet the bar of 26 of 30
+   * - C1
+     - Minor
+     - With every unit gate kept whole at the centroid of its registers (layout H3), the decode core's gate drives registers over 322 um of the band from one point, and the mean insertion delay at SS rises from 420.6 to 459.9 ps.
+     - A unit gate whose registers span more than 150 um is placed the same way but left to the tree builder, which copies it near each cluster.
+     - power-09 (mean 429.3 ps on layout H4), release-03 (416.6 ps, ``make clock-report``)
+     - Fixed
+   * - C2
+     - Minor
+     - On layout H4 sign-off reads +4.1 ps of hold at FF on a scan hop between check-array rows 26 and 27, where the ECO stage read +8.0 ps, under release 1.1's +6.9 ps.
+     - The ECO stage repairs hold with a margin of 12 ps instead of 8 ps.
+     - power-09 (+8.2 ps after the change), signoff-10 (+9.8 ps)
+     - Fixed
+   * - C3
+     - Minor
+     - With synthesis in RVT alone, 14 full adders leave their carry output unused, and the view check counted those drivers, whose nets have no wire and no SPEF entry, as unannotated.
+     - The check counts an unannotated driver only when its net has a load. It still fails on a SPEF without a loaded net.
+     - release-03 (views-06)
+     - Fixed
+   * - C4
+     - Minor
+     - Channel input buffers placed at the pins, in a gap of the macro row, shorten the first nets to 2 to 9 um but leave the view figure of ``ch_axis_tlast`` at 8.0 ps and move the pins 29 um off the centre that the floorplan gives.
+     - Not kept. The figure is 0.3 ps on the release 1.2 layout without the change, and its cause in release 1.1 was not found.
+     - views-05, release-03
+     - Not kept
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
 four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between

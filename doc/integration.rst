@@ -4,9 +4,9 @@ Integration of ldpc_decoder
 ``ldpc_decoder`` is hardened as one flat block for one NAND channel of the controller, placed between the channel
 sequencer on its south edge and the buffer manager on its north edge. It is handed over as GDS, an abstract LEF,
 Liberty views at SS and FF, a netlist, SPEF at both corners and the functional SDC, all written by ``make views``
-into ``build/views/`` from the layout of release 1.0, built from a clean checkout (signoff-08, checks-03 and
-views-03). That layout passes every check of the sign-off command, but it is not signed off on the partial-load power
-target, as the open items below say. Each figure below names the run that made it. The records are in ``runs/``.
+into ``build/views/`` from the layout of release 1.2, built from a clean checkout (signoff-10, checks-05 and
+views-06, recorded in release-03). That layout passes every check of the sign-off command, but it is not signed off on
+the partial-load power target, as the open items below say. Each figure below names the run that made it. The records are in ``runs/``.
 
 Outline
 -------
@@ -17,10 +17,10 @@ outline, so chip wires cross the block only above M9.
 =====================================  ==========================  ===========================
 Item                                   Value                       Run
 =====================================  ==========================  ===========================
-Die, from the abstract and the DEF     411.534 x 106.110 um        views-03
-Die area                               43,668 um2                  signoff-08
-Core                                   407.214 x 101.790 um        signoff-08
-Core margin on each side               2.16 um                     signoff-08
+Die, from the abstract and the DEF     411.534 x 106.110 um        views-06
+Die area                               43,668 um2                  signoff-10
+Core                                   407.214 x 101.790 um        signoff-10
+Core margin on each side               2.16 um                     signoff-10
 Macro class in the abstract            ``BLOCK``                   views-01
 Obstructions in the abstract           M1 to M9, whole outline     views-01
 =====================================  ==========================  ===========================
@@ -29,8 +29,8 @@ Pins
 ----
 
 Signal pins are 0.024 um wide and reach 0.084 um into the outline from its edge. The table gives each group's edge,
-layer and span, measured along the edge from the block's origin (views-01, from the abstract of eco-02). The release
-abstract has the same spans, with the channel data bits in another order inside theirs (views-03).
+layer and span, measured along the edge from the block's origin (views-01, from the abstract of eco-02). The abstract
+of release 1.2 has the same spans (views-06).
 
 ==================================  =====  =====  ====================  =================================================
 Pins                                Edge   Layer  Span (um)             Order
@@ -78,44 +78,45 @@ and 3 mW added to each macro. What remains is the budget of the package, the bum
 block's M9 pins.
 
 ==============================  ==================  ==================  ====================
-Rail                            Block (signoff-08)  Budget              Left for the chip
+Rail                            Block (signoff-10)  Budget              Left for the chip
 ==============================  ==================  ==================  ====================
-``VDD``, 0.63 V                 0.64% (4.03 mV)     3% (18.9 mV)        2.36% (14.9 mV)
-``VSS``                         0.64% (4.06 mV)     3% (18.9 mV)        2.36% (14.8 mV)
+``VDD``, 0.63 V                 0.54% (3.40 mV)     3% (18.9 mV)        2.46% (15.5 mV)
+``VSS``                         0.55% (3.47 mV)     3% (18.9 mV)        2.45% (15.4 mV)
 ==============================  ==================  ==================  ====================
 
-signoff-07 measured the same 0.64%. The block's share holds only when the chip feeds every strap. With fewer straps
+Release 1.0 measured 0.64% (signoff-08). The block's share holds only when the chip feeds every strap. With fewer straps
 fed, the drop inside the block grows, by an amount that no run has measured.
 
 Clock
 -----
 
 ``clk`` enters on the west edge on M4 at y = 76.716 um. A trunk takes it to the middle of the logic band, and a tree
-below it reaches the 10,672 registers (signoff-08) through their clock gates. The chip's tree should deliver the clock to the pin early by
+below it reaches the 11,767 registers (signoff-10) through their clock gates, as *Clocking of ldpc_decoder*
+describes. The chip's tree should deliver the clock to the pin early by
 the block's insertion delay, so that the chip's port registers are clocked together with the block's own.
 
 ==================================================  ==========  ==========  ==========  ================
 Figure                                              SS          TT          FF          Run
 ==================================================  ==========  ==========  ==========  ================
-Mean clock arrival at the registers                 394.1 ps    285.0 ps    223.2 ps    signoff-08
-Skew between registers                              42.3 ps                             signoff-08
-Port registers' spread about the mean arrival       17.8 ps     11.0 ps     7.8 ps      signoff-08
-Largest slew at a register's clock pin                          29.6 ps                 signoff-08
-Insertion delay in the Liberty view, rising clock,  356.2 to                197.7 to    views-01
-0 ps slew at ``clk``, early to late, eco-02         410.9 ps                233.2 ps
-Insertion delay in the Liberty view, 40 ps slew     370.4 to                206.9 to    views-01
-at ``clk``                                          425.1 ps                242.3 ps
-Macros' clock pins                                  378.1 to    273.8 to    214.7 to    clock report
-                                                    394.3 ps    284.4 ps    223.1 ps    of signoff-08
-Largest slew in the clock tree                      40.8 ps     30.2 ps     25.2 ps     clock report
-                                                                                        of signoff-08
+Mean clock arrival at the registers                 425.4 ps    305.5 ps    237.5 ps    signoff-10
+Skew between registers                              38.9 ps                             signoff-10
+Port registers' spread about the mean arrival       14.3 ps     7.3 ps      8.1 ps      signoff-10
+Largest slew at a register's clock pin                          34.3 ps                 signoff-10
+Insertion delay in the Liberty view, rising clock,  375.3 to                210.1 to    views-06
+0 ps slew at ``clk``, early to late                 439.9 ps                239.7 ps
+Insertion delay in the Liberty view, 40 ps slew     389.5 to                219.3 to    views-06
+at ``clk``                                          454.1 ps                248.8 ps
+Macros' clock pins                                  409.9 to    293.5 to    223.9 to    clock report
+                                                    434.9 ps    304.2 ps    234.1 ps    of release-03
+Largest slew in the clock tree                      48.8 ps     33.9 ps     29.2 ps     clock report
+                                                                                        of release-03
 ==================================================  ==========  ==========  ==========  ================
 
 Sign-off drove ``clk`` from a ``BUFx4_ASAP7_75t_R``, the port driver of the specification. The slew at the pin moves
 the insertion delay by about 3.5 ps for each 10 ps at SS (from the Liberty view), so a chip driver with a slower edge
-should be allowed for in the chip's tree. The insertion delays of the Liberty view were read from the views of eco-02
-(views-01), whose mean arrival at SS was 7.6 ps later than the release's, and were not read again from the release
-views. The clock report (``make clock-report``) was made on the release layout in the clone of signoff-08.
+should be allowed for in the chip's tree. The insertion delays of the Liberty view were read from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the release views (views-06), at 40 ps by interpolation
+in their tables. The clock report (``make clock-report``) was made on the release layout in the clone of release-03.
 
 Port budgets
 ------------
@@ -124,48 +125,47 @@ The specification leaves 330 ps outside the block on the channel port and 375 ps
 directions, counted from the mean clock arrival at the registers, with 25 ps of setup uncertainty and 10 ps of hold
 uncertainty. So the block has 833 - 25 - 330 = 478 ps inside for a channel path and 433 ps for a buffer-manager path.
 Minimum delays outside are 0 ps. The slack below is sign-off's, against the mean arrival, at SS for setup and at FF
-for hold (signoff-08, read again from its parasitics and constraints port by port). What the block uses is its
+for hold (signoff-10, read again from its parasitics and constraints port by port with ``make port-slack``). What the block uses is its
 inside time less the setup slack.
 
 =====================  ====  ========  ==========  ==============  ===========
 Port                   Dir   Outside   Used        Setup slack     Hold slack
 =====================  ====  ========  ==========  ==============  ===========
-``ch_axis_tdata``      in    330 ps    369.9 ps    +108.1 ps       +21.9 ps
-``ch_axis_tuser``      in    330 ps    303.2 ps    +174.8 ps       +16.8 ps
-``ch_axis_tlast``      in    330 ps    385.8 ps    +92.2 ps        +46.9 ps
-``ch_axis_tvalid``     in    330 ps    469.1 ps    +8.9 ps         +41.1 ps
-``ch_axis_tready``     out   330 ps    401.3 ps    +76.7 ps        +124.3 ps
-``bm_axis_tready``     in    375 ps    429.6 ps    +3.4 ps         +30.5 ps
-``bm_axis_tdata``      out   375 ps    346.2 ps    +86.8 ps        +85.2 ps
-``bm_axis_tuser``      out   375 ps    290.8 ps    +142.2 ps       +109.4 ps
-``bm_axis_tlast``      out   375 ps    266.1 ps    +166.9 ps       +97.9 ps
-``bm_axis_tvalid``     out   375 ps    357.9 ps    +75.1 ps        +133.0 ps
+``ch_axis_tdata``      in    330 ps    431.8 ps    +46.2 ps        +28.0 ps
+``ch_axis_tuser``      in    330 ps    391.0 ps    +87.0 ps        +46.6 ps
+``ch_axis_tlast``      in    330 ps    332.1 ps    +145.9 ps       +40.4 ps
+``ch_axis_tvalid``     in    330 ps    451.3 ps    +26.7 ps        +45.5 ps
+``ch_axis_tready``     out   330 ps    409.4 ps    +68.6 ps        +119.2 ps
+``bm_axis_tready``     in    375 ps    337.1 ps    +95.9 ps        +26.8 ps
+``bm_axis_tdata``      out   375 ps    377.8 ps    +55.2 ps        +97.1 ps
+``bm_axis_tuser``      out   375 ps    372.7 ps    +60.3 ps        +107.6 ps
+``bm_axis_tlast``      out   375 ps    365.5 ps    +67.5 ps        +106.5 ps
+``bm_axis_tvalid``     out   375 ps    370.8 ps    +62.2 ps        +120.1 ps
 =====================  ====  ========  ==========  ==============  ===========
 
-The worst hold slack at a port is +16.8 ps at FF on ``ch_axis_tuser``, and the block's worst hold slack is +7.3 ps
+The worst hold slack at a port is +26.8 ps at FF on ``bm_axis_tready``, and the block's worst hold slack is +9.8 ps
 inside the flip unit, so the channel sequencer must not launch its data earlier than its own clock edge at the mean
 arrival. The scan inputs are held to a fifth of the period in function, and ``rst_n`` to one period of wire from its
 pin.
 
 The Liberty views give the same port figures against the ``clk`` pin instead of the mean arrival. The view check
 compares them with flat timing of the netlist and SPEF, both from the clock pin and with the SDC's port delays. On the
-release views it found this (the worst figure of each group, views-03).
+release views it found this (the worst figure of each group, views-06).
 
 ===========================  ==================  ==========  ==========  ==========  ==========
 Ports                        Figure              SS, flat    SS, view    FF, flat    FF, view
 ===========================  ==================  ==========  ==========  ==========  ==========
-``ch_axis_tdata``            setup               -52.4 ps    -52.3 ps    -54.5 ps    -54.4 ps
-``ch_axis_tdata``            hold                314.9 ps    314.8 ps    173.3 ps    173.3 ps
-``ch_axis_tvalid``           setup               13.9 ps     13.9 ps     -7.9 ps     -7.9 ps
-``bm_axis_tready``           setup               -26.2 ps    -26.1 ps    -29.3 ps    -29.3 ps
-``bm_axis_tdata``            clock to output     753.1 ps    753.7 ps    383.9 ps    384.4 ps
-``bm_axis_tvalid``           clock to output     765.6 ps    766.1 ps    416.6 ps    417.1 ps
-``ch_axis_tready``           clock to output     812.0 ps    812.0 ps    427.1 ps    427.4 ps
+``ch_axis_tdata``            setup               -37.7 ps    -37.6 ps    -46.4 ps    -46.5 ps
+``ch_axis_tdata``            hold                333.5 ps    333.6 ps    176.9 ps    177.0 ps
+``ch_axis_tlast``            setup               -131.9 ps   -131.6 ps   -65.5 ps    -65.6 ps
+``ch_axis_tvalid``           setup               -22.4 ps    -22.5 ps    -25.1 ps    -25.0 ps
+``bm_axis_tready``           setup               -134.1 ps   -132.9 ps   -88.4 ps    -88.0 ps
+``bm_axis_tdata``            clock to output     813.5 ps    814.7 ps    428.7 ps    429.0 ps
+``bm_axis_tvalid``           clock to output     809.2 ps    809.9 ps    424.0 ps    424.4 ps
+``ch_axis_tready``           clock to output     846.7 ps    847.2 ps    442.6 ps    442.9 ps
 ===========================  ==================  ==========  ==========  ==========  ==========
 
-The worst figure of each group agrees within 1 ps. Of the single bits, 24 figures of 12 channel inputs differ by 5.1
-to 18.8 ps, beyond the check's 5 ps, and in each the view asks more setup or more hold than flat timing, which is
-the safe side. They are listed under open items. The view's output arcs carry no on-chip derate, so the chip's timer
+Every figure, single bits included, agrees within 1.5 ps, inside the check's 5 ps. The view's output arcs carry no on-chip derate, so the chip's timer
 must apply its derates to the block's cell as to any other cell. The setup and hold arcs already include the block's
 own derates. The views' SDC sets no driving cell, so the chip sets its own drivers.
 
@@ -202,11 +202,11 @@ the scan-out path passes a gate held by ``scan_en``, so ``scan_out`` is 0 whenev
 ==========================================  ===================================  ================
 Item                                        Value                                Run
 ==========================================  ===================================  ================
-Chains                                      40, every flop in a chain            checks-03
-Longest chain                               267 flops                            checks-03
+Chains                                      40, every flop in a chain            checks-05
+Longest chain                               295 flops                            checks-05
 Shift clock                                 100 MHz (10 ns)                      specification
-Setup slack in shift at SS                  +0.74 ns                             signoff-08
-Hold slack in shift at FF                   +7.3 ps                              signoff-08
+Setup slack in shift at SS                  +0.76 ns                             signoff-10
+Hold slack in shift at FF                   +9.8 ps                              signoff-10
 ==========================================  ===================================  ================
 
 The scan flop has only an inverted output, so whether a chain inverts depends on its count of flops and clock-cell
@@ -225,7 +225,7 @@ Power
 -----
 
 The power figures come from the bench's activity on the routed netlist of the release, at SS, with standard cells and
-macros apart (checks-03). Full load is codewords back to back at two passes, partial load one codeword every 1,728
+macros apart (checks-05). Full load is codewords back to back at two passes, partial load one codeword every 1,728
 cycles converging in one pass, and idle no traffic with the clock running. The macro columns give the timer's figure
 (clock pin, enables and leakage) and the internal power that the macro view gives on the address and write-data
 pins, which the timer leaves out and the power check adds from the activity.
@@ -233,15 +233,15 @@ pins, which the timer leaves out and the power check adds from the activity.
 ==========  ==============  ===============  =============  ============  ==================  =========
 Load        Standard cells  of it the clock  Macros, timer  Macros, pins  Whole block         Run
 ==========  ==============  ===============  =============  ============  ==================  =========
-Full        22.25 mW        4.09 mW          5.77 mW        2.74 mW       30.75 mW            checks-03
-Partial     8.59 mW         1.91 mW          3.34 mW        1.21 mW       13.14 mW (42.7%)    checks-03
-Idle        0.81 mW         0.57 mW          1.16 mW        0.00 mW       1.97 mW (6.4%)      checks-03
+Full        19.53 mW        4.48 mW          4.33 mW        2.05 mW       25.91 mW            checks-05
+Partial     7.06 mW         1.81 mW          2.52 mW        0.81 mW       10.38 mW (40.1%)    checks-05
+Idle        0.44 mW         0.28 mW          1.16 mW        0.00 mW       1.60 mW (6.2%)      checks-05
 ==========  ==============  ===============  =============  ============  ==================  =========
 
-Idle takes 3.6% of full load in standard cells, against the specification's 15%, and partial load 42.7% of full load
-with the macros, against 40%. Sign-off's own power figure for the workload is 51.9 mW, which adds 3 mW to each macro
-for the grid and leaves out the macros' bus pins (signoff-08). ``runs/power-01.rst`` splits the power of the earlier
-eco-02 layout by unit, clock part, macro pin and sweep.
+Idle takes 2.3% of full load in standard cells, against the specification's 15%, and partial load 40.1% of full load
+with the macros, against 40%. Sign-off's own power figure for the workload is 47.9 mW, which adds 3 mW to each macro
+for the grid and leaves out the macros' bus pins (signoff-10). ``make power-breakdown`` splits the power of the
+release layout by unit, clock part, macro pin and sweep (release-03).
 
 Estimates
 ---------
@@ -250,7 +250,7 @@ The SRAM macro ``fakeram7_64x256`` has a typical-only Liberty view and no layout
 is an estimate:
 
 * timing of paths from and to the macros' pins, which sign-off derates by 10% instead of 5%. No port path starts or
-  ends at a macro in sign-off's timing (signoff-08), so the port figures above do not rest on it.
+  ends at a macro in sign-off's worst port paths (signoff-10), so the port figures above do not rest on it.
 * the macros' power in every table above, and so the ratios with the macros.
 * the static drop, which takes the macros' power from that view with 3 mW added to each.
 
@@ -259,14 +259,12 @@ The GDS holds each macro as an empty cell, which the chip's GDS merge must fill 
 Open items
 ----------
 
-* Partial load takes 42.7% of full-load power with the macros, against the 40% of the specification, after three
-  attempts (``runs/power-02.rst``). Standard cells alone take 38.6% (``signoff/pending``, checks-03). The block is
-  not signed off on this target.
-* The Liberty views differ from flat timing by more than 5 ps at 24 figures of 12 channel inputs, by 5.1 to 18.8 ps,
-  always on the pessimistic side, so the view check fails (``signoff/pending``, views-03). The router's timer, which
-  writes the views, reads the long first nets of these inputs over the macro row slower than the reference timer.
+* Partial load takes 40.1% of full-load power with the macros (40.07%), against the 40% of the specification
+  (``signoff/pending``, checks-05). Standard cells alone take 36.1%. The block is not signed off on this target.
+  Release 1.2 took the constant part from 2.11 to 1.60 mW (power-08, power-09). 1.16 mW of it is macro leakage, which
+  no design change reaches.
 * The bound on ``rst_n`` ignores the clock's latency, which a Liberty arc cannot express, so the view's setup figure
   for ``rst_n`` counts from the clock pin. At the chip, ``rst_n`` needs its own bound from its source to the block's
   pin (views-01).
-* The design rule deck ran on a draw of 93 of the die's 462 windows, as sign-off runs it (signoff-08).
-* The insertion delays of the Liberty view in the clock table are those of the eco-02 views (views-01).
+* The design rule deck ran on a draw of 93 of the die's 462 windows, as sign-off runs it (signoff-10).
+* The SRAM macro's typical-only view makes the figures listed under "Estimates" estimates.

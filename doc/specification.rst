@@ -389,5 +389,5 @@ RTL freeze
 
 The RTL is frozen at commit ``f6d5f33`` of 2026-12-23. On that RTL every bench run matches the model, the runs
 together reach 100% of lines and 99.6% of branches, the mutant bars are met, and the routed layout passes sign-off
-(``runs/signoff-05.rst``). A later change to ``rtl/`` must name in its commit message the report, review finding or
+(run signoff-05). A later change to ``rtl/`` must name in its commit message the report, review finding or
 failing test that calls for it.

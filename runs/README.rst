@@ -77,12 +77,24 @@ power-08 a      GDS        11.6      0           8.1        0 (26%)             
 power-08 b      GDS        12.5      0           8.1        0 (26%)              0           9,101
 power-08 c      GDS        10.0      0           8.0        0 (23%)              0           9,028
 power-08 c      sign-off   5.0       0           7.5        not kept             not run     not run
+power-09 H3     GDS        12.6      0           8.1        not kept             0           not kept
+power-09 H4     GDS        11.3      0           8.0        not kept             0           not kept
+power-09 H4     sign-off   8.2       0           4.1        not kept             not run     not run
+power-09 H4m    GDS        11.3      0           12.1       not kept             0           not kept
+power-09 H4m    sign-off   8.2       0           8.2        not kept             not run     not run
+power-08 rvt    GDS        12.7      0           12.0       not kept             0           not kept
+power-08 rvt    sign-off   9.8       0           9.8        not kept             not run     not run
+views-05        GDS        0.7       0           8.1        not kept             0           not kept
+signoff-10      sign-off   9.7       0           9.8        not kept             0           8,928
+release-03      sign-off   9.7       0           9.8        not kept             0           8,928
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
 Their area is the design area of the flow's report less the nine macros. The power-08 rows are built and reported like
 the power-07 rows, a and b from the ECO stage on the routed database of the release build, c from synthesis, and
-its sign-off row gives sign-off's slack check alone. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
+its sign-off row gives sign-off's slack check alone. The power-09 rows are the clock structures of that record
+(H4m with the ECO stage's hold margin of 12 ps), and power-08 rvt is H4m with synthesis in RVT alone, built the same
+way, their sign-off rows from sign-off's timing checks alone. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
 after the global route (first and second) or after the ECO stage (final). The power-04 row gives stage B's metric
 operands clocks of their own and is built and reported the same way. The signoff-07, signoff-08 and release-01
 rows are the same layout, built from clean checkouts, with sign-off's figures. The power-02 rows are the attempts at
@@ -164,3 +176,6 @@ Records
   written, or trimming the load and drain datapaths, would not lower the ratio, so neither was built.
 * ``views-05.rst``: the channel inputs' buffers at their pins, in a gap of the macro row, make the first nets short
   but leave the view figure of ``ch_axis_tlast`` at 8.0 ps, so the change is reverted.
+* ``release-03.rst``: the release build of release 1.2 from a clean checkout (signoff-10, checks-05, views-06), its
+  power breakdown and release run, SIGNOFF PASS, and ``make ci`` on a clean clone. The own power check fails at 40.1%,
+  and the view check passes.

@@ -71,7 +71,7 @@ cells on paths with far less slack than they seemed to have, and gave most of th
 The change
 ----------
 
-The ECO stage (commit ``4082369``) now reads the wires before every judgement. Each endpoint's worst path, worst
+The ECO stage (commit ``5889d9a``) now reads the wires before every judgement. Each endpoint's worst path, worst
 first, spends its slack above the floor of 15 ps on its LVT cells, the cells with the most leakage per ps first, and
 after the cost of the cells that worse paths chose. A cell that a worse path kept stays LVT. A twin is taken to be
 slower by 0.4 of the cell's delay on the path (``VT_RECOVERY_COST``), a flop's clock-to-output included. That figure
@@ -87,7 +87,7 @@ endpoint's worst path goes only with 100 ps of slack (``VT_RECOVERY_BOUND``). On
     Leakage recovery pass 3: 455 cells to RVT, 0 of them off the endpoints' worst paths, 215 given back, worst slack 15.0 ps
     Leakage recovery: 10987 cells to RVT in all, worst slack from 19.7 to 15.0 ps
 
-Synthesis now maps to RVT alone (commit ``b6b097d``, ``SYNTH_VT`` in the synthesis settings). Its estimate then
+Synthesis now maps to RVT alone (commit ``a9f938e``, ``SYNTH_VT`` in the synthesis settings). Its estimate then
 misses the clock by 2 ps with 52,071 cells (49,645 before), and placement's setup repair still swaps threshold
 voltages: 31,577 swaps, +57.3 ps after placement and 13,199 LVT cells (22.1%). The tree leaves 11,508 and routing
 14,655, of which the ECO stage returns 9,896, from +36.2 to +15.0 ps.
@@ -95,7 +95,8 @@ voltages: 31,577 swaps, +57.3 ps after placement and 13,199 LVT cells (22.1%). T
 Runs
 ----
 
-Runs a and b are the ECO stage alone on the release build's routed database, which make was told to keep, with the
+Runs a to c were built on the tree of release 1.1 (``83b3e14``) with these changes applied, before they joined the
+clock structure of power-09. Runs a and b are the ECO stage alone on the release build's routed database, which make was told to keep, with the
 finish stage and checks after it. Run a is a first form of the return, without the flops' clock-to-output and with a
 cost of 0.35, from no commit. Run c is a whole build from synthesis. Every run used eight threads, and power is from
 ``make check-power`` with the same three bench runs. Setup and hold after the ECO stage are the finish stage's, on the
@@ -103,7 +104,7 @@ router's extraction. Sign-off's timer is sign-off's slack check (``signoff run -
 passed on run c with its electrical check.
 
 =================================  ==============  ==============  ==============  ==============
-Figure                             Release 1.1     a, first form   b, ``4082369``  c, ``b6b097d``
+Figure                             Release 1.1     a, first form   b, return  c, and RVT
                                    (checks-04)     (no commit)
 =================================  ==============  ==============  ==============  ==============
 LVT share of the cells             26.1%           18.2%           18.5%           7.3%
@@ -160,3 +161,28 @@ Not run or not checked
   10 ps more setup and 18 to 25 ps more clock-to-output at SS), so some flops stay LVT that could go.
 * The partial-load ratio is still over 40% on run c. ``signoff/pending`` and the README keep the release build's
   figures.
+
+On the release 1.2 tree
+-----------------------
+
+With the clock structure of power-09 (layout H4, ECO hold margin 12 ps), each change was built from synthesis with
+eight threads and measured the same way. The last row is the release build (release-03).
+
+==============================================  ======  =============  ===========  ==========  ===============
+Layout                                          LVT     Idle, cells    Partial      Full        ECO setup/hold
+==============================================  ======  =============  ===========  ==========  ===============
+H4, synthesis in RVT and LVT (``60d2f61``)      25.4%   0.533 mW       10.585 mW    26.370 mW   +11.3/+12.1 ps
+H4, synthesis in RVT (``a9f938e``)              13.4%   0.460 mW       10.402 mW    25.944 mW   +12.7/+12.0 ps
+H4, RVT and the path-judged return (release)    7.6%    0.440 mW       10.382 mW    25.910 mW   +12.8/+12.0 ps
+==============================================  ======  =============  ===========  ==========  ===============
+
+The partial-load ratio is 40.1% in all three (40.15%, 40.09% and 40.07%), because the cells' leakage falls at full
+load too. Sign-off's timing on the RVT layout gave +9.8 ps of setup at SS and +9.8 ps of hold at FF, and on the
+release build +9.7 ps and +9.8 ps (signoff-10). Extending the old return's slack steps down to 25 ps changed nothing,
+since it gave back every cell on a path under the floor.
+
+On the release layout the LVT cells left leak 71.8 uW of 183.1 uW: 18.3 uW in 371 clock gates that the tree builder
+copied in LVT (mostly the check-array row gates), 14.8 uW in 451 flops, 7.2 uW in inverters and 6.9 uW in buffers.
+One try returned every LVT clock gate to its RVT twin after the return of the logic, which delays the clock of the
+gates' registers. The worst setup fell to -39.3 ps, under the floor, so the try gave every gate back and was not
+kept.

@@ -167,3 +167,8 @@ What was not done
   mW, the 0.4 mW that the pending list named, but full load falls by 0.745 mW with it, since the clock above the
   gates also runs at full load, so the ratio moves only from 40.9% to 40.1%.
 * H3 was not measured with ``make clock-report`` or ``make power-breakdown``, and H, H2 and H3 were not signed off.
+* The setup figure of ``make clock-structure`` is not sign-off's. It loads SS alone, so the register nearest the
+  mean arrival, from which the port budgets count, is another one than in the flow's two-corner session: on H4 it
+  read -12.1 ps on ``bm_axis_tdata`` from ``u_bm_egress.read_pointer``, where the flow read +14.2 ps on the same path
+  with both corners loaded and sign-off passed at +8.2 ps. Its enable and arrival figures do not depend on the port
+  budgets.

@@ -126,6 +126,13 @@ Release 1.1 (tag `v1.1`) has its layout from commit `67b42c7` and its records up
 with `make -k signoff views` (signoff-09, checks-04 and views-04), and its release run of the sign-off command is
 release-02.
 
+At the layout commits of releases 1.0, 1.1 and 1.2 the layout rules read the platform's location before the
+synthesis include sets its default, so their rebuild stops at the floorplan unless `FLOW_HOME` names the installed
+flow, which holds the ASAP7 platform (release-03). The builds of record ran where the environment set it. With the
+flow in `/opt/orfs/flow`, the rebuild is `make -k signoff views FLOW_HOME=/opt/orfs/flow` (for release 1.0,
+`make signoff FLOW_HOME=/opt/orfs/flow` and then `make views FLOW_HOME=/opt/orfs/flow`). From commit `540cc1c` on, the
+Makefile sets that default itself.
+
 Release 1.2 (tag `v1.2`) has its layout from commit `cdec84f` and its records up to the tagged commit. Its layout was
 built with `make -k signoff views` (signoff-10, checks-05 and views-06), and its release run of the sign-off command,
 its power breakdown and `make ci` on a clean clone are recorded in release-03.

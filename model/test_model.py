@@ -365,3 +365,24 @@ def test_committed_vectors_match_writer():
             assert filecmp.cmp(output / run.name / name, write_vectors.CASES_PATH / run.name / name, shallow=False)
     committed = sorted(path.name for path in write_vectors.CASES_PATH.iterdir() if path.is_dir())
     assert committed == sorted(build.__name__ for build in write_vectors.RUNS)
+
+
+# further runs
+
+def test_further_runs_cut_every_length():
+    lengths = [length for number in range(1, len(write_vectors.CUT_RUNS) + 1) for length in write_vectors.cut_lengths(number)]
+    assert lengths == list(range(1, model.COLUMNS))
+    names = [build.__name__ for build in write_vectors.EXTRA_RUNS]
+    assert len(set(names)) == len(names)
+    assert not set(names) & {build.__name__ for build in write_vectors.RUNS}
+
+
+def test_cut_run_closes_each_cut_before_a_good_codeword():
+    run = write_vectors.cut_run(1)(CODE)
+    assert write_vectors.bench_faults(run) == []
+    expected = []
+    for length in write_vectors.cut_lengths(1):
+        expected += [model.SHORT, 0]
+        if write_vectors.in_drop_window(length):
+            expected += [model.SHORT, model.NOHARD | model.ORDER, 0]
+    assert [fields[2] for fields in run.status_fields()] == expected

@@ -46,3 +46,46 @@ bench-four-state: $(BENCH_SOURCES) design.json
 	  test "$$result" = "BENCH PASS" || status=1; \
 	done < $(BENCH_BUILD)/poppy/runs.txt; \
 	exit $$status
+
+# Further runs of the same bench on vectors that the model writes at build time
+# Every run goes through every setting, given as channel gaps and bm_axis_tready stalls in percent of cycles and
+# the seed of their random streams. Gaps of 0 send every page at once behind the one before it.
+BENCH_EXTRA := $(BENCH_BUILD)/extra
+BENCH_EXTRA_CASES ?= $(BENCH_EXTRA)/cases
+BENCH_EXTRA_BINARY ?= $(BENCH_BUILD)/verilator/bench
+BENCH_EXTRA_OUT ?= $(BENCH_EXTRA)/out
+BENCH_EXTRA_ONLY ?= .
+BENCH_EXTRA_SETTINGS := 0:0:1 5:0:2 5:90:3 10:40:7 25:0:8 25:50:4 50:20:5 50:90:6
+
+.PHONY: bench-extra
+
+$(BENCH_EXTRA)/inputs.sha: FORCE
+	@$(call stamp,$@,model/write_vectors.py model/ldpc_model.py model/base_matrix.txt,extra)
+
+$(BENCH_EXTRA)/runs.txt: $(BENCH_EXTRA)/inputs.sha
+	rm -rf $(BENCH_EXTRA)/cases
+	python3 model/write_vectors.py --set extra --output $(BENCH_EXTRA)/cases
+	python3 model/write_vectors.py --set extra --list > $@
+
+bench-extra: $(BENCH_EXTRA_BINARY) $(BENCH_EXTRA)/runs.txt
+	mkdir -p $(BENCH_EXTRA_OUT)
+	grep -e '$(BENCH_EXTRA_ONLY)' $(BENCH_EXTRA)/runs.txt > $(BENCH_EXTRA_OUT)/selected.txt
+	: > $(BENCH_EXTRA_OUT)/results.txt
+	status=0; passed=0; total=0; \
+	while read -r name; do \
+	  for setting in $(BENCH_EXTRA_SETTINGS); do \
+	    IFS=: read -r gaps stalls seed <<< "$$setting"; \
+	    log=$(BENCH_EXTRA_OUT)/$$name,gaps=$$gaps,stalls=$$stalls.log; \
+	    code=0; \
+	    /usr/bin/time -f "%e s" -o $$log.time $(BENCH_EXTRA_BINARY) +test=$$name +cases=$(BENCH_EXTRA_CASES) \
+	      +channel_gaps=$$gaps +bm_stalls=$$stalls +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || code=$$?; \
+	    result=$$(grep -m 1 'BENCH FAIL' $$log || grep -v '^- ' $$log | tail -n 1); \
+	    cycles=$$(sed -n 's/^run .* \([0-9]*\) cycles$$/\1 cycles/p' $$log); \
+	    total=$$((total + 1)); \
+	    if [ "$$result" = "BENCH PASS" ] && [ $$code -eq 0 ]; then passed=$$((passed + 1)); else status=1; fi; \
+	    echo "$$name gaps=$$gaps stalls=$$stalls seed=$$seed: $$result, exit $$code, $${cycles:-no cycle count}, $$(tail -n 1 $$log.time)" \
+	      | tee -a $(BENCH_EXTRA_OUT)/results.txt; \
+	  done; \
+	done < $(BENCH_EXTRA_OUT)/selected.txt; \
+	echo "bench-extra: $$passed of $$total runs passed on $(BENCH_EXTRA_CASES)" | tee -a $(BENCH_EXTRA_OUT)/results.txt; \
+	exit $$status

@@ -49,7 +49,8 @@ bench-four-state: $(BENCH_SOURCES) design.json
 
 # Further runs of the same bench on vectors that the model writes at build time
 # Every run goes through every setting, given as channel gaps and bm_axis_tready stalls in percent of cycles and
-# the seed of their random streams. Gaps of 0 send every page at once behind the one before it.
+# the seed of their random streams and of the design's start state. Gaps of 0 send every page at once behind the
+# one before it.
 BENCH_EXTRA := $(BENCH_BUILD)/extra
 BENCH_EXTRA_CASES ?= $(BENCH_EXTRA)/cases
 BENCH_EXTRA_BINARY ?= $(BENCH_BUILD)/verilator/bench
@@ -78,12 +79,13 @@ bench-extra: $(BENCH_EXTRA_BINARY) $(BENCH_EXTRA)/runs.txt
 	    log=$(BENCH_EXTRA_OUT)/$$name,gaps=$$gaps,stalls=$$stalls.log; \
 	    code=0; \
 	    /usr/bin/time -f "%e s" -o $$log.time $(BENCH_EXTRA_BINARY) +test=$$name +cases=$(BENCH_EXTRA_CASES) \
-	      +channel_gaps=$$gaps +bm_stalls=$$stalls +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || code=$$?; \
+	      +channel_gaps=$$gaps +bm_stalls=$$stalls +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed \
+	      +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || code=$$?; \
 	    result=$$(grep -m 1 'BENCH FAIL' $$log || grep -v '^- ' $$log | tail -n 1); \
-	    cycles=$$(sed -n 's/^run .* \([0-9]*\) cycles$$/\1 cycles/p' $$log); \
+	    summary=$$(sed -n 's/^run [^:]*: //p' $$log); \
 	    total=$$((total + 1)); \
 	    if [ "$$result" = "BENCH PASS" ] && [ $$code -eq 0 ]; then passed=$$((passed + 1)); else status=1; fi; \
-	    echo "$$name gaps=$$gaps stalls=$$stalls seed=$$seed: $$result, exit $$code, $${cycles:-no cycle count}, $$(tail -n 1 $$log.time)" \
+	    echo "$$name gaps=$$gaps stalls=$$stalls seed=$$seed: $$result, exit $$code, $${summary:-no summary}, $$(tail -n 1 $$log.time)" \
 	      | tee -a $(BENCH_EXTRA_OUT)/results.txt; \
 	  done; \
 	done < $(BENCH_EXTRA_OUT)/selected.txt; \

@@ -691,9 +691,10 @@ def cut_type(code):
 
 
 # Beats of the second soft page before the reset, output beats of the segment before it, and whether the rest of
-# the page follows the reset
-RESET_POINTS = [(1, 0, True), (9, 0, False), (10, 129, True), (11, 258, False), (12, 0, True), (100, 129, False),
-                (137, 258, True), (145, 0, False), (146, 0, True), (147, 129, False), (280, 0, True), (287, 258, False)]
+# the page follows the reset. Resets after 9 to 11 and 145 to 147 beats meet a packed read in flight, and the rest of
+# the page after 13, 135 and 278 beats ends on beat 8p + 2, 8p or 8p + 1 with a good codeword at once behind it.
+RESET_POINTS = [(1, 0, True), (9, 0, False), (10, 129, True), (11, 258, False), (13, 0, True), (100, 129, False),
+                (135, 258, True), (145, 0, False), (146, 0, True), (147, 129, False), (278, 0, True), (287, 258, False)]
 
 
 def reset_soft2(code):

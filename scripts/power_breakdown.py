@@ -69,6 +69,7 @@ passive = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 netlist = Netlist(args.netlist)
 directions = pin_directions(args.lef)
 drivers, loads = netlist.connections(directions)
+net_loads = loads
 macro_cells = {cell for cell, pins in directions.items() if "clk" in pins}
 
 
@@ -154,48 +155,52 @@ for name in list(clock_cells) + list(gate_depth):
 
 # Logic cells take the unit of the registers, gates, macro pins and ports in their fan-out cone, nearest first.
 # Each endpoint at the smallest depth votes once for every path that reaches it.
-endpoint_votes = defaultdict(Counter)
-for name, (cell, pins) in netlist.instances.items():
-    if flop.match(cell) or gate.match(cell) or cell in macro_cells:
-        for pin, net in inputs(name):
-            if pin != "CLK" and pin != "clk":
-                endpoint_votes[net][unit[name]] += 1
-for port, direction in netlist.ports.items():
-    if direction == "output":
-        for prefix, port_unit in PORT_UNITS:
-            if port.startswith(prefix):
-                endpoint_votes[port][port_unit] += 1
-
-
 def is_logic(name):
     cell = netlist.instances[name][0]
     return not (flop.match(cell) or gate.match(cell) or cell in macro_cells or name in clock_cells or passive.match(cell))
 
 
-votes = defaultdict(Counter)
-level = {}
-for net, counter in endpoint_votes.items():
-    if net in drivers and is_logic(drivers[net][0]):
-        votes[drivers[net][0]].update(counter)
-current = list(votes)
-for name in current:
-    level[name] = 1
-depth = 1
-while current:
-    following = {}
+def cone_vote(key, ports):
+    """Owner of every logic cell by the owners (key of an endpoint instance) of its fan-out cone."""
+    endpoint_votes = defaultdict(Counter)
+    for name, (cell, pins) in netlist.instances.items():
+        if flop.match(cell) or gate.match(cell) or cell in macro_cells:
+            for pin, net in inputs(name):
+                if pin != "CLK" and pin != "clk":
+                    endpoint_votes[net][key(name)] += 1
+    for port, direction in netlist.ports.items():
+        if direction == "output":
+            for prefix, port_owner in ports:
+                if port.startswith(prefix):
+                    endpoint_votes[port][port_owner] += 1
+    owner = {}
+    votes = defaultdict(Counter)
+    level = {}
+    for net, counter in endpoint_votes.items():
+        if net in drivers and is_logic(drivers[net][0]):
+            votes[drivers[net][0]].update(counter)
+    current = list(votes)
     for name in current:
-        winner = max(votes[name].items(), key=lambda item: (item[1], item[0]))[0]
-        unit[name] = winner
-        for pin, net in inputs(name):
-            if net in drivers:
-                source = drivers[net][0]
-                if is_logic(source) and level.get(source, depth + 1) == depth + 1:
-                    level[source] = depth + 1
-                    following.setdefault(source, Counter()).update(votes[name])
-    for name, counter in following.items():
-        votes[name] = counter
-    current = list(following)
-    depth += 1
+        level[name] = 1
+    depth = 1
+    while current:
+        following = {}
+        for name in current:
+            owner[name] = max(votes[name].items(), key=lambda item: (item[1], item[0]))[0]
+            for pin, net in inputs(name):
+                if net in drivers:
+                    source = drivers[net][0]
+                    if is_logic(source) and level.get(source, depth + 1) == depth + 1:
+                        level[source] = depth + 1
+                        following.setdefault(source, Counter()).update(votes[name])
+        for name, counter in following.items():
+            votes[name] = counter
+        current = list(following)
+        depth += 1
+    return owner
+
+
+unit.update(cone_vote(lambda name: unit[name], PORT_UNITS))
 
 
 # Power files
@@ -277,24 +282,32 @@ def pin_part(pin):
 
 
 def read_macro_toggles(path):
+    """Toggle counts of every macro pin, and the time at 1 of the enables, in ns."""
     toggles = {name: Counter() for name in macro_names}
+    high = {name: Counter() for name in macro_names}
     duration = None
+    unit_ns = None
     instance = None
     for line in open(path):
-        if line.startswith("(DURATION"):
+        if line.startswith("(TIMESCALE"):
+            match = re.match(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", line)
+            unit_ns = int(match.group(1)) * {"ns": 1.0, "ps": 1e-3, "fs": 1e-6}[match.group(2)] if match else None
+        elif line.startswith("(DURATION"):
             duration = int(line.split()[1].rstrip(")"))
         elif line.startswith("(INSTANCE"):
             instance = line.split()[1].replace("\\", "")
         elif instance in toggles:
-            match = re.match(r"\((\S+) .*\(TC (\d+)\)", line)
+            match = re.match(r"\((\S+) .*\(T1 (\d+)\).*\(TC (\d+)\)", line)
             if match:
-                toggles[instance][match.group(1)] += int(match.group(2))
-    if duration is None:
-        sys.exit(f"{path}: no duration")
+                toggles[instance][match.group(1)] += int(match.group(3))
+                high[instance][match.group(1)] += int(match.group(2))
+    if duration is None or unit_ns is None:
+        sys.exit(f"{path}: no duration or time scale")
     for name in macro_names:
-        if not toggles[name]:
+        if not toggles[name] or "ce_in" not in high[name] or "we_in" not in high[name]:
             sys.exit(f"{path}: no pins of macro {name}")
-    return toggles, duration * 1e-3
+    high = {name: {pin: value * unit_ns for pin, value in pins.items()} for name, pins in high.items()}
+    return toggles, high, duration * unit_ns
 
 
 def macro_power(toggles, duration_ns):
@@ -316,7 +329,7 @@ def group(stem, saif):
     rows = read_instances(stem)
     clock = read_flop_clock(stem)
     reported = report_total(stem)
-    toggles, duration_ns = read_macro_toggles(saif)
+    toggles, high, duration_ns = read_macro_toggles(saif)
     parts = Counter()
     units = Counter()
     unit_clock = Counter()
@@ -361,7 +374,7 @@ def group(stem, saif):
     if abs(total - reported) > 1e-3 * reported:
         sys.exit(f"{stem}: groups add up to {total:.4f} mW, the report gives {reported:.4f} mW")
     return {"units": units, "parts": parts, "unit_clock": unit_clock, "unattributed": unattributed,
-            "macros": macros, "macro_parts": macro_parts, "toggles": toggles, "duration_ns": duration_ns,
+            "macros": macros, "macro_parts": macro_parts, "toggles": toggles, "high": high, "duration_ns": duration_ns,
             "total": reported, "rows": rows}
 
 
@@ -508,8 +521,10 @@ if args.window:
     header = ["Window", "cycles", "decode core nJ", "bit store nJ", "macros nJ", "own slot's macros nJ", "block nJ",
               "block above idle nJ", "macro write data nJ"]
     body = []
+    window_results = {}
     for label, stem, saif, slot in args.window:
         result = group(stem, saif)
+        window_results[label] = result
         duration = result["duration_ns"]
         groups = window_groups(result, int(slot))
         energy = {key: value * duration * 1e-3 for key, value in groups.items()}
@@ -523,6 +538,131 @@ if args.window:
     table("Energy of single sweeps and phases", header, body,
           "Above idle: the window's energy less the idle load's power over the same time. Macros as OpenSTA counts "
           "them; the write data column is the Liberty energy of the wd_in pins, which OpenSTA leaves out.")
+
+    # Each window by unit, above the idle load over the same time
+    def unit_rows(result):
+        rows = [(name, result["units"][name] + result["unit_clock"][name]) for name in unit_names]
+        rows.append(("not attributed", result["unattributed"]))
+        rows.append(("clock tree above the gates", result["parts"]["tree buffers, not behind a gate"]))
+        scale = result["parts"]["macro total"] / sum(result["macro_parts"][name] for name in MACRO_COUNTED)
+        rows += [(f"macro {name}", result["macro_parts"][name] * scale) for name in MACRO_COUNTED]
+        return rows
+
+    idle_rows = unit_rows(idle)
+    window_labels = [label for label, *_ in args.window]
+    above = {}
+    for label in window_labels:
+        duration = window_results[label]["duration_ns"]
+        above[label] = [(name, (value - idle_value) * duration * 1e-3)
+                        for (name, value), (_, idle_value) in zip(unit_rows(window_results[label]), idle_rows)]
+    header = ["Part, nJ above idle"] + window_labels
+    body = [[name] + [f"{dict(above[label])[name]:.3f}" for label in window_labels] for name, _ in idle_rows]
+    body.append(["decode core, all"] + [f"{sum(dict(above[label])[name] for name in CORE_UNITS):.3f}"
+                                        for label in window_labels])
+    body.append(["block, as OpenSTA counts it"] + [f"{windows[label]['above idle']:.3f}" for label in window_labels])
+    for name in MACRO_UNCOUNTED:
+        body.append([f"macro {name}, not in OpenSTA's"] + [
+            f"{window_results[label]['macro_parts'][name] * window_results[label]['duration_ns'] * 1e-3:.3f}"
+            for label in window_labels])
+    table("Energy of each window above the idle load, by unit", header, body,
+          "Units with their flops' clock pins, gates and gated branches, as in the second unit table. The idle load "
+          "spends no macro address or write-data energy, so those rows stand whole.")
+
+    # Macro accesses, counted from the activity and priced by the macro's Liberty view
+    # A macro's gated clock pulses once for each cycle of its chip enable, so the two counts must agree.
+    access_energy = {"read": 2 * energies["clk"] + 2 * energies["ce_in"],
+                     "write": 2 * energies["clk"] + 2 * energies["ce_in"] + 2 * energies["we_in"]}
+    header = ["Window", "slot", "reads", "writes", "clock pin nJ", "enables nJ", "address nJ", "wd toggles",
+              "write data nJ"]
+    body = []
+    for label in window_labels:
+        result = window_results[label]
+        for slot in range(3):
+            counts = Counter()
+            for index, name in enumerate(macro_names):
+                if index // 3 != slot:
+                    continue
+                enabled = result["high"][name]["ce_in"] / args.period_ns
+                written = result["high"][name]["we_in"] / args.period_ns
+                pulses = result["toggles"][name]["clk"] / 2
+                if abs(pulses - enabled) > 1.01 or written > enabled + 0.01:
+                    sys.exit(f"{label}: macro {name} has {pulses:g} clock pulses, {enabled:.2f} cycles of chip "
+                             f"enable and {written:.2f} of write enable")
+                counts["reads"] += enabled - written
+                counts["writes"] += written
+                counts["wd toggles"] += sum(count for pin, count in result["toggles"][name].items()
+                                            if pin.startswith("wd_in"))
+                for part in ("clock pin", "enable and write enable", "address", "write data"):
+                    counts[part] += result["macros"][name][part] * result["duration_ns"] * 1e-3
+            if not (counts["reads"] or counts["writes"] or counts["wd toggles"]):
+                continue
+            body.append([label, str(slot), f"{counts['reads']:.0f}", f"{counts['writes']:.0f}",
+                         f"{counts['clock pin']:.3f}", f"{counts['enable and write enable']:.3f}",
+                         f"{counts['address']:.3f}", f"{counts['wd toggles']:.0f}", f"{counts['write data']:.3f}"])
+    table("Macro accesses of each window, by slot", header, body,
+          f"By the macro's Liberty view a read costs {access_energy['read']:.3f} pJ at the clock and enable pins and a "
+          f"write {access_energy['write']:.3f} pJ, with {energies['addr_in']:.3f} pJ for each address toggle and "
+          f"{energies['wd_in']:.3f} pJ for each write-data toggle, whether the macro is written or not.")
+
+    # Register groups of the decode core and the bit store
+    # A group is a register of the RTL, its flops named alike but for their indices. Logic cells take the group of
+    # their fan-out cone as they take the unit, and gated clock cells the group of most of the flops they clock.
+    def register_group(name):
+        name = re.sub(r"^clone_\d+_", "", name.replace("\\", ""))
+        return re.sub(r"\$.*$", "", re.sub(r"\[\d+\]", "", name))
+
+    register_of = {name: register_group(name) for name, (cell, pins) in netlist.instances.items()
+                   if flop.match(cell) or gate.match(cell) or cell in macro_cells}
+    register_of.update(cone_vote(lambda name: register_of[name], [(prefix, owner) for prefix, owner in PORT_UNITS]))
+    group_sinks = {}
+
+    def sink_groups(name):
+        if name not in group_sinks:
+            counter = Counter()
+            for net in outputs(name):
+                for load, pin in net_loads.get(net, []):
+                    cell = netlist.instances[load][0]
+                    if load in clock_cells or (gate.match(cell) and pin == "CLK"):
+                        counter.update(sink_groups(load))
+                    elif flop.match(cell) or cell in macro_cells:
+                        counter[register_of[load]] += 1
+            group_sinks[name] = counter
+        return group_sinks[name]
+
+    for name in list(clock_cells) + list(gate_depth):
+        above_gate = clock_cells[name][1] if name in clock_cells else gate_depth[name]
+        if above_gate is not None and above_gate != 0 and sink_groups(name):
+            register_of[name] = max(sink_groups(name).items(), key=lambda item: (item[1], item[0]))[0]
+
+    group_units = ["sequencer", "code table", "check array", "flip unit", "core pipeline", "bit store"]
+
+    def register_energy(result):
+        energy = Counter()
+        for name, (master, internal, switching, leakage, total) in result["rows"].items():
+            owner = register_of.get(name)
+            if owner is not None and master not in macro_cells and unit_of(owner) in group_units:
+                energy[owner] += total * result["duration_ns"] * 1e-3 if "duration_ns" in result else total
+        return energy
+
+    group_labels = [label for label in ("partial_init", "full_init", "partial_pass1", "full_pass1")
+                    if label in window_results]
+    if group_labels:
+        idle_energy = register_energy({"rows": idle["rows"]})
+        group_above = {}
+        for label in group_labels:
+            duration = window_results[label]["duration_ns"]
+            energy = register_energy(window_results[label])
+            group_above[label] = {name: energy[name] - idle_energy[name] * duration * 1e-3
+                                  for name in set(energy) | set(idle_energy)}
+        ranked = sorted(group_above[group_labels[0]], key=lambda name: -group_above[group_labels[0]][name])
+        header = ["Register group, nJ above idle"] + group_labels
+        body = [[name] + [f"{group_above[label].get(name, 0.0):.3f}" for label in group_labels]
+                for name in ranked[:40]]
+        body.append(["others"] + [f"{sum(group_above[label].get(name, 0.0) for name in ranked[40:]):.3f}"
+                                  for label in group_labels])
+        table("Register groups of the decode core and bit store, by window", header, body,
+              "Each group with its flops' clock pins, the logic of its fan-in cone and the gated clock cells of its "
+              "flops. Units as in the table above; unit gates stay with their units.")
 
 # Per-codeword energies and the ratio algebra
 if args.algebra:

@@ -213,6 +213,13 @@ records, so their enables are fixed for the whole sweep and come straight from f
 C updates, still comes from R1's own check state through the selection of the fresh state at a first touch, so no
 gate is added to the loop.
 
+An initializing sweep also writes back no bit state and flips no bit, so the results of stage C that only a pass
+uses load on a third gate of the same kind. R3's new bit state and flips, the threshold vector and the running
+largest metric are clocked for pass columns and for the last column of every sweep, which is the column that loads
+the first pass's threshold at the end of an initializing sweep. R2's channel decisions pass unchanged into the
+written-back word and load with R2's metrics, for pass columns only. R3's check state and row-write flag stay on
+stage C's own gate, and the flip decision feeds them as before, so the loop gains no logic here either.
+
 The code table, the row selects and the shifts are looked up and registered ahead of stage A. Bit-state words are read
 ahead so that they meet their column at stage B, and are written back once both columns of a word have left stage C.
 These paths are outside the loop and can be pipelined freely. Because four consecutive columns never share a block row,
@@ -336,7 +343,7 @@ Full scan uses 40 chains of at most 400 flops, stitched by placement, with every
 included. Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``clock_gate``, with ``scan_en`` as their test enable. A
 unit-level gate stops the decode core, the load unit and the drain when they have no work. Below it, the check array
 has a gate per block row, the pipeline registers a gate per stage, and the metric operands of stages A and B a gate
-each that opens only for flip passes. At least 92% of flops are behind a gate.
+each that opens only for flip passes, and the bit results of stage C one more. At least 92% of flops are behind a gate.
 Operand isolation comes from these gated registers. The row selects, shifts and stage registers hold their values in
 idle and converged cycles, so the rotators and metric adders see no change, and no gate is added to the loop. The bit store drives a slot's write data only from
 the unit that owns the slot, the load unit while it is loading and the decode core while it is loaded or decoding,

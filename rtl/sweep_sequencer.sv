@@ -35,6 +35,7 @@ module sweep_sequencer (
   output logic        pass_one_a,
   output logic        pass_a,
   output logic        pass_b,
+  output logic        pass_c,
   output logic        valid_b,
   output logic        init_b,
   output logic        even_b,
@@ -249,8 +250,9 @@ module sweep_sequencer (
   end
 
   // Column records behind the lead
-  // A squash refills the stages up to A with the resumed pass. The pass flags of stages A and B are registered
-  // beside the records, because they drive clock-gate enables directly.
+  // A squash refills the stages up to A with the resumed pass. The pass flags of stages A to C are registered
+  // beside the records, because they drive clock-gate enables directly. The flag of stage C is also set for the last
+  // column of an initializing sweep, which loads the first pass's threshold.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < STAGES; i++) begin
@@ -258,12 +260,14 @@ module sweep_sequencer (
       end
       pass_a <= 1'b0;
       pass_b <= 1'b0;
+      pass_c <= 1'b0;
     end else if (kill) begin
       for (int i = 0; i < STAGES; i++) begin
         stage[i].valid <= 1'b0;
       end
       pass_a <= squash;
       pass_b <= 1'b0;
+      pass_c <= 1'b0;
       if (squash) begin
         for (int i = MIDDLE; i <= STAGE_A; i++) begin
           stage[i].valid <= 1'b1;
@@ -281,6 +285,7 @@ module sweep_sequencer (
       end
       pass_a <= stage[ISSUE].valid & ~stage[ISSUE].init;
       pass_b <= pass_a;
+      pass_c <= pass_b | stage[STAGE_B].valid & stage[STAGE_B].last;
     end
   end
 

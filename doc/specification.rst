@@ -177,6 +177,7 @@ Port                    Dir    Function
 ``read_slot``           out    2 bits
 ``read_bank``           out    2 bits, ``w mod 3`` of word ``w``, 0 to 143
 ``read_address``        out    6 bits, ``w div 3``
+``read_channel``        out    The read's channel decisions are wanted, 0 for the reads of an initializing sweep
 ``read_data``           in     256 bits, the word read, valid exactly two cycles after ``read_enable``
 ``write_enable``        out    Bit-store write of one word
 ``write_slot``          out    2 bits
@@ -219,6 +220,11 @@ largest metric are clocked for pass columns and for the last column of every swe
 the first pass's threshold at the end of an initializing sweep. R2's channel decisions pass unchanged into the
 written-back word and load with R2's metrics, for pass columns only. R3's check state and row-write flag stay on
 stage C's own gate, and the flip decision feeds them as before, so the loop gains no logic here either.
+
+For the same reason the reads of an initializing sweep leave the channel decisions of the bit store's read data
+register as they were. The sequencer registers ``read_channel`` with each read, at 0 for a word of the sweep's own
+codeword, and the bit store loads the two channel fields of the register on a gate of their own only for reads that
+set it. The speculative sweep's reads for the resumed pass set it.
 
 The code table, the row selects and the shifts are looked up and registered ahead of stage A. Bit-state words are read
 ahead so that they meet their column at stage B, and are written back once both columns of a word have left stage C.

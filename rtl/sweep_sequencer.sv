@@ -24,6 +24,7 @@ module sweep_sequencer (
   output logic [1:0]  read_slot,
   output logic [1:0]  read_bank,
   output logic [5:0]  read_address,
+  output logic        read_channel,
   output logic        table_valid,
   output logic [8:0]  table_column,
   output logic        issue_valid,
@@ -402,7 +403,8 @@ module sweep_sequencer (
   // A pass reads word w two cycles before column 2w is in stage A, and an initializing sweep one cycle later,
   // because it needs the bits only in stage C. A speculative initializing sweep also reads word 0 of
   // the current codeword, and a squash word 1, so that the resumed pass has its first words in time. A cancel
-  // drops the read of the cancelled pass, which would else fall in the cycle of decode_end.
+  // drops the read of the cancelled pass, which would else fall in the cycle of decode_end. Every read but those
+  // of an initializing sweep's own words asks for the channel decisions, which only a pass writes back.
   logic       pass_read;
   logic       init_read;
   logic       resume_read;
@@ -431,11 +433,13 @@ module sweep_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       read_enable <= 1'b0;
+      read_channel <= 1'b0;
       read_slot <= 2'd0;
       read_bank <= 2'd0;
       read_address <= 6'd0;
     end else begin
       read_enable <= read_next;
+      read_channel <= read_next & ~(init_read & ~squash);
       if (read_next) begin
         read_slot <= read_slot_next;
         read_bank <= 2'(read_word_next % 8'd3);

@@ -177,7 +177,6 @@ Port                    Dir    Function
 ``read_slot``           out    2 bits
 ``read_bank``           out    2 bits, ``w mod 3`` of word ``w``, 0 to 143
 ``read_address``        out    6 bits, ``w div 3``
-``read_channel``        out    The read's channel decisions are wanted, 0 for the reads of an initializing sweep
 ``read_data``           in     256 bits, the word read, valid exactly two cycles after ``read_enable``
 ``write_enable``        out    Bit-store write of one word
 ``write_slot``          out    2 bits
@@ -213,18 +212,6 @@ registers still. The clock gates of these registers take flags that the sequence
 records, so their enables are fixed for the whole sweep and come straight from flops. R2's check state, which stage
 C updates, still comes from R1's own check state through the selection of the fresh state at a first touch, so no
 gate is added to the loop.
-
-An initializing sweep also writes back no bit state and flips no bit, so the results of stage C that only a pass
-uses load on a third gate of the same kind. R3's new bit state and flips, the threshold vector and the running
-largest metric are clocked for pass columns and for the last column of every sweep, which is the column that loads
-the first pass's threshold at the end of an initializing sweep. R2's channel decisions pass unchanged into the
-written-back word and load with R2's metrics, for pass columns only. R3's check state and row-write flag stay on
-stage C's own gate, and the flip decision feeds them as before, so the loop gains no logic here either.
-
-For the same reason the reads of an initializing sweep leave the channel decisions of the bit store's read data
-register as they were. The sequencer registers ``read_channel`` with each read, at 0 for a word of the sweep's own
-codeword, and the bit store loads the two channel fields of the register on a gate of their own only for reads that
-set it. The speculative sweep's reads for the resumed pass set it.
 
 The code table, the row selects and the shifts are looked up and registered ahead of stage A. Bit-state words are read
 ahead so that they meet their column at stage B, and are written back once both columns of a word have left stage C.
@@ -349,7 +336,7 @@ Full scan uses 40 chains of at most 400 flops, stitched by placement, with every
 included. Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind ``clock_gate``, with ``scan_en`` as their test enable. A
 unit-level gate stops the decode core, the load unit and the drain when they have no work. Below it, the check array
 has a gate per block row, the pipeline registers a gate per stage, and the metric operands of stages A and B a gate
-each that opens only for flip passes, and the bit results of stage C one more. At least 92% of flops are behind a gate.
+each that opens only for flip passes. At least 92% of flops are behind a gate.
 Operand isolation comes from these gated registers. The row selects, shifts and stage registers hold their values in
 idle and converged cycles, so the rotators and metric adders see no change, and no gate is added to the loop. The bit store drives a slot's write data only from
 the unit that owns the slot, the load unit while it is loading and the decode core while it is loaded or decoding,

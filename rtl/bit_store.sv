@@ -24,7 +24,6 @@ module bit_store (
   input  logic [1:0]   decode_read_slot,
   input  logic [1:0]   decode_read_bank,
   input  logic [5:0]   decode_read_address,
-  input  logic         decode_read_channel,
   output logic [255:0] decode_read_data,
   input  logic         decode_write_enable,
   input  logic [1:0]   decode_write_slot,
@@ -117,7 +116,6 @@ module bit_store (
   // Macro of each read, one cycle later
   logic [8:0] load_select;
   logic [8:0] decode_select;
-  logic       decode_channel;
   logic [8:0] drain_select;
   logic       select_clk;
 
@@ -132,12 +130,10 @@ module bit_store (
     if (rst) begin
       load_select <= '0;
       decode_select <= '0;
-      decode_channel <= 1'b0;
       drain_select <= '0;
     end else begin
       load_select <= load_read_hit;
       decode_select <= decode_read_hit;
-      decode_channel <= decode_read_enable & decode_read_channel;
       drain_select <= drain_read_hit;
     end
   end
@@ -159,10 +155,8 @@ module bit_store (
   end
 
   // Read data registers
-  // The decode core's channel decisions load only for the reads that ask for them.
   logic load_data_clk;
   logic decode_data_clk;
-  logic decode_channel_clk;
   logic drain_data_clk;
 
   clock_gate u_load_data_gate (
@@ -179,13 +173,6 @@ module bit_store (
     .gated_clk   (decode_data_clk)
   );
 
-  clock_gate u_decode_channel_gate (
-    .clk         (clk),
-    .enable      (decode_channel | rst),
-    .test_enable (scan_en),
-    .gated_clk   (decode_channel_clk)
-  );
-
   clock_gate u_drain_data_gate (
     .clk         (clk),
     .enable      (|drain_select | rst),
@@ -197,19 +184,9 @@ module bit_store (
     load_read_data <= load_data;
   end
 
-  logic [191:0] decode_state_data;
-  logic [63:0]  decode_channel_data;
-
   always_ff @(posedge decode_data_clk) begin
-    decode_state_data <= {decode_data[255:192], decode_data[159:64], decode_data[31:0]};
+    decode_read_data <= decode_data;
   end
-
-  always_ff @(posedge decode_channel_clk) begin
-    decode_channel_data <= {decode_data[191:160], decode_data[63:32]};
-  end
-
-  assign decode_read_data = {decode_state_data[191:128], decode_channel_data[63:32], decode_state_data[127:32],
-                             decode_channel_data[31:0], decode_state_data[31:0]};
 
   always_ff @(posedge drain_data_clk) begin
     drain_read_data <= drain_data;

@@ -3,9 +3,8 @@
 // forward, B forms the metrics, C flips and updates, and D rotates back and writes the four rows, in time for
 // the column issued four cycles later. Bit-state words come from the bit store ahead of their columns and go
 // back once both of their columns have left stage C. The whole core sits behind one clock gate, each stage's
-// registers behind another, and each block row behind its own. The metric operands of stages A and B and the bit
-// results of stage C have gates of their own that open for pass columns, so an initializing sweep leaves the metric
-// trees and the write-back path still.
+// registers behind another, and each block row behind its own. The metric operands of stages A and B have gates of
+// their own that open only for pass columns, so an initializing sweep leaves the metric trees still.
 module decode_core (
   input  logic         clk,
   input  logic         rst,
@@ -24,7 +23,6 @@ module decode_core (
   output logic [1:0]   read_slot,
   output logic [1:0]   read_bank,
   output logic [5:0]   read_address,
-  output logic         read_channel,
   input  logic [255:0] read_data,
   output logic         write_enable,
   output logic [1:0]   write_slot,
@@ -46,7 +44,6 @@ module decode_core (
   logic d_clk;
   logic metric_a_clk;
   logic metric_b_clk;
-  logic bits_c_clk;
   logic table_clk;
   logic hold_clk;
 
@@ -65,7 +62,6 @@ module decode_core (
   logic        pass_one_a;
   logic        pass_a;
   logic        pass_b;
-  logic        pass_c;
   logic        valid_c;
   logic        init_c;
   logic        last_c;
@@ -122,7 +118,6 @@ module decode_core (
     .read_slot        (read_slot),
     .read_bank        (read_bank),
     .read_address     (read_address),
-    .read_channel     (read_channel),
     .table_valid      (table_valid),
     .table_column     (table_column),
     .issue_valid      (issue_valid),
@@ -134,7 +129,6 @@ module decode_core (
     .pass_one_a       (pass_one_a),
     .pass_a           (pass_a),
     .pass_b           (pass_b),
-    .pass_c           (pass_c),
     .valid_b          (valid_b),
     .init_b           (init_b),
     .even_b           (even_b),
@@ -208,14 +202,6 @@ module decode_core (
     .enable      (rst | pass_b),
     .test_enable (scan_en),
     .gated_clk   (metric_b_clk)
-  );
-
-  // Bit results, flips and thresholds of stage C, clocked for pass columns and the last column of a sweep
-  clock_gate u_bits_c_gate (
-    .clk         (core_clk),
-    .enable      (rst | pass_c),
-    .test_enable (scan_en),
-    .gated_clk   (bits_c_clk)
   );
 
   // The upper column of a word is held when the word arrives, in stage A for a pass and in stage B for an
@@ -293,7 +279,6 @@ module decode_core (
     .c_clk            (c_clk),
     .metric_a_clk     (metric_a_clk),
     .metric_b_clk     (metric_b_clk),
-    .bits_c_clk       (bits_c_clk),
     .rotated_state    (rotated_state),
     .first            (first_a),
     .metric_magnitude (pass_bits[127:64]),

@@ -5,16 +5,13 @@
 // their own copy of the checks, which loads only in flip passes, so they stay still through an initializing sweep.
 // Stage C indexes the threshold vector with the metric plus step, flips, and updates the bit and its four checks.
 // It also keeps the pass's largest metric as a thermometer code, which sets the next pass's threshold vector when
-// the pass's last column leaves stage C. The new bit state, the flips and the threshold registers load on a clock
-// of their own, for pass columns and the last column of a sweep, because an initializing sweep writes back no bits
-// and flips none.
+// the pass's last column leaves stage C.
 module flip_unit (
   input  logic         a_clk,
   input  logic         b_clk,
   input  logic         c_clk,
   input  logic         metric_a_clk,
   input  logic         metric_b_clk,
-  input  logic         bits_c_clk,
   input  logic [639:0] rotated_state,
   input  logic [3:0]   first,
   input  logic [63:0]  metric_magnitude,
@@ -178,24 +175,19 @@ module flip_unit (
   end
 
   // R2
-  // The channel decisions go only into the written-back word, so they load with the metrics, for pass columns.
   logic [639:0] r2_state;
-  logic [31:0]  r2_hard;
-  logic [31:0]  r2_channel;
-  logic [63:0]  r2_magnitude;
+  logic [127:0] r2_bits;
   logic [4:0]   r2_metric [LANES];
   logic [4:0]   r2_metric_step [LANES];
 
   always_ff @(posedge b_clk) begin
     r2_state <= entry_state;
-    r2_hard <= column_bits[31:0];
-    r2_magnitude <= column_bits[127:64];
+    r2_bits <= column_bits;
   end
 
   always_ff @(posedge metric_b_clk) begin
     r2_metric <= metric;
     r2_metric_step <= metric_step;
-    r2_channel <= column_bits[63:32];
   end
 
   // Stage C
@@ -223,13 +215,13 @@ module flip_unit (
       for (int g = 0; g < GROUPS; g++) begin
         unsatisfied |= r2_state[ROW_BITS*g + 5*k + 4];
       end
-      hard = r2_hard[k];
-      magnitude = {r2_magnitude[32+k], r2_magnitude[k]};
+      hard = r2_bits[k];
+      magnitude = {r2_bits[96+k], r2_bits[64+k]};
 
       // Flip decision and bit state
       flip[k] = flip_enable & unsatisfied & threshold_vector[r2_metric_step[k]];
       bits_next[k] = hard ^ flip[k];
-      bits_next[32+k] = r2_channel[k];
+      bits_next[32+k] = r2_bits[32+k];
       bits_next[64+k] = flip[k] ? flip_magnitude[0] : magnitude[0];
       bits_next[96+k] = flip[k] ? flip_magnitude[1] : magnitude[1];
 
@@ -270,7 +262,7 @@ module flip_unit (
     end
   end
 
-  always_ff @(posedge bits_c_clk) begin
+  always_ff @(posedge c_clk) begin
     if (sweep_end) begin
       running <= '0;
       threshold <= init ? first_vector : pass_vector;
@@ -282,12 +274,9 @@ module flip_unit (
   // R3
   always_ff @(posedge c_clk) begin
     update_state <= state_next;
-    row_write <= init | (|flip);
-  end
-
-  always_ff @(posedge bits_c_clk) begin
     update_bits <= bits_next;
     flips <= flip;
+    row_write <= init | (|flip);
   end
 
 endmodule

@@ -188,7 +188,6 @@ module ldpc_decoder (
   logic [1:0]   read_slot;
   logic [1:0]   read_bank;
   logic [5:0]   read_address;
-  logic         read_channel;
   logic [255:0] read_data;
   logic         write_enable;
   logic [1:0]   write_slot;
@@ -214,7 +213,6 @@ module ldpc_decoder (
     .read_slot        (read_slot),
     .read_bank        (read_bank),
     .read_address     (read_address),
-    .read_channel     (read_channel),
     .read_data        (read_data),
     .write_enable     (write_enable),
     .write_slot       (write_slot),
@@ -297,7 +295,6 @@ module ldpc_decoder (
     .decode_read_slot    (read_slot),
     .decode_read_bank    (read_bank),
     .decode_read_address (read_address),
-    .decode_read_channel (read_channel),
     .decode_read_data    (read_data),
     .decode_write_enable (write_enable),
     .decode_write_slot   (write_slot),

@@ -24,7 +24,6 @@ module sweep_sequencer (
   output logic [1:0]  read_slot,
   output logic [1:0]  read_bank,
   output logic [5:0]  read_address,
-  output logic        read_channel,
   output logic        table_valid,
   output logic [8:0]  table_column,
   output logic        issue_valid,
@@ -36,7 +35,6 @@ module sweep_sequencer (
   output logic        pass_one_a,
   output logic        pass_a,
   output logic        pass_b,
-  output logic        pass_c,
   output logic        valid_b,
   output logic        init_b,
   output logic        even_b,
@@ -251,9 +249,8 @@ module sweep_sequencer (
   end
 
   // Column records behind the lead
-  // A squash refills the stages up to A with the resumed pass. The pass flags of stages A to C are registered
-  // beside the records, because they drive clock-gate enables directly. The flag of stage C is also set for the last
-  // column of an initializing sweep, which loads the first pass's threshold.
+  // A squash refills the stages up to A with the resumed pass. The pass flags of stages A and B are registered
+  // beside the records, because they drive clock-gate enables directly.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < STAGES; i++) begin
@@ -261,14 +258,12 @@ module sweep_sequencer (
       end
       pass_a <= 1'b0;
       pass_b <= 1'b0;
-      pass_c <= 1'b0;
     end else if (kill) begin
       for (int i = 0; i < STAGES; i++) begin
         stage[i].valid <= 1'b0;
       end
       pass_a <= squash;
       pass_b <= 1'b0;
-      pass_c <= 1'b0;
       if (squash) begin
         for (int i = MIDDLE; i <= STAGE_A; i++) begin
           stage[i].valid <= 1'b1;
@@ -286,7 +281,6 @@ module sweep_sequencer (
       end
       pass_a <= stage[ISSUE].valid & ~stage[ISSUE].init;
       pass_b <= pass_a;
-      pass_c <= pass_b | stage[STAGE_B].valid & stage[STAGE_B].last;
     end
   end
 
@@ -403,8 +397,7 @@ module sweep_sequencer (
   // A pass reads word w two cycles before column 2w is in stage A, and an initializing sweep one cycle later,
   // because it needs the bits only in stage C. A speculative initializing sweep also reads word 0 of
   // the current codeword, and a squash word 1, so that the resumed pass has its first words in time. A cancel
-  // drops the read of the cancelled pass, which would else fall in the cycle of decode_end. Every read but those
-  // of an initializing sweep's own words asks for the channel decisions, which only a pass writes back.
+  // drops the read of the cancelled pass, which would else fall in the cycle of decode_end.
   logic       pass_read;
   logic       init_read;
   logic       resume_read;
@@ -433,13 +426,11 @@ module sweep_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       read_enable <= 1'b0;
-      read_channel <= 1'b0;
       read_slot <= 2'd0;
       read_bank <= 2'd0;
       read_address <= 6'd0;
     end else begin
       read_enable <= read_next;
-      read_channel <= read_next & ~(init_read & ~squash);
       if (read_next) begin
         read_slot <= read_slot_next;
         read_bank <= 2'(read_word_next % 8'd3);

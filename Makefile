@@ -11,7 +11,8 @@ CONFIG := signoff/$(TOP).toml
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix threshold-paths unit-image port-slack clean \
+.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix threshold-paths leakage-classes unit-image \
+	port-slack clean \
 	FORCE
 
 all: synth
@@ -75,6 +76,20 @@ threshold-paths: $(CHECK_DEF) $(CHECKS_DIR)/power/idle.saif
 	  { tail -n 5 $(THRESHOLD_DIR)/cell_slack.log; exit 1; }
 	python3 scripts/threshold_paths.py $(THRESHOLD_DIR)/cells.tsv $(THRESHOLD_DIR)/paths.tsv \
 	  | tee $(THRESHOLD_DIR)/summary.txt
+
+# Cell leakage of the final layout at idle by class and threshold voltage, with the hold repair's buffers apart
+LEAKAGE_DIR := $(BUILD)/leakage
+HOLD_BUFFER_PATTERN := ^hold[0-9]+$$
+
+leakage-classes: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECKS_DIR)/power/idle.saif
+	mkdir -p $(LEAKAGE_DIR)
+	$(CHECK_ENV) CHECK_OUT=$(LEAKAGE_DIR) POWER_SCOPE=ldpc_decoder_tb/dut POWER_ACTIVITY="idle $(CHECKS_DIR)/power/idle.saif" \
+	  openroad -no_init -no_splash -exit scripts/power_breakdown.tcl > $(LEAKAGE_DIR)/power.log 2>&1 || \
+	  { tail -n 5 $(LEAKAGE_DIR)/power.log; exit 1; }
+	python3 scripts/leakage_classes.py $(CHECK_NETLIST) --lef $(CHECK_LEFS) --instances $(LEAKAGE_DIR)/idle.instances \
+	  --report $(LEAKAGE_DIR)/idle.rpt --hold-pattern '$(HOLD_BUFFER_PATTERN)' --repair-cells $(BUILD)/eco/repair_cells.txt \
+	  --cells $(LEAKAGE_DIR)/cells.tsv \
+	  | tee $(LEAKAGE_DIR)/summary.txt
 
 # Layout picture with the cells coloured by unit
 UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -144,7 +144,21 @@ puts [format "Leakage recovery: %d cells to RVT in all, worst slack from %.1f to
 # repairs on extracted wires
 # Sign-off's extraction read 6 ps less hold on a channel input than the router's own (signoff-03), so this round
 # repairs with a hold margin of that size and a slew margin, and routes only the nets that it changes.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 source $::env(ECO_REPAIR_TCL)
+
+# cells that the repair added, its hold buffers among them
+set channel [open $out/repair_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $channel "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $channel
 
 write_db $out/routed.odb
 

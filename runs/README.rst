@@ -87,6 +87,16 @@ power-08 rvt    sign-off   9.8       0           9.8        not kept            
 views-05        GDS        0.7       0           8.1        not kept             0           not kept
 signoff-10      sign-off   9.7       0           9.8        not kept             0           8,928
 release-03      sign-off   9.7       0           9.8        not kept             0           8,928
+power-11 a      GDS        0.9       0           12.0       not kept             0           8,949
+power-11 b      GDS        10.4      0           12.0       not kept             0           8,947
+power-11 c      GDS        10.4      0           12.0       not kept             0           8,947
+power-11 d      GDS        8.8       0           12.0       not kept             0           8,874
+power-11 e      GDS        10.6      0           12.0       not kept             0           8,947
+power-11 e      sign-off   9.6       0           9.8        not kept             not run     not run
+power-11 f      GDS        10.0      0           12.0       not kept             0           8,886
+power-11 f      sign-off   9.1       0           9.8        not kept             not run     not run
+power-11 g      GDS        11.5      0           12.0       not kept             0           8,889
+power-11 g      sign-off   9.7       0           9.8        not kept             not run     not run
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -94,7 +104,8 @@ Their area is the design area of the flow's report less the nine macros. The pow
 the power-07 rows, a and b from the ECO stage on the routed database of the release build, c from synthesis, and
 its sign-off row gives sign-off's slack check alone. The power-09 rows are the clock structures of that record
 (H4m with the ECO stage's hold margin of 12 ps), and power-08 rvt is H4m with synthesis in RVT alone, built the same
-way, their sign-off rows from sign-off's timing checks alone. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
+way, their sign-off rows from sign-off's timing checks alone. The power-11 rows are the ECO stage on the routed
+database of the release build, reported like the power-08 a and b rows, with sign-off's slack check alone. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
 after the global route (first and second) or after the ECO stage (final). The power-04 row gives stage B's metric
 operands clocks of their own and is built and reported the same way. The signoff-07, signoff-08 and release-01
 rows are the same layout, built from clean checkouts, with sign-off's figures. The power-02 rows are the attempts at
@@ -179,3 +190,7 @@ Records
 * ``release-03.rst``: the release build of release 1.2 from a clean checkout (signoff-10, checks-05, views-06), its
   power breakdown and release run, SIGNOFF PASS, and ``make ci`` on a clean clone. The own power check fails at 40.1%,
   and the view check passes.
+* ``power-11-leakage.rst``: the cell leakage of release 1.2 at idle by class. The clock gates' return failed on the
+  enables of the large gates and the later clock below the core's stage gates. Returning the other 350 gates saves
+  14.3 uW but costs 0.02 ps of sign-off setup, smaller drives save 2.5 uW but cost 0.05 ps of hold, and the flops'
+  own charge keeps more flops LVT, so none of the three is kept.

@@ -65,7 +65,7 @@ set CLOCK_TREE_BUFFERS {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_
 # in ps, and the delay that an RVT twin adds, as a share of the LVT cell's
 # The kit's RVT cells take 24 to 31% longer than their LVT twins at SS, and their slower edges cost the next stage
 # too. On the release 1.1 layout, the endpoints' worst paths lost a median of 0.40 of the swapped cells' LVT delay.
-set VT_RECOVERY_FLOOR 15
+set VT_RECOVERY_FLOOR 20
 set VT_RECOVERY_BOUND 100
 set VT_RECOVERY_COST 0.4
 

@@ -11,7 +11,8 @@ CONFIG := signoff/$(TOP).toml
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix threshold-paths unit-image port-slack clean \
+.PHONY: all synth lint equiv early model-test bench ci signoff threshold-mix threshold-paths clock-trunk unit-image port-slack \
+	clean \
 	FORCE
 
 all: synth
@@ -75,6 +76,16 @@ threshold-paths: $(CHECK_DEF) $(CHECKS_DIR)/power/idle.saif
 	  { tail -n 5 $(THRESHOLD_DIR)/cell_slack.log; exit 1; }
 	python3 scripts/threshold_paths.py $(THRESHOLD_DIR)/cells.tsv $(THRESHOLD_DIR)/paths.tsv \
 	  | tee $(THRESHOLD_DIR)/summary.txt
+
+# Every buffer above the unit gates of the final layout, with its load, wires, slew and power at idle
+CLOCK_TRUNK_DIR := $(BUILD)/clock-trunk
+
+clock-trunk: $(CHECK_DEF) $(CHECKS_DIR)/power/idle.saif
+	mkdir -p $(CLOCK_TRUNK_DIR)
+	$(CHECK_ENV) CHECK_OUT=$(CLOCK_TRUNK_DIR) POWER_ACTIVITY=$(CHECKS_DIR)/power/idle.saif POWER_SCOPE=ldpc_decoder_tb/dut \
+	  openroad -no_init -no_splash -exit scripts/clock_trunk.tcl > $(CLOCK_TRUNK_DIR)/clock_trunk.log 2>&1 || \
+	  { tail -n 5 $(CLOCK_TRUNK_DIR)/clock_trunk.log; exit 1; }
+	grep '^trunk' $(CLOCK_TRUNK_DIR)/clock_trunk.log | tee $(CLOCK_TRUNK_DIR)/summary.txt
 
 # Layout picture with the cells coloured by unit
 UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

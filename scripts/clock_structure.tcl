@@ -1,7 +1,7 @@
 # Clock structure of a layout at SS: register arrivals, unit gates with their clock and enable slack, macro clocks
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set CORNERS {slow SS}
+# Both corners, as the layout stages load them, so that the port budgets count from the same register as theirs
 source [file join [file dirname [info script]] .. flow corners.tcl]
 read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc late_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising clock arrival at [get_full_name $pin]"
   }
@@ -66,7 +66,7 @@ set worst 1e9
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [fed_by_gate $inst]} continue
   set name [$inst getName]
-  set path [lindex [find_timing_paths -to [get_pins $name/ENA] -path_delay max] 0]
+  set path [lindex [find_timing_paths -to [get_pins $name/ENA] -path_delay max -scenes slow] 0]
   set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
   set location [$inst getLocation]
   puts [format "clock unit_gate %-55s at (%.1f, %.1f) clock %.1f ps enable slack %s ps" $name \
@@ -84,4 +84,3 @@ foreach inst [$block getInsts] {
     puts [format "clock macro %-45s %.1f ps" [$inst getName] [late_arrival [get_pins [$inst getName]/clk]]]
   }
 }
-puts [format "clock setup %.1f ps hold %.1f ps" [expr {[sta::worst_slack -max] * 1.0}] [expr {[sta::worst_slack -min] * 1.0}]]

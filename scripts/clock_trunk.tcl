@@ -67,7 +67,7 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
+    if {[regexp {^(BUF|INV|HB)} $master]} {
       dict incr loads buffers
       lappend pending [[$inst findITerm Y] getNet]
     } elseif {[string match ICG* $master]} {

@@ -204,6 +204,29 @@ while {[llength $pending]} {
     }
   }
 }
+
+# arrivals of the gates that the tree builder copied, on global routes
+# Paths between the registers of a gate and of its copies are the tightest of the tree. On placement estimates a
+# gate and its copy came out within 4 ps of their targets but 10 ps apart on the routes, so they are aligned on global
+# routes at the end.
+set copy_groups {}
+foreach sink $sinks {
+  set name [lindex $sink 0]
+  if {[string match clone_* $name]} continue
+  set copies [lsearch -all -inline -glob [lmap other $sinks {lindex $other 0}] "clone_*_[string map {. _} $name]"]
+  if {[llength $copies] && [llength $copies] < 4} {
+    lappend copy_groups [list $name {*}$copies]
+  }
+}
+set route_targets [dict create]
+if {[llength $copy_groups]} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  foreach sink $sinks {
+    dict set route_targets [lindex $sink 0] [clock_arrival [lindex $sink 4]]
+  }
+  estimate_parasitics -placement
+}
 set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 2}]]
 puts [format "Clock above the gates: %d buffers, %d sinks, earliest target %.1f ps" [llength $upper_buffers] \
         [llength $sinks] $earliest]
@@ -410,8 +433,7 @@ puts [format "Clock spine: %d buffers and %d taps from x = %.2f um at y = %.2f u
 # Each step puts one delay cell, below the gate while its budget lasts and above it after, and a cell that
 # overshoots by more than the tolerance is taken out again. Above the gates, where the chain runs in every cycle,
 # the cells are hold buffers, which take a third of a BUFx2's power for their delay, and a BUFx2 where less is
-# left. A chain below a gate ends in a buffer that drives the gate's former load. The last few picoseconds are
-# trimmed by the threshold of the gate cell.
+# left. A chain below a gate ends in a buffer that drives the gate's former load.
 set chain_cells 0
 set nominal [dict create $CLOCK_ABOVE_CELL 38.0 $CLOCK_BELOW_CELL 25.0]
 foreach sink $sinks {
@@ -466,68 +488,40 @@ foreach sink $sinks {
     }
     set missing $after
   }
-
-  # A gate that is still off by more than the tolerance takes the other threshold of its cell where that fits better.
-  if {$kind eq "gate" && abs($missing) > $CLOCK_DELAY_TOLERANCE} {
-    set master [[[$block findInst $name] getMaster] getName]
-    set twin [regsub {_ASAP7_75t_([RL])$} $master {_ASAP7_75t_}][expr {[string match *_R $master] ? "L" : "R"}]
-    replace_cell [get_cells $name] $twin
-    estimate_parasitics -placement
-    set trial [expr {$target - [clock_arrival $probe]}]
-    if {abs($trial) < abs($missing) - 2.0} {
-      set missing $trial
-    } else {
-      replace_cell [get_cells $name] $master
-      estimate_parasitics -placement
-    }
-  }
   incr chain_cells $cells
-  puts [format "Clock sink %s: %d cells, %.0f ps below the gate, %.1f ps left of %.1f ps, budget %.1f ps, %s" \
-          $name $cells $below_delay $missing $target $budget [[[$block findInst $name] getMaster] getName]]
+  puts [format "Clock sink %s: %d cells, %.0f ps below the gate, %.1f ps left of %.1f ps, budget %.1f ps" \
+          $name $cells $below_delay $missing $target $budget]
 }
 detailed_placement
 
 # copies of one gate
-# Paths between the registers of a gate and of its copies are the tightest of the tree, so a gate and its copies
-# take the thresholds that bring their arrivals closest to each other, and then closest to their targets.
-estimate_parasitics -placement
-foreach sink $sinks {
-  lassign $sink name kind target
-  if {$kind ne "gate" || [string match clone_* $name]} continue
-  set copy_pattern "clone_*_[string map {. _} $name]"
-  set group [list $sink]
-  foreach other $sinks {
-    if {[string match $copy_pattern [lindex $other 0]]} {
-      lappend group $other
-    }
-  }
-  if {[llength $group] < 2 || [llength $group] > 4} continue
-  set masters [lmap member $group {[[$block findInst [lindex $member 0]] getMaster] getName}]
+# A gate and its copies take the thresholds that bring their arrivals on global routes closest to each other, as
+# their targets place them, and then closest to those targets.
+foreach group $copy_groups {
+  set members [lmap name $group {lsearch -exact -inline -index 0 $sinks $name}]
+  set bases [lmap name $group {regsub {_ASAP7_75t_[RL]$} [[[$block findInst $name] getMaster] getName] {_ASAP7_75t_}}]
   set best {}
   for {set choice 0} {$choice < (1 << [llength $group])} {incr choice} {
-    set errors {}
-    foreach member $group master $masters index [lsearch -all $group *] {
-      set base [regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_}]
-      replace_cell [get_cells [lindex $member 0]] $base[expr {($choice >> $index) & 1 ? "L" : "R"}]
+    foreach name $group base $bases index [lsearch -all $group *] {
+      replace_cell [get_cells $name] $base[expr {($choice >> $index) & 1 ? "L" : "R"}]
     }
-    estimate_parasitics -placement
-    foreach member $group {
-      lappend errors [expr {[lindex $member 2] - [clock_arrival [lindex $member 4]]}]
-    }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set errors [lmap member $members {
+      expr {[dict get $route_targets [lindex $member 0]] - [clock_arrival [lindex $member 4]]}}]
     set spread [expr {[tcl::mathfunc::max {*}$errors] - [tcl::mathfunc::min {*}$errors]}]
-    set mean [expr {abs([tcl::mathop::+ {*}$errors] / [llength $errors])}]
-    if {$best eq {} || $spread + 0.5 * $mean < [lindex $best 0]} {
-      set best [list [expr {$spread + 0.5 * $mean}] $choice $errors]
+    set score [expr {$spread + 0.5 * abs([tcl::mathop::+ {*}$errors] / [llength $errors])}]
+    if {$best eq {} || $score < [lindex $best 0]} {
+      set best [list $score $choice $errors]
     }
   }
-  foreach member $group master $masters index [lsearch -all $group *] {
-    set base [regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_}]
-    replace_cell [get_cells [lindex $member 0]] $base[expr {([lindex $best 1] >> $index) & 1 ? "L" : "R"}]
+  foreach name $group base $bases index [lsearch -all $group *] {
+    replace_cell [get_cells $name] $base[expr {([lindex $best 1] >> $index) & 1 ? "L" : "R"}]
   }
-  estimate_parasitics -placement
-  puts [format "Clock gate %s and %d copies: %s ps from their targets" $name [expr {[llength $group] - 1}] \
-          [join [lmap error [lindex $best 2] {format %.1f $error}] ", "]]
+  puts [format "Clock gate %s and %d copies on global routes: %s ps from their targets" [lindex $group 0] \
+          [expr {[llength $group] - 1}] [join [lmap error [lindex $best 2] {format %.1f $error}] ", "]]
 }
+estimate_parasitics -placement
 puts "Clock above the gates: $chain_cells cells in delay chains"
 
 # repair at the slow and fast corners

@@ -205,10 +205,10 @@ while {[llength $pending]} {
   }
 }
 
-# arrivals of the gates that the tree builder copied, on global routes
+# arrivals on global routes
 # Paths between the registers of a gate and of its copies are the tightest of the tree. On placement estimates a
 # gate and its copy came out within 4 ps of their targets but 10 ps apart on the routes, so they are aligned on global
-# routes at the end.
+# routes at the end, and every sink's target is also taken on global routes.
 set copy_groups {}
 foreach sink $sinks {
   set name [lindex $sink 0]
@@ -219,14 +219,12 @@ foreach sink $sinks {
   }
 }
 set route_targets [dict create]
-if {[llength $copy_groups]} {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-  foreach sink $sinks {
-    dict set route_targets [lindex $sink 0] [clock_arrival [lindex $sink 4]]
-  }
-  estimate_parasitics -placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+foreach sink $sinks {
+  dict set route_targets [lindex $sink 0] [clock_arrival [lindex $sink 4]]
 }
+estimate_parasitics -placement
 set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 2}]]
 puts [format "Clock above the gates: %d buffers, %d sinks, earliest target %.1f ps" [llength $upper_buffers] \
         [llength $sinks] $earliest]
@@ -362,6 +360,25 @@ foreach side {west east} {
     -location [list [expr {($common_x + $mean) / 2.0}] $trunk_y] -buffer_name clock_branch -net_name clock_branch
   puts [format "Clock branch %s: %d taps" $side [llength $pins]]
 }
+
+# targets on global routes
+# The chains are matched on placement estimates, on which the long nets of the spine, branches and taps err by
+# other amounts than the tree builder's nets did, up to 55 ps between sinks. Each sink's target is therefore its
+# arrival on global routes before the change, less the error of the placement estimate along its new path, read
+# once on global routes here. The short nets of the chains add little to that error.
+detailed_placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set route_arrivals [dict create]
+foreach sink $sinks {
+  dict set route_arrivals [lindex $sink 0] [clock_arrival [lindex $sink 4]]
+}
+estimate_parasitics -placement
+set sinks [lmap sink $sinks {
+  set name [lindex $sink 0]
+  set error [expr {[dict get $route_arrivals $name] - [clock_arrival [lindex $sink 4]]}]
+  lreplace $sink 2 2 [expr {[dict get $route_targets $name] - $error}]
+}]
 
 # shared delay at the taps
 detailed_placement

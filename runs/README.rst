@@ -97,6 +97,29 @@ power-11 f      GDS        10.0      0           12.0       not kept            
 power-11 f      sign-off   9.1       0           9.8        not kept             not run     not run
 power-11 g      GDS        11.5      0           12.0       not kept             0           8,889
 power-11 g      sign-off   9.7       0           9.8        not kept             not run     not run
+power-13 5      GDS        14.7      0           12.1       not kept             0           not kept
+power-13 6      GDS        14.8      0           12.1       not kept             0           not kept
+power-13 7      GDS        14.6      0           12.0       not kept             0           not kept
+power-13 7      sign-off   6.5       0           8.5        not kept             not run     not run
+power-13 8      GDS        9.3       0           12.1       not kept             0           not kept
+power-13 8      sign-off   2.7       0           9.8        not kept             not run     not run
+power-13 9      global     -28.2     not kept    4.7        not kept             not routed  not kept
+power-13 10     GDS        14.6      0           12.1       not kept             0           not kept
+power-13 10     sign-off   4.2       0           8.9        not kept             not run     not run
+power-13 12     global     -18.2     -65         5.1        not kept             not routed  not kept
+power-13 14     global     -23.4     not kept    -11.4      not kept             not routed  not kept
+power-13 D      GDS        18.2      0           14.0       not kept             0           not kept
+power-13 D      sign-off   6.4       0           10.7       not kept             not run     not run
+power-13 G      GDS        18.5      0           14.0       not kept             0           not kept
+power-13 G      sign-off   4.9       0           10.2       not kept             not run     not run
+power-13 C      GDS        14.4      0           14.1       not kept             0           not kept
+power-13 C      sign-off   11.7      0           10.5       not kept             not run     not run
+power-13 E      GDS        3.7       0           5.4        not kept             0           not kept
+power-13 E      sign-off   1.0       0           4.7        not kept             not run     not run
+power-12 F      GDS        17.8      0           14.1       not kept             0           not kept
+power-12 F      sign-off   7.7       0           10.3       not kept             not run     not run
+power-11 A      GDS        19.7      0           14.0       not kept             0           not kept
+power-11 A      sign-off   11.5      0           11.0       not kept             not run     not run
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -105,7 +128,11 @@ the power-07 rows, a and b from the ECO stage on the routed database of the rele
 its sign-off row gives sign-off's slack check alone. The power-09 rows are the clock structures of that record
 (H4m with the ECO stage's hold margin of 12 ps), and power-08 rvt is H4m with synthesis in RVT alone, built the same
 way, their sign-off rows from sign-off's timing checks alone. The power-11 rows are the ECO stage on the routed
-database of the release build, reported like the power-08 a and b rows, with sign-off's slack check alone. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
+database of the release build, reported like the power-08 a and b rows, with sign-off's slack check alone. The
+power-13 rows are the forms of the spine above the unit gates on the release 1.2 placement (C and E on that of
+the second sweep try), and power-12 F and power-11
+A the second sweep try and the clock gate return with the ECO stage's margins of 20 ps and 14 ps, each reported like
+the power-11 rows, the global rows with the figures of global routing after its repair. The packing rows are the runs of page packing, each from synthesis on the frozen outline, with the flow's figures
 after the global route (first and second) or after the ECO stage (final). The power-04 row gives stage B's metric
 operands clocks of their own and is built and reported the same way. The signoff-07, signoff-08 and release-01
 rows are the same layout, built from clean checkouts, with sign-off's figures. The power-02 rows are the attempts at
@@ -194,3 +221,12 @@ Records
   enables of the large gates and the later clock below the core's stage gates. Returning the other 350 gates saves
   14.3 uW but costs 0.02 ps of sign-off setup, smaller drives save 2.5 uW but cost 0.05 ps of hold, and the flops'
   own charge keeps more flops LVT, so none of the three is kept.
+* ``power-12-init-sweep.rst``: the initializing sweep of release 1.2 takes 3.93 nJ above idle at partial load,
+  mostly in the check-update loop. Registers whose results the sweep drops were held still in two tries, which
+  saved 0.14 nJ a sweep but missed sign-off's setup, also with the ECO stage of release 1.3, so neither is kept.
+* ``bench-02.rst``: a further run set of the vector writer (cut second soft pages, resets in mid page, 18 codewords
+  back to back) and ``make bench-extra``, which runs the locked bench on it at 8 settings of gaps and stalls: 120
+  of 120 runs pass on the release 1.2 RTL.
+* ``power-13-clock-spine.rst``: a spine with taps and a delay chain for each unit gate takes the clock above the gates
+  from 254 to 160 uW at idle and partial load under 40%, but no form kept sign-off's setup and the port register
+  spread together, so release 1.3 keeps the tree of release 1.2.

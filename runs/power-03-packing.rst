@@ -109,5 +109,7 @@ Not run or not checked
   checked with further vectors from the model's writer (short and cut second soft pages followed at once by good
   codewords, with gaps of 0 to 40 beats), which pass with the drop and fail without it, but those vectors are not in
   the project, because the bench and its vectors are locked. A mutant that removes the drop would survive the bench.
+  (bench-02 later found that this holds for one of the drop's three terms at a time: without all three, the locked
+  ``reset_drain`` run fails, and the further runs of ``make bench-extra`` catch two of the three single terms.)
 * The split of power by unit (``make power-breakdown``) was not run, so the figures above do not say how much of the
   rise in the standard cells is the new logic and how much the different placement and clock tree.

@@ -162,3 +162,16 @@ Not run or not checked
 * The first-touch row reads and the stage C replace path were not built. The replace path's cost was not split
   out of R3's check state.
 * Macro figures rest on the macro's typical-only Liberty view and are estimates.
+
+With the ECO stage's margins of release 1.3
+-------------------------------------------
+
+Try 2 was built again from synthesis (``e5bed73`` takes back the revert) with the ECO stage of release 1.3: the
+clock gate return and margins of 20 ps of setup and 14 ps of hold (power-11). On the tree of release 1.2 the ECO
+stage closed at +17.8 ps and +14.1 ps, and sign-off read +7.7 ps of setup at SS, again on loop stage B
+(``r1_metric_state[57]`` to ``r2_metric[11][4]``), with +10.3 ps of hold. The layout took 25.544 mW at full load and
+10.182 mW at partial load (39.86%), with 0.405 mW of standard cells at idle, and its port registers lay within 21.1
+ps of the mean. With the spine of power-13 (its run C) it read +11.7 ps and +10.5 ps and 39.72%, but failed the
+clock check at 49.8 ps. Try 2 therefore stays out of release 1.3, and its saving of 0.14 nJ in each sweep is not
+taken. The layouts with try 2 have 191 clock gates, copies included, as in try 2 above, against 443 on the
+release RTL.

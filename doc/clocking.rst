@@ -54,6 +54,13 @@ Clock nets are estimated as M5 wire (19 ohm/um) where the platform assumes 51 oh
 clock nets are routed on M4 to M7 to match. Fewer trunk buffers cost less insertion delay: with five, 60 um
 apart, the tree's latency at placement was 495 to 516 ps, and with three, 426 to 446 ps.
 
+Above the unit gates the tree is the trunk and 39 buffers of the tree builder, which take 0.241 mW in every cycle
+(``make clock-trunk`` lists each of them with its load, wires, slew and power at idle). About half of that is the
+cells' own power, since the builder uses BUFx12f cells for nets of 2 to 10 fF, and most of the cells are there to
+delay the small units by about 200 ps against the decode core. A spine with taps and a delay chain for each gate,
+built after the tree builder, took that part to 0.160 mW, but no form of it kept sign-off's setup and the port
+register spread together (power-13), so this release keeps the tree above.
+
 Clock gates and their enables
 -----------------------------
 
@@ -85,8 +92,11 @@ Timing after the tree
 The functional constraints are read again once the tree is built (``::clock_tree_built`` at 1), so that the
 port budgets count from the register nearest the mean clock arrival. Setup is then repaired at SS and hold at FF
 with the 10 ps hold uncertainty of the constraints. Most hold buffers sit on scan paths, where a flop's inverted
-output drives the next flop's scan input over a few microns of wire. The ECO stage repairs hold with a margin of 12 ps,
-because sign-off read up to 4 ps less hold than the flow on the scan hops between check-array rows (power-09).
+output drives the next flop's scan input over a few microns of wire. The ECO stage repairs hold with a margin of 14 ps,
+because sign-off read up to 4 ps less hold than the flow on the scan hops between check-array rows (power-09) and
+on loop stages of the decode core (power-13). For the same reason the ECO stage gives LVT cells back to RVT only
+down to 20 ps of setup, and it returns the LVT clock gates too, judging each by the later clock below it and its
+own enable setup (power-11).
 
 Results
 -------

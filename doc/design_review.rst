@@ -10,7 +10,8 @@ documents of release 1.0 added V1 to V3, and a reading of the changes for releas
 operands, the egress buffer, the registered convergence flag, the bank and address registers of bit-store requests and
 the slot gates) added M1 to M3. The survivors of the mutant check on release 1.1, and why its figure moves
 between runs, are U1 to U7 (mutants-01), and the changes for release 1.2 (the clock structure at the unit gates, the
-leakage work and the channel buffers that were tried) added C1 to C4. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
+leakage work and the channel buffers that were tried) added C1 to C4. The work for release 1.3 (the spine above the
+unit gates, the leakage returns, the initializing sweep and the further bench runs) added D1 to D5. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
 runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -221,6 +222,36 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - Not kept. The figure is 0.3 ps on the release 1.2 layout without the change, and its cause in release 1.1 was not found.
      - views-05, release-03
      - Not kept
+   * - D1
+     - Serious
+     - A spine above the unit gates, with each gate matched to the tree builder's arrival by a delay chain of its own, takes the clock above the gates from 254 to 160 uW at idle, but its sinks are matched on placement estimates that err by up to 55 ps between sinks on the routes. No form held sign-off's setup of +9.7 ps together with the clock check: the slot 2 macros and the drain, and the two halves of stage B, share only the spine.
+     - Not kept. The release keeps the tree of release 1.2, and the spine stays in the history of the clock tree stage.
+     - power-13 (runs 5 to 15, C, D, E and G)
+     - Open
+   * - D2
+     - Serious
+     - Sign-off reads 3 to 15 ps less setup and up to 3.5 ps less hold than the ECO stage on loop stage B and the macro read paths, so a 15 ps setup floor in the ECO stage left sign-off between +2.7 and +9.7 ps, and the clock gate return (0.02 ps less) and the second sweep try failed on it.
+     - The ECO stage returns LVT cells only down to 20 ps of setup and repairs hold with a 14 ps margin.
+     - power-11, power-13, release-04
+     - Fixed
+   * - D3
+     - Minor
+     - The channel decisions that the decode core writes back are never sent by the drain, so a fault in that field passes every bench run (two such faults did in power-12).
+     - None in the project. A comparison of every write-back against release 1.2 caught both, but it is not part of the bench, which is locked.
+     - power-12
+     - Listed
+   * - D4
+     - Minor
+     - The further vectors cited below were written by a script that was never committed, so their run cannot be repeated.
+     - A further run set in the vector writer and ``make bench-extra``, which runs the locked bench on it at 8 settings of gaps and stalls. It is not part of sign-off or of ``make ci``.
+     - bench-02
+     - Fixed
+   * - D5
+     - Minor
+     - ``make clock-structure`` read its setup figure from another port reference register than the layout stages.
+     - The report loads both corners as the layout stages do and leaves out the setup and hold figure.
+     - power-13
+     - Fixed
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
 four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between
@@ -236,7 +267,10 @@ operands on a normal advance, a squash, a cancel and a reset, and that the loop 
 egress skid register (the one-beat form before the two-entry buffer) under stalls, with no beat lost or repeated; the
 registered convergence flag against the OR of the row flags; the bank and address registers against the old word
 registers; and that every request meets its slot in an owned state. Besides the locked bench, further vectors from the
-model's writer (cut pages, resets in mid second soft page, 18 codewords back to back), which are not in the project,
-were run with channel gaps of 5 to 50% and stalls of up to 90% on ``bm_axis_tready``, and all were bit-exact. No
+model's writer (cut pages, resets in mid second soft page, 18 codewords back to back) were run with channel gaps of 5
+to 50% and stalls of up to 90% on ``bm_axis_tready``, and all were bit-exact. The script that wrote those vectors was
+never committed, so that run cannot be repeated as it was. A run set of the same kinds is now in the vector writer,
+and ``make bench-extra`` runs the locked bench on its 15 runs at 8 settings of gaps and stalls: on the release 1.2
+RTL all 120 runs pass, and a copy of the RTL without the load unit's capture drop fails 110 of them (bench-02). No
 synthesis, layout or timing was run for this check, so the rotators' doubled load (1,280 flops instead of 640) was
 judged by the layout runs alone.

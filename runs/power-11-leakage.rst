@@ -182,3 +182,19 @@ Not run or not checked
   either kind that keeps the release's sign-off figures exactly was not found, and the two were not tried together
   with a larger hold margin.
 * Each change was judged on one placement, the release build's.
+
+In release 1.3
+--------------
+
+Sign-off read less than the ECO stage by more than these margins on every layout of power-13, so release 1.3 gives
+the ECO stage margins of its own: LVT cells go back to RVT only down to 20 ps of setup (``VT_RECOVERY_FLOOR``) and
+the repair keeps 14 ps of hold. With those margins the clock gate return is kept (``04f5023`` brings it back). On the
+release 1.2 placement it returned 347 of 371 LVT gates, those whose enables and the paths below them keep 20 ps::
+
+    Clock gate return, endpoints under the floor by enable: 10 endpoints, 10 gates, worst slack -28.6 ps
+    Clock gate return: 347 of 371 gates to RVT, 0 of them off the endpoints' worst paths, 1 given back, 16.2 uW of LVT leakage, worst slack 20.0 ps
+
+The ECO stage closed at +19.7 ps and +14.0 ps, and sign-off's slack check read +11.5 ps of setup and +11.0 ps of
+hold (run A in the table of ``runs/README.rst``). Full load is 25.848 mW, partial load 10.350 mW (40.04%) and the
+standard cells take 0.430 mW at idle, against 25.910, 10.382 and 0.440 mW. The release build repeated that layout
+(release-04). The smaller drives and the flops' own charge stay out, for the reasons above.

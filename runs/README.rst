@@ -120,6 +120,8 @@ power-12 F      GDS        17.8      0           14.1       not kept            
 power-12 F      sign-off   7.7       0           10.3       not kept             not run     not run
 power-11 A      GDS        19.7      0           14.0       not kept             0           not kept
 power-11 A      sign-off   11.5      0           11.0       not kept             not run     not run
+signoff-11      sign-off   11.5      0           11.0       not kept             0           9,027
+release-04      sign-off   11.5      0           11.0       not kept             0           9,027
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -230,3 +232,6 @@ Records
 * ``power-13-clock-spine.rst``: a spine with taps and a delay chain for each unit gate takes the clock above the gates
   from 254 to 160 uW at idle and partial load under 40%, but no form kept sign-off's setup and the port register
   spread together, so release 1.3 keeps the tree of release 1.2.
+* ``release-04.rst``: the release build of release 1.3 from a clean checkout (signoff-11, checks-06, views-07), its
+  power breakdown, leakage by class and release run, SIGNOFF PASS, and ``make ci`` on a clean clone. Sign-off reads
+  +11.5 ps of setup and +11.0 ps of hold, and the own power check fails at 40.04%.

@@ -67,8 +67,8 @@ Clock gates and their enables
 A unit gate's enable path starts at a register clocked at the leaves and ends at the gate, which receives the clock
 earlier, so the path loses the difference. The enables come from the sweep sequencer, the slot control and the
 units' own control registers, not from the decode loop. At global route, before any repair, the worst enable path is
--53 ps (the bit store's load data gate), and after the ECO stage every unit gate has 16 ps or more at SS (power-09
-lists each gate). The gates below the decode core's gate (one per check-array row and pipeline stage) are copied by
+-56 ps, and after the ECO stage every unit gate has 19.4 ps or more at SS (``make clock-structure``, release-04;
+power-09 lists each gate of release 1.2). The gates below the decode core's gate (one per check-array row and pipeline stage) are copied by
 the tree builder near their clusters, as before, because they sit deep below the trunk and their enables would
 otherwise lose about 200 ps. The copies share the enable net of their gate and are proved equal to the RTL by the
 equivalence check of sign-off.
@@ -83,8 +83,8 @@ SRAM clocks
 Each macro's clock pin is driven by the gate in its ``sram_64x256`` wrapper, below its slot's unit gate. The tree
 builder takes the macro pin as a sink behind that gate and balances it with the registers, so no separate macro tree
 is needed. Because a slot gate sits at the centroid of its three macros' gates, on the band's lower edge above them,
-it reaches each macro with a short branch. At SS the macro pins receive the clock 409.9 to 434.9 ps after the edge,
-against a mean of 416.6 ps at the registers (release-03).
+it reaches each macro with a short branch. At SS the macro pins receive the clock 416.2 to 439.0 ps after the edge,
+against a mean of 422.2 ps at the registers (release-04).
 
 Timing after the tree
 ---------------------
@@ -101,19 +101,19 @@ own enable setup (power-11).
 Results
 -------
 
-These are the arrivals of the rising edge at the register clock pins of the release 1.2 layout, midway between their
-early and late arrival, from ``make clock-report`` on the final layout and its extracted wires (release-03). The port
+These are the arrivals of the rising edge at the register clock pins of the release 1.3 layout, midway between their
+early and late arrival, from ``make clock-report`` on the final layout and its extracted wires (release-04). The port
 column is the largest distance of a register on a port path from the mean, against the limit of 5% of the period
 (41.7 ps).
 
 =========  ==========  ==========  ==========  ==========  =============  ==============
 Corner     Min (ps)    Max (ps)    Mean (ps)   Skew (ps)   Slew (ps)      Port (ps)
 =========  ==========  ==========  ==========  ==========  =============  ==============
-SS         399.8       441.4       416.6       41.6        48.8           15.8
-TT         286.2       310.5       297.8       24.3        33.9           8.0
-FF         221.7       238.9       230.5       17.2        29.2           7.6
+SS         399.7       442.1       422.2       42.4        59.6           18.2
+TT         286.1       314.1       301.0       28.0        38.6           11.4
+FF         221.6       242.1       232.4       20.5        29.3           9.6
 =========  ==========  ==========  ==========  ==========  =============  ==============
 
 The tree holds 486 buffers and 443 clock gates, copies included. With no work pending, the clock above the unit gates
-takes 0.254 mW, against 0.675 mW in release 1.1 (``make power-breakdown``, release-03 and power-10). The clock slew at
-TT is well under the limit of 60 ps.
+takes 0.254 mW, as in release 1.2 (``make power-breakdown``, release-04). The largest slew at a register clock pin is
+36.0 ps at TT (signoff-11), well under the limit of 60 ps.

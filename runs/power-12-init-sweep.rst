@@ -166,7 +166,8 @@ Not run or not checked
 With the ECO stage's margins of release 1.3
 -------------------------------------------
 
-Try 2 was built again from synthesis (``e5bed73`` takes back the revert) with the ECO stage of release 1.3: the
+Try 2 (the RTL of ``4cdaa7c``, checked out over ``6bbb092``) was built again from synthesis with the ECO stage of
+release 1.3: the
 clock gate return and margins of 20 ps of setup and 14 ps of hold (power-11). On the tree of release 1.2 the ECO
 stage closed at +17.8 ps and +14.1 ps, and sign-off read +7.7 ps of setup at SS, again on loop stage B
 (``r1_metric_state[57]`` to ``r2_metric[11][4]``), with +10.3 ps of hold. The layout took 25.544 mW at full load and

@@ -52,7 +52,8 @@ timing from ``signoff run ... --only slack,electrical``. Runs 5 to 12 keep the E
 floor, 12 ps hold margin). Runs D and G add the clock gate return and the ECO stage's margins of 20 ps and 14 ps
 (power-11), and runs C and E add the RTL of power-12's second try as well, with its own placement. Runs 5 to 12
 were edits of the tree stage between commits, except runs 7, 8, 14 and 15, whose commits are ``81404af``,
-``e17148b``, ``5852035`` and ``0c726ac``.
+``e17148b``, ``5852035`` and ``0c726ac``. Runs D and G are ``flow/cts.tcl`` of ``0c726ac`` and ``81404af`` over
+``6bbb092``, and runs C and E those of ``5852035`` and ``0c726ac`` with the RTL of ``4cdaa7c`` as well.
 
 =======  ===============================================  =========  ==========  ========  ============  ============
 Run      Structure                                        Above the  Idle,       Partial/  ECO setup/    Sign-off

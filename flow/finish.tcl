@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] reports.tcl]
 set_thread_count $NUM_CORES
 
 source [file join [file dirname [info script]] corners.tcl]
-read_db $RESULTS_DIR/eco/routed.odb
+read_db $RESULTS_DIR/skew/routed.odb
 set ::clock_tree_built 1
 read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]

@@ -1,5 +1,6 @@
 # Routing: global route, repair on its wires, detailed route
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] families.tcl]
 set_thread_count $NUM_CORES
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -42,6 +43,8 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $out/global_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/global_hold.rpt
+close [open $out/families.rpt w]
+report_clock_families $out/families.rpt "global route"
 
 # Detailed routing starts only when timing is nearly met: a miss of more than 2% of the period on the global
 # routes is not closed by the repairs after it.

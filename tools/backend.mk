@@ -1,4 +1,6 @@
-# Stages after placement: clock tree, routing, ECO and finish by laypnr, GDS by KLayout, hand-off views
+# Stages after placement: clock tree, routing, ECO, skew and finish by laypnr, GDS by KLayout, hand-off views
+# The skew stage times on parasitics that OpenROAD extracts from the ECO stage's DEF (flow/extract.tcl), since
+# laypnr's own extraction read the spine's paths up to 20 ps from sign-off's (runs/skew-01.rst).
 
 # laypnr's own options and steps, which the flow scripts take through these variables
 CTS_ARGS := -clone_clock_gates
@@ -10,21 +12,26 @@ ECO_REPAIR_TCL := tools/eco_repair.tcl
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) NUM_CORES=$(THREADS) \
 	CTS_ARGS="$(CTS_ARGS)" REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) \
 	ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
-BACKEND_STAGES := cts route eco finish
+BACKEND_STAGES := cts route eco skew finish
 
 cts_INPUTS = $(BUILD)/place/$(TOP).odb constraints/func.sdc flow/corners.tcl
-route_INPUTS = $(BUILD)/cts/$(TOP).odb constraints/func.sdc flow/corners.tcl $(POST_DETAIL_ROUTE_TCL)
+route_INPUTS = $(BUILD)/cts/$(TOP).odb constraints/func.sdc flow/corners.tcl flow/families.tcl $(POST_DETAIL_ROUTE_TCL)
 eco_INPUTS = $(BUILD)/route/routed.odb constraints/func.sdc flow/corners.tcl $(ECO_REPAIR_TCL)
-finish_INPUTS = $(BUILD)/eco/routed.odb constraints/func.sdc flow/corners.tcl
+skew_INPUTS = $(BUILD)/eco/routed.odb constraints/func.sdc flow/corners.tcl flow/extract.tcl flow/families.tcl
+finish_INPUTS = $(BUILD)/skew/routed.odb constraints/func.sdc flow/corners.tcl
+# the extraction's tool version, in the skew stage's stamp alone
+skew_VERSION := $(shell openroad -version)
 
 # The finish stage writes the final database beside the routed one.
 cts_DIR = $(BUILD)/cts
 route_DIR = $(BUILD)/route
 eco_DIR = $(BUILD)/eco
+skew_DIR = $(BUILD)/skew
 finish_DIR = $(BUILD)/route
 cts_OUTPUT = $(BUILD)/cts/$(TOP).odb
 route_OUTPUT = $(BUILD)/route/routed.odb
 eco_OUTPUT = $(BUILD)/eco/routed.odb
+skew_OUTPUT = $(BUILD)/skew/routed.odb
 finish_OUTPUT = $(BUILD)/route/$(TOP).odb
 
 .PHONY: $(BACKEND_STAGES) gds views clock-report routed-image
@@ -34,7 +41,7 @@ define backend_stage
 $(1): $($(1)_OUTPUT)
 
 $($(1)_DIR)/$(1).sha: $($(1)_INPUTS) FORCE
-	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/reports.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(DETAILED_ROUTE_ARGS))
+	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/reports.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(DETAILED_ROUTE_ARGS)$(if $($(1)_VERSION), $($(1)_VERSION)))
 
 $($(1)_OUTPUT): $($(1)_DIR)/$(1).sha
 	@echo "layout stage $(1)"
@@ -156,3 +163,12 @@ routed-image: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout_routed.png IMAGE_WIDTH=800 \
 		openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/route/layout_image.log 2>&1 || \
 		{ tail -20 $(BUILD)/route/layout_image.log; exit 1; }
+
+# Slack on laypnr's own extraction against OpenROAD's extraction of the DEF, which sign-off's timing reads
+.PHONY: extraction-compare
+extraction-compare: $(finish_OUTPUT)
+	mkdir -p $(BUILD)/extraction-compare
+	COMPARE_ODB=$(finish_OUTPUT) COMPARE_DEF=$(FINAL_DEF) COMPARE_OUT=$(BUILD)/extraction-compare SDC_FILE=constraints/func.sdc \
+	  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) laypnr -exit scripts/extraction_compare.tcl \
+	  > $(BUILD)/extraction-compare/compare.log 2>&1 || { tail -20 $(BUILD)/extraction-compare/compare.log; exit 1; }
+	grep -E '^(extraction|compare)' $(BUILD)/extraction-compare/compare.log

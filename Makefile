@@ -91,12 +91,14 @@ leakage-classes: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECKS_DIR)/power/idle.saif
 	  --cells $(LEAKAGE_DIR)/cells.tsv \
 	  | tee $(LEAKAGE_DIR)/summary.txt
 
-# Every buffer above the unit gates of the final layout, with its load, wires, slew and power at idle
-CLOCK_TRUNK_DIR := $(BUILD)/clock-trunk
+# Every buffer above the unit gates of the final layout, with its load, wires, slew and power at idle, or at the
+# load that CLOCK_TRUNK_LOAD names (partial or workload), in a folder of its own
+CLOCK_TRUNK_LOAD ?= idle
+CLOCK_TRUNK_DIR := $(BUILD)/clock-trunk$(if $(filter-out idle,$(CLOCK_TRUNK_LOAD)),-$(CLOCK_TRUNK_LOAD))
 
-clock-trunk: $(CHECK_DEF) $(CHECKS_DIR)/power/idle.saif
+clock-trunk: $(CHECK_DEF) $(CHECKS_DIR)/power/$(CLOCK_TRUNK_LOAD).saif
 	mkdir -p $(CLOCK_TRUNK_DIR)
-	$(CHECK_ENV) CHECK_OUT=$(CLOCK_TRUNK_DIR) POWER_ACTIVITY=$(CHECKS_DIR)/power/idle.saif POWER_SCOPE=ldpc_decoder_tb/dut \
+	$(CHECK_ENV) CHECK_OUT=$(CLOCK_TRUNK_DIR) POWER_ACTIVITY=$(CHECKS_DIR)/power/$(CLOCK_TRUNK_LOAD).saif POWER_SCOPE=ldpc_decoder_tb/dut \
 	  openroad -no_init -no_splash -exit scripts/clock_trunk.tcl > $(CLOCK_TRUNK_DIR)/clock_trunk.log 2>&1 || \
 	  { tail -n 5 $(CLOCK_TRUNK_DIR)/clock_trunk.log; exit 1; }
 	grep '^trunk' $(CLOCK_TRUNK_DIR)/clock_trunk.log | tee $(CLOCK_TRUNK_DIR)/summary.txt

@@ -12,6 +12,7 @@ set out $::env(COMPARE_OUT)
 file mkdir $out
 
 # the router's own extraction, as the ECO stage runs it
+source $SET_RC_TCL
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
 write_spef $out/router.spef

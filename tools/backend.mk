@@ -17,7 +17,8 @@ BACKEND_STAGES := cts route eco skew finish
 cts_INPUTS = $(BUILD)/place/$(TOP).odb constraints/func.sdc flow/corners.tcl
 route_INPUTS = $(BUILD)/cts/$(TOP).odb constraints/func.sdc flow/corners.tcl flow/families.tcl $(POST_DETAIL_ROUTE_TCL)
 eco_INPUTS = $(BUILD)/route/routed.odb constraints/func.sdc flow/corners.tcl $(ECO_REPAIR_TCL)
-skew_INPUTS = $(BUILD)/eco/routed.odb constraints/func.sdc flow/corners.tcl flow/extract.tcl flow/families.tcl
+skew_INPUTS = $(BUILD)/eco/routed.odb constraints/func.sdc flow/corners.tcl flow/extract.tcl flow/skew_search.tcl \
+	flow/skew_procs.tcl flow/skew_hold.tcl flow/skew_report.tcl flow/families.tcl
 finish_INPUTS = $(BUILD)/skew/routed.odb constraints/func.sdc flow/corners.tcl
 # the extraction's tool version, in the skew stage's stamp alone
 skew_VERSION := $(shell openroad -version)

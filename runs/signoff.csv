@@ -1,15 +1,15 @@
 name,figure,value
 ldpc_decoder,bench_codeword_cycles,864
-ldpc_decoder,cell_area_um2,9027.29
+ldpc_decoder,cell_area_um2,9022.88
 ldpc_decoder,core_area_um2,41450.3
 ldpc_decoder,die_area_um2,43667.9
 ldpc_decoder,excepted_endpoints,4
 ldpc_decoder,exceptions,7
-ldpc_decoder,hold_slack_ns,0.011010
+ldpc_decoder,hold_slack_ns,0.009550
 ldpc_decoder,max_delays_ns,0.833
 ldpc_decoder,period_ns,0.833
-ldpc_decoder,power_mw,47.850
-ldpc_decoder,setup_slack_ns,0.011524
+ldpc_decoder,power_mw,47.715
+ldpc_decoder,setup_slack_ns,0.019144
 ldpc_decoder,synth_cells,52062
 ldpc_decoder,timed_endpoints,62689
-ldpc_decoder,wire_length_um,1.0570e+06
+ldpc_decoder,wire_length_um,1.0556e+06

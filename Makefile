@@ -103,6 +103,13 @@ clock-trunk: $(CHECK_DEF) $(CHECKS_DIR)/power/$(CLOCK_TRUNK_LOAD).saif
 	  { tail -n 5 $(CLOCK_TRUNK_DIR)/clock_trunk.log; exit 1; }
 	grep '^trunk' $(CLOCK_TRUNK_DIR)/clock_trunk.log | tee $(CLOCK_TRUNK_DIR)/summary.txt
 
+# Power of the clock tree stage's delay chains above and below the unit gates at each load, from the power breakdown's
+# per-instance power (run make power-breakdown first)
+.PHONY: clock-chains
+clock-chains: $(BUILD)/route/$(TOP).v
+	python3 scripts/clock_chains.py $(BUILD)/route/$(TOP).v --instances $(BUILD)/power-breakdown \
+	  | tee $(BUILD)/power-breakdown/clock_chains.txt
+
 # Layout picture with the cells coloured by unit
 UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef

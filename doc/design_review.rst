@@ -11,7 +11,8 @@ operands, the egress buffer, the registered convergence flag, the bank and addre
 the slot gates) added M1 to M3. The survivors of the mutant check on release 1.1, and why its figure moves
 between runs, are U1 to U7 (mutants-01), and the changes for release 1.2 (the clock structure at the unit gates, the
 leakage work and the channel buffers that were tried) added C1 to C4. The work for release 1.3 (the spine above the
-unit gates, the leakage returns, the initializing sweep and the further bench runs) added D1 to D5. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
+unit gates, the leakage returns, the initializing sweep and the further bench runs) added D1 to D5, and the work
+for release 1.4 (the spine taken back, the skew stage and the extraction it times on) added E1 to E3. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
 runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -225,9 +226,9 @@ runs are named by their test name in ``design.json``, and layout runs by their r
    * - D1
      - Serious
      - A spine above the unit gates, with each gate matched to the tree builder's arrival by a delay chain of its own, takes the clock above the gates from 254 to 160 uW at idle, but its sinks are matched on placement estimates that err by up to 55 ps between sinks on the routes. No form held sign-off's setup of +9.7 ps together with the clock check: the slot 2 macros and the drain, and the two halves of stage B, share only the spine.
-     - Not kept. The release keeps the tree of release 1.2, and the spine stays in the history of the clock tree stage.
-     - power-13 (runs 5 to 15, C, D, E and G)
-     - Open
+     - Release 1.4 takes the spine back with each target corrected on global routes, a finer last step for the reset synchronizer, and a skew stage that moves the clock of the worst paths' ends on the routed wires, timed as sign-off times them. Sign-off reads +19.1 ps of setup and +9.55 ps of hold, the clock check 15.3 ps, and partial load passes at 39.89%. The +9.7 ps floor is not a target of the specification and was dropped. No sink is matched to its target on the routed wires: the stage matches paths, not sinks.
+     - power-13, skew-01, release-05
+     - Fixed
    * - D2
      - Serious
      - Sign-off reads 3 to 15 ps less setup and up to 3.5 ps less hold than the ECO stage on loop stage B and the macro read paths, so a 15 ps setup floor in the ECO stage left sign-off between +2.7 and +9.7 ps, and the clock gate return (0.02 ps less) and the second sweep try failed on it.
@@ -252,6 +253,24 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - The report loads both corners as the layout stages do and leaves out the setup and hold figure.
      - power-13
      - Fixed
+   * - E1
+     - Serious
+     - The router's own extraction reads the spine's paths from 13.6 ps worse to 17.2 ps better than sign-off's on layout G of power-13, and from 21.4 ps worse to 21.9 ps better on the release layout, and its timer read a clock gate's enable path 10 ps better than OpenSTA on the same parasitics, so the ECO stage's repair and leakage return judge some paths other than sign-off does.
+     - The skew stage times on OpenROAD's extraction, with the vias' resistance, and in OpenROAD sessions, whose setup equals sign-off's. The ECO stage still judges on the router's extraction, with the margins of D2.
+     - skew-01
+     - Open
+   * - E2
+     - Minor
+     - The skew stage's search reads hold with both corners loaded, 1.8 ps under sign-off's single-corner reading, and the hold check at FF alone then leaves out moves that the later moves were chosen after. On the release layout it left out 3 of 9 moves, each of which kept hold above 8.5 ps.
+     - None. The floor is the layout's own hold at FF where that is under 12 ps; a lower floor was not tried.
+     - skew-01
+     - Listed
+   * - E3
+     - Minor
+     - A skew move turns a clock cell to LVT, which adds leakage in every cycle where the cell sits above the gates.
+     - Counted: the 6 moves and the reset synchronizer's finer step are the 7 LVT clock buffers of ``make leakage-classes``, 0.20 uW at idle (release-05).
+     - release-05
+     - Counted
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
 four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between

@@ -4,9 +4,10 @@ Integration of ldpc_decoder
 ``ldpc_decoder`` is hardened as one flat block for one NAND channel of the controller, placed between the channel
 sequencer on its south edge and the buffer manager on its north edge. It is handed over as GDS, an abstract LEF,
 Liberty views at SS and FF, a netlist, SPEF at both corners and the functional SDC, all written by ``make views``
-into ``build/views/`` from the layout of release 1.3, built from a clean checkout (signoff-11, checks-06 and
-views-07, recorded in release-04). That layout passes every check of the sign-off command, but it is not signed off on
-the partial-load power target, as the open items below say. Each figure below names the run that made it. The records are in ``runs/``.
+into ``build/views/`` from the layout of release 1.4, built from a clean checkout (signoff-12, checks-07 and
+views-08, recorded in release-05). That layout passes every check of the sign-off command and every own check of the
+project, the partial-load power target among them, with the figures listed under "Estimates" resting on the macro's
+typical-only view. Each figure below names the run that made it. The records are in ``runs/``.
 
 Outline
 -------
@@ -17,10 +18,10 @@ outline, so chip wires cross the block only above M9.
 =====================================  ==========================  ===========================
 Item                                   Value                       Run
 =====================================  ==========================  ===========================
-Die, from the abstract and the DEF     411.534 x 106.110 um        views-07
-Die area                               43,668 um2                  signoff-11
-Core                                   407.214 x 101.790 um        signoff-11
-Core margin on each side               2.16 um                     signoff-11
+Die, from the abstract and the DEF     411.534 x 106.110 um        views-08
+Die area                               43,668 um2                  signoff-12
+Core                                   407.214 x 101.790 um        signoff-12
+Core margin on each side               2.16 um                     signoff-12
 Macro class in the abstract            ``BLOCK``                   views-01
 Obstructions in the abstract           M1 to M9, whole outline     views-01
 =====================================  ==========================  ===========================
@@ -78,10 +79,10 @@ and 3 mW added to each macro. What remains is the budget of the package, the bum
 block's M9 pins.
 
 ==============================  ==================  ==================  ====================
-Rail                            Block (signoff-11)  Budget              Left for the chip
+Rail                            Block (signoff-12)  Budget              Left for the chip
 ==============================  ==================  ==================  ====================
-``VDD``, 0.63 V                 0.54% (3.40 mV)     3% (18.9 mV)        2.46% (15.5 mV)
-``VSS``                         0.55% (3.46 mV)     3% (18.9 mV)        2.45% (15.4 mV)
+``VDD``, 0.63 V                 0.55% (3.45 mV)     3% (18.9 mV)        2.45% (15.5 mV)
+``VSS``                         0.56% (3.54 mV)     3% (18.9 mV)        2.44% (15.4 mV)
 ==============================  ==================  ==================  ====================
 
 Release 1.0 measured 0.64% (signoff-08). The block's share holds only when the chip feeds every strap. With fewer straps
@@ -90,33 +91,33 @@ fed, the drop inside the block grows, by an amount that no run has measured.
 Clock
 -----
 
-``clk`` enters on the west edge on M4 at y = 76.716 um. A trunk takes it to the middle of the logic band, and a tree
-below it reaches the 11,767 registers (signoff-11) through their clock gates, as *Clocking of ldpc_decoder*
-describes. The chip's tree should deliver the clock to the pin early by
+``clk`` enters on the west edge on M4 at y = 76.716 um. A spine along that line feeds the unit gates, each through
+a delay chain of its own, and the tree builder's tree below each gate reaches the 11,767 registers (signoff-12), as
+*Clocking of ldpc_decoder* describes. The chip's tree should deliver the clock to the pin early by
 the block's insertion delay, so that the chip's port registers are clocked together with the block's own.
 
 ==================================================  ==========  ==========  ==========  ================
 Figure                                              SS          TT          FF          Run
 ==================================================  ==========  ==========  ==========  ================
-Mean clock arrival at the registers                 430.8 ps    308.6 ps    239.3 ps    signoff-11
-Skew between registers                              39.0 ps                             checks-06
-Port registers' spread about the mean arrival       16.6 ps     10.4 ps     10.0 ps     signoff-11
-Largest slew at a register's clock pin                          36.0 ps                 signoff-11
-Insertion delay in the Liberty view, rising clock,  375.1 to                210.0 to    views-07
-0 ps slew at ``clk``, early to late                 445.9 ps                244.1 ps
-Insertion delay in the Liberty view, 40 ps slew     389.4 to                219.2 to    views-07
-at ``clk``                                          460.1 ps                253.2 ps
-Macros' clock pins                                  416.2 to    293.5 to    224.0 to    clock report
-                                                    439.0 ps    307.6 ps    234.1 ps    of release-04
-Largest slew in the clock tree                      59.6 ps     38.6 ps     29.3 ps     clock report
-                                                                                        of release-04
+Mean clock arrival at the registers                 418.5 ps    300.9 ps    234.2 ps    signoff-12
+Skew between registers                              54.0 ps                             checks-07
+Port registers' spread about the mean arrival       15.3 ps     10.8 ps     10.8 ps     signoff-12
+Largest slew at a register's clock pin                          35.7 ps                 signoff-12
+Insertion delay in the Liberty view, rising clock,  368.8 to                206.5 to    views-08
+0 ps slew at ``clk``, early to late                 457.8 ps                240.2 ps
+Insertion delay in the Liberty view, 40 ps slew     383.0 to                215.5 to    views-08
+at ``clk``                                          471.9 ps                249.2 ps
+Macros' clock pins                                  417.2 to    293.3 to    222.6 to    clock report
+                                                    454.7 ps    316.8 ps    238.3 ps    of release-05
+Largest slew in the clock tree                      58.8 ps     38.1 ps     29.3 ps     clock report
+                                                                                        of release-05
 ==================================================  ==========  ==========  ==========  ================
 
 Sign-off drove ``clk`` from a ``BUFx4_ASAP7_75t_R``, the port driver of the specification. The slew at the pin moves
 the insertion delay by about 3.5 ps for each 10 ps at SS (from the Liberty view), so a chip driver with a slower edge
 should be allowed for in the chip's tree. The insertion delays of the Liberty view were read from the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the release views (views-07), at 0 and 40 ps of their
-tables. The clock report (``make clock-report``) was made on the release layout in the clone of release-04.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the release views (views-08), at 0 and 40 ps of their
+tables. The clock report (``make clock-report``) was made on the release layout in the clone of release-05.
 
 Port budgets
 ------------
@@ -125,47 +126,47 @@ The specification leaves 330 ps outside the block on the channel port and 375 ps
 directions, counted from the mean clock arrival at the registers, with 25 ps of setup uncertainty and 10 ps of hold
 uncertainty. So the block has 833 - 25 - 330 = 478 ps inside for a channel path and 433 ps for a buffer-manager path.
 Minimum delays outside are 0 ps. The slack below is sign-off's, against the mean arrival, at SS for setup and at FF
-for hold (signoff-11, read again from its parasitics and constraints port by port with ``make port-slack``). What the block uses is its
+for hold (signoff-12, read again from its parasitics and constraints port by port with ``make port-slack``). What the block uses is its
 inside time less the setup slack.
 
 =====================  ====  ========  ==========  ==============  ===========
 Port                   Dir   Outside   Used        Setup slack     Hold slack
 =====================  ====  ========  ==========  ==============  ===========
-``ch_axis_tdata``      in    330 ps    438.5 ps    +39.5 ps        +29.9 ps
-``ch_axis_tuser``      in    330 ps    397.7 ps    +80.3 ps        +48.5 ps
-``ch_axis_tlast``      in    330 ps    338.8 ps    +139.2 ps       +42.3 ps
-``ch_axis_tvalid``     in    330 ps    447.5 ps    +30.5 ps        +47.4 ps
-``ch_axis_tready``     out   330 ps    402.9 ps    +75.1 ps        +117.5 ps
-``bm_axis_tready``     in    375 ps    343.9 ps    +89.1 ps        +28.8 ps
-``bm_axis_tdata``      out   375 ps    366.2 ps    +66.8 ps        +90.7 ps
-``bm_axis_tuser``      out   375 ps    363.4 ps    +69.6 ps        +108.4 ps
-``bm_axis_tlast``      out   375 ps    358.9 ps    +74.1 ps        +104.4 ps
-``bm_axis_tvalid``     out   375 ps    364.2 ps    +68.8 ps        +117.3 ps
+``ch_axis_tdata``      in    330 ps    450.4 ps    +27.6 ps        +33.5 ps
+``ch_axis_tuser``      in    330 ps    407.4 ps    +70.6 ps        +50.6 ps
+``ch_axis_tlast``      in    330 ps    434.2 ps    +43.8 ps        +65.4 ps
+``ch_axis_tvalid``     in    330 ps    458.0 ps    +20.0 ps        +51.5 ps
+``ch_axis_tready``     out   330 ps    382.8 ps    +95.2 ps        +103.6 ps
+``bm_axis_tready``     in    375 ps    348.7 ps    +84.3 ps        +34.4 ps
+``bm_axis_tdata``      out   375 ps    365.0 ps    +68.0 ps        +100.6 ps
+``bm_axis_tuser``      out   375 ps    359.8 ps    +73.2 ps        +118.2 ps
+``bm_axis_tlast``      out   375 ps    365.3 ps    +67.7 ps        +114.5 ps
+``bm_axis_tvalid``     out   375 ps    352.0 ps    +81.0 ps        +123.0 ps
 =====================  ====  ========  ==========  ==============  ===========
 
-The worst hold slack at a port is +28.8 ps at FF on ``bm_axis_tready``, and the block's worst hold slack is +11.0 ps
+The worst hold slack at a port is +33.5 ps at FF on ``ch_axis_tdata``, and the block's worst hold slack is +9.55 ps
 inside the decode core, so the channel sequencer must not launch its data earlier than its own clock edge at the mean
 arrival. The scan inputs are held to a fifth of the period in function, and ``rst_n`` to one period of wire from its
 pin.
 
 The Liberty views give the same port figures against the ``clk`` pin instead of the mean arrival. The view check
 compares them with flat timing of the netlist and SPEF, both from the clock pin and with the SDC's port delays. On the
-release views it found this (the worst figure of each group, views-07).
+release views it found this (the worst figure of each group, the late clock-to-output, views-08).
 
 ===========================  ==================  ==========  ==========  ==========  ==========
 Ports                        Figure              SS, flat    SS, view    FF, flat    FF, view
 ===========================  ==================  ==========  ==========  ==========  ==========
-``ch_axis_tdata``            setup               -37.7 ps    -37.6 ps    -46.4 ps    -46.5 ps
-``ch_axis_tdata``            hold                333.5 ps    333.6 ps    176.9 ps    177.0 ps
-``ch_axis_tlast``            setup               -131.9 ps   -131.6 ps   -65.5 ps    -65.6 ps
-``ch_axis_tvalid``           setup               -33.0 ps    -33.0 ps    -28.6 ps    -28.6 ps
-``bm_axis_tready``           setup               -134.1 ps   -132.9 ps   -88.4 ps    -88.0 ps
-``bm_axis_tdata``            clock to output     809.4 ps    810.4 ps    428.8 ps    429.1 ps
-``bm_axis_tvalid``           clock to output     809.2 ps    810.0 ps    424.0 ps    424.4 ps
-``ch_axis_tready``           clock to output     846.9 ps    847.5 ps    442.8 ps    443.0 ps
+``ch_axis_tdata``            setup               -3.8 ps     -3.9 ps     -33.6 ps    -33.7 ps
+``ch_axis_tdata``            hold                318.8 ps    319.0 ps    174.0 ps    174.1 ps
+``ch_axis_tlast``            setup               -18.6 ps    -18.7 ps    -35.0 ps    -35.1 ps
+``ch_axis_tvalid``           setup               -7.0 ps     -7.2 ps     -13.4 ps    -13.3 ps
+``bm_axis_tready``           setup               -111.0 ps   -111.2 ps   -79.8 ps    -79.8 ps
+``bm_axis_tdata``            clock to output     791.9 ps    792.8 ps    428.4 ps    429.0 ps
+``bm_axis_tvalid``           clock to output     781.0 ps    782.2 ps    416.8 ps    417.1 ps
+``ch_axis_tready``           clock to output     824.4 ps    825.0 ps    435.2 ps    435.9 ps
 ===========================  ==================  ==========  ==========  ==========  ==========
 
-Every figure, single bits included, agrees within 1.2 ps, inside the check's 5 ps. The view's output arcs carry no on-chip derate, so the chip's timer
+Every figure, single bits included, agrees within 1.4 ps, inside the check's 5 ps. The view's output arcs carry no on-chip derate, so the chip's timer
 must apply its derates to the block's cell as to any other cell. The setup and hold arcs already include the block's
 own derates. The views' SDC sets no driving cell, so the chip sets its own drivers.
 
@@ -202,11 +203,11 @@ the scan-out path passes a gate held by ``scan_en``, so ``scan_out`` is 0 whenev
 ==========================================  ===================================  ================
 Item                                        Value                                Run
 ==========================================  ===================================  ================
-Chains                                      40, every flop in a chain            checks-06
-Longest chain                               295 flops                            checks-06
+Chains                                      40, every flop in a chain            checks-07
+Longest chain                               295 flops                            checks-07
 Shift clock                                 100 MHz (10 ns)                      specification
-Setup slack in shift at SS                  +0.76 ns                             signoff-11
-Hold slack in shift at FF                   +11.0 ps                             signoff-11
+Setup slack in shift at SS                  +0.76 ns                             signoff-12
+Hold slack in shift at FF                   +9.55 ps                             signoff-12
 ==========================================  ===================================  ================
 
 The scan flop has only an inverted output, so whether a chain inverts depends on its count of flops and clock-cell
@@ -225,7 +226,7 @@ Power
 -----
 
 The power figures come from the bench's activity on the routed netlist of the release, at SS, with standard cells and
-macros apart (checks-06). Full load is codewords back to back at two passes, partial load one codeword every 1,728
+macros apart (checks-07). Full load is codewords back to back at two passes, partial load one codeword every 1,728
 cycles converging in one pass, and idle no traffic with the clock running. The macro columns give the timer's figure
 (clock pin, enables and leakage) and the internal power that the macro view gives on the address and write-data
 pins, which the timer leaves out and the power check adds from the activity.
@@ -233,15 +234,15 @@ pins, which the timer leaves out and the power check adds from the activity.
 ==========  ==============  ===============  =============  ============  ==================  =========
 Load        Standard cells  of it the clock  Macros, timer  Macros, pins  Whole block         Run
 ==========  ==============  ===============  =============  ============  ==================  =========
-Full        19.47 mW        4.39 mW          4.33 mW        2.05 mW       25.85 mW            checks-06
-Partial     7.02 mW         1.77 mW          2.52 mW        0.81 mW       10.35 mW (40.04%)   checks-06
-Idle        0.43 mW         0.26 mW          1.16 mW        0.00 mW       1.59 mW (6.2%)      checks-06
+Full        19.32 mW        4.31 mW          4.33 mW        2.05 mW       25.70 mW            checks-07
+Partial     6.92 mW         1.68 mW          2.52 mW        0.81 mW       10.25 mW (39.89%)   checks-07
+Idle        0.35 mW         0.18 mW          1.16 mW        0.00 mW       1.51 mW (5.9%)      checks-07
 ==========  ==============  ===============  =============  ============  ==================  =========
 
-Idle takes 2.2% of full load in standard cells, against the specification's 15%, and partial load 40.04% of full
-load with the macros, against 40%. Sign-off's own power figure for the workload is 47.85 mW, which adds 3 mW to each
-macro for the grid and leaves out the macros' bus pins (signoff-11). ``make power-breakdown`` splits the power of the
-release layout by unit, clock part, macro pin and sweep (release-04).
+Idle takes 1.8% of full load in standard cells, against the specification's 15%, and partial load 39.89% of full
+load with the macros, against 40%, with 0.029 mW to spare. Sign-off's own power figure for the workload is 47.71 mW,
+which adds 3 mW to each macro for the grid and leaves out the macros' bus pins (signoff-12). ``make power-breakdown``
+splits the power of the release layout by unit, clock part, macro pin and sweep (release-05).
 
 Estimates
 ---------
@@ -250,7 +251,9 @@ The SRAM macro ``fakeram7_64x256`` has a typical-only Liberty view and no layout
 is an estimate:
 
 * timing of paths from and to the macros' pins, which sign-off derates by 10% instead of 5%. No port path starts or
-  ends at a macro in sign-off's worst port paths (signoff-11), so the port figures above do not rest on it.
+  ends at a macro in sign-off's worst port paths (signoff-12), so the port figures above do not rest on it. Inside
+  the block, the worst setup path at a macro pin has +21.5 ps at SS and the worst hold path +12.3 ps at FF, against
+  +19.1 and +9.55 ps for the block's worst paths, which touch no macro (release-05).
 * the macros' power in every table above, and so the ratios with the macros.
 * the static drop, which takes the macros' power from that view with 3 mW added to each.
 
@@ -259,11 +262,10 @@ The GDS holds each macro as an empty cell, which the chip's GDS merge must fill 
 Open items
 ----------
 
-* Partial load takes 40.04% of full-load power with the macros, against the 40% of the specification
-  (``signoff/pending``, checks-06). Standard cells alone take 36.1%. The block is not signed off on this target.
-  Of the constant part of 1.59 mW, 1.16 mW is macro leakage, which no design change reaches.
+* Partial load takes 39.89% of full-load power with the macros, 0.029 mW under the 40% of the specification
+  (checks-07), and the macros' share of it is an estimate. Of the constant part of 1.51 mW, 1.16 mW is macro leakage.
 * The bound on ``rst_n`` ignores the clock's latency, which a Liberty arc cannot express, so the view's setup figure
   for ``rst_n`` counts from the clock pin. At the chip, ``rst_n`` needs its own bound from its source to the block's
   pin (views-01).
-* The design rule deck ran on a draw of the die's windows, as sign-off runs it (signoff-11).
+* The design rule deck ran on a draw of the die's windows, as sign-off runs it (signoff-12).
 * The SRAM macro's typical-only view makes the figures listed under "Estimates" estimates.

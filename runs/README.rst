@@ -122,6 +122,14 @@ power-11 A      GDS        19.7      0           14.0       not kept            
 power-11 A      sign-off   11.5      0           11.0       not kept             not run     not run
 signoff-11      sign-off   11.5      0           11.0       not kept             0           9,027
 release-04      sign-off   11.5      0           11.0       not kept             0           9,027
+skew-01 S1      GDS        18.2      0           14.0       not kept             0           not kept
+skew-01 S1      sign-off   14.1      0           10.7       not kept             not run     not run
+skew-01 S2      GDS        18.3      0           14.1       not kept             0           not kept
+skew-01 S2      sign-off   13.7      0           10.4       not kept             not run     not run
+skew-01 S5      sign-off   14.6      0           9.6        not kept             not run     not run
+skew-01 S6      sign-off   19.1      0           9.6        not kept             not run     not run
+signoff-12      sign-off   19.1      0           9.6        not kept             0           9,023
+release-05      sign-off   19.1      0           9.6        not kept             0           9,023
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -140,7 +148,9 @@ operands clocks of their own and is built and reported the same way. The signoff
 rows are the same layout, built from clean checkouts, with sign-off's figures. The power-02 rows are the attempts at
 the partial-load ratio, each from synthesis on the frozen outline, with the flow's figures after the ECO stage. Their
 global routes left 1 to 6 tracks short on as many gcell edges, which detailed routing cleared. Runs marked s2 and s3
-draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread.
+draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread. The skew-01 rows are
+the spine on the release 1.3 placement, their GDS rows with the ECO stage's figures before the skew stage (runs S3 to
+S6 share S2's layout up to that stage) and their sign-off rows from sign-off's timing checks alone.
 
 From the clock tree on, clocks are propagated and hold is the worse of SS and FF. The cts-01 rows give timing on
 the tree before any repair. The route rows give the flow's own figures on extracted wires and the router's count
@@ -235,3 +245,10 @@ Records
 * ``release-04.rst``: the release build of release 1.3 from a clean checkout (signoff-11, checks-06, views-07), its
   power breakdown, leakage by class and release run, SIGNOFF PASS, and ``make ci`` on a clean clone. Sign-off reads
   +11.5 ps of setup and +11.0 ps of hold, and the own power check fails at 40.04%.
+* ``skew-01.rst``: the router's own extraction reads the spine's paths up to 17 ps away from sign-off's, either way.
+  The spine comes back with a finer step for the reset synchronizer, and a skew stage on the routed wires, timed as
+  sign-off times, swaps clock cells between RVT and LVT for the worst paths' ends: sign-off setup +19.1 ps, hold
+  +9.55 ps, partial load under 40%.
+* ``release-05.rst``: the release build of release 1.4 from a clean checkout (signoff-12, checks-07, views-08), its
+  power breakdown, clock and leakage reports, release run, SIGNOFF PASS, and ``make ci`` on a clean clone. Every own
+  check passes, partial load at 39.89%.

@@ -151,7 +151,11 @@ because sign-off read up to 4 ps less hold than the flow on the scan hops betwee
 on loop stages of the decode core (power-13). For the same reason the ECO stage gives LVT cells back to RVT only
 down to 20 ps of setup, and it returns the LVT clock gates too, judging each by the later clock below it and its
 own enable setup (power-11). The skew stage then moves clock cells for the worst paths on the routed wires, as
-described above; on the release layout sign-off reads +19.1 ps of setup and +9.55 ps of hold (signoff-12).
+described above; on the release layout sign-off reads +19.1 ps of setup and +9.55 ps of hold (signoff-12). The
+worst setup path runs in the flip unit's update stage (``r2_bits[65]`` to ``update_state[5]``) and the worst hold
+path is a scan hop into ``odd_bits[112]``; neither touches a macro. The worst paths at a macro pin have +21.5 ps of
+setup at SS (into macro 7's address) and +12.3 ps of hold at FF (into macro 3's write data), and rest on the macro's
+typical-only view, so they are estimates (release-05).
 
 Results
 -------

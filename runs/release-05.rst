@@ -243,7 +243,20 @@ signoff-12, with the record at its figures (``61a2dd6``), while the reports abov
 of the command hold, its mutant check caught 28 of 30 and 16 of 20, and every own check passes, so release 1.4 is
 signed off on every target of the specification.
 
-MAKE_CI
+make ci
+-------
+
+``.ci/run`` ran on a clean clone of ``3d2d6d8``, the commit of ``make clock-chains``, in an environment with only
+``PATH`` and an empty ``HOME``::
+
+    check_layout: 0 failed
+    make ci took 445 s
+    real	7m29.910s
+
+Its mutant check caught 29 of 30 (3 others proved equivalent) and 16 of 20, where the release build caught 28 of 30
+with 1 proved equivalent; the figure moves between runs as finding U7 of the design review describes, and the
+cause of this pair of runs was not analysed. The commits after ``3d2d6d8`` change only documents, records and the
+pictures.
 
 Not run or not checked
 ----------------------

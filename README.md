@@ -99,7 +99,8 @@ No target of the specification is open, and `signoff/pending` is empty. These it
   are such mutants.
 * The SRAM macro has a typical-only Liberty view, so the timing of paths at the macros' pins, the macros' power and
   the ratios that count it, and the static IR drop are estimates (integration notes, section "Estimates").
-* The mutant check gives 28 or 29 of 30 depending on the machine's load (U7, mutants-01); the release build gave 28.
+* The mutant check gives 28 or 29 of 30 depending on the machine's load (U7, mutants-01); the release build gave 28
+  and `make ci` on the release's clean clone 29 (release-05).
 * `make bench-extra` is not part of the sign-off command or of `make ci`.
 
 The view match (`views_liberty_match`), open at release 1.1, closed on the release 1.2 views (views-06) and holds on

@@ -133,7 +133,8 @@ A release is built from its layout commit. The commits after it, up to the relea
 of a layout stage, and the release's tag marks the records commit. For releases 1.0 and 1.1 they change only
 documents, records and the pending list. For release 1.2 they also set the platform's default in the Makefile, add
 the `threshold-paths` target and change the view check's SPEF rule (release-03). For release 1.3 they change only
-documents, records, the sign-off record and the pending list (release-04), and for release 1.4 likewise (release-05).
+documents, records, the sign-off record and the pending list (release-04). For release 1.4 they change the same,
+and add `make clock-chains` and its script (`3d2d6d8`), which no layout stage reads (release-05).
 
 Release 1.0 (tag `v1.0`) has its layout from commit `a37afb4` and its records up to `9e9f8e9`. Its layout was built
 with `make signoff` and then `make views` (signoff-08, checks-03 and views-03), and its release run of the sign-off

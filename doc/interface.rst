@@ -93,12 +93,46 @@ Addr  Register               Width  Reset       Function
 0x02  ``threshold_step``     3      1           Step below the previous pass's largest metric, 0 to 7
 0x03  ``flip_magnitude``     2      1           Magnitude that a flipped bit takes
 0x04  ``max_passes``         4      2           Largest number of flip passes, 0 to 15
+0x05  ``sequence_restart``   0      none        Write only, from release 1.5: a write of any value restarts the
+                                                sequence number (see below). Release 1.4 drops it as an unknown
+                                                address.
 ====  =====================  =====  ==========  ======================================================================
 
 The reset value of ``read_table`` gives the hard read as the decision, with magnitude 3 where both soft reads agree
 with it, 2 or 1 where one of them disagrees, and 0 where both do. A write takes effect for every codeword opened after
 it, and a codeword keeps the values that were in force when its opening page started. A configuration write between
 the pages of an open codeword applies to the next codeword.
+
+Sequence restart
+~~~~~~~~~~~~~~~~
+
+From release 1.5, a write to address 0x05 (``sequence_restart``) restarts the sequence number. The register stores
+nothing and its value bits are ignored. Like every configuration write, it applies to the codewords opened after the
+beat that carries it: the first codeword opened after that beat gets sequence 0, the next 1, and so on, modulo 65,536.
+Every codeword opened before the beat keeps its number, whatever its state. Release 1.4 drops the write, as it drops
+every write to an address that is not in the table.
+
+=====================================================  ================================================================
+Case                                                   Outcome
+=====================================================  ================================================================
+A write between two codewords                          The codeword before keeps its number. The next one gets 0.
+A write as the last beat of a configuration packet,    The hard page's codeword gets 0. The page is not stalled.
+with a hard page's first beat in the next cycle
+A write between the pages of an open codeword          The open codeword keeps its number. The next codeword gets 0.
+A write before a soft page that opens a codeword       The codeword gets 0 and flag NOHARD.
+(NOHARD)
+Two or more writes with no codeword opened between     They act as one write: the next codeword gets 0.
+them
+A write in a packet with writes to other registers     Each write takes effect. The next codeword gets 0 and the
+                                                       values of the other writes.
+A write in the first cycle after a reset ends          Taken as any write: the first codeword gets 0, as it would after
+                                                       the reset alone, and the second gets 1.
+A reset after a write                                  The reset restarts the sequence number at 0 as well. Codewords
+                                                       in flight are dropped, as at any reset.
+A write while earlier codewords decode or drain, with  No effect on them: their status words keep their numbers, and
+``bm_axis_tready`` held low                            the first codeword opened after the write gets 0.
+65,536 codewords opened after a write                  The numbers run from 0 to 65,535, and the next codeword gets 0.
+=====================================================  ================================================================
 
 Output packets
 --------------
@@ -124,7 +158,8 @@ Status word
 =======  ==================  ============================================================================
 Bits     Field               Value
 =======  ==================  ============================================================================
-15:0     ``sequence``        Number of codewords opened since reset before this one, modulo 65,536
+15:0     ``sequence``        Number of codewords opened before this one since the later of the last reset
+                             and the last write to ``sequence_restart`` (release 1.5), modulo 65,536
 16       ``converged``       1 when the syndrome was zero at the end of decoding
 19:17    zero
 23:20    ``passes``          Flip passes run, not counting a cancelled pass

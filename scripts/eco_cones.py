@@ -1,0 +1,242 @@
+"""Cones of logic that a functional change alters, for the ECO stage.
+
+Both netlists come from the same synthesis script, and registers keep their names. The fan-in cones of the listed
+register pins in the patched netlist are written out for the ECO stage as cells and connections, with the leaves
+named by register pin or port. Equivalence of the ECO's netlist with the patched netlist proves the list complete.
+"""
+
+import argparse
+import sys
+
+from netlist import Netlist, pin_directions
+
+SEQUENTIAL_PREFIXES = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram")
+TIE_PREFIXES = ("TIEHI", "TIELO")
+
+
+def is_register(cell):
+    return cell.startswith(SEQUENTIAL_PREFIXES)
+
+
+class Design:
+    def __init__(self, path, directions):
+        self.netlist = Netlist(path)
+        self.directions = directions
+        self.drivers, self.loads = self.netlist.connections(directions)
+        self.memo = {}
+
+    def inputs(self, name):
+        cell, pins = self.netlist.instances[name]
+        return sorted((pin, net) for pin, net in pins.items() if self.directions[cell].get(pin) == "INPUT")
+
+    def leaf(self, net):
+        """Name of a net that starts a cone: a register output, a port, a tie or nothing."""
+        if net in self.netlist.ports and self.netlist.ports[net] == "input":
+            return ("port", net)
+        if net not in self.drivers:
+            return ("undriven", net)
+        name, pin = self.drivers[net]
+        cell = self.netlist.instances[name][0]
+        if is_register(cell):
+            return ("register", name, pin)
+        if cell.startswith(TIE_PREFIXES):
+            return ("tie", cell)
+        return None
+
+    def shape(self, net):
+        """Structure of the cone that drives a net, with nets renamed."""
+        if net in self.memo:
+            return self.memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.memo[current] = hash(leaf)
+                stack.pop()
+                continue
+            name, pin = self.drivers[current]
+            pending = [input_net for _, input_net in self.inputs(name) if input_net not in self.memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            cell = self.netlist.instances[name][0]
+            key = (cell, pin, tuple((input_pin, self.memo[input_net]) for input_pin, input_net in self.inputs(name)))
+            self.memo[current] = hash(key)
+            stack.pop()
+        return self.memo[net]
+
+    def register_inputs(self):
+        """Data and enable pins of every register, with their nets."""
+        pins = {}
+        for name, (cell, connections) in self.netlist.instances.items():
+            if not is_register(cell) or cell.startswith("fakeram"):
+                continue
+            for pin, net in connections.items():
+                if self.directions[cell].get(pin) == "INPUT" and pin not in ("CLK", "SE", "SI"):
+                    pins[(name, pin)] = net
+        return pins
+
+    def cone(self, nets, reuse=None):
+        """Gates of the cones that drive the nets, in no order, and the leaves that they read. A net whose structure
+        is in reuse is a leaf too."""
+        reuse = reuse or {}
+        cells, leaves = set(), set()
+        stack = list(nets)
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            leaf = self.leaf(net)
+            if leaf is not None or self.shape(net) in reuse:
+                leaves.add(net)
+                continue
+            name, _ = self.drivers[net]
+            if name in cells:
+                continue
+            cells.add(name)
+            stack.extend(input_net for _, input_net in self.inputs(name))
+        return cells, leaves
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("base", help="netlist of the frozen RTL's synthesis")
+    parser.add_argument("patched", help="netlist of the patched RTL's synthesis")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--registers", required=True, help="register pins whose function the change alters, 'INSTANCE PIN' a line")
+    parser.add_argument("--tcl", required=True, help="cones for the ECO stage")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--reuse", action="store_true", help="take nets of the frozen netlist with the same structure")
+    options = parser.parse_args()
+
+    directions = pin_directions(options.lef)
+    base = Design(options.base, directions)
+    patched = Design(options.patched, directions)
+
+    base_pins = base.register_inputs()
+    patched_pins = patched.register_inputs()
+    missing = sorted(set(base_pins) ^ set(patched_pins))
+    if missing:
+        for name, pin in missing:
+            print(f"FAIL register pin {name}/{pin} is in one netlist only")
+        sys.exit(1)
+
+    # Synthesis may restructure far from the change, so a changed structure alone does not name the cones to take.
+    # The register pins whose function the patch changes are listed, and every one must have changed structure.
+    differing = {key for key in patched_pins if base.shape(base_pins[key]) != patched.shape(patched_pins[key])}
+    print(f"structure: {len(differing)} of {len(patched_pins)} register input pins differ between the two netlists")
+    status = 0
+    changed = []
+    for line in open(options.registers):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        key = (words[0], words[1])
+        if key not in patched_pins:
+            print(f"FAIL {key[0]}/{key[1]} is not a register input of the patched netlist")
+            status = 1
+        elif key not in differing:
+            print(f"FAIL {key[0]}/{key[1]} has the same structure in both netlists")
+            status = 1
+        else:
+            changed.append(key)
+    for name, pin in changed:
+        print(f"changed {name}/{pin}")
+    if not changed or status:
+        print("FAIL no cone to take" if not changed else "FAIL the listed register pins do not match the netlists")
+        sys.exit(1)
+
+    # Nets of the frozen netlist with the same structure are taken as they are, driven by their own gate.
+    reuse = {}
+    if options.reuse:
+        for net, (name, pin) in base.drivers.items():
+            if base.leaf(net) is None:
+                reuse.setdefault(base.shape(net), net)
+    cells, leaves = patched.cone((patched_pins[key] for key in changed), reuse)
+    nets = {}
+    for name in cells:
+        for pin, net in patched.netlist.instances[name][1].items():
+            nets.setdefault(net, None)
+    inner = sorted(net for net in nets if net not in leaves)
+    net_names = {net: f"{options.prefix}net_{index}" for index, net in enumerate(inner)}
+    net_names.update({net: f"{options.prefix}leaf_{index}" for index, net in enumerate(sorted(leaves))})
+    cell_names = {name: f"{options.prefix}cell_{index}" for index, name in enumerate(sorted(cells))}
+
+    with open(options.tcl, "w") as out:
+        out.write("# written by scripts/eco_cones.py\n")
+        out.write("set eco_changed_pins {\n")
+        for name, pin in changed:
+            out.write(f"  {{{tcl_word(name)} {pin}}}\n")
+        out.write("}\n")
+        out.write("# leaves: new net name, then register INSTANCE PIN, port NAME, tie CELL or net NAME DRIVER PIN\n")
+        out.write("set eco_leaves {\n")
+        for net in sorted(leaves):
+            leaf = patched.leaf(net)
+            if leaf is None:
+                name, pin = base.drivers[reuse[patched.shape(net)]]
+                leaf = ("net", reuse[patched.shape(net)], name, pin)
+            if leaf[0] == "undriven":
+                print(f"FAIL cone net {net} has no driver")
+                status = 1
+                continue
+            out.write(f"  {{{net_names[net]} {leaf[0]} {' '.join(tcl_word(part) for part in leaf[1:])}}}\n")
+        out.write("}\n")
+        out.write("# cells: name, master, pin and net pairs, and the name in the patched netlist\n")
+        out.write("set eco_cells {\n")
+        for name in sorted(cells, key=lambda item: cell_names[item]):
+            cell, pins = patched.netlist.instances[name]
+            pairs = " ".join(f"{pin} {net_names[net]}" for pin, net in sorted(pins.items()))
+            out.write(f"  {{{cell_names[name]} {cell} {{{pairs}}} {tcl_word(name)}}}\n")
+        out.write("}\n")
+        out.write("# changed register pins and the new net that drives each\n")
+        out.write("set eco_outputs {\n")
+        for key in changed:
+            out.write(f"  {{{tcl_word(key[0])} {key[1]} {net_names[patched_pins[key]]}}}\n")
+        out.write("}\n")
+    print(f"cones: {len(changed)} register pins changed, {len(cells)} cells, {len(leaves)} leaves, "
+          f"{len(inner)} nets")
+
+    # What the frozen netlist loses: the gates of the old cones that feed nothing else, and the nets around them
+    old_cells, _ = base.cone(base_pins[key] for key in changed)
+    dead = set()
+    grown = True
+    while grown:
+        grown = False
+        for name in old_cells - dead:
+            cell, pins = base.netlist.instances[name]
+            outputs = [net for pin, net in pins.items() if directions[cell].get(pin) == "OUTPUT"]
+            loads = [load for net in outputs for load in base.loads.get(net, [])]
+            if all(load[0] in dead or (load[0], load[1]) in set(changed) for load in loads):
+                dead.add(name)
+                grown = True
+    dead_nets, boundary = set(), set()
+    for name in dead:
+        cell, pins = base.netlist.instances[name]
+        for pin, net in pins.items():
+            if directions[cell].get(pin) == "OUTPUT":
+                dead_nets.add(net)
+            else:
+                boundary.add(net)
+    boundary -= dead_nets
+    print(f"frozen cones: {len(dead)} gates feed only the changed pins, with {len(dead_nets)} nets and "
+          f"{len(boundary)} nets into them")
+    # A register output, port or tie is one net in both netlists, whatever its name.
+    touched = {patched.leaf(net) or ("net", net) for net in leaves} | {base.leaf(net) or ("net", net) for net in boundary}
+    predicted_nets = len(inner) + len(dead_nets) + len(touched)
+    print(f"predicted: cells added {len(cells)}, cells removed {len(dead)}, nets rerouted {predicted_nets} "
+          f"({len(inner)} new, {len(dead_nets)} removed, {len(touched)} with other loads)")
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,139 @@
+# Release 1.5: the sequence restart as a functional ECO on release 1.4's routed database
+# The frozen sources stay as they are. make copies them under the build folder, applies the patches in eco/ to the
+# copy, synthesizes the patched RTL with gatesyn as release 1.4 was, and edits release 1.4's final database with
+# laypnr in the ECO stage. Sub-makes that run the layout checks on the ECO's layout set BUILD to its folder, so the
+# ECO's own paths hang on ECO_BUILD.
+
+ECO_BUILD ?= $(BUILD)
+ECO_DESIGN := eco/design.json
+ECO_PATCHES := eco/rtl.patch eco/test.patch
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SRC := $(ECO_BUILD)/eco-src
+ECO_FROZEN := design.json rtl tb model tests sim
+ECO_SYNTH_DIR := $(ECO_BUILD)/eco-synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_ROOT := $(ECO_BUILD)/eco-layout
+ECO_STAGE_DIR := $(ECO_ROOT)/stage
+ECO_ODB := $(ECO_ROOT)/route/$(TOP).odb
+ECO_DEF := $(ECO_ROOT)/route/$(TOP).def
+ECO_NETLIST := $(ECO_ROOT)/route/$(TOP).v
+ECO_GDS := $(ECO_ROOT)/gds/$(TOP).gds
+
+.PHONY: eco-src eco-synth eco-layout eco-gds eco-bench eco-checks eco-views eco-signoff eco-image
+
+# Patched copy of the sources
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/inputs.sha: FORCE
+	@$(call stamp,$@,$$(find $(ECO_FROZEN) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) $(ECO_DESIGN),$(ECO_FROZEN))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	rm -rf $@ $(addprefix $(ECO_SRC)/,$(ECO_FROZEN))
+	cp -r $(ECO_FROZEN) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+# Synthesis of the patched RTL, with the script and settings of release 1.4's synthesis
+ECO_RTL_FILES = $(shell python3 scripts/design_field.py $(ECO_DESIGN) files)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SRC)/applied FORCE
+	@$(call stamp,$@,$(ECO_DESIGN) $(ECO_RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk,$(SYNTH_SETTINGS))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_INC="" SYNTH_RTL="$(ECO_RTL_FILES)" \
+	SYNTH_SDC=$(SYNTH_SDC) gatesyn tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@if grep -E '\[SDC-[0-9]+\] [^ ]+\.(sdc|tcl):' $(ECO_SYNTH_DIR)/synth.log | grep -v 'tools/synth.tcl'; then rm -f $@; exit 1; fi
+	grep -h 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log | tee $(ECO_SYNTH_DIR)/summary.txt
+
+# Cones of the changed registers, from the patched netlist
+ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+$(ECO_STAGE_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/registers.txt scripts/eco_cones.py scripts/netlist.py
+	mkdir -p $(ECO_STAGE_DIR)
+	python3 scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) --lef $(ECO_LEFS) --registers eco/registers.txt \
+	  --tcl $@.new | tee $(ECO_STAGE_DIR)/cones.txt | grep -v '^changed'
+	mv $@.new $@
+
+# ECO stage on release 1.4's final database, by laypnr
+# The stage edits the database that the finish stage wrote, so release 1.4 is rebuilt first whenever its inputs
+# changed, and runs on its stamp alone.
+ECO_PATCH_REPAIR_TCL := tools/eco_patch_repair.tcl
+ECO_STAGE_INPUTS = $(finish_OUTPUT) $(ECO_STAGE_DIR)/cones.tcl constraints/func.sdc flow/corners.tcl flow/settings.tcl \
+	flow/eco_patch.tcl $(ECO_PATCH_REPAIR_TCL)
+
+eco-layout: $(ECO_DEF)
+
+$(ECO_STAGE_DIR)/eco.sha: $(ECO_STAGE_INPUTS) FORCE
+	@$(call stamp,$@,$(ECO_STAGE_INPUTS),$(shell laypnr -version) $(THREADS) $(DETAILED_ROUTE_ARGS))
+
+$(ECO_ODB): $(ECO_STAGE_DIR)/eco.sha
+	@echo "layout stage eco-patch"
+	@start=$$(date +%s); \
+	FLOW_HOME=$(FLOW_HOME) SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) NUM_CORES=$(THREADS) \
+	DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ECO_PATCH_REPAIR_TCL=$(ECO_PATCH_REPAIR_TCL) \
+	ECO_START_ODB=$(finish_OUTPUT) ECO_OUT=$(ECO_ROOT) ECO_CONES=$(ECO_STAGE_DIR)/cones.tcl \
+	  laypnr -exit flow/eco_patch.tcl > $(ECO_STAGE_DIR)/eco.log 2>&1 || { tail -30 $(ECO_STAGE_DIR)/eco.log; exit 1; }; \
+	echo "layout stage eco-patch took $$(( $$(date +%s) - start )) s" | tee $(ECO_STAGE_DIR)/time.txt
+	grep '^eco:' $(ECO_STAGE_DIR)/eco.log | tee $(ECO_STAGE_DIR)/summary.txt
+
+$(ECO_DEF) $(ECO_NETLIST): $(ECO_ODB) ;
+
+eco-gds: $(ECO_GDS)
+
+$(ECO_ROOT)/gds/gds.sha: $(ECO_DEF) scripts/def_to_gds.py FORCE
+	@$(call stamp,$@,$(ECO_DEF) scripts/def_to_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(GDS_BLACK_BOXES))
+
+$(ECO_GDS): $(ECO_ROOT)/gds/gds.sha
+	$(PYTHON_EXE) scripts/def_to_gds.py $(ECO_DEF) $@ --tech $(GDS_TECH) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach box,$(GDS_BLACK_BOXES),--black-box $(box)) \
+		> $(ECO_ROOT)/gds/gds.log 2>&1 || { cat $(ECO_ROOT)/gds/gds.log; exit 1; }
+	tail -1 $(ECO_ROOT)/gds/gds.log
+
+# The project's own checks, the views and the sign-off on the ECO's layout
+# A sub-make takes the ECO's folder as its build folder, where the layout's files lie under the names that the checks
+# read, and is told that those files are up to date.
+ECO_OWN_CHECKS := check-scan-shift check-outputs-known check-gating check-power check-clock threshold-mix
+ECO_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ECO_ROOT) ECO_BUILD=$(BUILD) DESIGN=$(ECO_DESIGN) \
+	-o $(ECO_ODB) -o $(ECO_DEF) -o $(ECO_NETLIST) -o $(ECO_GDS)
+
+eco-checks: $(ECO_DEF) $(ECO_NETLIST) $(ECO_SRC)/applied
+	status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(ECO_SUBMAKE) $$check || { echo "own check $$check of the ECO FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-views: $(ECO_ODB) $(ECO_DEF) $(ECO_GDS)
+	$(ECO_SUBMAKE) views
+
+eco-power-breakdown: $(ECO_DEF) $(ECO_NETLIST) $(ECO_SRC)/applied
+	$(ECO_SUBMAKE) power-breakdown
+
+eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
+	status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run $(ECO_CONFIG) --out $(BUILD)/signoff-eco || status=1; \
+	exit $$status
+
+# The patched bench's sign-off checks, as in make bench
+eco-bench: $(ECO_SRC)/applied
+	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-eco-bench
+
+# Picture of the ECO's cells and rerouted nets on the layout
+eco-image: $(ECO_DEF)
+	python3 scripts/eco_nets.py $(FINAL_DEF) $(ECO_DEF) --expected $(ECO_STAGE_DIR)/nets.txt --output $(ECO_STAGE_DIR)/nets_diff.txt
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) ECO_CELLS=$(ECO_STAGE_DIR)/cells.txt ECO_NETS=$(ECO_STAGE_DIR)/nets_diff.txt \
+	  LAYOUT_IMAGE=doc/eco_layout.png IMAGE_WIDTH=1200 \
+	  openroad -no_init -no_splash -exit scripts/eco_image.tcl > $(ECO_STAGE_DIR)/eco_image.log 2>&1 || \
+	  { tail -20 $(ECO_STAGE_DIR)/eco_image.log; exit 1; }
+
+# make views writes the ECO's views as well, but not from within the sub-make that writes them
+ifeq ($(ECO_BUILD),$(BUILD))
+views: eco-views
+endif

@@ -105,6 +105,33 @@ foreach leaf $eco_leaves {
   dict set leaf_nets $name $net
 }
 
+# slack of the paths through the cone's leaves, before the change
+estimate_parasitics -placement
+# The loads that each leaf net has at the start stand for the paths that were there before the change.
+proc pin_object {iterm} {
+  return [get_pins "[string map {\\ \\\\} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+set leaf_loads [dict create]
+foreach leaf $eco_leaves {
+  set net [dict get $leaf_nets [lindex $leaf 0]]
+  dict set leaf_loads [$net getName] [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+proc leaf_slacks {} {
+  global leaf_loads
+  set slacks [dict create]
+  dict for {name loads} $leaf_loads {
+    set worst 1e9
+    foreach iterm $loads {
+      if {[catch {$iterm getInst}]} continue
+      set slack [get_property [pin_object $iterm] slack_max]
+      if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    dict set slacks $name $worst
+  }
+  return $slacks
+}
+set leaf_before [leaf_slacks]
+
 # new cells and nets
 proc eco_net {name} {
   global leaf_nets block
@@ -262,6 +289,45 @@ dict for {name status} $start_status {
 }
 check_placement
 
+# isolation of far loads
+# A register output whose new loads lie far from it would drive their wire as well as its own paths, which lost up
+# to 70 ps so, so a buffer beside the register takes the new loads.
+set isolate_distance [expr {round(20.0 * $dbu)}]
+set isolated 0
+foreach leaf $eco_leaves {
+  lassign $leaf name kind
+  if {$kind ne "register"} continue
+  set net [dict get $leaf_nets $name]
+  set driver ""
+  set far 0
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] ni $added} continue
+    lappend new_loads $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [$driver getLocation] dx dy
+    if {abs($x - $dx) + abs($y - $dy) > $isolate_distance} { set far 1 }
+  }
+  if {!$far} continue
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_isolate_$isolated]
+  set buffered [odb::dbNet_create $block eco_isolate_net_$isolated]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  dict set targets [$buffer getName] [$driver getLocation]
+  puts "eco: [llength $new_loads] new loads of [$net getName] behind buffer [$buffer getName]"
+  incr isolated
+}
+global_connect
 
 # repair of the change alone
 # Synthesis sized the new cells without wires, and the address decode spans about 90 um, so the new nets are
@@ -274,7 +340,10 @@ foreach inst $added {
     if {$net ne "NULL" && ![$iterm isSpecial]} { dict set changed_nets [$net getName] 1 }
   }
 }
-set held_cells [lmap inst [$block getInsts] { expr {$inst in $added ? [continue] : [$inst getName]} }]
+# The isolation buffers are held too, or the repair takes them out again.
+set held_cells [lmap inst [$block getInsts] {
+  expr {$inst in $added && ![string match eco_isolate_* [$inst getName]] ? [continue] : [$inst getName]}
+}]
 set held_nets [lmap net [$block getNets] {
   expr {[$net isSpecial] || [dict exists $changed_nets [$net getName]] ? [continue] : [$net getName]}
 }]
@@ -290,11 +359,11 @@ if {[info exists ::env(ECO_PATCH_REPAIR_TCL)]} {
 }
 unset_dont_touch [get_cells $held_cells]
 unset_dont_touch [get_nets $held_nets]
+set added {}
 foreach inst [$block getInsts] {
-  if {![dict exists $start_places [$inst getName]] && $inst ni $added} {
-    lappend added $inst
-    dict set targets [$inst getName] [$inst getLocation]
-  }
+  if {[dict exists $start_places [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  lappend added $inst
+  if {![dict exists $targets [$inst getName]]} { dict set targets [$inst getName] [$inst getLocation] }
 }
 puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
 dict for {name status} $start_status {
@@ -329,6 +398,13 @@ foreach item $removed {
 close $report
 puts "eco: [llength $added] cells added, [llength $removed] removed, $moved start cells moved"
 if {$moved} { error "$moved start cells moved in legalization" }
+
+# Paths through the leaves' nets, which the new loads slow down
+set leaf_after [leaf_slacks]
+dict for {name before} $leaf_before {
+  puts [format "eco: leaf net %s, paths through its start loads: setup %.1f ps before, %.1f ps after" $name $before \
+    [dict get $leaf_after $name]]
+}
 
 set through [get_cells [lmap inst $added { $inst getName }]]
 report_checks -path_delay max -through $through -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \

@@ -6,11 +6,20 @@ named by register pin or port. Equivalence of the ECO's netlist with the patched
 """
 
 import argparse
+import gzip
+import random
+import re
 import sys
 
 from netlist import Netlist, pin_directions
 
 SEQUENTIAL_PREFIXES = ("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram")
+PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+BUFFER_PREFIXES = ("BUF", "HB")
+
+
+def rvt_twin(cell):
+    return re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
 TIE_PREFIXES = ("TIEHI", "TIELO")
 
 
@@ -80,10 +89,9 @@ class Design:
                     pins[(name, pin)] = net
         return pins
 
-    def cone(self, nets, reuse=None):
-        """Gates of the cones that drive the nets, in no order, and the leaves that they read. A net whose structure
-        is in reuse is a leaf too."""
-        reuse = reuse or {}
+    def cone(self, nets, reusable=lambda net: False):
+        """Gates of the cones that drive the nets, in no order, and the leaves that they read. A net that the
+        layout already has is a leaf too."""
         cells, leaves = set(), set()
         stack = list(nets)
         seen = set()
@@ -93,7 +101,7 @@ class Design:
                 continue
             seen.add(net)
             leaf = self.leaf(net)
-            if leaf is not None or self.shape(net) in reuse:
+            if leaf is not None or reusable(net):
                 leaves.add(net)
                 continue
             name, _ = self.drivers[net]
@@ -102,6 +110,88 @@ class Design:
             cells.add(name)
             stack.extend(input_net for _, input_net in self.inputs(name))
         return cells, leaves
+
+
+def liberty_functions(paths):
+    """Output functions of every cell, as Python expressions of its input pins."""
+    functions = {}
+    for path in paths:
+        text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+        for cell_match in re.finditer(r"\bcell\s*\(\s*\"?([\w.]+)\"?\s*\)", text):
+            cell = cell_match.group(1)
+            end = text.find("\n  cell (", cell_match.end())
+            body = text[cell_match.end():end if end > 0 else len(text)]
+            outputs = {}
+            for pin_match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                pin_body = body[pin_match.end():pin_match.end() + 4000]
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body.split("pin (")[0])
+                if function and re.search(r"direction\s*:\s*output", pin_body):
+                    expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    outputs[pin_match.group(1)] = expression
+            if outputs:
+                functions[cell] = outputs
+    return functions
+
+
+class Simulation:
+    """Values of every net over the same random values of the registers' outputs and the input ports."""
+
+    def __init__(self, design, functions, width, cells_alike):
+        self.design = design
+        self.functions = functions
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.cells_alike = cells_alike
+        self.values = {}
+        self.compiled = {}
+
+    def leaf_value(self, leaf):
+        if leaf[0] == "tie":
+            return self.mask if leaf[1].startswith("TIEHI") else 0
+        return random.Random("/".join(leaf)).getrandbits(self.width)
+
+    def cell_outputs(self, cell):
+        name = self.cells_alike(cell)
+        if name not in self.compiled:
+            outputs = self.functions.get(name)
+            if outputs is None:
+                raise SystemExit(f"no Liberty function for {cell}")
+            self.compiled[name] = {pin: compile(expression, cell, "eval") for pin, expression in outputs.items()}
+        return self.compiled[name]
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            leaf = self.design.leaf(current)
+            if leaf is not None:
+                self.values[current] = self.leaf_value(leaf)
+                stack.pop()
+                continue
+            name, pin = self.design.drivers[current]
+            inputs = self.design.inputs(name)
+            pending = [input_net for _, input_net in inputs if input_net not in self.values]
+            if pending:
+                stack.extend(pending)
+                continue
+            cell, pins = self.design.netlist.instances[name]
+            scope = {input_pin: self.values[input_net] for input_pin, input_net in inputs}
+            for output_pin, code in self.cell_outputs(cell).items():
+                if output_pin in pins:
+                    self.values[pins[output_pin]] = eval(code, {}, scope) & self.mask
+            stack.pop()
+        return self.values[net]
+
+
+def leaf_net_name(design, values, found, net):
+    """What a leaf of the patched cone is in the start netlist: a register output, a port, a tie or a net."""
+    leaf = design.leaf(net)
+    if leaf is not None:
+        return leaf
+    return ("net", found[values.value(net)][0])
 
 
 def tcl_word(text):
@@ -116,7 +206,8 @@ def main():
     parser.add_argument("--registers", required=True, help="register pins whose function the change alters, 'INSTANCE PIN' a line")
     parser.add_argument("--tcl", required=True, help="cones for the ECO stage")
     parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--reuse", action="store_true", help="take nets of the frozen netlist with the same structure")
+    parser.add_argument("--layout", help="netlist of the start layout, whose nets the cones take where they compute the same")
+    parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files that give the cells' functions")
     options = parser.parse_args()
 
     directions = pin_directions(options.lef)
@@ -156,13 +247,32 @@ def main():
         print("FAIL no cone to take" if not changed else "FAIL the listed register pins do not match the netlists")
         sys.exit(1)
 
-    # Nets of the frozen netlist with the same structure are taken as they are, driven by their own gate.
-    reuse = {}
-    if options.reuse:
-        for net, (name, pin) in base.drivers.items():
-            if base.leaf(net) is None:
-                reuse.setdefault(base.shape(net), net)
-    cells, leaves = patched.cone((patched_pins[key] for key in changed), reuse)
+    # A net of the start layout with the same values over random register states is taken as it is, from its own
+    # gate, and the cone stops there. Nets that are seldom or nearly always 1 are left out, since such values can
+    # agree by chance. Equivalence of the ECO's netlist with the patched netlist proves every net so taken.
+    found = {}
+    if options.layout:
+        layout = Design(options.layout, directions)
+        functions = liberty_functions(options.liberty)
+        width = 4096
+        layout_values = Simulation(layout, functions, width, rvt_twin)
+        patched_values = Simulation(patched, functions, width, rvt_twin)
+        for net, (name, pin) in sorted(layout.drivers.items()):
+            cell = layout.netlist.instances[name][0]
+            if layout.leaf(net) is not None or cell.startswith(PHYSICAL_PREFIXES):
+                continue
+            value = layout_values.value(net)
+            ones = bin(value).count("1")
+            if ones < 32 or ones > width - 32:
+                continue
+            # the first driver that is not a buffer, or a buffer if that is all there is
+            if value not in found or (found[value][1].startswith(BUFFER_PREFIXES) and not cell.startswith(BUFFER_PREFIXES)):
+                found[value] = (net, cell, name, pin)
+
+    def reusable(net):
+        return bool(found) and patched.leaf(net) is None and patched_values.value(net) in found
+
+    cells, leaves = patched.cone((patched_pins[key] for key in changed), reusable)
     nets = {}
     for name in cells:
         for pin, net in patched.netlist.instances[name][1].items():
@@ -183,8 +293,8 @@ def main():
         for net in sorted(leaves):
             leaf = patched.leaf(net)
             if leaf is None:
-                name, pin = base.drivers[reuse[patched.shape(net)]]
-                leaf = ("net", reuse[patched.shape(net)], name, pin)
+                layout_net, _, name, pin = found[patched_values.value(net)]
+                leaf = ("net", layout_net, name, pin)
             if leaf[0] == "undriven":
                 print(f"FAIL cone net {net} has no driver")
                 status = 1
@@ -206,32 +316,42 @@ def main():
     print(f"cones: {len(changed)} register pins changed, {len(cells)} cells, {len(leaves)} leaves, "
           f"{len(inner)} nets")
 
-    # What the frozen netlist loses: the gates of the old cones that feed nothing else, and the nets around them
-    old_cells, _ = base.cone(base_pins[key] for key in changed)
+    # What the start netlist loses: the gates of the old cones that feed nothing else once the changed pins and the
+    # taken nets are served, and the nets around them
+    start = layout if options.layout else base
+    start_pins = start.register_inputs()
+    kept = {key[1] for key in (leaf_net_name(patched, patched_values if found else None, found, net) for net in leaves)
+            if key[0] == "net"}
+    old_cells, _ = start.cone(start_pins[key] for key in changed)
+    changed_pins = set(changed)
     dead = set()
     grown = True
     while grown:
         grown = False
         for name in old_cells - dead:
-            cell, pins = base.netlist.instances[name]
+            cell, pins = start.netlist.instances[name]
             outputs = [net for pin, net in pins.items() if directions[cell].get(pin) == "OUTPUT"]
-            loads = [load for net in outputs for load in base.loads.get(net, [])]
-            if all(load[0] in dead or (load[0], load[1]) in set(changed) for load in loads):
+            if any(net in kept for net in outputs):
+                continue
+            loads = [load for net in outputs for load in start.loads.get(net, [])]
+            if all(load[0] in dead or (load[0], load[1]) in changed_pins for load in loads):
                 dead.add(name)
                 grown = True
     dead_nets, boundary = set(), set()
     for name in dead:
-        cell, pins = base.netlist.instances[name]
+        cell, pins = start.netlist.instances[name]
         for pin, net in pins.items():
             if directions[cell].get(pin) == "OUTPUT":
                 dead_nets.add(net)
-            else:
+            elif directions[cell].get(pin) == "INPUT":
                 boundary.add(net)
     boundary -= dead_nets
-    print(f"frozen cones: {len(dead)} gates feed only the changed pins, with {len(dead_nets)} nets and "
+    print(f"start cones: {len(dead)} gates feed only the changed pins, with {len(dead_nets)} nets and "
           f"{len(boundary)} nets into them")
     # A register output, port or tie is one net in both netlists, whatever its name.
-    touched = {patched.leaf(net) or ("net", net) for net in leaves} | {base.leaf(net) or ("net", net) for net in boundary}
+    touched = {leaf_net_name(patched, patched_values if found else None, found, net) for net in leaves}
+    touched |= {start.leaf(net) or ("net", net) for net in boundary}
+    touched = {("net", key[1]) if key[0] == "net" else key for key in touched}
     predicted_nets = len(inner) + len(dead_nets) + len(touched)
     print(f"predicted: cells added {len(cells)}, cells removed {len(dead)}, nets rerouted {predicted_nets} "
           f"({len(inner)} new, {len(dead_nets)} removed, {len(touched)} with other loads)")

@@ -57,7 +57,7 @@ early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 # Continuous integration, through global placement, and the patched sources' bench checks
-ci: model-test bench place equiv early check-layout eco-bench
+ci: model-test bench place equiv early check-layout eco-bench eco-wrap
 
 # SLVT share of the final layout
 OWN_CHECKS += threshold-mix

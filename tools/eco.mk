@@ -54,12 +54,20 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 # Cones of the changed registers, from the patched netlist
 ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-$(ECO_STAGE_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/registers.txt scripts/eco_cones.py scripts/netlist.py
+# The cones stop at nets that the start layout already has, found by simulating both netlists with the cells'
+# Liberty functions.
+ECO_START_NETLIST = $(BUILD)/route/$(TOP).v
+
+$(ECO_STAGE_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_START_NETLIST) eco/registers.txt scripts/eco_cones.py \
+    scripts/netlist.py
 	mkdir -p $(ECO_STAGE_DIR)
 	python3 scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) --lef $(ECO_LEFS) --registers eco/registers.txt \
-	  --tcl $@.new | tee $(ECO_STAGE_DIR)/cones.txt | grep -v '^changed'
+	  --layout $(ECO_START_NETLIST) --liberty $(call vt_libs,RVT) --tcl $@.new | tee $(ECO_STAGE_DIR)/cones.txt | grep -v '^changed'
 	mv $@.new $@
 
+# The sub-makes below take the ECO's folder as their build folder, where these files are the finish stage's and the
+# GDS rule's, so they are defined at the top level alone.
+ifeq ($(ECO_BUILD),$(BUILD))
 # ECO stage on release 1.4's final database, by laypnr
 # The stage edits the database that the finish stage wrote, so release 1.4 is rebuilt first whenever its inputs
 # changed, and runs on its stamp alone.
@@ -94,6 +102,7 @@ $(ECO_GDS): $(ECO_ROOT)/gds/gds.sha
 		$(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach box,$(GDS_BLACK_BOXES),--black-box $(box)) \
 		> $(ECO_ROOT)/gds/gds.log 2>&1 || { cat $(ECO_ROOT)/gds/gds.log; exit 1; }
 	tail -1 $(ECO_ROOT)/gds/gds.log
+endif
 
 # The project's own checks, the views and the sign-off on the ECO's layout
 # A sub-make takes the ECO's folder as its build folder, where the layout's files lie under the names that the checks
@@ -137,3 +146,23 @@ eco-image: $(ECO_DEF)
 ifeq ($(ECO_BUILD),$(BUILD))
 views: eco-views
 endif
+
+# The wrap of the sequence number after a restart, 65,540 one-beat codewords (8.5 million cycles), by the patched
+# bench in Verilator, outside the sign-off runs for its length
+ECO_WRAP_DIR := $(ECO_BUILD)/eco-wrap
+ECO_BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: eco-wrap
+
+$(ECO_WRAP_DIR)/bench: $(ECO_SRC)/applied
+	mkdir -p $(ECO_WRAP_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(ECO_WRAP_DIR) -o bench \
+	  $(ECO_BENCH_SOURCES) > $(ECO_WRAP_DIR)/build.log 2>&1 || { tail -20 $(ECO_WRAP_DIR)/build.log; exit 1; }
+
+eco-wrap: $(ECO_WRAP_DIR)/bench
+	start=$$(date +%s); \
+	$(ECO_WRAP_DIR)/bench +test=wrap +period_ns=$(BENCH_PERIOD_NS) > $(ECO_WRAP_DIR)/wrap.log 2>&1 || true; \
+	result=$$(grep -m 1 'BENCH FAIL' $(ECO_WRAP_DIR)/wrap.log || grep -v '^- ' $(ECO_WRAP_DIR)/wrap.log | tail -n 1); \
+	echo "wrap: $$result ($$(( $$(date +%s) - start )) s)"; \
+	test "$$result" = "BENCH PASS"

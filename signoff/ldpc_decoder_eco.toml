@@ -10,26 +10,26 @@ def = "build/eco-layout/route/ldpc_decoder.def"
 gds = "build/eco-layout/gds/ldpc_decoder.gds"
 
 [power]
-workload = "test=workload,interval_from=3,max_interval=864,cases=build/eco-src/tests/cases"
+workload = "test=workload,interval_from=3,max_interval=864,cases=cases"
 
 # Release 1.4's final layout, as make rebuilds it
-# The 34 gates that the stage removes fed only the old cones of the sequence counter's data pins (the stage's
+# The 19 gates that the stage removes fed only the old cones of the sequence counter's data pins (the stage's
 # placement report lists them). The patch adds no flop, so the clock tree keeps every sink.
 [frozen]
 start = "build/route/ldpc_decoder.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_059675_", "_059676_", "_059677_", "_059678_", "_059679_", "_059680_", "_059681_", "_059682_",
-          "_059683_", "_059684_", "_059685_", "_059686_", "_059844_", "_059871_", "_059872_", "_059873_",
-          "_059874_", "_059875_", "_068332_", "_068333_", "_068334_", "_068335_", "_068336_", "_068337_",
-          "_068338_", "_068339_", "_068340_", "_068341_", "_068342_", "_069578_", "_069579_", "_069580_",
-          "_069601_", "_069689_"]
-reason = "The functional ECO of release 1.5 replaces the cones of the sequence counter and its clock gate enable and removes the 34 gates of the old cones, which fed nothing else. Every other cell, the ports, pins, outline and clock tree stay as release 1.4 built them."
+except = ["_059683_", "_059684_", "_059685_", "_059844_", "_068332_", "_068333_", "_068334_", "_068335_",
+          "_068336_", "_068337_", "_068338_", "_068339_", "_068340_", "_068341_", "_069578_", "_069579_",
+          "_069580_", "_069601_", "_069689_"]
+reason = "The functional ECO of release 1.5 replaces the cones of the sequence counter and its clock gate enable and removes the 19 gates of the old cones, which fed nothing else. Every other cell, the ports, pins, outline and clock tree stay as release 1.4 built them."
 
 # Goals on the frozen figures
-# Synthesis of the patched RTL puts 55 gates in the changed cones, and the frozen netlist loses 34. The nets that it
-# predicts are the cones' 55 new nets, the 34 nets of the removed gates and 43 nets that gain or lose loads, 132 in
-# all. The repair of the new nets may add buffers, up to 6 here, and the router may move wires of other nets that
-# cross the new cells' places to reach their pins, up to 30 here; clock wires stay fixed.
+# The patched synthesis's cones of the changed pins stop at 41 nets that the start layout already has, so they add
+# 32 gates, and the start layout loses 19. The nets that this predicts are the 32 new ones, the 19 of the removed
+# gates and 50 that gain or lose loads, 101 in all. On top of that the stage may add a buffer for each register
+# output whose new loads lie far from it and the repair a few more, up to 10 cells with their nets here (8 on this
+# build), and the router may move wires of other nets that cross the new cells' places to reach their pins, up to
+# 20 here (16 on this build); clock wires stay fixed.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -40,12 +40,12 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 34
+max = 19
 
 [[goal]]
 figure = "cells_added"
-max = 61
+max = 42
 
 [[goal]]
 figure = "nets_rerouted"
-max = 162
+max = 131

@@ -89,6 +89,31 @@ class Design:
                     pins[(name, pin)] = net
         return pins
 
+    def support(self, net):
+        """Leaves that a net depends on."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.supports[current] = frozenset() if leaf[0] == "tie" else frozenset([leaf])
+                stack.pop()
+                continue
+            name, _ = self.drivers[current]
+            inputs = [input_net for _, input_net in self.inputs(name)]
+            pending = [input_net for input_net in inputs if input_net not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[input_net] for input_net in inputs))
+            stack.pop()
+        return self.supports[net]
+
     def cone(self, nets, reusable=lambda net: False):
         """Gates of the cones that drive the nets, in no order, and the leaves that they read. A net that the
         layout already has is a leaf too."""
@@ -136,7 +161,8 @@ def liberty_functions(paths):
 class Simulation:
     """Values of every net over the same random values of the registers' outputs and the input ports."""
 
-    def __init__(self, design, functions, width, cells_alike):
+    def __init__(self, design, functions, width, cells_alike, assigned=None):
+        self.assigned = assigned
         self.design = design
         self.functions = functions
         self.width = width
@@ -148,7 +174,25 @@ class Simulation:
     def leaf_value(self, leaf):
         if leaf[0] == "tie":
             return self.mask if leaf[1].startswith("TIEHI") else 0
-        return random.Random("/".join(leaf)).getrandbits(self.width)
+        if self.assigned is not None:
+            return self.assigned[leaf]
+        # Half the bits are 1 at even odds, the rest seldom or nearly always, so that long carry and decode chains
+        # switch too.
+        draw = random.Random("/".join(leaf)).getrandbits
+        block = self.width // 8
+        words = [draw(4 * block)]
+        for count in (3, 5):
+            seldom = -1
+            for _ in range(count):
+                seldom &= draw(block)
+            often = 0
+            for _ in range(count):
+                often |= draw(block)
+            words += [seldom & ((1 << block) - 1), often]
+        value = 0
+        for word, size in zip(words, (4 * block, block, block, block, block)):
+            value = (value << size) | word
+        return value & self.mask
 
     def cell_outputs(self, cell):
         name = self.cells_alike(cell)
@@ -186,12 +230,12 @@ class Simulation:
         return self.values[net]
 
 
-def leaf_net_name(design, values, found, net):
+def leaf_net_name(design, taken, net):
     """What a leaf of the patched cone is in the start netlist: a register output, a port, a tie or a net."""
     leaf = design.leaf(net)
     if leaf is not None:
         return leaf
-    return ("net", found[values.value(net)][0])
+    return ("net", taken[net][0])
 
 
 def tcl_word(text):
@@ -265,14 +309,49 @@ def main():
             ones = bin(value).count("1")
             if ones < 32 or ones > width - 32:
                 continue
-            # the first driver that is not a buffer, or a buffer if that is all there is
-            if value not in found or (found[value][1].startswith(BUFFER_PREFIXES) and not cell.startswith(BUFFER_PREFIXES)):
-                found[value] = (net, cell, name, pin)
+            # drivers that are not buffers first
+            found.setdefault(value, []).append((cell.startswith(BUFFER_PREFIXES), net, cell, name, pin))
+        for candidates in found.values():
+            candidates.sort()
+
+    # A net with the same values must also read the same leaves, and where it reads 16 or fewer, it must agree on
+    # every value of them.
+    taken = {}
+
+    def same_function(net, candidate, support):
+        if len(support) > 16:
+            return True
+        leaves = sorted(support)
+        size = 1 << len(leaves)
+        assigned = {}
+        for index, leaf in enumerate(leaves):
+            period = 1 << index
+            pattern = ((1 << period) - 1) << period
+            word = 0
+            for start in range(0, size, 2 * period):
+                word |= pattern << start
+            assigned[leaf] = word & ((1 << size) - 1)
+        first = Simulation(patched, functions, size, rvt_twin, assigned)
+        second = Simulation(layout, functions, size, rvt_twin, assigned)
+        return first.value(net) == second.value(candidate)
 
     def reusable(net):
-        return bool(found) and patched.leaf(net) is None and patched_values.value(net) in found
+        if not found or patched.leaf(net) is not None:
+            return False
+        if net not in taken:
+            taken[net] = None
+            support = patched.support(net)
+            for _, candidate, cell, name, pin in found.get(patched_values.value(net), []):
+                if layout.support(candidate) == support and same_function(net, candidate, support):
+                    taken[net] = (candidate, cell, name, pin)
+                    break
+        return taken[net] is not None
 
     cells, leaves = patched.cone((patched_pins[key] for key in changed), reusable)
+    reused = [net for net in leaves if taken.get(net)]
+    wide = [net for net in reused if len(patched.support(net)) > 16]
+    print(f"taken: {len(reused)} nets of the start layout, {len(reused) - len(wide)} of them compared over every "
+          f"value of their leaves and {len(wide)} over random values alone")
     nets = {}
     for name in cells:
         for pin, net in patched.netlist.instances[name][1].items():
@@ -293,7 +372,7 @@ def main():
         for net in sorted(leaves):
             leaf = patched.leaf(net)
             if leaf is None:
-                layout_net, _, name, pin = found[patched_values.value(net)]
+                layout_net, _, name, pin = taken[net]
                 leaf = ("net", layout_net, name, pin)
             if leaf[0] == "undriven":
                 print(f"FAIL cone net {net} has no driver")
@@ -320,7 +399,7 @@ def main():
     # taken nets are served, and the nets around them
     start = layout if options.layout else base
     start_pins = start.register_inputs()
-    kept = {key[1] for key in (leaf_net_name(patched, patched_values if found else None, found, net) for net in leaves)
+    kept = {key[1] for key in (leaf_net_name(patched, taken, net) for net in leaves)
             if key[0] == "net"}
     old_cells, _ = start.cone(start_pins[key] for key in changed)
     changed_pins = set(changed)
@@ -349,7 +428,7 @@ def main():
     print(f"start cones: {len(dead)} gates feed only the changed pins, with {len(dead_nets)} nets and "
           f"{len(boundary)} nets into them")
     # A register output, port or tie is one net in both netlists, whatever its name.
-    touched = {leaf_net_name(patched, patched_values if found else None, found, net) for net in leaves}
+    touched = {leaf_net_name(patched, taken, net) for net in leaves}
     touched |= {start.leaf(net) or ("net", net) for net in boundary}
     touched = {("net", key[1]) if key[0] == "net" else key for key in touched}
     predicted_nets = len(inner) + len(dead_nets) + len(touched)

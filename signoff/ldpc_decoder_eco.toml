@@ -18,18 +18,19 @@ workload = "test=workload,interval_from=3,max_interval=864,cases=cases"
 [frozen]
 start = "build/route/ldpc_decoder.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_059683_", "_059684_", "_059685_", "_059844_", "_068332_", "_068333_", "_068334_", "_068335_",
-          "_068336_", "_068337_", "_068338_", "_068339_", "_068340_", "_068341_", "_069578_", "_069579_",
+except = ["_059844_", "_059873_", "_059875_", "_068332_", "_068333_", "_068334_", "_068335_", "_068336_",
+          "_068337_", "_068338_", "_068339_", "_068340_", "_068341_", "_068342_", "_069578_", "_069579_",
           "_069580_", "_069601_", "_069689_"]
 reason = "The functional ECO of release 1.5 replaces the cones of the sequence counter and its clock gate enable and removes the 19 gates of the old cones, which fed nothing else. Every other cell, the ports, pins, outline and clock tree stay as release 1.4 built them."
 
 # Goals on the frozen figures
-# The patched synthesis's cones of the changed pins stop at 41 nets that the start layout already has, so they add
-# 32 gates, and the start layout loses 19. The nets that this predicts are the 32 new ones, the 19 of the removed
-# gates and 50 that gain or lose loads, 101 in all. On top of that the stage may add a buffer for each register
-# output whose new loads lie far from it and the repair a few more, up to 10 cells with their nets here (8 on this
-# build), and the router may move wires of other nets that cross the new cells' places to reach their pins, up to
-# 20 here (16 on this build); clock wires stay fixed.
+# The patched synthesis's cones of the changed pins stop at 46 nets that the start layout already has (23 of them
+# gate outputs, each compared with the new cone's net over every value of its leaves), so they add 32 gates, and the
+# start layout loses 19. The nets that this predicts are the 32 new ones, the 19 of the removed gates and 55 that
+# gain or lose loads, 106 in all. On top of that the stage may add a buffer for each register output whose new loads
+# lie far from it and the repair a few more, up to 10 cells with their nets here (9 on this build), and the router
+# may move wires of other nets that cross the new cells' places to reach their pins, up to 30 here (25 on this
+# build); clock wires stay fixed.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -48,4 +49,4 @@ max = 42
 
 [[goal]]
 figure = "nets_rerouted"
-max = 131
+max = 146

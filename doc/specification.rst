@@ -116,7 +116,8 @@ Unit                   Modules                                   Function
 Ingress                ``ch_ingress``                            Channel port registers, packet framing, page
                                                                  and codeword rules, configuration writes
 Configuration          ``decoder_config``                        Registers, and a copy for each slot taken when a
-                                                                 codeword opens
+                                                                 codeword opens, and from release 1.5 the decode
+                                                                 of a write to ``sequence_restart``
 Load                   ``load_unit``                             Page packing, merge of the second soft page
                                                                  through the read table
 Slot control           ``slot_control``                          State, sequence number, flags and decode status of
@@ -144,7 +145,11 @@ Slots
 The three slots are used in a fixed ring order 0, 1, 2, 0 and so on, and every unit follows the ring, so codewords
 leave in the order they were opened. A slot moves through the states free, loading, loaded, decoding, decoded and
 draining. The ingress opens a codeword in the next slot when that slot is free, and holds the opening beat until it
-is. Slot control assigns the sequence number when the slot opens and keeps the error flags when it closes. The decode
+is. Slot control assigns the sequence number when the slot opens and keeps the error flags when it closes. From
+release 1.5, a write to ``sequence_restart`` clears the counter that the next opening reads, so only codewords opened
+after the write's beat count from 0. The write and an opening never come in the same cycle, since the ingress frames
+one beat a cycle and a beat is either a configuration beat or a page beat; an assertion in ``slot_control`` holds
+this. The decode
 core takes loaded slots in ring order and skips a malformed one at once, with converged, passes and flips at zero. The
 drain takes decoded slots in ring order and frees each after its status beat.
 

@@ -138,7 +138,7 @@ eco-bench: $(ECO_SRC)/applied
 eco-image: $(ECO_DEF)
 	python3 scripts/eco_nets.py $(FINAL_DEF) $(ECO_DEF) --expected $(ECO_STAGE_DIR)/nets.txt --output $(ECO_STAGE_DIR)/nets_diff.txt
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) ECO_CELLS=$(ECO_STAGE_DIR)/cells.txt ECO_NETS=$(ECO_STAGE_DIR)/nets_diff.txt \
-	  LAYOUT_IMAGE=doc/eco_layout.png IMAGE_WIDTH=1200 \
+	  LAYOUT_IMAGE=runs/eco-01.png IMAGE_WIDTH=1200 \
 	  openroad -no_init -no_splash -exit scripts/eco_image.tcl > $(ECO_STAGE_DIR)/eco_image.log 2>&1 || \
 	  { tail -20 $(ECO_STAGE_DIR)/eco_image.log; exit 1; }
 

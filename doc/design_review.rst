@@ -12,7 +12,8 @@ the slot gates) added M1 to M3. The survivors of the mutant check on release 1.1
 between runs, are U1 to U7 (mutants-01), and the changes for release 1.2 (the clock structure at the unit gates, the
 leakage work and the channel buffers that were tried) added C1 to C4. The work for release 1.3 (the spine above the
 unit gates, the leakage returns, the initializing sweep and the further bench runs) added D1 to D5, and the work
-for release 1.4 (the spine taken back, the skew stage and the extraction it times on) added E1 to E3. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
+for release 1.4 (the spine taken back, the skew stage and the extraction it times on) added E1 to E3. A reading of the request for release 1.5's sequence restart, the specification and the ECO plan,
+before any RTL, hunted faults at resets, ordering and the new path's timing and added F1 to F10. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
 runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -271,6 +272,66 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - Counted: the 6 moves and the reset synchronizer's finer step are the 7 LVT clock buffers of ``make leakage-classes``, 0.20 uW at idle (release-05).
      - release-05
      - Counted
+   * - F1
+     - Serious
+     - The vector writer used address 0x05 as its unused address. The locked ``status`` vectors write it 1,741 times and ``config`` once, so on the release 1.5 RTL each write restarts the count and both runs' expected outputs are wrong. The writer also took a codeword's slot as its sequence number modulo 3, which a restart breaks.
+     - The test patch moves the unused address to 0x06 and carries the rewritten stimulus of ``config`` and ``status``, whose expected outputs stay byte for byte as they were. Restarts are tested in the new run ``sequence`` alone, and the writer no longer infers the slot there.
+     - ``config`` and ``status`` of the patched bench on the patched RTL and the ECO's netlist (eco-01)
+     - Fixed
+   * - F2
+     - Minor
+     - The counter's clock gate is clocked about 195 ps before the address flops, so the decode on its enable has about 190 ps less than the existing address paths, five of whose flops lie about 108 um from the gate. The estimate was +90 to +150 ps.
+     - Kept on the enable, as planned, since it adds no flop and fewer gates. Sign-off reads +94.9 ps at SS from ``config_address[3]`` to the enable, and +79.8 ps on the worst data pin of the counter (eco-01).
+     - Sign-off timing of ``ldpc_decoder_eco``
+     - Measured
+   * - F3
+     - Minor
+     - The decode hangs a long branch on the address flops' outputs, which start the worst configuration paths (+108.6 ps at SS to ``read_table[14]``).
+     - Found at sign-off on the first form of the ECO: +25.0 ps. The ECO stage now puts a buffer beside each register whose new loads lie over 20 um away and reports the paths through every leaf before and after. Sign-off reads +99.5 ps (eco-01).
+     - ECO stage's leaf report, sign-off timing
+     - Fixed
+   * - F4
+     - Minor
+     - Connecting the cone's reset input to the root of the reset tree loads the family of paths with the least margin (+62.6 ps to a load unit gate's enable).
+     - The stage takes the buffered net of a register output nearest to the changed registers, and a cone stops at gate outputs that the layout already has, so the reset reaches the new gates through an inverter of the reset that the layout already has (``_057146_``). The family reads +62.5 ps after the ECO (eco-01).
+     - Sign-off timing from ``u_reset_sync.second_n``
+     - Fixed
+   * - F5
+     - Minor
+     - Goals on added cells and rerouted nets at the synthesis's counts alone would fail on the repair's buffers and on shared gates that the cones copy.
+     - The goals take the cones' counts with stated allowances for isolation and repair buffers and for the nets that the router moves to reach the new pins, and shared gates are not copied: the cones stop at nets that the layout already has.
+     - Goals of ``ldpc_decoder_eco``
+     - Fixed
+   * - F6
+     - Minor
+     - A counter written with a hold branch would become enable flops under new names, which the ECO stage could not find.
+     - The counter keeps one assignment with no hold branch; the gate gives the hold.
+     - ECO stage stops on a register that it cannot find; equivalence
+     - Fixed
+   * - F7
+     - Minor
+     - An assertion that a restart and an opening never meet needs the reset guard of the other checks, and ``slot_control`` sees the decoded restart, not the write.
+     - ``slot_control`` asserts ``!(open_valid && sequence_restart)`` under the usual guard. The case cannot be made from the ports, so the assertion stands alone.
+     - All bench runs
+     - Fixed
+   * - F8
+     - Minor
+     - The planned run left out dropped writes to 0x05, the eight addresses one bit away from it, value bits all 0 and all 1, a one-beat page followed at once by a write, a hard page that cuts an open codeword after a restart, and any proof that the next-cycle cases happen.
+     - All are in ``sequence``, and the bench fails if a beat marked to follow at once is not taken in the next cycle, or in the first cycle after a reset.
+     - ``sequence``
+     - Fixed
+   * - F9
+     - Minor
+     - The plan did not name the two runs that it joins, and joining a power or throughput run would change those figures.
+     - ``config`` and ``limits`` are joined (``+then=limits``). Neither feeds a figure, and both start from a plain reset.
+     - ``config`` with ``limits``
+     - Fixed
+   * - F10
+     - Minor
+     - The wrap at 65,536 after a restart was not defined.
+     - ``make eco-wrap`` runs the patched bench's ``wrap`` test: a restart, then 65,540 one-beat codewords, each status word checked (8.5 million cycles, about 50 s). It is in ``make ci``, not in the sign-off runs.
+     - ``make eco-wrap``
+     - Fixed
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
 four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between
@@ -278,6 +339,14 @@ passes; that the set of bits with an unsatisfied check is never empty while the 
 against 64 lanes; the rank bound of the code; the outline, the macro row's fit and the pin counts per edge; per-slot
 configuration copies; long back-pressure on either port; SRAM read and write timing with the 10% derate; clock-gate
 enable setup from registered signals; and the capacity of 40 scan chains.
+
+For release 1.5 these cases were traced on the RTL, and none showed a fault: a configuration write and an opening in
+one cycle, which the framing stage cannot produce; a restart as the last beat of a packet with a hard page's first
+beat in the next cycle; an opening beat held in the main register while no slot is free; writes between pages, before
+a soft page that opens a codeword and before a hard page that cuts one; two writes and writes packed with other
+registers; a write in the first cycle after a reset, a reset right after a write and a write lost in the pipeline at a
+reset; the address register, which has no reset, behind ``config_write``, which has; the clock gate's test enable and
+the scan chains; and hold on the new paths.
 
 For the changes of release 1.1 these cases were traced, and none showed a fault: packing with back-to-back and gapped
 beats, a second soft page cut after 1 to 287 beats and followed at once by a new page, a reset in mid-page, and the

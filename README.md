@@ -12,6 +12,41 @@ The picture shows the routed layout of release 1.4 without its wires, with every
 unit and the nine SRAM macros along the south edge. [A picture with the wires](doc/layout_routed.png) is beside it.
 `make unit-image` and `make routed-image` drew both from the release build (release-05).
 
+## Release 1.5
+
+Release 1.5 is release 1.4 with one change of function, brought in as an ECO on release 1.4's routed layout:
+configuration address 0x05, `sequence_restart`, is write only, and a write of any value restarts the sequence
+number, so that the first codeword opened after the write's beat gets sequence 0 ([interface](doc/interface.rst),
+section "Sequence restart"). Release 1.4 dropped such a write as an unknown address.
+
+The RTL, constraints and layout scripts of release 1.4 stay as they are, so `make` rebuilds release 1.4's layout
+unchanged. The RTL change and the test change are patches in `eco/` that make applies to a copy under
+`build/eco-src/`. A scripted ECO stage (`flow/eco_patch.tcl`) takes the changed registers' cones from the patched
+synthesis into release 1.4's final database, stopping at nets that the layout already computes, removes the gates left
+dead, places the new cells with every start cell locked, repairs only the new nets and routes only the changed ones,
+with other wires and the clock network fixed. The sign-off configuration `signoff/ldpc_decoder_eco.toml` proves the
+ECO's netlist against the patched synthesis and compares its layout with release 1.4's under a `[frozen]` table.
+The plan, the cones, the forms that failed and the figures before and after are in run record eco-01, and the review
+of the plan is findings F1 to F10 of the design review.
+
+| Figure | Release 1.4 | Release 1.5 | Run |
+|---|---|---|---|
+| Setup, worst path at SS | +19.1 ps | +18.4 ps, channel input to the ingress's main register gate | eco-01, release-06 |
+| Hold, worst path at FF | +9.55 ps | +9.56 ps, the same scan hop | eco-01, release-06 |
+| New paths (the restart decode) | none | +94.9 ps setup to the counter gate's enable, +37.3 ps hold | eco-01 |
+| Partial load with the macros | 39.89%, 0.029 mW under 40% | 39.89%, 0.029 mW under 40% | eco-01, release-06 |
+| Full load / idle standard cells | 25.695 / 0.350 mW | 25.698 / 0.350 mW | eco-01, release-06 |
+| Cells added / removed / resized / moved | | 41 / 19 / 0 / 0 | eco-01 |
+| Nets rerouted | | 141 (at most 146 by the configuration's goal) | eco-01 |
+| ECO stage | | 40 s, against 43 min for a rebuild from clean | eco-01 |
+
+Both configurations pass the sign-off command: `ldpc_decoder` on the rebuilt release 1.4 layout and
+`ldpc_decoder_eco` on the ECO's, each with `--release` (release-06). Every own check passes on the ECO's layout. The
+patched bench has the new run `sequence`, joins `config` and `limits` into one run to stay at 12, and has a wrap
+test of 8.5 million cycles (`make eco-wrap`) outside the sign-off runs. The hand-off views of release 1.5 are written
+from the ECO's layout under `build/eco-layout/views/` and read back; chip integration starts from
+[the integration notes](doc/integration.rst), whose section "Release 1.5" gives the new register and what changed.
+
 ## Release 1.4
 
 Release 1.4 is tagged `v1.4`. Its layout was built from a clean checkout of commit `0069e7b` with

@@ -130,6 +130,8 @@ skew-01 S5      sign-off   14.6      0           9.6        not kept            
 skew-01 S6      sign-off   19.1      0           9.6        not kept             not run     not run
 signoff-12      sign-off   19.1      0           9.6        not kept             0           9,023
 release-05      sign-off   19.1      0           9.6        not kept             0           9,023
+eco-01 A        sign-off   17.1      0           9.5        not kept             0           not kept
+eco-01          sign-off   18.4      0           9.6        not kept             0           9,024
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -150,7 +152,9 @@ the partial-load ratio, each from synthesis on the frozen outline, with the flow
 global routes left 1 to 6 tracks short on as many gcell edges, which detailed routing cleared. Runs marked s2 and s3
 draw the placement anew with seeds 2 and 3 in place of the flow's seed 1, to show the spread. The skew-01 rows are
 the spine on the release 1.3 placement, their GDS rows with the ECO stage's figures before the skew stage (runs S3 to
-S6 share S2's layout up to that stage) and their sign-off rows from sign-off's timing checks alone.
+S6 share S2's layout up to that stage) and their sign-off rows from sign-off's timing checks alone. The eco-01 rows
+are the functional ECO of release 1.5 on release 1.4's final layout, A with the whole cones, each with the figures
+of a whole sign-off run.
 
 From the clock tree on, clocks are propagated and hold is the worse of SS and FF. The cts-01 rows give timing on
 the tree before any repair. The route rows give the flow's own figures on extracted wires and the router's count
@@ -252,3 +256,7 @@ Records
 * ``release-05.rst``: the release build of release 1.4 from a clean checkout (signoff-12, checks-07, views-08), its
   power breakdown, clock and leakage reports, release run, SIGNOFF PASS, and ``make ci`` on a clean clone. Every own
   check passes, partial load at 39.89%.
+* ``eco-01.rst``: release 1.5's sequence restart as a functional ECO on release 1.4's routed layout: the plan, the
+  review, the cones taken (32 gates, stopping at 23 nets that the layout already computes), the forms that failed,
+  and before and after. SIGNOFF PASS for ``ldpc_decoder_eco`` with 41 cells added, 19 removed, none moved, setup
+  +18.4 ps and hold +9.56 ps; the ECO stage takes 40 s.

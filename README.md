@@ -137,6 +137,11 @@ No target of the specification is open, and `signoff/pending` is empty. These it
 * The mutant check gives 28 or 29 of 30 depending on the machine's load (U7, mutants-01); the release build gave 28
   and `make ci` on the release's clean clone 29 (release-05).
 * `make bench-extra` is not part of the sign-off command or of `make ci`.
+* Release 1.5: neither draw of the mutant check (the default and `--seed 2`) put a mutant on the new logic, so the
+  sign-off command's mutant check says nothing of it; 13 mutants made by hand were each caught by `sequence` or the
+  wrap test (eco-01). The wrap test is in `make ci`, not in the sign-off runs. A restart and an opening in the same
+  cycle cannot be made from the ports and rests on the RTL's assertion. The ECO stage judges timing on the router's
+  own extraction at placement (finding E1), and the figures of record are sign-off's.
 
 The view match (`views_liberty_match`), open at release 1.1, closed on the release 1.2 views (views-06) and holds on
 release 1.4's (views-08). Its cause in release 1.1 was not found (views-05). Finding D1, the spine above the unit
@@ -149,8 +154,15 @@ mutant checks, synthesis and the layout flow through placement, the equivalence 
 the RTL, the sign-off command's early checks on the placed design, and the layout check of floorplan and scan
 targets. `.ci/run` installs what it needs and calls it on a clean checkout.
 
+`make ci` also applies the patches of `eco/`, runs the sign-off command's lock, design, bench, coverage and mutant
+checks on the ECO configuration (`make eco-bench`) and the wrap test (`make eco-wrap`).
+
 `make signoff` rebuilds the block from a clean checkout to GDS, through the ECO and skew stages, runs the project's own checks
-and then the whole sign-off, and fails if any of them failed, so `make -k signoff views` is the release build. `make views` writes the hand-off views (GDS, LEF,
+and then the whole sign-off, then does the same for release 1.5's ECO (`make eco-signoff`: the patched copy, its
+synthesis, the ECO stage, its GDS, the own checks on its layout and the sign-off of `ldpc_decoder_eco`), and fails if
+any of them failed, so `make -k signoff views` is the release build. `make views` writes the views of both layouts.
+`make eco-image` draws the ECO's cells and changed nets, and `make eco-power-breakdown` runs the power breakdown on
+the ECO's layout. `make views` writes the hand-off views (GDS, LEF,
 Liberty at SS and FF, netlist, SPEF and SDC) under `build/views/` and reads each back with the tool that consumes it.
 `make power-breakdown` splits a layout's power by unit, clock part, macro pin and sweep, and by macro access and
 register group within each sweep. `make clock-trunk`, `make clock-chains` and `make leakage-classes` give the clock above
@@ -226,8 +238,9 @@ signoff-09 and changes nothing the build reads, for release 1.2 to `e085af1`, fo
 | `tb/` | Self-checking testbench |
 | `tests/cases/` | Vectors written by the model for each bench run |
 | `constraints/` | Constraints of the `func` and `shift` modes |
-| `flow/` | Floorplan, scan, power grid, placement, clock tree, routing, ECO, skew, finish and view scripts |
+| `flow/` | Floorplan, scan, power grid, placement, clock tree, routing, ECO, skew, finish and view scripts, and the functional ECO stage of release 1.5 |
 | `scripts/` | The project's own checks and small helpers |
 | `tools/` | Make includes and scripts that name the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configuration, locked limits and the list of open items |
+| `eco/` | Release 1.5's RTL and test patches, the ECO configuration's design file and the changed register pins |
+| `signoff/` | Sign-off configurations, locked limits and the list of open items |
 | `runs/` | Table and records of the layout and sign-off runs |

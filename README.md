@@ -40,8 +40,9 @@ of the plan is findings F1 to F10 of the design review.
 | Nets rerouted | | 141 (at most 146 by the configuration's goal) | eco-01 |
 | ECO stage | | 40 s, against 43 min for a rebuild from clean | eco-01 |
 
-Both configurations pass the sign-off command: `ldpc_decoder` on the rebuilt release 1.4 layout and
-`ldpc_decoder_eco` on the ECO's, each with `--release` (release-06). Every own check passes on the ECO's layout. The
+Both configurations pass the whole sign-off command in the clean build: `ldpc_decoder` on the rebuilt release 1.4
+layout, also with `--release`, and `ldpc_decoder_eco` on the ECO's (release-06). The `--release` run of
+`ldpc_decoder_eco` was started and had not finished when the records were written, so it is open. Every own check passes on the ECO's layout. The
 patched bench has the new run `sequence`, joins `config` and `limits` into one run to stay at 12, and has a wrap
 test of 8.5 million cycles (`make eco-wrap`) outside the sign-off runs. The hand-off views of release 1.5 are written
 from the ECO's layout under `build/eco-layout/views/` and read back; chip integration starts from

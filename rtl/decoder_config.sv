@@ -1,4 +1,4 @@
-// Decoder configuration registers and the copy that each slot takes when its codeword opens
+// Decoder configuration registers, the copy that each slot takes when its codeword opens, and the sequence restart
 module decoder_config (
   input  logic        clk,
   input  logic        rst,
@@ -12,7 +12,8 @@ module decoder_config (
   input  logic [1:0]  open_slot,
 
   output logic [41:0] slot_config,
-  output logic [71:0] slot_read_table
+  output logic [71:0] slot_read_table,
+  output logic        sequence_restart
 );
 
   localparam logic [7:0] READ_TABLE_ADDRESS = 8'h00;
@@ -20,6 +21,10 @@ module decoder_config (
   localparam logic [7:0] THRESHOLD_STEP_ADDRESS = 8'h02;
   localparam logic [7:0] FLIP_MAGNITUDE_ADDRESS = 8'h03;
   localparam logic [7:0] MAX_PASSES_ADDRESS = 8'h04;
+  localparam logic [7:0] SEQUENCE_RESTART_ADDRESS = 8'h05;
+
+  // Sequence restart, a write with no stored value
+  assign sequence_restart = config_write & config_address == SEQUENCE_RESTART_ADDRESS;
 
   // Registers in force
   logic [23:0] read_table;

@@ -76,6 +76,7 @@ module ldpc_decoder (
   // Configuration
   logic [41:0] slot_config;
   logic [71:0] slot_read_table;
+  logic        sequence_restart;
 
   decoder_config u_decoder_config (
     .clk             (clk),
@@ -87,7 +88,8 @@ module ldpc_decoder (
     .open_valid      (open_valid),
     .open_slot       (open_slot),
     .slot_config     (slot_config),
-    .slot_read_table (slot_read_table)
+    .slot_read_table (slot_read_table),
+    .sequence_restart (sequence_restart)
   );
 
   // Load
@@ -157,6 +159,7 @@ module ldpc_decoder (
     .scan_en          (scan_en),
     .open_valid       (open_valid),
     .open_slot        (open_slot),
+    .sequence_restart (sequence_restart),
     .close_valid      (close_valid),
     .close_slot       (close_slot),
     .close_flags      (close_flags),

@@ -10,6 +10,7 @@ module slot_control (
 
   input  logic        open_valid,
   input  logic [1:0]  open_slot,
+  input  logic        sequence_restart,
   input  logic        close_valid,
   input  logic [1:0]  close_slot,
   input  logic [4:0]  close_flags,
@@ -47,21 +48,29 @@ module slot_control (
   localparam logic [2:0] DRAINING = 3'd5;
 
   // Sequence counter
+  // A restart clears the counter for the next opening. It comes from a configuration beat and an opening from a page
+  // beat, so the two never meet in one cycle.
   logic [15:0] next_sequence;
   logic        counter_clk;
 
   clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (open_valid | rst),
+    .enable      (open_valid | sequence_restart | rst),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
 
   always_ff @(posedge counter_clk) begin
-    if (rst) begin
+    if (rst | sequence_restart) begin
       next_sequence <= '0;
     end else begin
       next_sequence <= next_sequence + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !rst) begin
+      assert (!(open_valid && sequence_restart)) else $error("slot_control: sequence restart and opening in one cycle");
     end
   end
 

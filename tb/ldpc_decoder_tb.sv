@@ -45,6 +45,7 @@ module ldpc_decoder_tb;
 
   // Run settings
   string test_name = "?";
+  string then_name = "";
   string cases_path = "tests/cases";
   real period_ns = 0.0;
   int period_ps = 0;
@@ -62,6 +63,9 @@ module ldpc_decoder_tb;
   int tail = 1200;
   int watchdog = 20000;
   int cycle_limit = 2000000;
+  int wrap_before = 3;
+  int wrap_after = 65540;
+  bit wrap = 1'b0;
   bit settings_ready = 1'b0;
 
   // Vectors
@@ -76,6 +80,7 @@ module ldpc_decoder_tb;
   int expected_first [SEGMENT_DEPTH];
   int expected_count [SEGMENT_DEPTH];
   int reset_trigger [SEGMENT_DEPTH];
+  bit run_start [SEGMENT_DEPTH];
 
   // Random streams
   logic [31:0] gap_state = 32'h1;
@@ -102,6 +107,10 @@ module ldpc_decoder_tb;
   int quiet_edges = 0;
   int pace_due = 0;
   bit packet_open = 1'b0;
+  int release_edge = -1;
+  int taken_edge = -1;
+  bit hold_active = 1'b0;
+  bit output_held = 1'b0;
 
   // Failure report
   task automatic fail(input string message);
@@ -129,7 +138,12 @@ module ldpc_decoder_tb;
 
   task automatic read_settings();
     if (!$value$plusargs("test=%s", test_name)) fail("no +test given");
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("cases=%s", cases_path));
+    wrap = test_name == "wrap";
+    void'($value$plusargs("wrap_before=%d", wrap_before));
+    void'($value$plusargs("wrap_after=%d", wrap_after));
+    if (wrap) cycle_limit = (wrap_before + wrap_after) * 2 * (STATUS_BEAT + 1) + 10000;
     if (!$value$plusargs("period_ns=%f", period_ns)) fail("no +period_ns given");
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     if (period_ps < 4) fail($sformatf("period of %0d ps is too short", period_ps));
@@ -156,24 +170,35 @@ module ldpc_decoder_tb;
   endtask
 
   // Vector files
-  task automatic load_vectors();
+  // A second folder given by +then runs after the first, with a reset between, as if it were its next segment.
+  task automatic load_folder(input string name);
     string folder;
+    int first_segment;
+    folder = {cases_path, "/", name};
+    first_segment = segment_count;
+
+    $readmemh({folder, "/stimulus.hex"}, stimulus, stimulus_total);
+    $readmemh({folder, "/expected.hex"}, expected, expected_total);
+    $readmemh({folder, "/segments.hex"}, segment_line, segment_count);
+
+    while (stimulus_total < STIMULUS_DEPTH && stimulus[stimulus_total] !== '1) stimulus_total++;
+    while (expected_total < EXPECTED_DEPTH && expected[expected_total] !== '1) expected_total++;
+    while (segment_count < SEGMENT_DEPTH && segment_line[segment_count] !== '1) segment_count++;
+    if (segment_count == first_segment) fail($sformatf("vectors: no segment read from %s/segments.hex", folder));
+    if (stimulus_total == STIMULUS_DEPTH) fail("vectors: stimulus.hex is longer than the bench holds");
+    if (expected_total == EXPECTED_DEPTH) fail("vectors: expected.hex is longer than the bench holds");
+    if (segment_count == SEGMENT_DEPTH) fail("vectors: segments.hex is longer than the bench holds");
+    for (int k = first_segment; k < segment_count; k++) run_start[k] = k == first_segment;
+  endtask
+
+  task automatic load_vectors();
     int total;
-    folder = {cases_path, "/", test_name};
 
     for (int i = 0; i < STIMULUS_DEPTH; i++) stimulus[i] = '1;
     for (int i = 0; i < EXPECTED_DEPTH; i++) expected[i] = '1;
     for (int i = 0; i < SEGMENT_DEPTH; i++) segment_line[i] = '1;
-    $readmemh({folder, "/stimulus.hex"}, stimulus);
-    $readmemh({folder, "/expected.hex"}, expected);
-    $readmemh({folder, "/segments.hex"}, segment_line);
-
-    while (stimulus_total < STIMULUS_DEPTH && stimulus[stimulus_total][39:37] === 3'b000) stimulus_total++;
-    while (expected_total < EXPECTED_DEPTH && expected[expected_total][67:66] === 2'b00) expected_total++;
-    while (segment_count < SEGMENT_DEPTH && segment_line[segment_count] !== '1) segment_count++;
-    if (segment_count == 0) fail($sformatf("vectors: no segment read from %s/segments.hex", folder));
-    if (stimulus_total == STIMULUS_DEPTH) fail("vectors: stimulus.hex is longer than the bench holds");
-    if (expected_total == EXPECTED_DEPTH) fail("vectors: expected.hex is longer than the bench holds");
+    load_folder(test_name);
+    if (then_name != "") load_folder(then_name);
 
     total = 0;
     for (int k = 0; k < segment_count; k++) begin
@@ -190,7 +215,7 @@ module ldpc_decoder_tb;
       expected_count[k] = int'(segment_line[k][63:32]);
       reset_trigger[k] = int'(segment_line[k][31:0]);
       total += expected_count[k];
-      if (k < segment_count - 1 && reset_trigger[k] > expected_count[k])
+      if (k < segment_count - 1 && !run_start[k + 1] && reset_trigger[k] > expected_count[k])
         fail($sformatf("vectors: segment %0d resets after %0d of its %0d output beats",
                        k, reset_trigger[k], expected_count[k]));
     end
@@ -199,10 +224,49 @@ module ldpc_decoder_tb;
 
     for (int k = 0; k < segment_count; k++) begin
       for (int i = 0; i < stimulus_count[k]; i++) begin
-        if (stimulus[stimulus_first[k] + i][35] !== (k > 0 && i == 0) && !(k == 0 && i == 0))
+        if (stimulus[stimulus_first[k] + i][35] !== (!run_start[k] && i == 0) && !(run_start[k] && i == 0))
           fail($sformatf("vectors: reset flag of stimulus beat %0d disagrees with segment %0d", stimulus_first[k] + i, k));
       end
     end
+  endtask
+
+  // Wrap run
+  // The bench sends short codewords itself, each a one-beat second soft page. Such a page opens a codeword
+  // with flag NOHARD and closes it SHORT, so its output is 128 zero beats and a status word with both flags.
+  function automatic logic [67:0] wrap_beat(input int number);
+    int codeword;
+    int beat;
+    logic [15:0] sequence_number;
+    codeword = number / (STATUS_BEAT + 1);
+    beat = number % (STATUS_BEAT + 1);
+    sequence_number = codeword < wrap_before ? 16'(codeword) : 16'(codeword - wrap_before);
+    if (beat < STATUS_BEAT) return {2'b00, beat == 0, 1'b0, 64'd0};
+    return {2'b00, 1'b0, 1'b1, 11'd0, 1'b1, 3'd0, 1'b1, 32'd0, sequence_number};
+  endfunction
+
+  task automatic setup_wrap();
+    segment_count = 1;
+    stimulus_first[0] = 0;
+    stimulus_count[0] = 0;
+    expected_first[0] = 0;
+    expected_count[0] = (wrap_before + wrap_after) * (STATUS_BEAT + 1);
+    reset_trigger[0] = 0;
+    run_start[0] = 1'b1;
+  endtask
+
+  task automatic send_generated(input logic [39:0] beat);
+    offer_beat(beat);
+    do next_cycle(); while (!channel_taken);
+  endtask
+
+  task automatic run_wrap();
+    reset_design(0, 1'b0);
+    for (int i = 0; i < wrap_before + wrap_after; i++) begin
+      if (i == wrap_before) send_generated({5'b00000, 2'd3, 1'b1, 8'h05, 24'h5A5A5A});
+      send_generated({5'b00000, 2'd2, 1'b1, 32'(i)});
+    end
+    idle_channel();
+    while (output_seen < expected_count[0]) next_cycle();
   endtask
 
   // Clock
@@ -223,6 +287,7 @@ module ldpc_decoder_tb;
     sync_second = sync_first;
     sync_first = rst_n;
     channel_taken = (ch_axis_tvalid === 1'b1) && (ch_axis_tready === 1'b1);
+    output_held = (bm_axis_tvalid === 1'b1) && (bm_axis_tready === 1'b0) && packet_beat > 0;
 
     if (internal_reset) begin
       if (!previous_reset) begin
@@ -240,6 +305,7 @@ module ldpc_decoder_tb;
         fail($sformatf("segment=%0d edge=%0d bm_axis_tvalid=%b with bm_axis_tready=%b while the internal reset is asserted",
                        output_segment, edge_count, bm_axis_tvalid, bm_axis_tready));
     end else if (output_segment >= 0) begin
+      if (previous_reset) release_edge = edge_count;
       check_output();
     end
     previous_reset = internal_reset;
@@ -286,7 +352,9 @@ module ldpc_decoder_tb;
 
     // Compare with the model
     index = expected_first[output_segment] + output_seen;
-    wanted = expected[index];
+    wanted = wrap ? wrap_beat(output_seen) : expected[index];
+    if (wanted[66]) hold_active = 1'b1;
+    wanted[66] = 1'b0;
     if ({2'b00, actual} !== wanted)
       fail($sformatf("segment=%0d beat=%0d edge=%0d expected=%h actual=%h",
                      output_segment, output_seen, edge_count, wanted, {2'b00, actual}));
@@ -328,6 +396,8 @@ module ldpc_decoder_tb;
       stall_state = xorshift(stall_state);
       bm_axis_tready = (stall_state % 100) >= 32'(bm_stalls);
     end
+    if (hold_active) bm_axis_tready = 1'b0;
+    else if (bm_stalls == 0) bm_axis_tready = 1'b1;
   endtask
 
   task automatic idle_channel();
@@ -366,13 +436,15 @@ module ldpc_decoder_tb;
       if (channel_taken) offer_junk(next_index);
     end
     pace_due = edge_count + pace_first;
+    hold_active = 1'b0;
   endtask
 
   task automatic send_beat(input int index, input bit first_after_release);
     logic [39:0] beat;
     beat = stimulus[index];
 
-    if (!first_after_release) begin
+    // A beat marked to be taken at once is offered in the cycle after the beat before, with no gap or pacing.
+    if (!first_after_release && !beat[37]) begin
       forever begin
         gap_state = xorshift(gap_state);
         if ((gap_state % 100) >= 32'(channel_gaps)) break;
@@ -380,7 +452,7 @@ module ldpc_decoder_tb;
         next_cycle();
       end
     end
-    if (beat[36] && pace > 0) begin
+    if (beat[36] && !beat[37] && pace > 0) begin
       while (edge_count < pace_due) begin
         idle_channel();
         next_cycle();
@@ -388,41 +460,67 @@ module ldpc_decoder_tb;
       pace_due = edge_count + pace;
     end
 
+    // bm_axis_tready hold
+    while (beat[38] && !hold_active) begin
+      idle_channel();
+      next_cycle();
+    end
+
     offer_beat(beat);
     do next_cycle(); while (!channel_taken);
     packet_open = !beat[32];
+    if (beat[37] && first_after_release && edge_count != release_edge)
+      fail($sformatf("stimulus beat %0d taken at edge %0d, the reset's release was at edge %0d", index, edge_count,
+                     release_edge));
+    if (beat[37] && !first_after_release && edge_count != taken_edge + 1)
+      fail($sformatf("stimulus beat %0d taken at edge %0d, the beat before at edge %0d", index, edge_count, taken_edge));
+    if (beat[38] && !output_held)
+      fail($sformatf("stimulus beat %0d taken at edge %0d with no output packet held by bm_axis_tready", index, edge_count));
+    if (beat[39]) hold_active = 1'b0;
+    taken_edge = edge_count;
+  endtask
+
+  // Nothing more may come
+  task automatic finish_folder(input int last_segment);
+    repeat (tail) next_cycle();
+    if (output_segment != last_segment || output_seen != expected_count[last_segment])
+      fail($sformatf("segment=%0d %0d of %0d output beats seen at the end", output_segment, output_seen,
+                     expected_count[last_segment]));
   endtask
 
   // Stimulus
   initial begin
     read_settings();
-    load_vectors();
+    if (wrap) setup_wrap();
+    else load_vectors();
     bm_axis_tready = bm_stalls == 0;
     settings_ready = 1'b1;
 
-    for (int k = 0; k < segment_count; k++) begin
+    if (wrap) run_wrap();
+    for (int k = 0; k < segment_count && !wrap; k++) begin
       reset_design(stimulus_first[k], k == 0 || packet_open);
       for (int i = 0; i < stimulus_count[k]; i++) send_beat(stimulus_first[k] + i, i == 0);
-      if (k < segment_count - 1) begin
+      if (k < segment_count - 1 && !run_start[k + 1]) begin
         if (stimulus_count[k] > 0) idle_channel();
         while (output_seen < reset_trigger[k]) next_cycle();
+      end else if (k < segment_count - 1) begin
+        idle_channel();
+        while (output_seen < expected_count[k]) next_cycle();
+        finish_folder(k);
       end else begin
         idle_channel();
         while (output_seen < expected_count[k]) next_cycle();
       end
     end
 
-    // Nothing more may come
-    repeat (tail) next_cycle();
-    if (output_segment != segment_count - 1 || output_seen != expected_count[segment_count - 1])
-      fail($sformatf("segment=%0d %0d of %0d output beats seen at the end", output_segment, output_seen,
-                     expected_count[segment_count - 1]));
+    finish_folder(segment_count - 1);
     if (interval_enabled) begin
       if (largest_interval < 0) fail("no interval between status beats was measured");
       $display("FIGURE codeword_cycles %0d", largest_interval);
     end
-    $display("run %s: %0d segments, %0d stimulus beats, %0d output beats in %0d packets, %0d cycles",
-             test_name, segment_count, stimulus_total, beats_checked, packets_checked, edge_count);
+    $display("run %s%s: %0d segments, %0d stimulus beats, %0d output beats in %0d packets, %0d cycles",
+             test_name, then_name == "" ? "" : {" then ", then_name}, segment_count, stimulus_total, beats_checked,
+             packets_checked, edge_count);
     $display("BENCH PASS");
     $finish;
   end

@@ -28,6 +28,8 @@ ORDER = 1 << 2
 TYPE = 1 << 3
 NOHARD = 1 << 4
 
+SEQUENCE_RESTART = 0x05
+
 
 class Code:
     def __init__(self, path=MATRIX_PATH):
@@ -265,7 +267,7 @@ class Decoder:
 
         if kind == CONFIG:
             if not self.dropping:
-                self.config.write((data >> 24) & 0xFF, data & 0xFFFFFF)
+                self._write((data >> 24) & 0xFF, data & 0xFFFFFF)
         else:
             if self.beat_number >= COLUMNS:
                 self.open.flags |= LONG
@@ -279,6 +281,13 @@ class Decoder:
         else:
             self.beat_number += 1
         return output
+
+    def _write(self, address, value):
+        # a restart acts on the codewords opened after it
+        if address == SEQUENCE_RESTART:
+            self.sequence = 0
+        else:
+            self.config.write(address, value)
 
     def _page_start(self, kind):
         output = []

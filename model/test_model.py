@@ -1,6 +1,5 @@
 # Tests of the code search, the model and the committed vectors
 import filecmp
-import pathlib
 
 import numpy as np
 
@@ -8,7 +7,6 @@ import code_search
 import ldpc_model as model
 import write_vectors
 
-REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CODE = model.Code()
 
 
@@ -272,7 +270,9 @@ def test_open_codeword_is_never_sent():
 def test_configuration_registers():
     decoder = model.Decoder(CODE)
     assert decoder.config == model.Config(0xFAC053, 3, 1, 1, 2)
-    decoder.run(write(0x01, 0xFFFF10) + write(0x02, 0x0F) + write(0x03, 0x06) + write(0x04, 0x1F) + write(0x05, 9))
+    decoder.run(write(0x01, 0xFFFF10) + write(0x02, 0x0F) + write(0x03, 0x06) + write(0x04, 0x1F) + write(0x06, 9))
+    assert decoder.config == model.Config(0xFAC053, -16, 7, 2, 15)
+    decoder.run(write(0x05, 0xFFFFFF))
     assert decoder.config == model.Config(0xFAC053, -16, 7, 2, 15)
     decoder.reset()
     assert decoder.config == model.Config() and decoder.sequence == 0
@@ -287,6 +287,47 @@ def test_configuration_between_pages_applies_to_next_codeword():
     beats = model.Decoder(CODE).run(stream + full(noisy))
     assert status(beats[:129])["passes"] == 1 and status(beats[:129])["converged"] == 1
     assert status(beats[129:])["passes"] == 0 and status(beats[129:])["converged"] == 0
+
+
+def numbers(beats):
+    return [(beat[0] & 0xFFFF, beat[0] >> 48) for beat in beats if beat[2]]
+
+
+def test_sequence_restart():
+    codeword, pages = codeword_pages(31)
+    restart = write(model.SEQUENCE_RESTART, 0x123456)
+    hard, soft1, soft2 = (page(kind, words) for kind, words in zip((model.HARD, model.SOFT1, model.SOFT2), pages))
+
+    # between codewords, between pages, and twice with no codeword opened between
+    stream = full(pages) * 2 + restart + full(pages) + hard + restart + soft1 + soft2 + full(pages)
+    stream += restart + full(pages) + hard + soft1 + restart + soft2 + restart + full(pages)
+    assert [number for number, flags in numbers(model.Decoder(CODE).run(stream))] == [0, 1, 0, 1, 0, 0, 1, 0]
+
+    # a soft page that opens a codeword, and a hard page that cuts one
+    beats = model.Decoder(CODE).run(full(pages) + restart + soft1 + soft2 + hard + restart + full(pages))
+    assert numbers(beats) == [(0, 0), (0, model.NOHARD), (1, model.ORDER), (0, 0)]
+
+    # with other registers in one packet, each write takes effect
+    decoder = model.Decoder(CODE)
+    decoder.run(full(pages) + write(0x04, 5, last=False) + write(model.SEQUENCE_RESTART, 0, last=False) + write(0x02, 4))
+    assert decoder.sequence == 0 and decoder.config.max_passes == 5 and decoder.config.threshold_step == 4
+
+    # a reset restarts the numbers too
+    decoder.reset()
+    assert numbers(decoder.run(restart + full(pages) * 2)) == [(0, 0), (1, 0)]
+
+
+def test_dropped_restart():
+    codeword, pages = codeword_pages(32)
+    soft1 = pages[1].copy()
+    soft1[40] = model.SEQUENCE_RESTART << 24
+    dropped = write(0x04, 3, last=False) + [(model.SEQUENCE_RESTART << 24, False, model.HARD)] + write(model.SEQUENCE_RESTART, 0)
+    stream = full(pages) + dropped + full(pages)
+    stream += page(model.HARD, pages[0]) + page(model.SOFT1, soft1, override={40: model.CONFIG}) + page(model.SOFT2, pages[2])
+    decoder = model.Decoder(CODE)
+    beats = decoder.run(stream + full(pages))
+    assert numbers(beats) == [(0, 0), (1, 0), (2, model.TYPE), (3, 0)]
+    assert decoder.config.max_passes == 3
 
 
 def test_read_table():
@@ -339,7 +380,10 @@ def test_status_fields_seen_in_every_slot():
     fields = {"sequence": (0, write_vectors.SEQUENCE_BITS), "converged": (16, 1), "passes": (20, 4),
               "flips": (24, write_vectors.FLIP_BITS), "flags": (48, 5)}
     seen = set()
+    # the sequence run restarts the numbers, so they no longer give the slot
     for build in write_vectors.RUNS:
+        if build is write_vectors.sequence:
+            continue
         for word in checked_status_words(write_vectors.CASES_PATH / build.__name__):
             slot = (word & 0xFFFF) % 3
             seen |= {(slot, bit, (word >> bit) & 1) for bit in range(64)}
@@ -355,8 +399,39 @@ def test_threshold_run_flips_the_top_bit_alone():
     assert (fields[model.LANES]["passes"], fields[model.LANES]["flips"]) == (3, 1)
 
 
-def test_committed_vectors_match_writer():
-    output = REPOSITORY / "build" / "model" / "vectors"
+def test_sequence_run_numbers():
+    # sequence number and flags of every status word, as the interface's table of restarts gives them
+    expected = [(0, 0), (0, 0), (1, 0), (0, 0), (1, 0), (0, 0), (1, 0), (2, 0), (0, 0), (1, model.ORDER), (0, 0),
+                (1, 0), (0, model.NOHARD), (1, 0), (0, 0), (1, 0), (0, 0), (1, 0), (2, model.NOHARD | model.SHORT),
+                (0, 0), (0, 0), (1, 0), (2, 0), (3, model.TYPE), (4, 0), (5, 0), (6, 0), (0, 0), (1, 0), (0, 0), (1, 0)]
+    words = checked_status_words(write_vectors.CASES_PATH / "sequence")
+    assert [(word & 0xFFFF, word >> 48) for word in words] == expected
+
+
+def is_restart(beat):
+    return beat >> 24 & 0xFF == model.SEQUENCE_RESTART and beat >> 33 & 3 == model.CONFIG
+
+
+def test_sequence_run_marks():
+    lines = (write_vectors.CASES_PATH / "sequence" / "stimulus.hex").read_text().splitlines()[1:]
+    beats = [int(line, 16) for line in lines]
+    marked = {mark: [number for number, beat in enumerate(beats) if beat & mark]
+              for mark in (write_vectors.AT_ONCE, write_vectors.IN_HOLD, write_vectors.RELEASE)}
+    assert len(marked[write_vectors.IN_HOLD]) == 1 and len(marked[write_vectors.RELEASE]) == 1
+    assert marked[write_vectors.IN_HOLD][0] < marked[write_vectors.RELEASE][0]
+    assert is_restart(beats[marked[write_vectors.IN_HOLD][0]])
+
+    # Each beat taken at once is a restart or follows one. Among them are the hard page's first beat after a
+    # packet that ends with a restart, and a restart in the first beat after a reset.
+    for number in marked[write_vectors.AT_ONCE]:
+        assert is_restart(beats[number]) or is_restart(beats[number - 1])
+    assert any(beats[number] >> 33 & 3 == model.HARD and beats[number - 1] >> 32 & 1
+               for number in marked[write_vectors.AT_ONCE])
+    assert any(beats[number] >> 35 & 1 and is_restart(beats[number]) for number in marked[write_vectors.AT_ONCE])
+
+
+def test_committed_vectors_match_writer(tmp_path):
+    output = tmp_path / "vectors"
     code = model.Code()
     for build in write_vectors.RUNS:
         run = build(code)

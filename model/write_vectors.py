@@ -17,6 +17,7 @@ FIRST_THRESHOLD = 0x01
 THRESHOLD_STEP = 0x02
 FLIP_MAGNITUDE = 0x03
 MAX_PASSES = 0x04
+SEQUENCE_RESTART = model.SEQUENCE_RESTART
 
 # With the reset step of 1, pass 2 seldom flips a bit, because the largest metric of pass 1 is nearly always 12.
 # Runs that need codewords finishing in pass 2 program a wider step and a larger flipped magnitude.
@@ -26,7 +27,13 @@ NEVER = "never"
 ANY = "any"
 
 # An address that no register uses, for configuration packets that only take time
-UNUSED = 0x05
+UNUSED = 0x06
+
+# Marks of a stimulus beat for the bench, and of an expected output beat
+AT_ONCE = 1 << 37
+IN_HOLD = 1 << 38
+RELEASE = 1 << 39
+HOLD = 1 << 66
 
 # A count of 2**17 flips would need nearly every bit to flip in 15 passes, so the field is exercised up to bit 16.
 # Every codeword costs a drain of 129 cycles, so sequence numbers are walked up to bit 7.
@@ -202,12 +209,27 @@ class Run:
 
     def _new_segment(self):
         self.decoder = model.Decoder(self.code)
-        self.segments.append({"beats": [], "output": []})
+        self.segments.append({"beats": [], "output": [], "holds": set()})
 
     def beat(self, data, last, user, pace=False):
         segment = self.segments[-1]
-        segment["beats"].append((data, bool(last), user, pace))
+        segment["beats"].append((data, bool(last), user, pace, 0))
         segment["output"] += self.decoder.beat(data, bool(last), user)
+
+    def next_beat(self):
+        return len(self.segments[-1]["beats"])
+
+    def next_output(self):
+        return len(self.segments[-1]["output"])
+
+    def mark(self, number, marks):
+        beats = self.segments[-1]["beats"]
+        data, last, user, pace, old = beats[number]
+        beats[number] = (data, last, user, pace, old | marks)
+
+    def hold_after(self, number):
+        # bm_axis_tready is held low once this output beat of the segment is taken
+        self.segments[-1]["holds"].add(number)
 
     def config(self):
         return self.decoder.config
@@ -252,12 +274,15 @@ class Run:
         expected = [HEADER]
         segments = [HEADER]
         for index, segment in enumerate(self.segments):
-            for number, (data, last, user, pace) in enumerate(segment["beats"]):
+            for number, (data, last, user, pace, marks) in enumerate(segment["beats"]):
                 reset = index > 0 and number == 0
-                value = data | (last << 32) | (user << 33) | (reset << 35) | (pace << 36)
+                value = data | (last << 32) | (user << 33) | (reset << 35) | (pace << 36) | marks
+                if value == (1 << 40) - 1:
+                    raise ValueError(f"{self.name}: a stimulus line of all ones reads as the end of the file")
                 stimulus.append(f"{value:010x}")
-            for data, user, last in segment["output"]:
-                expected.append(f"{data | (last << 64) | (user << 65):017x}")
+            for number, (data, user, last) in enumerate(segment["output"]):
+                hold = HOLD if number in segment["holds"] else 0
+                expected.append(f"{data | (last << 64) | (user << 65) | hold:017x}")
             trigger = self.triggers[index] if index < len(self.triggers) else 0
             segments.append(f"{(len(segment['beats']) << 64) | (len(segment['output']) << 32) | trigger:024x}")
         for name, lines in (("stimulus.hex", stimulus), ("expected.hex", expected), ("segments.hex", segments)):
@@ -313,7 +338,7 @@ def config(code):
 
     # inverted decisions, first threshold through ignored upper bits, unused addresses
     inverted = pack_table([entry ^ 0x4 for entry in entries])
-    run.configure([(READ_TABLE, inverted), (0x05, 0x000001), (FIRST_THRESHOLD, 0xABCD02), (0xFF, 0xFFFFFF)])
+    run.configure([(READ_TABLE, inverted), (UNUSED, 0x000001), (FIRST_THRESHOLD, 0xABCD02), (0xFF, 0xFFFFFF)])
 
     # writes between the pages apply to the codeword after
     run.good(NEVER, between=([(THRESHOLD_STEP, 0x7FFFF6)], [(FLIP_MAGNITUDE, 0x2), (MAX_PASSES, 0xF3)]))
@@ -619,7 +644,160 @@ def thresholds(code):
     return run
 
 
-RUNS = [workload, passlimit4, partial, idle, config, backpressure, malformed, limits, reset_page, reset_drain, status, thresholds]
+def outcome(code, pages, config):
+    hard, magnitude = model.apply_read_table(config.read_table, *(model.column_bits(page) for page in pages))
+    result = model.decode(code, hard, magnitude, config)
+    return result.hard.tobytes(), result.converged, result.passes, result.flips
+
+
+def needs_every_write(run, writes, passes):
+    # Draws a codeword that ends at passes under the packet's writes and ends otherwise when any one register
+    # keeps its value from before the packet
+    before = run.config()
+    after = dataclasses.replace(before)
+    for address, value in writes:
+        after.write(address, value)
+    for attempt in range(40):
+        pages = run.channel.pick(after, passes)
+        wanted = outcome(run.code, pages, after)
+        for address in {address for address, value in writes if address != SEQUENCE_RESTART}:
+            other = dataclasses.replace(before)
+            for written, value in writes:
+                if written != address:
+                    other.write(written, value)
+            if outcome(run.code, pages, other) == wanted:
+                break
+        else:
+            return pages
+    raise RuntimeError("no codeword needs every write of the packet")
+
+
+def sequence(code):
+    # The numbers that the interface gives each codeword stand in the comments. Beats marked AT_ONCE follow the
+    # beat before them in the next cycle.
+    run = Run("sequence", 24, code)
+
+    def restart(value, at_once=False):
+        run.configure([(SEQUENCE_RESTART, value)])
+        if at_once:
+            run.mark(run.next_beat() - 1, AT_ONCE)
+
+    def page(kind, words, at_once=False, **options):
+        first = run.next_beat()
+        run.page(kind, words, **options)
+        if at_once:
+            run.mark(first, AT_ONCE)
+
+    run.good(1)  # 0
+
+    # write between two codewords
+    restart(0x000000)
+    run.good(1)  # 0
+    run.good(1)  # 1
+
+    # write as the last beat of a packet, with the hard page's first beat in the next cycle
+    run.configure([(UNUSED, 0x000000), (SEQUENCE_RESTART, 0xFFFFFF)])
+    words = run.channel.pick(run.config(), 1)
+    page(model.HARD, words[0], at_once=True, pace=True)  # 0
+    page(model.SOFT1, words[1])
+    page(model.SOFT2, words[2])
+
+    # write between the hard and first soft page, then two between the pages of one codeword
+    words = run.channel.pick(run.config(), 1)
+    page(model.HARD, words[0], pace=True)  # 1
+    restart(0x000001, at_once=True)
+    page(model.SOFT1, words[1], at_once=True)
+    page(model.SOFT2, words[2])
+    run.good(1)  # 0
+    run.good(1)  # 1
+    words = run.channel.pick(run.config(), 1)
+    page(model.HARD, words[0], pace=True)  # 2
+    restart(0x000003, at_once=True)
+    page(model.SOFT1, words[1], at_once=True)
+    restart(0x800000, at_once=True)
+    page(model.SOFT2, words[2], at_once=True)
+    run.good(1)  # 0
+
+    # write before a hard page that cuts the open codeword
+    words = run.channel.pick(run.config(), 1)
+    page(model.HARD, words[0], pace=True)  # 1, ORDER
+    page(model.SOFT1, words[1])
+    restart(0x00FF00)
+    run.good(1)  # 0
+
+    # write before a soft page that opens a codeword
+    run.good(1)  # 1
+    restart(0x0F0F0F)
+    words = run.channel.pick(run.config(), 1)
+    page(model.SOFT1, words[1], pace=True)  # 0, NOHARD
+    page(model.SOFT2, words[2])
+    run.good(1)  # 1
+
+    # two writes in one packet, then in two packets in a row
+    run.configure([(SEQUENCE_RESTART, 0x123456), (SEQUENCE_RESTART, 0xEDCBA9)])
+    run.good(1)  # 0
+    run.good(1)  # 1
+    restart(0x555555)
+    restart(0xAAAAAA)
+    run.good(1)  # 0
+
+    # writes to every address one bit away from the restart's, with the values in force
+    neighbours = [SEQUENCE_RESTART ^ (1 << bit) for bit in range(8)]
+    kept = {FIRST_THRESHOLD: run.config().first_threshold, MAX_PASSES: run.config().max_passes}
+    run.configure([(address, kept.get(address, 0xFFFFFF)) for address in neighbours])
+    run.good(1)  # 1
+
+    # one-beat second soft page with a write right behind it
+    page(model.SOFT2, run.random_words(1), pace=True)  # 2, NOHARD and SHORT
+    restart(0x000000, at_once=True)
+    run.good(1)  # 0
+
+    # writes in one packet with every other register that the next codeword needs
+    writes = [(MAX_PASSES, 3), (SEQUENCE_RESTART, 0x000002), (THRESHOLD_STEP, 6), (FLIP_MAGNITUDE, 2),
+              (SEQUENCE_RESTART, 0x000004), (FIRST_THRESHOLD, 4)]
+    pages = needs_every_write(run, writes, 3)
+    run.configure(writes)
+    run.codeword(pages)  # 0
+    run.good(2)  # 1
+
+    # dropped writes, behind a type change in a configuration packet and as a configuration beat inside a page
+    run.configure([(MAX_PASSES, 2), (SEQUENCE_RESTART, 0x000008), (SEQUENCE_RESTART, 0x000009)],
+                  override={1: model.HARD})
+    run.good(1)  # 2
+    words = run.channel.pick(run.config(), 1)
+    page(model.HARD, words[0], pace=True)  # 3, TYPE
+    changed = words[1].copy()
+    changed[40] = (SEQUENCE_RESTART << 24) | 0x00000A
+    page(model.SOFT1, changed, override={40: model.CONFIG})
+    page(model.SOFT2, words[2])
+    run.good(1)  # 4
+
+    # Write while the two codewords before it decode and drain. bm_axis_tready falls in the middle of the first
+    # one's output packet, the write is offered only then, and bm_axis_tready rises once the next codeword is in.
+    run.good(1)  # 5
+    run.hold_after(run.next_output() - model.OUTPUT_DATA_BEATS - 1 + 40)
+    run.good(2)  # 6
+    restart(0x000010)
+    run.mark(run.next_beat() - 1, IN_HOLD)
+    run.good(1)  # 0
+    run.mark(run.next_beat() - 1, RELEASE)
+    run.good(1)  # 1
+
+    # reset right after a write, with a codeword decoding
+    run.good(1)  # 2, dropped
+    trigger = run.next_output() - model.OUTPUT_DATA_BEATS - 1
+    restart(0x000020)
+    run.reset(trigger=trigger)
+
+    # write in the first cycle after the reset ends
+    restart(0x7FFFFF, at_once=True)
+    run.good(1)  # 0
+    run.good(1)  # 1
+    return run
+
+
+RUNS = [workload, passlimit4, partial, idle, config, backpressure, malformed, limits, reset_page, reset_drain, status, thresholds,
+        sequence]
 
 
 # Further runs

@@ -37,14 +37,14 @@
       "+test=passlimit4 +max_interval=864 +interval_from=3 +interval_to=8",
       "+test=partial +pace=1728",
       "+test=idle +pace_first=3000 +pace=5000 +tail=3000",
-      "+test=config",
+      "+test=config +then=limits",
       "+test=backpressure +channel_gaps=25 +bm_stalls=40 +seed=7",
       "+test=malformed",
-      "+test=limits",
       "+test=reset_page +verilator+rand+reset+2",
       "+test=reset_drain +verilator+rand+reset+2",
       "+test=status",
-      "+test=thresholds"
+      "+test=thresholds",
+      "+test=sequence"
     ]
   },
   "spec": "doc/specification.rst",

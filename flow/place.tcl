@@ -183,6 +183,9 @@ global_connect
 # timing-driven placement from the first placement
 global_placement -timing_driven -incremental -density $PLACE_DENSITY
 
+# spare cells on their grid, ahead of the repairs and the legal placement
+source [file join [file dirname [info script]] spares.tcl]
+
 # repairs and legal placement
 # Setup repair sizes and buffers the late paths, mostly control fanout and wires across the decode core, and
 # keeps the logic and its pin order, so the placed netlist stays easy to prove equal to the RTL.

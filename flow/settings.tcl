@@ -92,6 +92,29 @@ set PLACE_UTILIZATION_MAX 58.0
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 
+# spare cells
+# One group every 25 um across the band, in two rows of groups at a quarter and three quarters of its height, so
+# that no logic cell lies more than about 25 um from a whole group. The kit has no 2:1 mux cell, so the group's mux
+# is an AO22 with a spare inverter on its select.
+set SPARE_PREFIX spare
+set SPARE_PITCH 25.0
+set SPARE_ROW_FRACTIONS {0.25 0.75}
+set SPARE_TIE_LOW TIELOx1_ASAP7_75t_R
+set SPARE_GROUP {
+  inv    INVx1_ASAP7_75t_R    2
+  buf    BUFx2_ASAP7_75t_R    1
+  nand2  NAND2x1_ASAP7_75t_R  2
+  nor2   NOR2x1_ASAP7_75t_R   1
+  aoi21  AOI21x1_ASAP7_75t_R  1
+  oai21  OAI21x1_ASAP7_75t_R  1
+  aoi22  AOI22x1_ASAP7_75t_R  1
+  oai22  OAI22x1_ASAP7_75t_R  1
+  xnor2  XNOR2x1_ASAP7_75t_R  1
+  mux2   AO22x1_ASAP7_75t_R   1
+  flop   SDFHx1_ASAP7_75t_R   2
+  tiehi  TIEHIx1_ASAP7_75t_R  1
+}
+
 # check-update loop, each stage named by the registers that end it
 set LOOP_STAGES {
   A {u_decode_core.u_flip_unit.r1_*}

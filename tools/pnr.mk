@@ -9,7 +9,7 @@ PNR_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(P
 floorplan_INPUTS = $(PNR_NETLIST) $(PNR_SDC)
 scan_INPUTS = $(BUILD)/floorplan/$(TOP).odb $(PNR_SDC)
 grid_INPUTS = $(BUILD)/scan/$(TOP).odb
-place_INPUTS = $(BUILD)/grid/$(TOP).odb $(PNR_SDC)
+place_INPUTS = $(BUILD)/grid/$(TOP).odb $(PNR_SDC) flow/spares.tcl
 
 .PHONY: $(PNR_STAGES) layout-image check-layout
 

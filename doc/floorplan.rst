@@ -166,6 +166,113 @@ the form that synthesis gave it. The placer puts the four groups of the check ar
 and the flip unit between them (see the figure). The run records in ``runs/`` give the timing of each loop
 stage, the congestion, and the regions and densities that were tried and dropped.
 
+Spare cells
+-----------
+
+From release 1.6 on, the band carries spare cells, so that a later change of function can be made in the metal
+layers alone. They are laid out in groups on a grid, each group a small library of the gates that such a change
+takes, with its inputs tied and its outputs open. A change then cuts a spare's inputs from the tie net and wires
+them to the logic, which changes wires and vias only.
+
+Mix of a group
+^^^^^^^^^^^^^^
+
+The mix follows what a change of a few tens of gates needs in this netlist. Synthesis builds the control logic
+mostly from two-input NAND and NOR gates, AOI and OAI gates and inverters (in the synthesized netlist of release
+1.4 these are 25,518 of the 40,189 logic cells, OAI22 and AOI22 alone 9,972), with XNOR and XOR gates for compares
+and AO22 for selects. The sequence restart of release 1.5, a typical small change, took 32 logic cells of those
+kinds and two flops' worth of new state in existing registers. Any function can be rebuilt from NAND, NOR and
+inverters, but the complex gates keep a change to few cells and short paths. The kit has no 2:1 mux cell, so the
+group's mux is an AO22 with one of the spare inverters on its select.
+
+=======================  ======  ==============================================
+Cell                     Count   Use
+=======================  ======  ==============================================
+INVx1                    2       inversion, mux select
+BUFx2                    1       a longer wire to a far sink
+NAND2x1                  2       any logic
+NOR2x1                   1       any logic
+AOI21x1, OAI21x1         1 each  and-or and or-and terms
+AOI22x1, OAI22x1         1 each  the netlist's commonest gates
+XNOR2x1                  1       compares, parity
+AO22x1                   1       2:1 mux
+SDFHx1                   2       new state, with a scan input
+TIEHIx1                  1       a constant 1
+TIELOx1                  1       holds the group's inputs, and a constant 0
+=======================  ======  ==============================================
+
+A group holds 16 cells, 2.07 um2, in two rows of about 4 um.
+
+Grid
+^^^^
+
+The pitch comes from the delay that a spare adds at SS. Wiring a spare in lengthens the net into it and adds a net
+out of it, each by up to the Manhattan distance d to the group. At the flow's estimate of 0.173 fF/um, and the
+6.4 ps/fF that an x1 inverter or NAND2 of the kit takes at SS, that costs about 2.2 ps per um of d, plus the
+spare's own delay of about 20 ps. A change of function touches control paths, which close with room (the sequence
+restart's decode had +94.9 ps in run eco-01), so we allow about 55 ps of wire, d up to 25 um. One group every
+25 um along the band, in two rows at a quarter and three quarters of its height, puts every point of the band
+within 12.7 um across and 13.0 um up or down of a group's centre, so within 25.7 um.
+
+=======================================  =================================
+Item                                     Value
+=======================================  =================================
+Columns                                  16, 25.45 um apart
+Rows of groups                           2, at 64.3 and 90.4 um (26 um apart)
+Groups                                   32
+Spare cells                              512, about 1% of the placed cells
+=======================================  =================================
+
+The groups lie in the band only, clear of the macros and their halo, of the macro channels and gaps, which have
+no rows for logic, and of the port registers of both buses, which the placer puts in the first few rows at the
+south and north edges of the band, 13 um from the nearest group row. A group steps east past a tap in its rows.
+
+Power
+^^^^^
+
+Every spare is RVT and has its inputs on its group's TIELO net and its outputs open, so it switches never and
+leaks only. The spare flops' clock pins are tied low as well. A flop on the running clock would add its clock
+pin's power at every load, and partial load had only 0.029 mW to spare in release 1.4. An estimate on release
+1.4's placed database, with the spares added, gives 0.58 uW of leakage at SS for all 512, most of it (0.24 uW) in
+the 64 flops. That adds about 0.001 points to the partial-load ratio. The release's run record compares the
+estimate with the routed layout.
+
+Flow
+^^^^
+
+The placement stage creates the groups (``flow/spares.tcl``, with the mix and grid in ``flow/settings.tcl``)
+right after timing-driven global placement, before the repairs and the legal placement. The spares are placed
+fixed, on whole sites, so the legal placement moves the logic around them and no later stage moves them. The gates
+and the tie nets are set dont_touch, so no repair sizes, buffers or swaps them. The spare flops stay free of
+dont_touch, because the tree builder stops on a dont_touch flop. With the clock pin tied, the tree builder has no
+sink to see there.
+
+How the other steps see them:
+
+* Scan chains are stitched after the first global placement, before the spares exist, so a spare flop joins no
+  chain. Its scan input and enable are tied and it holds no state.
+* The project's checks count the spares apart by name (``spare_*``). The gating check and the layout check still
+  fail on a functional flop that is not gated, not in a chain or not on ``scan_en``.
+* The threshold mix counts them among the cells, all RVT. Power counts their leakage at every load.
+* The hand-off views carry them like any cell. They have no arcs that reach a port.
+* The sign-off command sees cells whose outputs drive nothing and whose inputs are constant. Its equivalence,
+  structure and timing checks need no entry for them.
+
+What a metal-only change needs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Access to every spare input pin by the router. The tie net reaches every input now, so the routed layout shows
+  an access point on each, and ``make spares`` lists them.
+* For a spare flop, a gated clock net and a scan chain within reach, to take its clock and to keep full scan.
+  The chains run in bands across the whole core and the clock leaves cover the band, and ``make spares`` gives the
+  nearest of each for every spare flop.
+* No fill or tie cell that must move to reach them. The spares are fixed before fill, and each group holds its
+  own ties.
+
+``make spares`` reports the spares of a layout: their count and mix, each group's place, the largest distance from
+a logic cell to a whole group, their leakage at SS, and an access point for every spare input. It fails on a missing
+spare, a spare in a macro halo, or a spare input wired to anything but its group's tie.
+
 Layout check
 ------------
 

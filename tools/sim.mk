@@ -1,6 +1,6 @@
 # Simulator command lines for the bench's own quick runs
 
-BENCH_BUILD := build/tb
+BENCH_BUILD := $(BUILD)/tb
 BENCH_TOP := ldpc_decoder_tb
 BENCH_PERIOD_NS := 0.833
 BENCH_ONLY ?= test=
@@ -15,7 +15,7 @@ $(BENCH_BUILD)/verilator/bench: $(BENCH_SOURCES) design.json
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_BUILD)/verilator -o bench $(BENCH_SOURCES)
 
-.PHONY: bench-runs bench-four-state
+.PHONY: bench-runs bench-four-state wrap
 
 bench-runs: $(BENCH_BUILD)/verilator/bench
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
@@ -30,6 +30,19 @@ bench-runs: $(BENCH_BUILD)/verilator/bench
 	  test "$$result" = "BENCH PASS" || status=1; \
 	done < $(BENCH_BUILD)/verilator/runs.txt; \
 	exit $$status
+
+# Wrap of the sequence number after a restart, 65,540 one-beat codewords (8.5 million cycles), outside the sign-off
+# runs for its length
+WRAP_DIR := $(BENCH_BUILD)/wrap
+
+wrap: $(BENCH_BUILD)/verilator/bench
+	mkdir -p $(WRAP_DIR)
+	start=$$(date +%s); \
+	code=0; \
+	$(BENCH_BUILD)/verilator/bench +test=wrap +period_ns=$(BENCH_PERIOD_NS) > $(WRAP_DIR)/wrap.log 2>&1 || code=$$?; \
+	result=$$(grep -m 1 'BENCH FAIL' $(WRAP_DIR)/wrap.log || grep -v '^- ' $(WRAP_DIR)/wrap.log | tail -n 1); \
+	echo "wrap: $$result, exit $$code ($$(( $$(date +%s) - start )) s)"; \
+	test "$$result" = "BENCH PASS" && test $$code -eq 0
 
 # Poppy, four-state from an unknown start
 bench-four-state: $(BENCH_SOURCES) design.json

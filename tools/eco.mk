@@ -1,8 +1,8 @@
-# Release 1.5: the sequence restart as a functional ECO on release 1.4's routed database
+# Functional ECO of the change in eco/ on the frozen release's routed database
 # The frozen sources stay as they are. make copies them under the build folder, applies the patches in eco/ to the
-# copy, synthesizes the patched RTL with gatesyn as release 1.4 was, and edits release 1.4's final database with
-# laypnr in the ECO stage. Sub-makes that run the layout checks on the ECO's layout set BUILD to its folder, so the
-# ECO's own paths hang on ECO_BUILD.
+# copy, synthesizes the patched RTL with gatesyn as the frozen release was, and edits the frozen release's final
+# database with laypnr in the ECO stage. Sub-makes that run the layout checks on the ECO's layout set BUILD to its
+# folder, so the ECO's own paths hang on ECO_BUILD.
 
 ECO_BUILD ?= $(BUILD)
 ECO_DESIGN := eco/design.json
@@ -19,12 +19,26 @@ ECO_DEF := $(ECO_ROOT)/route/$(TOP).def
 ECO_NETLIST := $(ECO_ROOT)/route/$(TOP).v
 ECO_GDS := $(ECO_ROOT)/gds/$(TOP).gds
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco-bench eco-checks eco-views eco-signoff eco-image
+ECO_TARGETS := eco-src eco-synth eco-layout eco-gds eco-bench eco-checks eco-views eco-power-breakdown eco-signoff \
+	eco-image
+.PHONY: $(ECO_TARGETS)
+
+# The change
+# eco/ holds no change between releases. Every ECO target needs the whole change, so a goal that names one stops
+# here when a file is missing, before make would rebuild the frozen layout that the stage starts from.
+ECO_INPUTS := $(ECO_PATCHES) $(ECO_DESIGN) eco/registers.txt $(ECO_CONFIG)
+ECO_MISSING := $(filter-out $(wildcard $(ECO_INPUTS)),$(ECO_INPUTS))
+
+ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+ifneq ($(ECO_MISSING),)
+$(error No change for the ECO stage: $(ECO_MISSING) missing (eco/README.rst gives what a change puts there))
+endif
+endif
 
 # Patched copy of the sources
 eco-src: $(ECO_SRC)/applied
 
-$(ECO_SRC)/inputs.sha: FORCE
+$(ECO_SRC)/inputs.sha: $(ECO_INPUTS) FORCE
 	@$(call stamp,$@,$$(find $(ECO_FROZEN) -type f -not -path '*/__pycache__/*' | sort) $(ECO_PATCHES) $(ECO_DESIGN),$(ECO_FROZEN))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
@@ -35,7 +49,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 	done
 	touch $@
 
-# Synthesis of the patched RTL, with the script and settings of release 1.4's synthesis
+# Synthesis of the patched RTL, with the script and settings of the frozen synthesis
 ECO_RTL_FILES = $(shell python3 scripts/design_field.py $(ECO_DESIGN) files)
 
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -68,9 +82,9 @@ $(ECO_STAGE_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_START_NE
 # The sub-makes below take the ECO's folder as their build folder, where these files are the finish stage's and the
 # GDS rule's, so they are defined at the top level alone.
 ifeq ($(ECO_BUILD),$(BUILD))
-# ECO stage on release 1.4's final database, by laypnr
-# The stage edits the database that the finish stage wrote, so release 1.4 is rebuilt first whenever its inputs
-# changed, and runs on its stamp alone.
+# ECO stage on the frozen release's final database, by laypnr
+# The stage edits the database that the finish stage wrote, so the frozen release is rebuilt first whenever its
+# inputs changed, and runs on its stamp alone.
 ECO_PATCH_REPAIR_TCL := tools/eco_patch_repair.tcl
 ECO_STAGE_INPUTS = $(finish_OUTPUT) $(ECO_STAGE_DIR)/cones.tcl constraints/func.sdc flow/corners.tcl flow/settings.tcl \
 	flow/eco_patch.tcl $(ECO_PATCH_REPAIR_TCL)
@@ -134,35 +148,12 @@ eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-eco-bench
 
-# Picture of the ECO's cells and rerouted nets on the layout
+# Picture of the ECO's cells and rerouted nets on the layout, for the change's run record
+ECO_IMAGE ?= $(ECO_STAGE_DIR)/eco.png
+
 eco-image: $(ECO_DEF)
 	python3 scripts/eco_nets.py $(FINAL_DEF) $(ECO_DEF) --expected $(ECO_STAGE_DIR)/nets.txt --output $(ECO_STAGE_DIR)/nets_diff.txt
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) ECO_CELLS=$(ECO_STAGE_DIR)/cells.txt ECO_NETS=$(ECO_STAGE_DIR)/nets_diff.txt \
-	  LAYOUT_IMAGE=runs/eco-01.png IMAGE_WIDTH=1200 \
+	  LAYOUT_IMAGE=$(ECO_IMAGE) IMAGE_WIDTH=1200 \
 	  openroad -no_init -no_splash -exit scripts/eco_image.tcl > $(ECO_STAGE_DIR)/eco_image.log 2>&1 || \
 	  { tail -20 $(ECO_STAGE_DIR)/eco_image.log; exit 1; }
-
-# make views writes the ECO's views as well, but not from within the sub-make that writes them
-ifeq ($(ECO_BUILD),$(BUILD))
-views: eco-views
-endif
-
-# The wrap of the sequence number after a restart, 65,540 one-beat codewords (8.5 million cycles), by the patched
-# bench in Verilator, outside the sign-off runs for its length
-ECO_WRAP_DIR := $(ECO_BUILD)/eco-wrap
-ECO_BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
-
-.PHONY: eco-wrap
-
-$(ECO_WRAP_DIR)/bench: $(ECO_SRC)/applied
-	mkdir -p $(ECO_WRAP_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
-	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(ECO_WRAP_DIR) -o bench \
-	  $(ECO_BENCH_SOURCES) > $(ECO_WRAP_DIR)/build.log 2>&1 || { tail -20 $(ECO_WRAP_DIR)/build.log; exit 1; }
-
-eco-wrap: $(ECO_WRAP_DIR)/bench
-	start=$$(date +%s); \
-	$(ECO_WRAP_DIR)/bench +test=wrap +period_ns=$(BENCH_PERIOD_NS) > $(ECO_WRAP_DIR)/wrap.log 2>&1 || true; \
-	result=$$(grep -m 1 'BENCH FAIL' $(ECO_WRAP_DIR)/wrap.log || grep -v '^- ' $(ECO_WRAP_DIR)/wrap.log | tail -n 1); \
-	echo "wrap: $$result ($$(( $$(date +%s) - start )) s)"; \
-	test "$$result" = "BENCH PASS"

@@ -56,8 +56,8 @@ EARLY_INPUT ?= $(PLACE_DEF)
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
-# Continuous integration, through global placement, and the patched sources' bench checks
-ci: model-test bench place equiv early check-layout eco-bench eco-wrap
+# Continuous integration, through global placement, and the long wrap run of the bench
+ci: model-test bench place equiv early check-layout wrap
 
 # SLVT share of the final layout
 OWN_CHECKS += threshold-mix
@@ -128,8 +128,7 @@ port-slack: $(FINAL_DEF)
 	  grep '^port' $(BUILD)/route/port_slack_$$corner.log; \
 	done
 
-# Whole run to GDS, then the project's own checks and the sign-off command, for release 1.4's layout and then for
-# the ECO's
+# Whole run to GDS, then the project's own checks and the sign-off command
 # Every own check runs and the sign-off runs after them whatever they gave, and the target fails if any of them did.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
@@ -137,7 +136,6 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean:

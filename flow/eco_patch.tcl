@@ -1,4 +1,4 @@
-# Functional ECO: the patched RTL's changed cones brought into release 1.4's final database
+# Functional ECO: the patched RTL's changed cones brought into the frozen release's final database
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $NUM_CORES
 

@@ -1,4 +1,4 @@
-# Modes, port budgets, macro, reset crossing and scan, shared by release 1.4 and its ECO
+# Modes, port budgets, macro, reset crossing and scan, shared by the block's sign-off configuration and an ECO's
 
 [[mode]]
 name = "func"

@@ -9,27 +9,15 @@ views-08, recorded in release-05). That layout passes every check of the sign-of
 project, the partial-load power target among them, with the figures listed under "Estimates" resting on the macro's
 typical-only view. Each figure below names the run that made it. The records are in ``runs/``.
 
-Release 1.5
------------
+Configuration
+-------------
 
-Release 1.5 adds one configuration register and is built as an ECO on release 1.4's layout (eco-01). Its hand-off
-views are written by ``make views`` from the ECO's layout into ``build/eco-layout/views/`` and read back with the same
-view check (release-06). The ports, pins, pin order, outline, placement of every start cell and the clock tree are
-those of release 1.4, which the sign-off command's frozen check holds, so the outline, pins, supplies and clock
-figures below stand for release 1.5 too. Its timing figures moved by a few picoseconds (worst setup +18.4 ps against
-+19.1 ps, hold +9.56 ps against +9.55 ps, port registers' spread 15.5 ps against 15.3 ps), and power by under 0.01 mW
-at each load (eco-01).
-
-====  =====================  =====  ==========  ======================================================================
-Addr  Register               Width  Reset       Function
-====  =====================  =====  ==========  ======================================================================
-0x05  ``sequence_restart``   0      none        Write only: a write of any value restarts the sequence number, so the
-                                                first codeword opened after the write's beat gets 0
-====  =====================  =====  ==========  ======================================================================
-
-The interface's section "Sequence restart" gives the outcome of every case. Firmware that numbers codewords per
-command can write 0x05 ahead of a command's first page, in the same configuration packet as its other registers. A
-write while earlier codewords decode or drain does not touch their status words.
+Firmware programs the block with configuration packets on the channel stream, at the addresses that *Interface of
+ldpc_decoder* lists in its section "Configuration registers". The write-only register at address 0x05,
+``sequence_restart``, restarts the sequence number, so the first codeword opened after the write's beat gets 0.
+Firmware that numbers codewords per command can write 0x05 ahead of a command's first page, in the same configuration
+packet as its other registers. A write while earlier codewords decode or drain does not touch their status words. The
+interface's section "Sequence restart" gives the outcome of every case.
 
 Outline
 -------
@@ -291,3 +279,18 @@ Open items
   pin (views-01).
 * The design rule deck ran on a draw of the die's windows, as sign-off runs it (signoff-12).
 * The SRAM macro's typical-only view makes the figures listed under "Estimates" estimates.
+
+Release history
+---------------
+
+Release 1.5 brought ``sequence_restart`` as a functional ECO on release 1.4's layout (eco-01). Its hand-off views were
+written from the ECO's layout and read back with the same view check (release-06). The ports, pins, pin order,
+outline, placement of every start cell and the clock tree stayed those of release 1.4, which the sign-off command's
+frozen check held, so the outline, pins, supplies and clock figures in these notes stand for release 1.5 too. Its
+timing figures moved by a few picoseconds (worst setup +18.4 ps against +19.1 ps, hold +9.56 ps against +9.55 ps,
+port registers' spread 15.5 ps against 15.3 ps), and power by under 0.01 mW at each load (eco-01). Both releases
+build from tag ``v1.5``. Release 1.4 and earlier drop a write to 0x05, as they drop every write to an address that no
+register uses.
+
+From release 1.6 the register is part of the block's RTL, bench and model. The figures in these notes are those of
+release 1.4's layout until a layout of release 1.6 is built.

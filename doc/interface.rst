@@ -93,9 +93,8 @@ Addr  Register               Width  Reset       Function
 0x02  ``threshold_step``     3      1           Step below the previous pass's largest metric, 0 to 7
 0x03  ``flip_magnitude``     2      1           Magnitude that a flipped bit takes
 0x04  ``max_passes``         4      2           Largest number of flip passes, 0 to 15
-0x05  ``sequence_restart``   0      none        Write only, from release 1.5: a write of any value restarts the
-                                                sequence number (see below). Release 1.4 drops it as an unknown
-                                                address.
+0x05  ``sequence_restart``   0      none        Write only: a write of any value restarts the sequence number (see
+                                                below)
 ====  =====================  =====  ==========  ======================================================================
 
 The reset value of ``read_table`` gives the hard read as the decision, with magnitude 3 where both soft reads agree
@@ -106,11 +105,10 @@ the pages of an open codeword applies to the next codeword.
 Sequence restart
 ~~~~~~~~~~~~~~~~
 
-From release 1.5, a write to address 0x05 (``sequence_restart``) restarts the sequence number. The register stores
-nothing and its value bits are ignored. Like every configuration write, it applies to the codewords opened after the
-beat that carries it: the first codeword opened after that beat gets sequence 0, the next 1, and so on, modulo 65,536.
-Every codeword opened before the beat keeps its number, whatever its state. Release 1.4 drops the write, as it drops
-every write to an address that is not in the table.
+A write to address 0x05 (``sequence_restart``) restarts the sequence number. The register stores nothing and its
+value bits are ignored. Like every configuration write, it applies to the codewords opened after the beat that carries
+it: the first codeword opened after that beat gets sequence 0, the next 1, and so on, modulo 65,536. Every codeword
+opened before the beat keeps its number, whatever its state.
 
 =====================================================  ================================================================
 Case                                                   Outcome
@@ -159,7 +157,7 @@ Status word
 Bits     Field               Value
 =======  ==================  ============================================================================
 15:0     ``sequence``        Number of codewords opened before this one since the later of the last reset
-                             and the last write to ``sequence_restart`` (release 1.5), modulo 65,536
+                             and the last write to ``sequence_restart``, modulo 65,536
 16       ``converged``       1 when the syndrome was zero at the end of decoding
 19:17    zero
 23:20    ``passes``          Flip passes run, not counting a cancelled pass

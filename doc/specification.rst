@@ -115,9 +115,9 @@ Unit                   Modules                                   Function
 =====================  ========================================  ==============================================
 Ingress                ``ch_ingress``                            Channel port registers, packet framing, page
                                                                  and codeword rules, configuration writes
-Configuration          ``decoder_config``                        Registers, and a copy for each slot taken when a
-                                                                 codeword opens, and from release 1.5 the decode
-                                                                 of a write to ``sequence_restart``
+Configuration          ``decoder_config``                        Registers, a copy for each slot taken when a
+                                                                 codeword opens, and the decode of a write to
+                                                                 ``sequence_restart``
 Load                   ``load_unit``                             Page packing, merge of the second soft page
                                                                  through the read table
 Slot control           ``slot_control``                          State, sequence number, flags and decode status of
@@ -145,12 +145,11 @@ Slots
 The three slots are used in a fixed ring order 0, 1, 2, 0 and so on, and every unit follows the ring, so codewords
 leave in the order they were opened. A slot moves through the states free, loading, loaded, decoding, decoded and
 draining. The ingress opens a codeword in the next slot when that slot is free, and holds the opening beat until it
-is. Slot control assigns the sequence number when the slot opens and keeps the error flags when it closes. From
-release 1.5, a write to ``sequence_restart`` clears the counter that the next opening reads, so only codewords opened
-after the write's beat count from 0. The write and an opening never come in the same cycle, since the ingress frames
-one beat a cycle and a beat is either a configuration beat or a page beat; an assertion in ``slot_control`` holds
-this. The decode
-core takes loaded slots in ring order and skips a malformed one at once, with converged, passes and flips at zero. The
+is. Slot control assigns the sequence number when the slot opens and keeps the error flags when it closes. A write to
+``sequence_restart`` clears the counter that the next opening reads, so only codewords opened after the write's beat
+count from 0. The write and an opening never come in the same cycle, since the ingress frames one beat a cycle and a
+beat is either a configuration beat or a page beat. An assertion in ``slot_control`` holds this. The decode core
+takes loaded slots in ring order and skips a malformed one at once, with converged, passes and flips at zero. The
 drain takes decoded slots in ring order and frees each after its status beat.
 
 At full load one slot is loading, one decoding and one draining or free. Loading a codeword takes 864 beats and draining
@@ -387,7 +386,9 @@ self-checking bench in ``tb/`` drives them and compares the output packets with 
 
 The bench has at most 12 runs within 40 seconds under Verilator. The workload run sends codewords back to back at
 two passes and prints ``FIGURE codeword_cycles N``, the steady-state interval between status beats, which must not
-exceed 864.
+exceed 864. The wrap of the sequence number needs more than 65,536 codewords after a restart, so the bench checks it
+in a run of its own outside those 12. It sends 65,540 one-beat codewords itself, about 8.5 million cycles, and checks
+every status word.
 
 RTL freeze
 ----------
@@ -395,4 +396,5 @@ RTL freeze
 The RTL is frozen at commit ``f6d5f33`` of 2026-12-23. On that RTL every bench run matches the model, the runs
 together reach 100% of lines and 99.6% of branches, the mutant bars are met, and the routed layout passes sign-off
 (run signoff-05). A later change to ``rtl/`` must name in its commit message the report, review finding or
-failing test that calls for it.
+failing test that calls for it. The sequence restart, which release 1.5 brought as an ECO, entered the RTL at commit
+``0886329``.

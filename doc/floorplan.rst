@@ -181,15 +181,16 @@ The mix follows what a change of a few tens of gates needs in this netlist. Synt
 mostly from two-input NAND and NOR gates, AOI and OAI gates and inverters (in the synthesized netlist of release
 1.4 these are 25,518 of the 40,189 logic cells, OAI22 and AOI22 alone 9,972), with XNOR and XOR gates for compares
 and AO22 for selects. The sequence restart of release 1.5, a typical small change, took 32 logic cells of those
-kinds and two flops' worth of new state in existing registers. Any function can be rebuilt from NAND, NOR and
-inverters, but the complex gates keep a change to few cells and short paths. The kit has no 2:1 mux cell, so the
-group's mux is an AO22 with one of the spare inverters on its select.
+kinds and 7 buffers that isolate the new logic from the old, in two units that lie next to each other. Any function
+can be rebuilt from NAND, NOR and inverters, but the complex gates keep a change to few cells and short paths. The
+kit has no 2:1 mux cell, so the group's mux is an AO22 with one of the spare inverters on its select.
 
 =======================  ======  ==============================================
 Cell                     Count   Use
 =======================  ======  ==============================================
 INVx1                    2       inversion, mux select
-BUFx2                    1       a longer wire to a far sink
+BUFx2                    1       isolation, a longer wire to a far sink
+HB1xp67                  1       hold repair in metal
 NAND2x1                  2       any logic
 NOR2x1                   1       any logic
 AOI21x1, OAI21x1         1 each  and-or and or-and terms
@@ -201,31 +202,38 @@ TIEHIx1                  1       a constant 1
 TIELOx1                  1       holds the group's inputs, and a constant 0
 =======================  ======  ==============================================
 
-A group holds 16 cells, 2.07 um2, in two rows of about 4 um.
+A group holds 17 cells, 2.13 um2, in two rows of 2.4 and 5.5 um. A change the size of release 1.5's takes
+its gates from the three or four groups nearest to the logic it changes.
 
 Grid
 ^^^^
 
 The pitch comes from the delay that a spare adds at SS. Wiring a spare in lengthens the net into it and adds a net
-out of it, each by up to the Manhattan distance d to the group. At the flow's estimate of 0.173 fF/um, and the
-6.4 ps/fF that an x1 inverter or NAND2 of the kit takes at SS, that costs about 2.2 ps per um of d, plus the
-spare's own delay of about 20 ps. A change of function touches control paths, which close with room (the sequence
-restart's decode had +94.9 ps in run eco-01), so we allow about 55 ps of wire, d up to 25 um. One group every
-25 um along the band, in two rows at a quarter and three quarters of its height, puts every point of the band
-within 12.7 um across and 13.0 um up or down of a group's centre, so within 25.7 um.
+out of it, each by up to the Manhattan distance d to the group, at the flow's estimate of 0.173 fF/um. The spare
+drives its own output net, and an x1 gate of the kit takes 6.4 ps/fF at SS. The net into it is driven by a cell of
+the existing logic, which a metal-only change cannot resize, and the commonest logic cells are xp33 drives, which
+take 19.0 ps/fF (OAI22xp33). So the wire costs 2.2 ps per um of d where a register or an x1 gate drives the spare,
+and up to 4.4 ps per um behind an xp33 driver, on top of the spare's own 20 to 40 ps. A change of function touches
+control paths, which close with room (the sequence restart's decode had +94.9 ps in run eco-01), so we hold d to
+about 19 um: 85 ps of wire behind the weakest driver, 42 ps behind a strong one. One group every 20 um along the
+band, in three rows at a sixth, a half and five sixths of its height, puts every point of the band within 10.2 um
+across and 8.8 um up or down of a group's centre.
 
 =======================================  =================================
 Item                                     Value
 =======================================  =================================
-Columns                                  16, 25.45 um apart
-Rows of groups                           2, at 64.3 and 90.4 um (26 um apart)
-Groups                                   32
-Spare cells                              512, about 1% of the placed cells
+Columns                                  20, 20.36 um apart
+Rows of groups                           3, 17.6 um apart
+Groups                                   60
+Spare cells                              1,020, 1.7% of the placed cells
 =======================================  =================================
 
+The first grid, one group every 25 um in two rows (512 cells), reached only 25.7 um, 113 ps behind an xp33 driver,
+and its second-nearest group lay up to 41.5 um away. ``make spares`` gives the reach of the built layout.
+
 The groups lie in the band only, clear of the macros and their halo, of the macro channels and gaps, which have
-no rows for logic, and of the port registers of both buses, which the placer puts in the first few rows at the
-south and north edges of the band, 13 um from the nearest group row. A group steps east past a tap in its rows.
+no rows for logic, and of the port registers of both buses, which the placer puts in the first rows at the south
+and north edges of the band, about 9 um from the nearest group row. A group steps east past a tap in its rows.
 
 Power
 ^^^^^
@@ -233,9 +241,10 @@ Power
 Every spare is RVT and has its inputs on its group's TIELO net and its outputs open, so it switches never and
 leaks only. The spare flops' clock pins are tied low as well. A flop on the running clock would add its clock
 pin's power at every load, and partial load had only 0.029 mW to spare in release 1.4. An estimate on release
-1.4's placed database, with the spares added, gives 0.58 uW of leakage at SS for all 512, most of it (0.24 uW) in
-the 64 flops. That adds about 0.001 points to the partial-load ratio. The release's run record compares the
-estimate with the routed layout.
+1.4's placed database, with the first grid of 512 spares added, gives 0.58 uW of leakage at SS for all of them,
+0.24 uW in the 64 flops, so the 1,020 cells of this grid take about 1.2 uW, or 0.003 points of the partial-load
+ratio. Note that the timer's default activity, with no simulation, toggles the tie nets and reads about 50 uW for
+the same 512 cells. The power figures take the bench's activity, in which the tie nets never switch.
 
 Flow
 ^^^^
@@ -251,21 +260,26 @@ How the other steps see them:
 
 * Scan chains are stitched after the first global placement, before the spares exist, so a spare flop joins no
   chain. Its scan input and enable are tied and it holds no state.
-* The project's checks count the spares apart by name (``spare_*``). The gating check and the layout check still
-  fail on a functional flop that is not gated, not in a chain or not on ``scan_en``.
+* The project's checks count the spares apart by name (``spare_*``), and only while every pin of the spare is on
+  its group's tie net. A spare that a change has wired in counts as a working cell. The gating check and the layout
+  check still fail on a working flop that is not gated, not in a chain or not on ``scan_en``.
 * The threshold mix counts them among the cells, all RVT. Power counts their leakage at every load.
 * The hand-off views carry them like any cell. They have no arcs that reach a port.
-* The sign-off command sees cells whose outputs drive nothing and whose inputs are constant. Its equivalence,
-  structure and timing checks need no entry for them.
+* The sign-off command sees cells whose outputs drive nothing and whose inputs are constant.
 
 What a metal-only change needs
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * Access to every spare input pin by the router. The tie net reaches every input now, so the routed layout shows
   an access point on each, and ``make spares`` lists them.
+* The change script clears dont_touch on the spares it takes and on their tie net first, since the database
+  refuses to disconnect a pin of a dont_touch cell.
 * For a spare flop, a gated clock net and a scan chain within reach, to take its clock and to keep full scan.
   The chains run in bands across the whole core and the clock leaves cover the band, and ``make spares`` gives the
-  nearest of each for every spare flop.
+  nearest of each for every spare flop, with the leaf's driver. A spare flop is hung on a leaf driven by a BUFx4f
+  or stronger, whose flops keep the 4.3 fF and the clock pin that it adds (about 8 ps on a BUFx4f) within their
+  setup and hold slack. The ECO's sign-off configuration lists the new clock sink under its ``[frozen]`` table's
+  exceptions, since the clock tree check counts an added flop.
 * No fill or tie cell that must move to reach them. The spares are fixed before fill, and each group holds its
   own ties.
 

@@ -93,16 +93,17 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
 
 # spare cells
-# One group every 25 um across the band, in two rows of groups at a quarter and three quarters of its height, so
-# that no logic cell lies more than about 25 um from a whole group. The kit has no 2:1 mux cell, so the group's mux
-# is an AO22 with a spare inverter on its select.
+# One group every 20 um across the band, in three rows of groups at a sixth, a half and five sixths of its
+# height, so that no logic cell lies more than about 19 um from a whole group. The kit has no 2:1 mux cell, so the
+# group's mux is an AO22 with a spare inverter on its select, and the delay cell serves a hold repair in metal.
 set SPARE_PREFIX spare
-set SPARE_PITCH 25.0
-set SPARE_ROW_FRACTIONS {0.25 0.75}
+set SPARE_PITCH 20.0
+set SPARE_ROW_FRACTIONS {0.1667 0.5 0.8333}
 set SPARE_TIE_LOW TIELOx1_ASAP7_75t_R
 set SPARE_GROUP {
   inv    INVx1_ASAP7_75t_R    2
   buf    BUFx2_ASAP7_75t_R    1
+  delay  HB1xp67_ASAP7_75t_R  1
   nand2  NAND2x1_ASAP7_75t_R  2
   nor2   NOR2x1_ASAP7_75t_R   1
   aoi21  AOI21x1_ASAP7_75t_R  1

@@ -1,6 +1,7 @@
 # Hold of the skew stage's moves at the fast corner, by OpenROAD in a session of its own, as sign-off times it
 # Environment: SKEW_DEF (the ECO stage's layout), SKEW_SPEF (its parasitics), SKEW_MOVES (one move a line: cell,
-# master, new master), SKEW_KEPT (the moves that keep hold), SKEW_HOLD_FLOOR (ps).
+# master, new master), SKEW_KEPT (the moves that keep hold), SKEW_HOLD_FLOOR (ps), and SKEW_CHECK_SPEF (the
+# parasitics read again after the moves, SKEW_SPEF where it is unset).
 source [file join [file dirname [info script]] settings.tcl]
 set CORNERS {fast FF}
 source [file join [file dirname [info script]] corners.tcl]
@@ -37,8 +38,9 @@ foreach move $moves {
 }
 
 # The moves swap cells after the parasitics were read, so the wires are read again and must give the same hold.
+# The stage leaves SKEW_CHECK_SPEF unset. It names other parasitics only to show that this check fails on them.
 set incremental [hold_ps]
-read_spef $::env(SKEW_SPEF)
+read_spef [expr {[info exists ::env(SKEW_CHECK_SPEF)] ? $::env(SKEW_CHECK_SPEF) : $::env(SKEW_SPEF)}]
 set again [hold_ps]
 if {abs($again - $incremental) > 0.1} {
   error [format "hold reads %.2f ps after the swaps and %.2f ps with the wires read again" $incremental $again]

@@ -13,7 +13,7 @@ between runs, are U1 to U7 (mutants-01), and the changes for release 1.2 (the cl
 leakage work and the channel buffers that were tried) added C1 to C4. The work for release 1.3 (the spine above the
 unit gates, the leakage returns, the initializing sweep and the further bench runs) added D1 to D5, and the work
 for release 1.4 (the spine taken back, the skew stage and the extraction it times on) added E1 to E3. A reading of the request for release 1.5's sequence restart, the specification and the ECO plan,
-before any RTL, hunted faults at resets, ordering and the new path's timing and added F1 to F10. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
+before any RTL, hunted faults at resets, ordering and the new path's timing and added F1 to F10. A reading of the specification and the spare cell plan of release 1.6, before its layout, hunted faults at power, scan, timing, routing access and the checks and added G1 to G6. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
 runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -329,8 +329,44 @@ runs are named by their test name in ``design.json``, and layout runs by their r
    * - F10
      - Minor
      - The wrap at 65,536 after a restart was not defined.
-     - ``make eco-wrap`` runs the patched bench's ``wrap`` test: a restart, then 65,540 one-beat codewords, each status word checked (8.5 million cycles, about 50 s). It is in ``make ci``, not in the sign-off runs.
-     - ``make eco-wrap``
+     - ``make eco-wrap`` runs the patched bench's ``wrap`` test: a restart, then 65,540 one-beat codewords, each status word checked (8.5 million cycles, about 50 s). It is in ``make ci``, not in the sign-off runs. Since release 1.6 it is ``make wrap``, on the base bench.
+     - ``make wrap`` (``make eco-wrap`` in release 1.5)
+     - Fixed
+   * - G1
+     - Serious
+     - The spare flops are in no chain, not on ``scan_en`` and behind no clock gate, so the layout check, the gating check and the scan shift check all fail on a layout with spares (the layout check read 11,767 flops in chains of 11,831 and 64 flops off ``scan_en``).
+     - The checks set spares apart by name, and only while every pin of the spare is on its group's tie net. A spare that a change has wired in counts as a working cell, and a working flop outside a chain or a gate still fails.
+     - ``make check-layout``, ``check-gating`` and ``check-scan-shift`` on release 1.6's layout, and on a netlist with a working flop taken out of its chain (spares-01)
+     - Fixed
+   * - G2
+     - Serious
+     - The pitch took 6.4 ps/fF for the net into a spare, but that net keeps its existing driver, and the commonest logic cells are xp33 drives at 19.0 ps/fF. An OAI22xp33 driving the spare mux 25 um away, and the mux driving a sink 25 um further, costs about 157 ps, against the +94.9 ps of the restart's decode.
+     - The budget is 4.4 ps per um behind the weakest driver and 2.2 behind a strong one, and the grid is 20 um by 17.6 um (60 groups), so every point lies within about 19 um of a group.
+     - ``make spares`` reach on release 1.6's layout (spares-01)
+     - Fixed
+   * - G3
+     - Moderate
+     - A group of 11 usable gates and one buffer cannot hold a change like release 1.5's (32 gates and 7 isolation buffers), and on the first grid the second-nearest group lay up to 41.5 um away.
+     - A change takes its gates from the three or four nearest groups, which the denser grid brings within reach. The plan says so.
+     - ``make spares`` reach on release 1.6's layout (spares-01)
+     - Fixed
+   * - G4
+     - Moderate
+     - The plan rested on ``make spares``, which did not exist, and a change script cannot disconnect a pin of a dont_touch spare (the database stops with an error).
+     - ``make spares`` is written, and was seen to fail on a missing spare, a spare in a macro halo and a spare input wired to logic. The plan says that a change clears dont_touch on the spares it takes and on their tie net first.
+     - ``make spares`` and its bad inputs (spares-01)
+     - Fixed
+   * - G5
+     - Moderate
+     - Hanging a spare flop on a clock leaf 25 um away adds 4.3 fF and a clock pin, about 15 ps on a BUFx2 leaf, against +19.1 ps of setup and +9.55 ps of hold. A group had no delay cell for a hold repair in metal, and the clock tree check of a later sign-off counts an added flop.
+     - Each group has an HB1xp67. A spare flop goes on a leaf driven by a BUFx4f or stronger whose flops have the slack, ``make spares`` names the nearest leaf and its driver, and the ECO's configuration lists the new sink under its frozen exceptions.
+     - ``make spares`` on release 1.6's layout (spares-01); the timing of a later ECO
+     - Fixed in the plan; the timing stays for the change that uses a spare flop
+   * - G6
+     - Minor
+     - The plan's grid figures did not match the script: the band's top is the core's top, and the rows of a group are 2.6 and 5.1 um long.
+     - The plan gives the built layout's figures from ``make spares``.
+     - spares-01
      - Fixed
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the

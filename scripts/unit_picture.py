@@ -19,6 +19,7 @@ parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--clock", default="clk")
+parser.add_argument("--spares", action="store_true", help="colour the spare cells by kind and every other cell grey")
 args = parser.parse_args()
 
 # Units in legend order, each with its instance prefixes. The first prefix that matches wins, so the decode core's
@@ -196,6 +197,21 @@ logic = [name for name, (cell, pins) in netlist.instances.items() if pins]
 source = Counter("named" if index < registers else "clock" if name in clock_cells else
                  "fan-out" if index < downstream else "fan-in" for index, name in enumerate(unit_of))
 unattributed = sum(1 for name in logic if name not in unit_of)
+
+# Spare cells by kind, over every other cell in grey
+if args.spares:
+    units = [
+        ("spare gates", "#d62728", []),
+        ("spare flops", "#1f5fbf", []),
+        ("spare ties, delay cells", "#2ca02c", []),
+        ("other cells", "#d4d4d4", []),
+    ]
+    other_unit = len(units) - 1
+    unit_of = {}
+    for name, (cell, _, _, _) in placements.items():
+        if not name.startswith("spare_"):
+            continue
+        unit_of[name] = 1 if sequential.match(cell) else 2 if re.match(r"^(TIE|HB)", cell) else 0
 
 # Drawing, in microns
 layout = db.Layout()

@@ -300,10 +300,31 @@ proc pins_named {terms pin} {
   return $found
 }
 
+# Spare flops that no change has wired in, with every input on the group's tie net and the output open, hold no
+# state and are counted apart. A spare wired into the logic counts as a working flop.
+proc idle_spare {inst} {
+  if {![regexp "^(${::SPARE_PREFIX}_x\\d+_y\\d+)_" [$inst getName] -> group]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_tie0")} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      return 0
+    }
+  }
+  return 1
+}
 set flops {}
+set spare_flops 0
 foreach register [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $register]
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[idle_spare $inst]} {
+    incr spare_flops
+  } else {
     lappend flops $inst
   }
 }
@@ -339,7 +360,7 @@ foreach port $scan_inputs {
 }
 check scan/chains [expr {$chains == $TARGET_CHAINS}] "$chains chains, longest $longest flops"
 check scan/all_flops [expr {[llength [lsort -unique $chained]] == [llength $chained] && [llength $chained] == [llength $flops]}] \
-  "[llength $chained] flops in chains of [llength $flops]"
+  "[llength $chained] flops in chains of [llength $flops], spare flops: $spare_flops, in no chain"
 check scan/synchronizer [expr {[llength $first_stages] == 1}] \
   "[llength $first_stages] flop samples $RESET_PORT, and no chain ends on it"
 set enabled [pins_named [loads [[$block findBTerm $SCAN_ENABLE_PORT] getNet]] SE]
@@ -349,7 +370,8 @@ foreach flop $flops {
     incr unenabled
   }
 }
-check scan/enable [expr {$unenabled == 0}] "$unenabled flops whose shift enable is not $SCAN_ENABLE_PORT"
+check scan/enable [expr {$unenabled == 0}] \
+  "$unenabled flops whose shift enable is not $SCAN_ENABLE_PORT, spare flops: $spare_flops, with a tied enable"
 
 # routing layers: signal wires up to the top signal layer, the mesh on M8 and M9, supply pins on M9
 set top_level [[[$db getTech] findLayer $TARGET_TOP_SIGNAL_LAYER] getRoutingLevel]

@@ -5,17 +5,19 @@ import re
 import sys
 from collections import Counter
 
-from netlist import Netlist, pin_directions
+from netlist import Netlist, idle_spares, pin_directions
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--clock", default="clk")
 parser.add_argument("--min-share-pct", type=float, default=92.0)
+parser.add_argument("--spare-prefix", default="spare")
 args = parser.parse_args()
 
 netlist = Netlist(args.netlist)
-drivers, loads = netlist.connections(pin_directions(args.lef))
+directions = pin_directions(args.lef)
+drivers, loads = netlist.connections(directions)
 flop = re.compile(r"^(DFF|SDF)")
 repeater = re.compile(r"^(BUF|HB|INV)")
 gate = re.compile(r"^ICG")
@@ -36,9 +38,14 @@ def source(net):
     return "loop"
 
 
+# Spare flops that no change has wired in have their clock tied low, so they are counted apart.
+spares = idle_spares(netlist, directions, loads, args.spare_prefix)
 sources = Counter()
+spare_flops = 0
 for name, (cell, pins) in netlist.instances.items():
-    if flop.match(cell):
+    if flop.match(cell) and name in spares:
+        spare_flops += 1
+    elif flop.match(cell):
         sources[source(pins.get("CLK", ""))] += 1
 flops = sum(sources.values())
 gates = sum(1 for cell, pins in netlist.instances.values() if gate.match(cell))
@@ -46,7 +53,7 @@ if flops == 0:
     sys.exit(f"{args.netlist}: no flops found")
 share = 100.0 * sources["gate"] / flops
 print(f"clock gating: {sources['gate']} of {flops} flops behind {gates} clock gates ({share:.2f}%), "
-      f"{sources['port']} on the clock port")
+      f"{sources['port']} on the clock port, spare flops: {spare_flops}, not gated")
 
 failures = []
 others = {source: count for source, count in sources.items() if source not in ("gate", "port")}

@@ -81,3 +81,26 @@ def pin_directions(lef_paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = pin = None
     return directions
+
+
+def idle_spares(netlist, directions, loads, prefix="spare"):
+    """Spare cells that no change has wired in: named PREFIX_xCC_yR_..., with every input on the group's tie net
+    and no output that drives a load, but the tie-low cell's own output on that net."""
+    group_name = re.compile(rf"^({re.escape(prefix)}_x\d+_y\d+)_")
+    idle = set()
+    for name, (cell, pins) in netlist.instances.items():
+        match = group_name.match(name)
+        if not match:
+            continue
+        tie = match.group(1) + "_tie0"
+        wired = False
+        for pin, direction in directions.get(cell, {}).items():
+            net = pins.get(pin)
+            if direction == "INPUT" and net != tie:
+                wired = True
+            elif direction == "OUTPUT" and net is not None:
+                if not (name.endswith("_tielo") and net == tie) and (net in loads or net in netlist.ports):
+                    wired = True
+        if not wired:
+            idle.add(name)
+    return idle

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-from netlist import Netlist, pin_directions
+from netlist import Netlist, idle_spares, pin_directions
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -12,6 +12,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--table", help="chain table for the shift simulation")
 parser.add_argument("--chains", type=int, default=40)
 parser.add_argument("--max-length", type=int, default=400)
+parser.add_argument("--spare-prefix", default="spare")
 args = parser.parse_args()
 
 netlist = Netlist(args.netlist)
@@ -22,7 +23,11 @@ buffer = re.compile(r"^(BUF|HB)")
 inverter = re.compile(r"^(INV|CKINV)")
 and_gate = re.compile(r"^AND2")
 
-flops = {name for name, (cell, pins) in netlist.instances.items() if flop.match(cell)}
+# Spare flops that no change has wired in hold no state and join no chain, so they are counted apart.
+spares = idle_spares(netlist, directions, loads, args.spare_prefix)
+all_flops = {name for name, (cell, pins) in netlist.instances.items() if flop.match(cell)}
+spare_flops = all_flops & spares
+flops = all_flops - spare_flops
 outputs = sorted((port for port in netlist.ports if port.startswith("scan_out[")), key=lambda p: int(p[9:-1]))
 failures = []
 chained = []
@@ -84,7 +89,7 @@ unchained = len(flops - set(chained))
 repeated = len(chained) - len(set(chained))
 intact = sum(entry >> 1 & 1 for entry in table)
 print(f"scan chains: {intact} of {len(outputs)} chains intact, longest {longest} flops, "
-      f"{len(set(chained))} of {len(flops)} flops chained")
+      f"{len(set(chained))} of {len(flops)} flops chained, spare flops: {len(spare_flops)}, in no chain")
 if intact != args.chains:
     failures.append(f"{intact} intact chains, wanted {args.chains}")
 if longest > args.max_length:

@@ -260,3 +260,6 @@ Records
   review, the cones taken (32 gates, stopping at 23 nets that the layout already computes), the forms that failed,
   and before and after. SIGNOFF PASS for ``ldpc_decoder_eco`` with 41 cells added, 19 removed, none moved, setup
   +18.4 ps and hold +9.56 ps; the ECO stage takes 40 s.
+* ``skew-02.rst``: the skew stage's hold check, given parasitics with 1 fF more at one clock gate's output for its
+  second reading, stops the stage with exit status 1 (hold 9.42 ps after the swaps, 8.52 ps read again), and passes
+  on the stage's own parasitics with the build's 6 of 9 moves kept.

@@ -263,9 +263,9 @@ runs are named by their test name in ``design.json``, and layout runs by their r
    * - E2
      - Minor
      - The skew stage's search reads hold with both corners loaded, 1.8 ps under sign-off's single-corner reading, and the hold check at FF alone then leaves out moves that the later moves were chosen after. On the release layout it left out 3 of 9 moves, each of which kept hold above 8.5 ps.
-     - None. The floor is the layout's own hold at FF where that is under 12 ps; a lower floor was not tried.
-     - skew-01
-     - Listed
+     - None. The floor is the layout's own hold at FF where that is under 12 ps; a lower floor was not tried. The check at FF alone fails when hold after the swaps and hold with the wires read again differ by more than 0.1 ps, and it takes that second reading from ``SKEW_CHECK_SPEF`` where that is set, which the stage leaves unset.
+     - skew-01, skew-02
+     - Listed. The hold check was seen to fail once: with 1 fF more at one clock gate's output in the wires read again, it read 9.42 ps after the swaps against 8.52 ps and stopped the stage with exit status 1. On the stage's own parasitics it kept the build's 6 of 9 moves (skew-02)
    * - E3
      - Minor
      - A skew move turns a clock cell to LVT, which adds leakage in every cycle where the cell sits above the gates.

@@ -159,6 +159,6 @@ Not run or not checked
   kept hold above 8.5 ps; a lower floor was not tried.
 * Each form was placed once, on the release 1.3 placement.
 * ``flow/skew_hold.tcl`` fails when hold after the swaps differs from hold with the wires read again; on every run it
-  agreed within 0.1 ps, and it was not seen to fail on a bad input.
+  agreed within 0.1 ps. It was not seen to fail on a bad input in this run; run skew-02 later showed it fail on one.
 * The search judges up to twelve candidates a move with a full timing update each, so the stage takes about 12
   minutes, the longest layout stage.

@@ -117,6 +117,18 @@ UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 unit-image: $(FINAL_DEF) $(BUILD)/route/$(TOP).v
 	$(PYTHON_EXE) scripts/unit_picture.py $^ --lef $(UNIT_IMAGE_LEFS) --output doc/layout.png
 
+# Spare cells of the final layout by kind, over the other cells in grey
+spare-image: $(FINAL_DEF) $(BUILD)/route/$(TOP).v
+	$(PYTHON_EXE) scripts/unit_picture.py $^ --lef $(UNIT_IMAGE_LEFS) --spares --width 1600 --output doc/spares.png
+
+# Abstract LEF of the views against an earlier release's: outline, pins and pin shapes
+LEF_BEFORE ?=
+
+.PHONY: spare-image lef-compare
+lef-compare: $(VIEW_DIR)/views.done
+	test -n "$(LEF_BEFORE)" || { echo "LEF_BEFORE names no abstract to compare with"; exit 1; }
+	python3 scripts/lef_compare.py $(LEF_BEFORE) $(VIEW_DIR)/$(TOP).lef
+
 # Worst slack of each port group, setup at SS and hold at FF, on the parasitics of the last sign-off run
 PORT_SLACK_SPEF_DIR ?= $(BUILD)/signoff-run/parasitics
 
@@ -127,6 +139,20 @@ port-slack: $(FINAL_DEF)
 	    { tail -5 $(BUILD)/route/port_slack_$$corner.log; exit 1; }; \
 	  grep '^port' $(BUILD)/route/port_slack_$$corner.log; \
 	done
+
+# Spare cells of a layout
+# A placed DEF has no wires, so the report says that pin access was not judged, and only a routed DEF judges it.
+.PHONY: spares
+SPARES_DEF ?= $(FINAL_DEF)
+SPARES_DIR := $(BUILD)/spares
+
+spares: $(SPARES_DEF)
+	mkdir -p $(SPARES_DIR)
+	CHECK_THREADS=$(CHECK_THREADS) LAYOUT_DEF=$(SPARES_DEF) CHECK_OUT=$(SPARES_DIR) \
+	  openroad -no_init -no_splash -exit scripts/spares.tcl > $(SPARES_DIR)/spares.log 2>&1 || status=1; \
+	grep -E '^(spares|PASS|FAIL|NOT JUDGED|Error)' $(SPARES_DIR)/spares.log || tail -n 20 $(SPARES_DIR)/spares.log; \
+	grep -q '^spares: 0 failed' $(SPARES_DIR)/spares.log || status=1; \
+	exit $${status:-0}
 
 # Whole run to GDS, then the project's own checks and the sign-off command
 # Every own check runs and the sign-off runs after them whatever they gave, and the target fails if any of them did.

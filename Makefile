@@ -143,6 +143,7 @@ port-slack: $(FINAL_DEF)
 # Spare cells of a layout
 # A placed DEF has no wires, so the report says that pin access was not judged, and only a routed DEF judges it.
 .PHONY: spares
+OWN_CHECKS += spares
 SPARES_DEF ?= $(FINAL_DEF)
 SPARES_DIR := $(BUILD)/spares
 

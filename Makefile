@@ -140,6 +140,18 @@ port-slack: $(FINAL_DEF)
 	  grep '^port' $(BUILD)/route/port_slack_$$corner.log; \
 	done
 
+# Worst paths of the sequence restart, setup at SS and hold at FF, on the parasitics of the last sign-off run
+PATH_ENDPOINTS := "counter_gate u_slot_control.u_counter_gate.icg/ENA next_sequence u_slot_control.next_sequence*/D"
+
+.PHONY: restart-paths
+restart-paths: $(FINAL_DEF)
+	for corner in SS FF; do \
+	  PATH_CORNER=$$corner PATH_SPEF=$(PORT_SLACK_SPEF_DIR)/$$corner.spef LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc \
+	    PATH_ENDPOINTS=$(PATH_ENDPOINTS) openroad -no_init -no_splash -exit scripts/path_slack.tcl \
+	    > $(BUILD)/route/restart_paths_$$corner.log 2>&1 || { tail -5 $(BUILD)/route/restart_paths_$$corner.log; exit 1; }; \
+	  grep '^path' $(BUILD)/route/restart_paths_$$corner.log; \
+	done
+
 # Spare cells of a layout
 # A placed DEF has no wires, so the report says that pin access was not judged, and only a routed DEF judges it.
 .PHONY: spares

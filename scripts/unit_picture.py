@@ -239,6 +239,8 @@ box(core_layer, *core)
 counts = Counter()
 areas = Counter()
 macros = []
+group_extents = {}
+frame_layer = layout.layer(110, 0)
 for name, (cell, x, y, orientation) in placements.items():
     width, height = sizes[cell]
     if orientation in ("E", "W", "FE", "FW"):
@@ -249,7 +251,18 @@ for name, (cell, x, y, orientation) in placements.items():
     unit = unit_of.get(name, other_unit)
     counts[unit] += 1
     areas[unit] += width * height
+    if args.spares and unit == other_unit and re.match(r"^(FILLER|DECAP|TAPCELL)", cell):
+        continue
     box(layers[unit], x, y, x + width, y + height)
+    if unit != other_unit and args.spares:
+        group = name.split("_")[:3]
+        extent = group_extents.setdefault("_".join(group), [x, y, x + width, y + height])
+        extent[:] = [min(extent[0], x), min(extent[1], y), max(extent[2], x + width), max(extent[3], y + height)]
+
+# Spare groups framed, since a group is a few microns wide
+margin = 1.5
+for left, bottom, right, top_edge in group_extents.values():
+    top.shapes(frame_layer).insert(db.DBox(left - margin, bottom - margin, right + margin, top_edge + margin))
 
 # Macros with their pin edge, name and slot
 macros_per_slot = 3
@@ -322,6 +335,7 @@ def show(layer, fill, frame=None, hollow=False, width=0):
 show(layers[other_unit], units[other_unit][1])
 for index in range(len(units) - 1):
     show(layers[index], units[index][1])
+show(frame_layer, "#ffffff", frame="#d62728", hollow=True, width=2)
 show(macro_layer, "#dff4f7", frame="#2f6f7f", width=1)
 show(pin_layer, "#2f6f7f")
 show(core_layer, "#ffffff", frame="#808080", hollow=True, width=1)

@@ -71,8 +71,10 @@ Release runs of the sign-off command
     SIGNOFF PASS ldpc_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``signoff run signoff/ldpc_decoder_eco.toml --release`` was started on the same build after it and had not finished
-when this record was written, so it is not recorded here and stays open. The whole run of ``ldpc_decoder_eco``
-above (signoff-14) passed every check, the record among them.
+when the session that ran it ended, so it gave no verdict. It was not run again: the locked files now hold release
+1.6's base, so the lock check can no longer pass on release 1.5's checkout, and the release run of
+``ldpc_decoder_eco`` stays not run. The whole run of ``ldpc_decoder_eco`` above (signoff-14) gave SIGNOFF PASS,
+every check passed, the record among them.
 
 Power breakdown of the ECO's layout
 -----------------------------------

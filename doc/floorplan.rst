@@ -223,17 +223,29 @@ across and 8.8 um up or down of a group's centre.
 Item                                     Value
 =======================================  =================================
 Columns                                  20, 20.36 um apart
-Rows of groups                           3, 17.6 um apart
+Rows of groups                           3, at 60.2, 77.8 and 95.0 um
 Groups                                   60
 Spare cells                              1,020, 1.7% of the placed cells
 =======================================  =================================
 
 The first grid, one group every 25 um in two rows (512 cells), reached only 25.7 um, 113 ps behind an xp33 driver,
-and its second-nearest group lay up to 41.5 um away. ``make spares`` gives the reach of the built layout.
+and its second-nearest group lay up to 41.5 um away. On release 1.6's layout ``make spares`` reads a reach of
+20.9 um, about 92 ps behind the weakest driver, because five columns of groups stand 0.4 to 5.0 um east of their
+grid points, where they stepped past a tap. The groups at both ends of the band, in columns 0 and 19, lie in rows
+that the placer leaves empty, since the logic stops about 40 um short of the west edge and 15 um short of the east
+edge, so they serve only a change that brings logic there.
 
-The groups lie in the band only, clear of the macros and their halo, of the macro channels and gaps, which have
-no rows for logic, and of the port registers of both buses, which the placer puts in the first rows at the south
-and north edges of the band, about 9 um from the nearest group row. A group steps east past a tap in its rows.
+The groups lie in the band only, clear of the macros and their halo and of the macro channels and gaps, which have
+no rows for logic. A group steps east past a tap in its rows. The port registers have no rows of their own here. The
+channel port's skid registers sit where the placer puts them, near their loads and across the whole height of the
+band, and on release 1.6's layout the nearest lies 3.3 um from a group. The groups are fixed before the legal
+placement, so a port register is never moved for them, and the clock check holds the port registers' spread.
+
+.. figure:: spares.png
+
+   The spare groups of release 1.6, drawn by ``make spare-image`` from the layout's DEF. Each group is framed in
+   red, with its gates in red, its flops in blue and its ties and delay cell in green. The other cells are grey, and
+   fill, decap and tap cells are left out.
 
 Power
 ^^^^^
@@ -241,9 +253,10 @@ Power
 Every spare is RVT and has its inputs on its group's TIELO net and its outputs open, so it switches never and
 leaks only. The spare flops' clock pins are tied low as well. A flop on the running clock would add its clock
 pin's power at every load, and partial load had only 0.029 mW to spare in release 1.4. An estimate on release
-1.4's placed database, with the first grid of 512 spares added, gives 0.58 uW of leakage at SS for all of them,
-0.24 uW in the 64 flops, so the 1,020 cells of this grid take about 1.2 uW, or 0.003 points of the partial-load
-ratio. Note that the timer's default activity, with no simulation, toggles the tie nets and reads about 50 uW for
+1.4's placed database, with the first grid of 512 spares added, gave 0.58 uW of leakage at SS for all of them,
+0.24 uW in the 64 flops, so the 1,020 cells of this grid were estimated at about 1.2 uW, or 0.003 points of the
+partial-load ratio. On release 1.6's routed layout, with every input held at 0, ``make spares`` reads 1.06 uW at
+SS, 0.36 uW of it in the 120 flops. Note that the timer's default activity, with no simulation, toggles the tie nets and reads about 50 uW for
 the same 512 cells. The power figures take the bench's activity, in which the tie nets never switch.
 
 Flow

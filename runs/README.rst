@@ -132,6 +132,10 @@ signoff-12      sign-off   19.1      0           9.6        not kept            
 release-05      sign-off   19.1      0           9.6        not kept             0           9,023
 eco-01 A        sign-off   17.1      0           9.5        not kept             0           not kept
 eco-01          sign-off   18.4      0           9.6        not kept             0           9,024
+spares-01 A     GDS        3.3       0           10.9       not kept             0           9,229
+spares-01 A     sign-off   9.7       0           9.6        not kept             0           9,229
+spares-01 B     GDS        5.9       0           12.5       not kept             0           9,237
+spares-01 B     sign-off   15.2      0           11.6       not kept             0           9,237
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -263,3 +267,7 @@ Records
 * ``skew-02.rst``: the skew stage's hold check, given parasitics with 1 fF more at one clock gate's output for its
   second reading, stops the stage with exit status 1 (hold 9.42 ps after the swaps, 8.52 ps read again), and passes
   on the stage's own parasitics with the build's 6 of 9 moves kept.
+* ``spares-01.rst``: release 1.6's base, the sequence restart in the RTL and 60 groups of 17 spare cells laid out
+  from synthesis: the plan, the review (G1 to G6), a first grid of 32 groups and the kept one, placement and global
+  route against release 1.5, ``make spares`` and its bad inputs, and before and after. Sign-off setup +15.2 ps, hold
+  +11.6 ps, partial load 39.7%.

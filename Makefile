@@ -143,13 +143,17 @@ port-slack: $(FINAL_DEF)
 # Worst paths of the sequence restart, setup at SS and hold at FF, on the parasitics of the last sign-off run
 PATH_ENDPOINTS := "counter_gate u_slot_control.u_counter_gate.icg/ENA next_sequence u_slot_control.next_sequence*/D"
 
-.PHONY: restart-paths
-restart-paths: $(FINAL_DEF)
+# The same at the macros' pins, whose timing rests on the macro's typical-only view
+MACRO_PATH_ENDPOINTS := "macro_in u_bit_store.g_macro*.u_sram.u_macro/*_in* macro_out through:u_bit_store.g_macro*.u_sram.u_macro/rd_out*"
+
+.PHONY: restart-paths macro-paths
+macro-paths: PATH_ENDPOINTS = $(MACRO_PATH_ENDPOINTS)
+macro-paths restart-paths: $(FINAL_DEF)
 	for corner in SS FF; do \
 	  PATH_CORNER=$$corner PATH_SPEF=$(PORT_SLACK_SPEF_DIR)/$$corner.spef LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc \
 	    PATH_ENDPOINTS=$(PATH_ENDPOINTS) openroad -no_init -no_splash -exit scripts/path_slack.tcl \
-	    > $(BUILD)/route/restart_paths_$$corner.log 2>&1 || { tail -5 $(BUILD)/route/restart_paths_$$corner.log; exit 1; }; \
-	  grep '^path' $(BUILD)/route/restart_paths_$$corner.log; \
+	    > $(BUILD)/route/$@_$$corner.log 2>&1 || { tail -5 $(BUILD)/route/$@_$$corner.log; exit 1; }; \
+	  grep '^path' $(BUILD)/route/$@_$$corner.log; \
 	done
 
 # Spare cells of a layout

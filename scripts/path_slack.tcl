@@ -1,6 +1,7 @@
 # Worst setup (SS) or hold (FF) slack into each group of endpoints of a routed layout, on the parasitics of the
 # last sign-off run
-# PATH_ENDPOINTS holds pairs of a name and a pin pattern. Slacks print in the constraints' unit, ps.
+# PATH_ENDPOINTS holds pairs of a name and a pin pattern, which the paths end at, or pass through where the pattern
+# starts with "through:". Slacks print in the constraints' unit, ps.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count 4
 
@@ -25,11 +26,16 @@ set_propagated_clock [all_clocks]
 
 set side [expr {$process eq "SS" ? "max" : "min"}]
 foreach {name pattern} $::env(PATH_ENDPOINTS) {
+  set option -to
+  if {[string match through:* $pattern]} {
+    set option -through
+    set pattern [string range $pattern 8 end]
+  }
   set pins [get_pins $pattern]
   if {![llength $pins]} {
     error "no pin matches $pattern"
   }
-  set paths [find_timing_paths -to $pins -path_delay $side -group_path_count 1]
+  set paths [find_timing_paths $option $pins -path_delay $side -group_path_count 1]
   if {![llength $paths]} {
     error "no timed path into $name"
   }

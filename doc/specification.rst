@@ -358,6 +358,11 @@ every pair of groups. The planned size is therefore corrected to that of the fro
 and 10,672 flops (runs route-02 and signoff-05), and the outline was fixed from it, as the floorplan document
 describes.
 
+The layout also carries 1,020 spare cells in 60 groups, 120 of them scan flops, so that a later change of function
+can be made in the metal layers alone. They have their inputs and clocks tied and their outputs open, hold no state,
+join no scan chain and take no part in the function, and the checks count them apart. The floorplan document's
+section "Spare cells" gives their mix, grid and power.
+
 Power
 -----
 

@@ -13,9 +13,10 @@ read_spef $::env(LAYOUT_SPEF)
 set period [get_property [get_clocks clk] period]
 set block [ord::get_db_block]
 
-# Register clock pins, as sign-off takes them: rising-edge registers, without macros and clock gates.
+# Register clock pins, as sign-off takes them: registers on the clock's rising edge, without macros and clock gates.
+# The spare flops, whose clock pins are tied, have no clock and are left out.
 set registers {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
   set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
   if {[$master isBlock] || [string match ICG* [$master getName]]} continue
   lappend registers $pin

@@ -158,12 +158,10 @@ foreach name $west_pins {
 }
 
 # channel port at the south centre, buffer-manager port at the north centre
-set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports $PINS_SOUTH] \
-  -region bottom:[expr {$centre - $PINS_SOUTH_SPAN / 2}]-[expr {$centre + $PINS_SOUTH_SPAN / 2}]
-set_io_pin_constraint -pin_names [get_ports $PINS_NORTH] \
-  -region top:[expr {$centre - $PINS_NORTH_SPAN / 2}]-[expr {$centre + $PINS_NORTH_SPAN / 2}]
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+# Each pin stands where release 1.5's abstract has it, so the chip's wiring to the block stays as it was. The pin
+# placer, which the earlier releases ran here within the spans of the settings, orders the pins by the netlist, and a
+# new netlist moved 37 of them.
+source [file join [file dirname [info script]] pin_places.tcl]
 
 report_design_area
 file mkdir $RESULTS_DIR/floorplan

@@ -6,7 +6,7 @@ PNR_STAGES := floorplan scan grid place
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(BUILD) \
 	NUM_CORES=$(THREADS)
 
-floorplan_INPUTS = $(PNR_NETLIST) $(PNR_SDC)
+floorplan_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/pin_places.tcl
 scan_INPUTS = $(BUILD)/floorplan/$(TOP).odb $(PNR_SDC)
 grid_INPUTS = $(BUILD)/scan/$(TOP).odb
 place_INPUTS = $(BUILD)/grid/$(TOP).odb $(PNR_SDC) flow/spares.tcl

@@ -43,6 +43,7 @@ UNITS = [
     ("egress", "u_bm_egress."),
     ("reset sync", "u_reset_sync."),
     ("scan-out gates", "scan_out_"),
+    ("spare cells", "spare_"),
 ]
 CORE_UNITS = ["sequencer", "code table", "check array", "flip unit", "core pipeline"]
 PORT_UNITS = [("ch_axis_", "channel ingress"), ("bm_axis_", "egress"), ("scan_out", "scan-out gates")]

@@ -1,18 +1,18 @@
 name,figure,value
 ldpc_decoder,bench_codeword_cycles,864
-ldpc_decoder,cell_area_um2,9237.25
+ldpc_decoder,cell_area_um2,9105.98
 ldpc_decoder,core_area_um2,41450.3
 ldpc_decoder,die_area_um2,43667.9
 ldpc_decoder,excepted_endpoints,4
 ldpc_decoder,exceptions,7
-ldpc_decoder,hold_slack_ns,0.011641
+ldpc_decoder,hold_slack_ns,0.002223
 ldpc_decoder,max_delays_ns,0.833
 ldpc_decoder,period_ns,0.833
-ldpc_decoder,power_mw,48.2889
-ldpc_decoder,setup_slack_ns,0.015167
+ldpc_decoder,power_mw,48.3925
+ldpc_decoder,setup_slack_ns,0.016714
 ldpc_decoder,synth_cells,50956
-ldpc_decoder,timed_endpoints,62371
-ldpc_decoder,wire_length_um,1.0885e+06
+ldpc_decoder,timed_endpoints,62467
+ldpc_decoder,wire_length_um,1.07826e+06
 ldpc_decoder_eco,bench_codeword_cycles,864
 ldpc_decoder_eco,cell_area_um2,9024.42
 ldpc_decoder_eco,core_area_um2,41450.3

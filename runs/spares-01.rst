@@ -26,7 +26,8 @@ every 20 um in three rows (60 groups, 1,020 cells), and each group got a delay c
 Runs
 ----
 
-Run A is the first grid and run B the reviewed one, both from the same synthesis, with eight threads.
+Run A is the first grid and run B the reviewed one, both from the same synthesis, with eight threads. Run C is run
+B with the floorplan's pins put where release 1.5 has them (see "What failed").
 
 ===========================  ==================================  ==================================
 Figure                       Run A (32 groups, 512 spares)       Run B (60 groups, 1,020 spares)
@@ -39,10 +40,24 @@ Sign-off verdict             every check passed but record       every check pas
 ===========================  ==================================  ==================================
 
 Both failed only the record check, on the new cell area, cell count and wire length against release 1.4's row.
-Run B was kept. Its row was written with ``signoff run --record`` (signoff-17, SIGNOFF PASS) and committed as
-``261c046``, the layout commit of release 1.6.
+Run B was kept at first. Its row was written with ``signoff run --record`` (signoff-17, SIGNOFF PASS) and committed
+as ``261c046``, whose release build then showed the moved channel pins. Run C gave SIGNOFF PASS with ``--record``
+(signoff-19): setup +16.7 ps at a macro's read data (+17.9 ps on paths that touch no macro) and hold +2.2 ps, on scan
+hops in the check array. On its placement the ECO stage's second hold round found no gain and was undone, so run C
+has 1,480 fewer hold buffers than run B and less hold margin, but still a positive one. Every own check passed, with
+partial load at 39.5%. Run C is release 1.6, from layout commit ``7735eda``.
 
-On run B's placement and global route against release 1.5 (whose placement is release 1.4's):
+===========================  ==================================
+Figure                       Run C
+===========================  ==================================
+Placement, setup / hold      +47.2 / +6.3 ps, 22,438 um2, 54%
+Clock tree stage, setup      +25.1 ps
+ECO stage, setup / hold      +19.1 / +2.2 ps (the router's extraction)
+Sign-off setup / hold        +16.7 / +2.2 ps (signoff-19)
+===========================  ==================================
+
+On run B's placement and global route against release 1.5 (whose placement is release 1.4's), which run C's
+placement repeats within a few picoseconds:
 
 ===========================  ==========================================  ==========================================
 At placement                 Release 1.5                                 Release 1.6
@@ -62,7 +77,7 @@ before detailed routing.
 Report of the spares
 --------------------
 
-``make spares`` on run B's final DEF (checked again on the release build):
+``make spares`` on run B's final DEF (on run C's and the release build's the same but the reach, 21.17 um):
 
 .. code-block:: text
 
@@ -103,49 +118,56 @@ What failed
 * The stages' content stamps hold the paths of their inputs, so a make with the build folder named in another form
   reran synthesis and placement into run B's folder. Placement came out identical (+58.7 / +5.9 ps), the run was
   stopped before the clock tree stage, and the own checks were then run with make's ``-o`` on the stage outputs.
+* The release build of run B (release-07) wrote an abstract whose 37 channel pins stood elsewhere than in release
+  1.5's (``make lef-compare``: ``FAIL pins: 154 of 191 equal``), since the pin placer orders the pins by the netlist,
+  which the restart changed. The floorplan now places every channel and buffer-manager pin where release 1.5's
+  abstract has it (``flow/pin_places.tcl``), and run C repeated run B with that floorplan. Its floorplan's 189
+  signal pins equal those of release 1.5's final DEF in layer, shape and place.
 * Two commits of this work hold changes of the other's subject: ``31e96f3`` also removes release 1.5's patches,
   design file and ECO configuration, and ``39f56cc`` also adds the ``make spares`` rule.
 
 Before and after
 ----------------
 
-Release 1.5 is the ECO's layout (eco-01, release-06), release 1.6 is run B as rebuilt by the release build
+Release 1.5 is the ECO's layout (eco-01, release-06), release 1.6 is run C as rebuilt by the release build
 (release-07).
 
 ======================================  ======================================  ======================================
 Figure                                  Release 1.5                             Release 1.6
 ======================================  ======================================  ======================================
-Setup, worst path at SS                 +18.4 ps, ``ch_axis_tvalid`` into the   +15.2 ps, sequencer ``ring_slot[1]``
-                                        ingress's main gate enable              into the core gate copy's enable
-Hold, worst path at FF                  +9.56 ps, ``update_bits[112]`` into     +11.6 ps, flip unit
-                                        ``odd_bits[112]``                       ``r1_state[596]`` into ``r2_state``
-Restart, setup at SS                    +94.9 ps to the counter gate's          +48.4 ps to the counter gate's
-                                        enable, +79.8 ps to ``next_sequence``   enable, +43.8 ps to ``next_sequence``
-Restart, hold at FF                     +37.3 ps, ``next_sequence[11]``         +37.1 ps, ``next_sequence[11]``
-Full load                               25.698 mW                               26.393 mW
-Partial load, macros counted            39.89%, 0.029 mW under 40%              39.7%, 0.085 mW under 40%
-Idle, standard cells                    0.350 mW, 1.8%                          0.380 mW, 1.9%
+Setup, worst path at SS                 +18.4 ps, ``ch_axis_tvalid`` into the   +16.7 ps, macro 8's read data into
+                                        ingress's main gate enable              ``drain_read_data[19]`` (an estimate);
+                                                                                +17.9 ps, flip unit ``r2_bits`` into
+                                                                                ``update_state``
+Hold, worst path at FF                  +9.56 ps, ``update_bits[112]`` into     +2.2 ps, a scan hop between two
+                                        ``odd_bits[112]``                       check array rows
+Restart, setup at SS                    +94.9 ps to the counter gate's          +50.8 ps to the counter gate's
+                                        enable, +79.8 ps to ``next_sequence``   enable, +74.6 ps to ``next_sequence``
+Restart, hold at FF                     +37.3 ps, ``next_sequence[11]``         +36.3 ps, ``next_sequence[11]``
+Full load                               25.698 mW                               26.525 mW
+Partial load, macros counted            39.89%, 0.029 mW under 40%              39.5%, 0.12 mW under 40%
+Idle, standard cells                    0.350 mW, 1.8%                          0.359 mW, 1.8%
 Cells synthesized                       50,956 (patched synthesis)              50,956
-Cells placed                            68,085                                  70,169
+Cells placed                            68,085                                  68,132
 Spares                                  none                                    1,020: 120 INVx1, 60 BUFx2, 60
                                                                                 HB1xp67, 120 NAND2x1, 60 NOR2x1,
                                                                                 60 each of AOI21x1, OAI21x1, AOI22x1,
                                                                                 OAI22x1, XNOR2x1 and AO22x1, 120
                                                                                 SDFHx1, 60 TIEHIx1, 60 TIELOx1
-Utilization, routed                     55.8%                                   56.3%
-Static IR drop                          0.56%                                   0.57%
-LVT share                               9.5%                                    12.2%
-Port register spread                    15.5 ps                                 31.7 ps (at most 41.7)
-Build                                   ECO chain under 2 min; clean build      layout stages 1,735 s with others
-                                        69 min 35 s with both configurations    running; release build in release-07
+Utilization, routed                     55.8%                                   56.0%
+Static IR drop                          0.56%                                   0.58%
+LVT share                               9.5%                                    12.6%
+Port register spread                    15.5 ps                                 20.7 ps (at most 41.7)
+Build                                   ECO chain under 2 min; clean build      clean build, its layout stages 785 s
+                                        69 min 35 s with both configurations    (release-07)
 ======================================  ======================================  ======================================
 
 The restart's decode now goes through a fresh synthesis with the rest of the configuration decode, so its paths
-lost the room that the ECO's separate cones had, and keep +43.8 ps. Full load rose by 0.70 mW in the standard
-cells (0.52 mW combinational), with 1,064 more placed cells besides the spares and 2,092 more LVT cells, which the
-repairs of a fresh layout took. Partial load rose less, so the ratio fell. The port registers' spread doubled but
-stays within the specification's 5% of the period. Those three moved without a target being missed, and no change
-was tried on them in this run.
+lost some of the room that the ECO's separate cones had, and keep +50.8 ps. Full load rose by 0.83 mW in the
+standard cells, with 2,092 more LVT cells, which the repairs of a fresh layout took. Partial load rose less, so the
+ratio fell. Hold fell to +2.2 ps, since the ECO stage's second hold round was undone on this placement (run B, on
+another placement, kept +11.6 ps). Those figures moved without a target being missed, and no change was tried on
+them in this run.
 
 Not run or not checked
 ----------------------

@@ -105,8 +105,10 @@ Ports                                    Edge    Layer  Place
 =======================================  ======  =====  ===================================================
 
 The west pins are spread evenly over the band, 0.61 um apart, so none of them stands beside a macro's back, where
-M4 is blocked. The channel pins reach the band over the macro row on M5. Within their spans, the pin placer puts
-the two buses where the wires are shortest (in run place-04, both near x = 185 um).
+M4 is blocked. The channel pins reach the band over the macro row on M5. Within their spans, the pin placer put
+the two buses where the wires were shortest (in run place-04, both near x = 185 um). From release 1.6 on, the
+floorplan places each pin of both buses where release 1.5's abstract has it (``flow/pin_places.tcl``, written by
+``scripts/pin_places.py``), since the placer orders the pins by the netlist and a new netlist moved 37 channel pins.
 
 Power grid
 ----------
@@ -230,7 +232,7 @@ Spare cells                              1,020, 1.7% of the placed cells
 
 The first grid, one group every 25 um in two rows (512 cells), reached only 25.7 um, 113 ps behind an xp33 driver,
 and its second-nearest group lay up to 41.5 um away. On release 1.6's layout ``make spares`` reads a reach of
-20.9 um, about 92 ps behind the weakest driver, because five columns of groups stand 0.4 to 5.0 um east of their
+21.2 um, about 93 ps behind the weakest driver, because five columns of groups stand 0.4 to 5.0 um east of their
 grid points, where they stepped past a tap. The groups at both ends of the band, in columns 0 and 19, lie in rows
 that the placer leaves empty, since the logic stops about 40 um short of the west edge and 15 um short of the east
 edge, so they serve only a change that brings logic there.

@@ -136,6 +136,9 @@ spares-01 A     GDS        3.3       0           10.9       not kept            
 spares-01 A     sign-off   9.7       0           9.6        not kept             0           9,229
 spares-01 B     GDS        5.9       0           12.5       not kept             0           9,237
 spares-01 B     sign-off   15.2      0           11.6       not kept             0           9,237
+spares-01 C     GDS        13.6      0           2.2        not kept             0           9,106
+spares-01 C     sign-off   16.7      0           2.2        not kept             0           9,106
+release-07      sign-off   16.7      0           2.2        not kept             0           9,106
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
@@ -268,6 +271,9 @@ Records
   second reading, stops the stage with exit status 1 (hold 9.42 ps after the swaps, 8.52 ps read again), and passes
   on the stage's own parasitics with the build's 6 of 9 moves kept.
 * ``spares-01.rst``: release 1.6's base, the sequence restart in the RTL and 60 groups of 17 spare cells laid out
-  from synthesis: the plan, the review (G1 to G6), a first grid of 32 groups and the kept one, placement and global
-  route against release 1.5, ``make spares`` and its bad inputs, and before and after. Sign-off setup +15.2 ps, hold
-  +11.6 ps, partial load 39.7%.
+  from synthesis: the plan, the review (G1 to G6), a first grid of 32 groups, the reviewed one, and
+  the same with release 1.5's pins, placement and global route against release 1.5, ``make spares`` and its bad
+  inputs, and before and after. Sign-off setup +16.7 ps, hold +2.2 ps, partial load 39.5%.
+* ``release-07.rst``: the release builds of release 1.6 from clean checkouts: the first, whose abstract moved 37
+  channel pins, and the release (signoff-20, checks-11, views-12), its release run, power breakdown and ``make ci``.
+  The view check fails on two Liberty figures (``views_liberty_match``).

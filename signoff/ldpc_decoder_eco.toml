@@ -1,0 +1,36 @@
+# Release 1.7: release 1.6's layout with the dropped-write flag, made in its metal layers from the spare cells
+include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.common.toml"]
+design = "eco/design.json"
+
+# Build outputs
+# The synthesis netlist is the patched RTL's, so equivalence proves the ECO's netlist against it.
+[files]
+synth = "build/eco-synth/ldpc_decoder.v"
+def = "build/eco-metal/route/ldpc_decoder.def"
+gds = "build/eco-metal/gds/ldpc_decoder.gds"
+
+[power]
+workload = "test=workload,interval_from=3,max_interval=864,cases=cases"
+
+# Release 1.6's final layout, as make rebuilds it
+[frozen]
+start = "build/route/ldpc_decoder.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+reason = "A metal-only change on release 1.6's spare cells. Every cell, fill included, stays where release 1.6 placed it, and the supply layers M8 and M9 are held."
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -26,7 +26,11 @@ ECO_TARGETS := eco-src eco-synth eco-layout eco-gds eco-bench eco-checks eco-vie
 # The change
 # eco/ holds no change between releases. Every ECO target needs the whole change, so a goal that names one stops
 # here when a file is missing, before make would rebuild the frozen layout that the stage starts from.
-ECO_INPUTS := $(ECO_PATCHES) $(ECO_DESIGN) eco/registers.txt $(ECO_CONFIG)
+# A functional change also lists its registers, and a metal-only one its spares.
+ECO_INPUTS := $(ECO_PATCHES) $(ECO_DESIGN) $(ECO_CONFIG)
+ifneq ($(filter eco-layout,$(MAKECMDGOALS)),)
+ECO_INPUTS += eco/registers.txt
+endif
 ECO_MISSING := $(filter-out $(wildcard $(ECO_INPUTS)),$(ECO_INPUTS))
 
 ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)

@@ -1,12 +1,13 @@
-Functional ECOs
-===============
+Engineering changes
+===================
 
 A change of function that is asked for as an ECO is made on the routed database of the frozen release. The frozen
 RTL, bench, vectors, constraints and layout scripts stay as they are, so that make rebuilds that database, and the
-change is kept in this folder until the next release takes it into its base. Between releases the folder holds no
-change, and every ``make eco-*`` target then stops with a message that names the missing files.
-
-A change puts these files here, together with its sign-off configuration.
+change is kept in this folder until the next release takes it into its base. A functional change places and routes
+new cells among the old ones (release 1.5's sequence restart, run record eco-01). A metal-only change takes spare
+cells that the base already holds and changes wires and vias alone (release 1.7's dropped-write flag, below). Between
+releases the folder holds no change, and every ``make eco-*`` target then stops with a message that names the
+missing files.
 
 ==================================  ==============================================================================
 File                                Contents
@@ -17,16 +18,16 @@ File                                Contents
                                     ``tb/`` and ``tests/cases/``
 ``eco/design.json``                 The design file of the patched copy, with every source, bench file, vector
                                     folder and run under ``build/eco-src/``
-``eco/registers.txt``               The register pins whose next state or enable the patch changes, one
-                                    ``instance pin`` a line, with the names that synthesis gives the flops and
-                                    clock gates
+``eco/registers.txt``               A functional change only: the register pins whose next state or enable the
+                                    patch changes, with the names that synthesis gives the flops and clock gates
+``eco/spares.txt``                  A metal-only change only: the spares taken, each with the RTL signal that it
+                                    builds, and every pin that moves to another net
 ``signoff/ldpc_decoder_eco.toml``   The ECO's sign-off configuration: the same locked limits and shared settings as
-                                    the block's, the patched design file, the ECO's synthesis netlist, DEF and GDS
-                                    under ``build/``, a ``[frozen]`` table that starts from the frozen release's
-                                    final DEF, and goals on the cells and nets that the ECO may touch
+                                    the block's, the patched design file, the patched RTL's synthesis netlist, the
+                                    ECO's DEF and GDS under ``build/``, a ``[frozen]`` table that starts from the
+                                    frozen release's final DEF, and goals on the cells and nets that the ECO may
+                                    touch
 ==================================  ==============================================================================
-
-The make targets then run the ECO.
 
 =========================  ==========================================================================================
 Target                     What it does
@@ -34,18 +35,166 @@ Target                     What it does
 ``make eco-src``           Copies the frozen sources to ``eco-src/`` in the build folder and applies both patches
 ``make eco-bench``         Runs the sign-off command's lock, design, bench, coverage and mutant checks on the copy
 ``make eco-synth``         Synthesizes the patched RTL with the script and settings of the frozen synthesis
-``make eco-layout``        Takes the cones of the listed registers from the patched netlist, places and repairs
-                           them in the frozen release's final database with every other cell held, and routes only
-                           the changed nets
+``make eco-plan``          A metal-only change: gives each spare's group, distance and wire delay at SS, the load
+                           that each existing net gains and the nets that the change reroutes
+``make eco-metal``         A metal-only change: wires the spares of ``eco/spares.txt`` in the frozen release's final
+                           database and routes the changed nets alone, with every other wire held
+``make eco-layout``        A functional change: places and repairs the cones of the listed registers in the frozen
+                           release's final database and routes the changed nets
 ``make eco-gds``           Writes the GDS of the ECO's layout
 ``make eco-checks``        Runs the project's own layout checks on the ECO's layout
 ``make eco-views``         Writes the hand-off views of the ECO's layout
 ``make eco-signoff``       Runs the own checks and the whole sign-off of the ECO's configuration
-``make eco-image``         Draws the new cells and rerouted nets on the layout, for the change's run record
+``make eco-image``         Draws the changed cells and rerouted nets on the layout, for the change's run record
 =========================  ==========================================================================================
 
-The sign-off configuration names its outputs under ``build/``, so a sign-off run of the ECO reads the default build
-folder. While a change is here, ``make eco-bench`` belongs in ``make ci``, and ``make eco-signoff`` and ``make
-eco-views`` in ``make signoff`` and ``make views``, as they were for the sequence restart of release 1.5 (run record
-eco-01). When the next release takes the change into its base, the patched sources go into ``rtl/``, ``tb/``,
-``model/`` and ``tests/cases/``, the patched runs into ``design.json``, and this folder is emptied again.
+While a change is here, ``make eco-bench`` belongs in ``make ci``, and ``make eco-signoff`` and ``make eco-views``
+in ``make signoff`` and ``make views``. When the next release takes the change into its base, the patched sources go
+into ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/``, the patched runs into ``design.json``, and this folder is
+emptied again.
+
+Release 1.7: the dropped-write flag in the metal layers
+-------------------------------------------------------
+
+Release 1.7 sets status bit 53, ``DROPPED``, when a configuration write to an address above the register table was
+dropped since the previous codeword opened (*Interface of ldpc_decoder*, section Dropped configuration write). It is
+release 1.6's routed layout with the flag built from release 1.6's spare cells in the metal layers alone: no cell is
+added, removed, resized or moved, fill included, and the abstract stays release 1.6's.
+
+RTL
+~~~
+
+* ``decoder_config`` decodes ``unknown_write = config_write & config_address > 8'h05``.
+* ``ch_ingress`` keeps the flag ``config_dropped`` until the next opening. A write sets it, ``open_valid`` clears it,
+  and reset clears it in the logic. The flag is clocked by the framing gate ``u_frame_gate``, whose enable already
+  holds both ``config_write`` and ``open_valid``, so it needs no gate of its own. A configuration beat and an opening
+  beat are different beats, so a write and an opening never meet in one cycle.
+* Each slot of ``slot_control`` takes the flag as ``dropped`` with its sequence number, behind the slot's
+  ``u_sequence_gate`` (enable ``open_event | rst``). Like the sequence number it has no reset of its own: reset opens
+  the gate, and from the second cycle of reset the flag it takes is 0.
+* The status word carries ``dropped`` in bit 53. The drain's queue write takes it through the status select that
+  every status bit has.
+
+Four registers are new: ``u_ch_ingress.config_dropped`` and ``u_slot_control.g_slot[0..2].dropped``. Every other
+register keeps its next state and enable, and only the data input of the drain's queue bit 53 changes.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The logic was mapped by hand onto the group mix, reading release 1.6's netlist for nets that already carry a
+needed term. The configuration decode, the framing registers and the status select all lie within 20 um of groups
+x02_y0 and x03_y0 at the band's lower row, so the change takes 15 spares from those two groups alone.
+
+* The address decode reuses the decode's own nets: ``net26707`` (``config_address[7:3]`` not zero), ``_018370_``
+  (``config_address[1]``) and ``net28091`` (``config_address[2]`` inverted). A spare inverter gives
+  ``config_address[2]``, and an AOI22 with one pair on the group's tie-high cell gives the known-address term
+  ``~(a1 & a2 | a7..a3)``.
+* The flag's next state is ``~rst & (config_write & unknown | flag & ~open_valid)``. The registers give only their
+  inverted outputs (``SDFHx1`` has only ``QN``), so it is an inverter on the flag, a NAND2 with ``open_valid``'s
+  ``QN``, an OAI21 with ``config_write``'s ``QN``, an XNOR2 with one input on the tie-low net as an inverter, and a
+  NOR2 with the reset net ``net9196``.
+* The status select reuses the three slot selects of the other status bits, ``_025657_``, ``_025659_`` and
+  ``_026193_`` (each the inverse of ``data_status`` and one slot). An OAI22, an inverter and an OAI21 give the flag of
+  the selected slot, and an AO22 with both second inputs tied high ORs it with the queue's read-data term
+  ``_039094_`` ahead of the buffer ``rebuffer18674`` that drives the five queue bits.
+
+``make eco-plan`` gives the figures below from release 1.6's netlist and DEF, at the spare plan's 0.173 fF/um and
+each driver's slope at SS (*Floorplan of ldpc_decoder*, section Spare cells). The distance is the farthest of the
+spare's inputs from its source and the farthest load of its output.
+
+=======================  =======  ======  ======================================  ========  ========  ========
+Spare                    Type     Group   Builds                                  In (um)   Out (um)  Wire (ps)
+=======================  =======  ======  ======================================  ========  ========  ========
+``x03_y0_inv_0``         INVx1    x03_y0  ``unknown_write``                       0.7       0.5       0.9
+``x03_y0_aoi22_0``       AOI22x1  x03_y0  ``unknown_write``                       1.7       0.4       0.5
+``x03_y0_tiehi_0``       TIEHIx1  x03_y0  ``unknown_write``, queue bit 53         0.0       4.9       0.0
+``x03_y0_inv_1``         INVx1    x03_y0  ``config_dropped``                      2.6       16.5      21.5
+``x03_y0_nand2_0``       NAND2x1  x03_y0  ``config_dropped``                      4.5       1.2       7.2
+``x03_y0_oai21_0``       OAI21x1  x03_y0  ``config_dropped``                      1.2       1.5       3.1
+``x03_y0_xnor2_0``       XNOR2x1  x03_y0  ``config_dropped``                      1.5       0.4       2.1
+``x03_y0_nor2_0``        NOR2x1   x03_y0  ``config_dropped``                      2.3       1.3       2.3
+``x03_y0_flop_0``        SDFHx1   x03_y0  ``config_dropped``                      5.1       7.9       11.0
+``x02_y0_flop_0``        SDFHx1   x02_y0  ``g_slot[0].dropped``                   9.6       1.7       3.0
+``x02_y0_flop_1``        SDFHx1   x02_y0  ``g_slot[1].dropped``                   9.1       18.5      24.4
+``x03_y0_flop_1``        SDFHx1   x03_y0  ``g_slot[2].dropped``                   28.0      29.1      39.6
+``x02_y0_oai22_0``       OAI22x1  x02_y0  ``entry_data[53]``                      11.9      1.1       14.5
+``x02_y0_inv_0``         INVx1    x02_y0  ``entry_data[53]``                      1.1       0.4       1.7
+``x02_y0_oai21_0``       OAI21x1  x02_y0  ``entry_data[53]``                      14.3      20.7      38.8
+``x03_y0_mux2_0``        AO22x1   x03_y0  ``entry_data[53]``                      20.7      9.3       33.3
+=======================  =======  ======  ======================================  ========  ========  ========
+
+The longest wires are ``g_slot[2].dropped`` (its group holds only two flops, which ``g_slot[0]`` and ``g_slot[1]``
+take) and the status select's 20.7 um to the AO22. Every one of these paths closes with room in release 1.6: the
+queue's bit 53 has +293.5 ps of setup at SS and +69.7 ps of hold at FF, and the decode's neighbours
+``u_decoder_config.max_passes[*]`` +145.6 ps and +25.3 ps.
+
+Existing nets that gain a load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  =================================  ========  ========  ========================================
+Net           Driver                             Added fF  Added ps  Paths that see it
+============  =================================  ========  ========  ========================================
+``_039094_``  NOR2xp33, read data bit 53         2.6       50.3      queue bit 53 only, which had +293.5 ps
+``_026193_``  OR3x1, slot 2 select               3.5       22.6      status bits through ``net4266``
+``_018370_``  INVxp33, address bit 1             1.0       20.0      configuration decode
+``_025659_``  OR3x1, slot 1 select               3.0       19.1      status bits through ``net3966``
+``_000492_``  ``g_slot[1].sequence_number[14]``  1.9       13.7      scan hop only
+``_011701_``  ``open_valid``                     1.7       12.5      framing and clock gate enables
+``_011626_``  ``open_slot[1]``                   1.4       10.4      slot ring
+``net752``    scan enable buffer                 3.2       7.0       shift mode only
+``net666``    scan enable buffer                 2.5       5.4       shift mode only
+``_025657_``  AO221x2, slot 0 select             2.0       7.0       status bits through ``net3965``
+``_011666_``  ``config_write``                   1.2       4.5       configuration decode, clock gate enables
+``net9196``   reset buffer                       1.3       2.9       reset
+``net26707``  address decode buffer              1.0       2.4       configuration decode
+``net28091``  address decode buffer              0.7       1.5       configuration decode
+============  =================================  ========  ========  ========================================
+
+The clock gate enables that ``open_valid`` and ``config_write`` reach (``u_frame_gate``, ``u_counter_gate``,
+``u_register_gate``) have +50.9 ps of setup or more at SS in release 1.6, so 12.5 ps of extra delay keeps them
+closed.
+
+Clock and scan of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop joins a leaf net below the gate that its RTL register names, and a scan chain between two flops of the
+same gate, so that every new scan hop is launched and captured within a few picoseconds of the same clock.
+
+======================  ========================  =============================  =====  ======  ===================================
+Register                Spare                     Clock leaf, gate               Sinks  Added   Chain hop it splits
+======================  ========================  =============================  =====  ======  ===================================
+``config_dropped``      ``spare_x03_y0_flop_0``   ``clknet_leaf_0__014092_``,    24     1.3 fF  ``open_slot[1]`` to ``open_slot[0]``
+                                                  ``u_frame_gate``
+``g_slot[0].dropped``   ``spare_x02_y0_flop_0``   ``clknet_0__014080_``, slot 0  17     2.1 fF  ``g_slot[1].sequence_number[14]``
+                                                  ``u_sequence_gate``                           to ``[6]``, first of three
+``g_slot[1].dropped``   ``spare_x02_y0_flop_1``   ``clknet_0__014081_``, slot 1  17     2.0 fF  the same hop, second
+``g_slot[2].dropped``   ``spare_x03_y0_flop_1``   ``clknet_0__014082_``, slot 2  17     5.3 fF  the same hop, third
+======================  ========================  =============================  =====  ======  ===================================
+
+The added load slows each leaf by 1.1 to 3.0 ps at SS, for every sink of the net alike. The framing leaf arrives at
+449.8 ps at SS and 249.0 ps at FF, and the three sequence leaves at 433.8 to 436.2 ps and 242.6 to 243.4 ps, so the
+flag's path into the slot copies is captured 6 ps earlier than it is launched at FF, which adds to its hold.
+
+The chain of ``open_slot`` grows from 294 to 295 flops and the chain of ``g_slot[1].sequence_number`` from 294 to
+297, against at most 400. The scan shift simulation takes the chain order from the netlist (``scripts/scan_chains.py``
+traces every chain from its scan output), so the ECO's netlist gives it the new order and lengths. The scan enable of
+the spare flops comes from the buffer nets ``net666`` and ``net752`` beside them.
+
+Layers and nets
+~~~~~~~~~~~~~~~
+
+The change may route on M1 (pin access) to M7, the block's signal layers. The supply layers M8 and M9 and every other
+net's wires and vias are held. It reroutes 36 nets: the 16 new ones, the 18 existing nets that gain or lose a pin
+(four of them clock leaves and two scan enable nets), and the tie-low nets of the two groups, which lose pins. That
+count is the goal of ``nets_rerouted``.
+
+Sign-off
+~~~~~~~~
+
+The ECO's configuration ``signoff/ldpc_decoder_eco.toml`` starts ``[frozen]`` from release 1.6's final DEF and keeps
+``base_layers`` (the same cells in the same places, fill too), ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, with M8 and M9 held. The clock tree's cells and places stay, and its sinks gain the four spare flops,
+which are listed as its exception. Goals hold cells added, removed, resized and moved at 0 and nets rerouted at 36.
+Equivalence proves the ECO's netlist against the patched RTL's synthesis, register by register. The spare flops keep
+their names, since a renamed instance reads as a changed cell, and the check matches them to the RTL's registers by
+their next-state functions.

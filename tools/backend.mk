@@ -110,15 +110,17 @@ VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v
 
 views: $(VIEW_DIR)/views.done check-views
 
-$(VIEW_DIR)/views.sha: $(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl constraints/func.sdc flow/corners.tcl FORCE
-	@$(call stamp,$@,$(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc,$(shell laypnr -version) $(VIEW_CORNERS))
+VIEWS_TIMING_TCL := tools/views_timing.tcl
+
+$(VIEW_DIR)/views.sha: $(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl constraints/func.sdc flow/corners.tcl $(VIEWS_TIMING_TCL) FORCE
+	@$(call stamp,$@,$(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc $(VIEWS_TIMING_TCL),$(shell laypnr -version) $(VIEW_CORNERS))
 
 # The models are written from the functional constraints without their set_driving_cell lines.
 $(VIEW_DIR)/views.done: $(VIEW_DIR)/views.sha
 	rm -f $@ $(VIEW_FILES)
 	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$${corner%:*} VIEW_PROCESS=$${corner#*:} VIEW_SDC=$(VIEW_DIR)/func_views.sdc $(BACKEND_ENV) \
+		VIEW_CORNER=$${corner%:*} VIEW_PROCESS=$${corner#*:} VIEW_SDC=$(VIEW_DIR)/func_views.sdc VIEWS_TIMING_TCL=$(VIEWS_TIMING_TCL) $(BACKEND_ENV) \
 		laypnr -exit flow/views.tcl > $(VIEW_DIR)/views_$${corner%:*}.log 2>&1 || \
 		{ tail -20 $(VIEW_DIR)/views_$${corner%:*}.log; exit 1; }; \
 	done

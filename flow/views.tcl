@@ -23,6 +23,10 @@ write_spef $out/${DESIGN_NAME}_$corner.spef
 read_spef $out/${DESIGN_NAME}_$corner.spef
 
 # timing model
+# The timer's own settings come from a hook, so that the model is timed as sign-off times the layout.
+if {[info exists ::env(VIEWS_TIMING_TCL)]} {
+  source $::env(VIEWS_TIMING_TCL)
+}
 write_timing_model -library_name ${DESIGN_NAME}_$corner $out/${DESIGN_NAME}_$corner.lib
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -162,29 +162,28 @@ pin.
 
 The Liberty views give the same port figures against the ``clk`` pin instead of the mean arrival. The view check
 compares them with flat timing of the netlist and SPEF, both from the clock pin and with the SDC's port delays. On the
-release views it found this (the worst figure of each group, the late clock-to-output, views-12).
+views of release 1.6's layout it found this (the worst figure of each group, the late clock-to-output, views-13).
 
 ===========================  ==================  ==========  ==========  ==========  ==========
 Ports                        Figure              SS, flat    SS, view    FF, flat    FF, view
 ===========================  ==================  ==========  ==========  ==========  ==========
 ``ch_axis_tdata``            setup               -10.8 ps    -10.9 ps    -30.2 ps    -30.3 ps
 ``ch_axis_tdata``            hold                331.5 ps    331.7 ps    175.4 ps    175.5 ps
-``ch_axis_tlast``            setup               -149.5 ps   -143.9 ps   -90.0 ps    -88.3 ps
-``ch_axis_tvalid``           setup               -7.9 ps     -7.2 ps     -10.8 ps    -10.4 ps
+``ch_axis_tlast``            setup               -149.5 ps   -149.6 ps   -90.0 ps    -90.1 ps
+``ch_axis_tvalid``           setup               -7.9 ps     -8.2 ps     -10.8 ps    -10.9 ps
 ``bm_axis_tready``           setup               -122.1 ps   -122.2 ps   -80.1 ps    -80.1 ps
 ``bm_axis_tdata``            clock to output     794.3 ps    795.5 ps    427.4 ps    427.7 ps
 ``bm_axis_tvalid``           clock to output     790.4 ps    791.6 ps    410.2 ps    410.6 ps
-``bm_axis_tvalid``           early output        617.5 ps    611.8 ps    337.7 ps    334.3 ps
+``bm_axis_tvalid``           early output        617.5 ps    617.1 ps    337.7 ps    337.6 ps
 ``ch_axis_tready``           clock to output     789.2 ps    789.7 ps    430.9 ps    431.2 ps
 ===========================  ==================  ==========  ==========  ==========  ==========
 
-Every figure but two, single bits included, agrees within 1.7 ps, inside the check's 5 ps. At SS the view gives
-``ch_axis_tlast`` 5.6 ps more setup slack than flat timing, and ``bm_axis_tvalid`` an early clock-to-output 5.7 ps
-earlier, so the check fails on them (open item ``views_liberty_match``). A chip that keeps to the specification's
-330 ps outside the block is not affected by the first, since the block has +175.0 ps of setup on that input inside
-its budget, and the second only makes the chip's hold check on ``bm_axis_tvalid`` stricter. The view's output arcs carry no on-chip derate, so the chip's timer
-must apply its derates to the block's cell as to any other cell. The setup and hold arcs already include the block's
-own derates. The views' SDC sets no driving cell, so the chip sets its own drivers.
+Every figure, single bits included, agrees within 1.3 ps, inside the check's 5 ps. The views are written with the
+inputs of a gate that one signal reaches timed one by one, as the chip's timer and sign-off time them. Timed as
+switching together, ``bm_axis_tvalid``'s earliest output at SS comes 5.3 ps sooner, so a chip that wants that
+reading keeps this much more hold margin on it (views-13). The view's output arcs carry no on-chip derate, so the
+chip's timer must apply its derates to the block's cell as to any other cell. The setup and hold arcs already
+include the block's own derates. The views' SDC sets no driving cell, so the chip sets its own drivers.
 
 Reset
 -----
@@ -284,8 +283,6 @@ Open items
 
 * Partial load takes 39.5% of full-load power with the macros, 0.12 mW under the 40% of the specification
   (checks-11), and the macros' share of it is an estimate. Of the constant part of 1.52 mW, 1.16 mW is macro leakage.
-* The view check fails at SS on ``ch_axis_tlast``'s setup (5.6 ps more slack in the view) and ``bm_axis_tvalid``'s
-  early clock-to-output (5.7 ps earlier), against its 5 ps (views-12). Its cause was not found.
 * The bound on ``rst_n`` ignores the clock's latency, which a Liberty arc cannot express, so the view's setup figure
   for ``rst_n`` counts from the clock pin. At the chip, ``rst_n`` needs its own bound from its source to the block's
   pin (views-01).

@@ -277,3 +277,6 @@ Records
 * ``release-07.rst``: the release builds of release 1.6 from clean checkouts: the first, whose abstract moved 37
   channel pins, and the release (signoff-20, checks-11, views-12), its release run, power breakdown and ``make ci``.
   The view check fails on two Liberty figures (``views_liberty_match``).
+* ``views-13.rst``: those two figures came from the view writer timing inputs that one signal reaches as switching
+  together, which flat timing does not. Views written with that off pass the check on release 1.6's build, every
+  figure within 1.3 ps.

@@ -78,7 +78,7 @@ signoff-20, checks-11 and views-12 are the release build of release 1.6 (release
 | Function | output equal to the reference model bit for bit | all 12 bench runs pass, on the RTL and in gate simulation, and the wrap test | signoff-20, release-07 |
 | Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 29 of 30 and 16 of 20 (28 of 30 in runs where the proof that sets aside an equivalent mutant does not finish in time) | signoff-20, release-07 |
 | DRC and LVS | no class of error beyond a stock block's | passed | signoff-20 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; the Liberty views agree with flat timing within 1.7 ps but for two figures at SS, 5.6 and 5.7 ps off against the check's 5 ps (open) | views-12 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; the Liberty views agree with flat timing within 1.3 ps, against the check's 5 ps | views-13 |
 
 Power at full load is 20.1 mW in standard cells and 6.4 mW in the macros at SS, 2.0 mW of it on the macros' data
 and address pins, which the timer leaves out and the power check adds from the macro view (checks-11). Synthesis
@@ -88,14 +88,9 @@ die's windows, as sign-off runs it.
 
 ## Still open
 
-Every target of the specification is met. `signoff/pending` holds one row of the project's own view check, and
-these items stay listed until they close:
+Every target of the specification is met, and `signoff/pending` holds no row. These items stay listed until they
+close:
 
-* `views_liberty_match`: the slow Liberty view gives `ch_axis_tlast` 5.6 ps more setup slack than flat timing of the
-  netlist and SPEF, and `bm_axis_tvalid` an early clock-to-output 5.7 ps earlier, against the view check's 5 ps, so
-  `make views` fails on release 1.6 (views-12). Every other port figure agrees within 1.7 ps. The `ch_axis_tlast`
-  figure missed in release 1.1 too, and its cause was not found (views-05). The block keeps +175.0 ps of setup on
-  that input inside its budget.
 * Hold at FF has +2.2 ps, on scan hops in the check array: the ECO stage's second hold round was undone on this
   placement (spares-01), where release 1.5 kept +9.56 ps.
 
@@ -208,7 +203,7 @@ This rebuilds the block from synthesis to GDS through the ECO and skew stages un
 the whole sign-off command (`build/signoff-run/`), and writes the hand-off views in `build/views/` and reads each back.
 `-k` lets make go on to the views after the power check failed on its open row, so the build ended with an error at
 releases 1.0 to 1.3; at releases 1.4 and 1.5 it ends without one, and at release 1.6 with the view check's failure on
-`ch_axis_tlast` (views-12). At the layout commits of releases 1.1 and 1.2 the view check fails as well, at 1.2 on its former SPEF
+`ch_axis_tlast` and `bm_axis_tvalid` (views-12); views written as views-13 describes pass on the same layout. At the layout commits of releases 1.1 and 1.2 the view check fails as well, at 1.2 on its former SPEF
 rule, and `make check-views` at the tagged commit of release 1.2 passes on the same views. The release run of the sign-off command,
 `signoff run signoff/ldpc_decoder.toml --release`, then runs on the same layout. Its record check compares the layout
 with `runs/signoff.csv`, so for release 1.1 the checkout was first moved to `caa3379`, which brings that file to

@@ -13,12 +13,18 @@ gds = "build/eco-metal/gds/ldpc_decoder.gds"
 workload = "test=workload,interval_from=3,max_interval=864,cases=cases"
 
 # Release 1.6's final layout, as make rebuilds it
+# The four spare flops that the change takes move their clock pins from their group's tie net to a leaf below the
+# gate that their RTL registers name, so the clock tree gains four sinks. Its cells, places and every other sink stay.
 [frozen]
 start = "build/route/ldpc_decoder.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-reason = "A metal-only change on release 1.6's spare cells. Every cell, fill included, stays where release 1.6 placed it, and the supply layers M8 and M9 are held."
+except = ["spare_x02_y0_flop_0", "spare_x02_y0_flop_1", "spare_x03_y0_flop_0", "spare_x03_y0_flop_1"]
+reason = "A metal-only change on release 1.6's spare cells. Every cell, fill included, stays where release 1.6 placed it, the supply layers M8 and M9 are held, and the clock tree's only change is the four spare flops that join its leaves as the registers of the dropped-write flag (eco/spares.txt)."
 
+# Goals on the frozen figures
+# The change takes 15 spares and moves pins alone. It reroutes the 16 nets that it makes, the 18 nets of release
+# 1.6 that gain or lose a pin and the tie-low nets of its two groups (eco/README.rst).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -34,3 +40,7 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 36

@@ -158,14 +158,16 @@ macro-paths restart-paths: $(FINAL_DEF)
 
 # Spare cells of a layout
 # A placed DEF has no wires, so the report says that pin access was not judged, and only a routed DEF judges it.
+# The list of spares in use describes the ECO's layout, so the frozen release's final DEF is checked without it.
 .PHONY: spares
 OWN_CHECKS += spares
 SPARES_DEF ?= $(FINAL_DEF)
 SPARES_DIR := $(BUILD)/spares
+SPARES_IN_USE ?= $(if $(filter $(ECO_BUILD)/route/$(TOP).def,$(SPARES_DEF)),,$(wildcard eco/spares.txt))
 
 spares: $(SPARES_DEF)
 	mkdir -p $(SPARES_DIR)
-	CHECK_THREADS=$(CHECK_THREADS) LAYOUT_DEF=$(SPARES_DEF) CHECK_OUT=$(SPARES_DIR) \
+	CHECK_THREADS=$(CHECK_THREADS) LAYOUT_DEF=$(SPARES_DEF) CHECK_OUT=$(SPARES_DIR) SPARES_IN_USE=$(SPARES_IN_USE) \
 	  openroad -no_init -no_splash -exit scripts/spares.tcl > $(SPARES_DIR)/spares.log 2>&1 || status=1; \
 	grep -E '^(spares|PASS|FAIL|NOT JUDGED|Error)' $(SPARES_DIR)/spares.log || tail -n 20 $(SPARES_DIR)/spares.log; \
 	grep -q '^spares: 0 failed' $(SPARES_DIR)/spares.log || status=1; \

@@ -299,8 +299,54 @@ What a metal-only change needs
   own ties.
 
 ``make spares`` reports the spares of a layout: their count and mix, each group's place, the largest distance from
-a logic cell to a whole group, their leakage at SS, and an access point for every spare input. It fails on a missing
-spare, a spare in a macro halo, or a spare input wired to anything but its group's tie.
+a logic cell to a whole group, their leakage at SS, and an access point for every tied spare input. It fails on a
+missing spare, a spare in a macro halo, a spare wired off its group's tie net that the change does not list, and a
+listed spare that is still tied.
+
+Spares in use
+^^^^^^^^^^^^^
+
+A metal-only change lists the spares that it takes in ``eco/spares.txt``. The change's layout stage and ``make
+spares`` read the same file.
+
+.. code-block:: text
+
+   # comments and blank lines allowed
+   take  <spare instance>  <RTL register or signal it implements>
+   wire  <instance>  <pin>  <net>
+
+A ``take`` line names a spare in use, for example ``take spare_x07_y1_nor2_0 dropped_write``. A ``wire`` line gives
+the new connection of one pin, of a spare or of an existing cell. Nets named ``eco_*`` are new, and every other net
+is one of the frozen layout. ``make spares`` sorts each spare by these rules.
+
+============================  ==========================================================================================
+Spare                         Rule
+============================  ==========================================================================================
+Idle                          No take line, every input on its group's tie net, and no output connected except the
+                              tie-low cell's, which drives that net
+In use                        A take line, an output that drives at least one load, and at least one input off the tie
+                              net; a flop also has its clock off the tie net
+Tie-high cell in use          A take line and a load on its output, since it has no input
+Tie-low cell in use           A take line and a cell other than a spare among the loads of its tie net
+Wired and not listed (fails)  No take line and a pin on any net other than its group's tie net, or an input left open
+Still tied (fails)            A take line, but not in use as above, or with an input left open
+============================  ==========================================================================================
+
+A spare in use may keep some inputs on the tie net, as an AO22 does when it serves as an AND2 with one input tied
+low and the other held high by a taken TIEHI. A tie net may load logic only where its tie-low cell is taken. Every
+wire line is held against the layout, so a list that names a pin or net other than the layout's fails, and so does a
+line that the check cannot read.
+
+Spares in use are counted apart from idle ones. The whole groups and the reach count a group only while all its
+spares are idle, the leakage by kind is that of the idle spares with the spares in use in a line of their own, the
+nearest clock and chain nets are given for idle flops, and a spare flop in use counts as a working flop. Each spare
+in use gets a line with its cell, group, signal, inputs and loads, and the report counts them by kind and by group
+(``in_use.tsv`` in the report folder).
+
+The list comes from the make variable ``SPARES_IN_USE``, by default ``eco/spares.txt`` where that exists. The
+frozen release's own final DEF is checked without a list, because the list describes the change's layout, and
+without a list every spare counts as idle. ``make spares SPARES_DEF=...`` runs the check on another layout, such as
+the change's.
 
 Layout check
 ------------

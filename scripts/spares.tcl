@@ -1,4 +1,4 @@
-# Spare cells of a layout against the plan of the floorplan, with their reach, leakage and pin access
+# Spare cells of a layout against the floorplan's plan, and the spares in use against the change's list
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set_thread_count $::env(CHECK_THREADS)
 
@@ -101,6 +101,78 @@ foreach inst [$block getInsts] {
 }
 set spare_names [lmap inst $spares {$inst getName}]
 
+# spares in use, from the change's list
+# A take line names a spare in use and the signal it implements, a wire line one new connection of a pin. Without
+# a list every spare is idle.
+set list_file [expr {[info exists ::env(SPARES_IN_USE)] ? $::env(SPARES_IN_USE) : ""}]
+set taken {}
+set wire_lines {}
+set list_faults {}
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+if {$list_file ne ""} {
+  if {[catch {open $list_file} channel]} {
+    lappend list_faults "cannot read $list_file"
+  } else {
+    set number 0
+    while {[gets $channel line] >= 0} {
+      incr number
+      set fields [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+      if {![llength $fields]} continue
+      switch -- [lindex $fields 0]/[llength $fields] {
+        take/3 {
+          lassign $fields -> name signal
+          if {![regexp $name_pattern $name]} {
+            lappend list_faults "line $number takes $name, which is no spare's name"
+          } elseif {[$block findInst $name] eq "NULL"} {
+            lappend list_faults "line $number takes $name, which the layout does not hold"
+          } elseif {[dict exists $taken $name]} {
+            lappend list_faults "line $number takes $name again"
+          } else {
+            dict set taken $name [list $signal $number]
+          }
+        }
+        wire/4 {
+          lassign $fields -> name pin net_name
+          set inst [find_inst $name]
+          if {$inst eq "NULL"} {
+            lappend list_faults "line $number wires $name, which the layout does not hold"
+          } elseif {[$inst findITerm $pin] eq "NULL"} {
+            lappend list_faults "line $number wires $name/$pin, which is no pin of [[$inst getMaster] getName]"
+          } else {
+            lappend wire_lines [list $number $inst $pin $net_name]
+          }
+        }
+        default {
+          lappend list_faults "line $number not understood: [string trim $line]"
+        }
+      }
+    }
+    close $channel
+  }
+  foreach entry $wire_lines {
+    lassign $entry number inst pin net_name
+    if {[string match ${SPARE_PREFIX}_* [$inst getName]] && ![dict exists $taken [$inst getName]]} {
+      lappend list_faults "line $number wires [$inst getName]/$pin, which no take line names"
+    }
+  }
+  check spares/list [expr {[llength $list_faults] == 0}] \
+    "[dict size $taken] take and [llength $wire_lines] wire lines read from $list_file, [llength $list_faults] faults\
+    [lrange $list_faults 0 4]"
+} else {
+  puts "spares list: none given, so every spare counts as idle"
+}
+set taken_kinds {}
+dict for {name entry} $taken {
+  regexp $name_pattern $name -> group tielo kind
+  dict incr taken_kinds [expr {$tielo ne "" ? "tielo" : $kind}]
+}
+
 # count and mix
 puts [format "spares: %d cells in %d groups, plan %d groups of %d on a grid of %d columns %.2f um apart and %d rows" \
   [llength $spares] [dict size $group_cells] [dict size $grid] $plan_cells $columns [expr {$column_pitch / $dbu}] \
@@ -118,8 +190,9 @@ dict for {kind entry} $plan {
       lappend short "$group $kind $have of $count"
     }
   }
-  puts [format "spares mix %-6s %-22s %4d, plan %4d (%d per group)%s" $kind $master $found \
-    [expr {$count * [dict size $grid]}] $count [expr {[llength $groups_short] ? ", short in [lrange $groups_short 0 3]" : ""}]]
+  puts [format "spares mix %-6s %-22s %4d, plan %4d (%d per group)%s%s" $kind $master $found \
+    [expr {$count * [dict size $grid]}] $count [expr {[llength $groups_short] ? ", short in [lrange $groups_short 0 3]" : ""}] \
+    [expr {$list_file ne "" ? ", [expr {[dict exists $taken_kinds $kind] ? [dict get $taken_kinds $kind] : 0}] in use" : ""}]]
 }
 check spares/count [expr {[llength $short] == 0}] \
   "[llength $short] kinds short of the plan in a group [lrange $short 0 7]"
@@ -221,31 +294,157 @@ check spares/halo [expr {[llength $macros] && [llength $in_halo] == 0}] \
 check spares/channel [expr {[llength $macros] && [llength $in_channel] == 0}] \
   "[llength $in_channel] spares in one of [llength $channels] macro channels and gaps [lrange $in_channel 0 4]"
 
-# inputs on the group's tie net
-set wrong_inputs {}
-set used_outputs {}
+# each spare idle, in use, or wired with no take line
+# A spare is idle while every input is on its group's tie net and no output but the tie-low cell's is connected.
+# A listed spare is in use when an output drives a load and an input has left the tie net, and a listed flop also
+# needs its clock off the tie net. Its other inputs may stay tied, as on an AO22 taken as an AND2. A listed tie-low
+# cell is in use when a cell other than a spare takes its constant from the tie net. A spare with no take line and
+# a pin anywhere else fails, and so does a listed spare that is not in use.
+proc loads {net driver} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && ([$iterm isInputSignal] || [$iterm getIoType] eq "INOUT")} {
+      incr count
+    }
+  }
+  return $count
+}
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "none" : [$net getName]}]
+}
+set idle {}
+set unlisted {}
+set still_tied {}
+set in_use {}
 set inputs 0
+set tie_inputs 0
+set outputs 0
 foreach inst $spares {
-  if {![regexp $name_pattern [$inst getName] -> group]} {
+  set name [$inst getName]
+  set kind ""
+  set tielo ""
+  if {![regexp $name_pattern $name -> group tielo kind]} {
     set group ""
   }
   set tie ${group}_tie0
+  set off {}
+  set logic_inputs {}
+  set tied_inputs 0
+  set pins_in 0
+  set pins_out 0
+  set driving {}
+  set clock_tied 0
   foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
-    set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
+    set pin [[$iterm getMTerm] getName]
     if {[$iterm isInputSignal]} {
-      incr inputs
-      if {$net_name ne $tie} {
-        lappend wrong_inputs "[$inst getName]/[[$iterm getMTerm] getName] on $net_name"
+      incr pins_in
+      incr tie_inputs [string match ${SPARE_PREFIX}_*_tie0 [net_name $net]]
+      if {[net_name $net] eq $tie} {
+        incr tied_inputs
+        set clock_tied [expr {$clock_tied || [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+      } else {
+        lappend off "$pin on [net_name $net]"
+        lappend logic_inputs "$pin on [net_name $net]"
       }
-    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && !([string match *_tielo [$inst getName]] && $net_name eq $tie)} {
-      lappend used_outputs "[$inst getName]/[[$iterm getMTerm] getName] on $net_name"
+    } elseif {$net ne "NULL"} {
+      incr pins_out
+      if {$tielo ne ""} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![string match ${SPARE_PREFIX}_* [[$load getInst] getName]]} {
+            lappend driving "$pin drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+        }
+      } elseif {[set count [loads $net $iterm]]} {
+        lappend driving "$pin drives [$net getName] ($count load[expr {$count > 1 ? "s" : ""}])"
+      }
+      if {!($tielo ne "" && [$net getName] eq $tie)} {
+        lappend off "$pin on [$net getName]"
+      }
     }
   }
+  if {![dict exists $taken $name]} {
+    incr inputs $pins_in
+    incr outputs $pins_out
+    if {[llength $off]} {
+      lappend unlisted "$name ([join $off {, }])"
+    } else {
+      dict set idle $name 1
+    }
+    continue
+  }
+  set faults {}
+  if {![llength $driving]} {
+    lappend faults [expr {$tielo ne "" ? "no cell but spares on $tie" : "output drives nothing"}]
+  }
+  if {$tielo eq "" && ![llength $logic_inputs] && $tied_inputs} {
+    lappend faults "every input on $tie"
+  }
+  if {$clock_tied} {
+    lappend faults "clock on $tie"
+  }
+  foreach entry $logic_inputs {
+    if {[string match "* on none" $entry]} {
+      lappend faults "[lindex $entry 0] open"
+    }
+  }
+  if {[llength $faults]} {
+    lappend still_tied "$name ([join $faults {, }])"
+  }
+  dict set in_use $name [list [expr {$tielo ne "" ? "tielo" : $kind}] [[$inst getMaster] getName] $group \
+    [lindex [dict get $taken $name] 0] $logic_inputs $tied_inputs $driving]
 }
-check spares/inputs [expr {$inputs > 0 && [llength $wrong_inputs] == 0}] \
-  "[llength $wrong_inputs] of $inputs spare inputs on another net than their group's tie net [lrange $wrong_inputs 0 4]"
-puts "spares outputs: [llength $used_outputs] spare outputs other than the tie-low cells' are connected [lrange $used_outputs 0 4]"
+check spares/unlisted [expr {$inputs > 0 && [llength $unlisted] == 0}] \
+  "[llength $unlisted] of [expr {[llength $spares] - [dict size $taken]}] spares with no take line have a pin off\
+  their group's tie net, among $inputs inputs and $outputs connected outputs [lrange $unlisted 0 4]"
+
+# spares in use by kind and group
+if {$list_file ne ""} {
+  set by_kind {}
+  set by_group {}
+  set table [open $out/in_use.tsv w]
+  puts $table "spare\tkind\tcell\tgroup\tsignal\tinputs_off_tie\tinputs_tied\toutputs"
+  foreach name [lsort [dict keys $in_use]] {
+    lassign [dict get $in_use $name] kind master group signal logic_inputs tied_inputs driving
+    dict incr by_kind $kind
+    dict lappend by_group $group $kind
+    puts "spares take $name: $master in $group for $signal,\
+      [expr {[llength $logic_inputs] ? [join $logic_inputs {, }] : {no input off the tie net}}], $tied_inputs tied,\
+      [expr {[llength $driving] ? [join $driving {, }] : {no load}}]"
+    puts $table [join [list $name $kind $master $group $signal [join $logic_inputs {, }] $tied_inputs [join $driving {, }]] \t]
+  }
+  close $table
+  puts "spares in use: [dict size $in_use] of [llength $spares], by kind\
+    [expr {[dict size $by_kind] ? [join [lmap {kind count} [lsort -stride 2 $by_kind] {expr {"$kind $count"}}] {, }] : {none}}]"
+  foreach group [lsort [dict keys $by_group]] {
+    set kinds [dict get $by_group $group]
+    set idle_count 0
+    foreach inst [dict get $group_cells $group] {
+      incr idle_count [dict exists $idle [$inst getName]]
+    }
+    puts "spares in use group $group: [llength $kinds] ([join [lsort $kinds] {, }]), $idle_count idle"
+  }
+  check spares/taken [expr {[llength $still_tied] == 0}] \
+    "[expr {[dict size $taken] - [llength $still_tied]}] of [dict size $taken] listed spares in use,\
+    [llength $still_tied] still tied [lrange $still_tied 0 4]"
+
+  # each wire line against the layout, with or without the escapes of bus bits in the net names
+  set wrong_wires {}
+  foreach entry $wire_lines {
+    lassign $entry number inst pin net_name
+    set net [[$inst findITerm $pin] getNet]
+    if {[string map {\\ ""} [net_name $net]] ne [string map {\\ ""} $net_name]} {
+      lappend wrong_wires "line $number [$inst getName]/$pin on [net_name $net], not $net_name"
+    }
+  }
+  check spares/wires [expr {[llength $wrong_wires] == 0}] \
+    "[expr {[llength $wire_lines] - [llength $wrong_wires]}] of [llength $wire_lines] wire lines found in the layout\
+    [lrange $wrong_wires 0 4]"
+}
 
 set tie_output ""
 foreach mterm [[$db findMaster $SPARE_TIE_LOW] getMTerms] {
@@ -272,7 +471,7 @@ foreach net $tie_nets {
     set name [[$iterm getInst] getName]
     if {[$iterm isOutputSignal] || [$iterm getIoType] eq "INOUT"} {
       lappend drivers $name/[[$iterm getMTerm] getName]
-    } elseif {![string match ${SPARE_PREFIX}_* $name]} {
+    } elseif {![string match ${SPARE_PREFIX}_* $name] && ![dict exists $taken ${group}_tielo]} {
       lappend bad_ties "[$net getName] loads $name/[[$iterm getMTerm] getName]"
     }
   }
@@ -285,7 +484,7 @@ foreach net $tie_nets {
 }
 check spares/tie_nets [expr {[llength $tie_nets] && [llength $bad_ties] == 0}] \
   "[llength $bad_ties] faults on [llength $tie_nets] tie nets, each driven by its group's tie-low cell alone and loaded by\
-  spares alone [lrange $bad_ties 0 4]"
+  spares alone[expr {[dict size $taken_kinds] ? " or by logic where the tie-low cell is taken" : ""}] [lrange $bad_ties 0 4]"
 
 # access to every spare input
 # On a routed layout a pin counts as reached where a wire or via of its net overlaps one of its shapes on the
@@ -343,21 +542,24 @@ foreach net [$block getNets] {
 if {$routed_nets} {
   set unreached {}
   set checked 0
+  set spare_checked 0
   foreach net $tie_nets {
     set boxes [wire_boxes $net]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       incr checked
+      incr spare_checked [string match ${SPARE_PREFIX}_* [[$iterm getInst] getName]]
       if {![reached $iterm $boxes]} {
         lappend unreached "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }
     }
   }
-  check spares/access [expr {$checked == $inputs && [llength $unreached] == 0}] \
-    "[expr {$checked - [llength $unreached]}] of $inputs spare inputs reached by their tie net's wires\
+  check spares/access [expr {$spare_checked == $tie_inputs && [llength $unreached] == 0}] \
+    "[expr {$checked - [llength $unreached]}] of $tie_inputs tied spare inputs[expr {$checked > $spare_checked ?
+    " and [expr {$checked - $spare_checked}] logic inputs" : ""}] reached by their tie net's wires\
     [expr {[llength $unreached] ? "unreached [lrange $unreached 0 4]" : ""}]"
 } else {
-  puts "NOT JUDGED spares/access: the layout has no signal wires, so access to the $inputs spare inputs was not judged"
+  puts "NOT JUDGED spares/access: the layout has no signal wires, so access to the $tie_inputs tied spare inputs was not judged"
 }
 
 # whole groups
@@ -370,10 +572,8 @@ dict for {group position} $group_centres {
     }
   }
   foreach inst [dict get $group_cells $group] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${group}_tie0")} {
-        set complete 0
-      }
+    if {![dict exists $idle [$inst getName]]} {
+      set complete 0
     }
   }
   if {$complete} {
@@ -411,7 +611,9 @@ if {$farthest < 0} {
   check spares/reach 0 $farthest_text
 }
 
-# leakage at SS with every spare input held constant
+# leakage at SS with every tied input held constant, spares in use apart
+# The inputs of spares in use that left the tie net take the timer's default state. Their switching is the power
+# check's, at the bench's activity.
 set tie_pins [get_pins -quiet -of_objects [get_nets -quiet [lmap net $tie_nets {$net getName}]]]
 if {[llength $tie_pins]} {
   set_power_activity -pins $tie_pins -density 0 -duty 0
@@ -420,14 +622,21 @@ report_power -instances [get_cells $spare_names] -digits 6 > $out/power.rpt
 set power_kinds {}
 set reported 0
 set dynamic 0.0
+set used_reported 0
+set used_leakage 0.0
 set channel [open $out/power.rpt]
 while {[gets $channel line] >= 0} {
   if {[regexp {^\s*([-+.eE0-9]+)\s+([-+.eE0-9]+)\s+([-+.eE0-9]+)\s+([-+.eE0-9]+)\s+(\S+)\s*$} $line -> \
          internal switching leakage total name] && [regexp $name_pattern $name -> group tielo kind]} {
+    incr reported
+    if {![dict exists $idle $name]} {
+      incr used_reported
+      set used_leakage [expr {$used_leakage + $leakage * 1e6}]
+      continue
+    }
     set kind [expr {$tielo ne "" ? "tielo" : $kind}]
     dict set power_kinds $kind [expr {([dict exists $power_kinds $kind] ? [dict get $power_kinds $kind] : 0.0) + $leakage * 1e6}]
     set dynamic [expr {$dynamic + ($internal + $switching) * 1e6}]
-    incr reported
   }
 }
 close $channel
@@ -439,7 +648,11 @@ foreach kind [dict keys $plan] {
   set leakage_total [expr {$leakage_total + $value}]
   puts [format "spares leakage %-6s %.4f uW" $kind $value]
 }
-puts [format "spares leakage: %.4f uW at SS in %d spares, %.4f uW internal and switching" $leakage_total $reported $dynamic]
+puts [format "spares leakage: %.4f uW at SS in %d idle spares, %.4f uW internal and switching" $leakage_total \
+  [expr {$reported - $used_reported}] $dynamic]
+if {$used_reported} {
+  puts [format "spares leakage in use: %.4f uW at SS in %d spares taken or wired" $used_leakage $used_reported]
+}
 
 # gated clock nets: driven by a clock gate, or by a buffer or inverter below one
 proc repeater {master} {
@@ -506,8 +719,9 @@ dict for {name net} $gated {
 }
 
 # scan chain nets: into a functional flop's scan input, from a functional flop through buffers and inverters
+# A spare flop in use is a functional flop.
 proc functional_flop {inst} {
-  return [expr {[[$inst getMaster] findMTerm SI] ne "NULL" && ![string match ${::SPARE_PREFIX}_* [$inst getName]]}]
+  return [expr {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $::idle [$inst getName]]}]
 }
 proc from_flop {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -563,9 +777,10 @@ proc nearest {x y points} {
   return [list $best $best_name]
 }
 
-# each spare flop's nearest gated clock net, nearest one on a strong driver and nearest scan chain net, at their
-# nearest pin
+# each idle spare flop's nearest gated clock net, nearest one on a strong driver and nearest scan chain net, at
+# their nearest pin, and the nets that a flop in use is on
 set flops 0
+set flops_in_use 0
 set clock_worst 0
 set strong_worst 0
 set chain_worst 0
@@ -573,6 +788,12 @@ set table [open $out/flops.tsv w]
 puts $table "flop\tclock_net\tclock_driver\tclock_um\tstrong_net\tstrong_driver\tstrong_um\tchain_net\tchain_um"
 foreach inst $spares {
   if {[[$inst getMaster] findMTerm SI] eq "NULL" || ![$inst isPlaced]} continue
+  if {![dict exists $idle [$inst getName]]} {
+    incr flops_in_use
+    puts "spares flop [$inst getName]: wired in, [join [lmap pin {CLK D SE SI QN} {
+      expr {"$pin on [net_name [[$inst findITerm $pin] getNet]]"}}] {, }]"
+    continue
+  }
   incr flops
   set clock_pin [pin_centre [$inst findITerm CLK]]
   lassign [nearest {*}$clock_pin $clock_points] clock_distance clock_net
@@ -590,7 +811,7 @@ foreach inst $spares {
     [join $strong_driver /] [expr {$strong_net eq "none" ? "-" : [um $strong_distance]}] $chain_net [um $chain_distance]] \t]
 }
 close $table
-puts "spares flops: $flops, farthest gated clock net [um $clock_worst] um,\
+puts "spares flops: $flops[expr {$flops_in_use ? " idle, $flops_in_use in use apart" : ""}], farthest gated clock net [um $clock_worst] um,\
   farthest on a strong driver [expr {[llength $strong_points] ? "[um $strong_worst] um" : "none, no buffer of drive 4 or more drives a gated leaf"}],\
   farthest scan chain net [um $chain_worst] um"
 check spares/flop_targets [expr {$flops == 0 || ([llength $clock_points] && [llength $chain_points])}] \

@@ -1,4 +1,4 @@
-# Faulty copies of a layout with spare cells, one fault each, for the spare check
+# Faulty copies of a layout with spare cells, one fault each, for the spare check, and copies with spares in use
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 read_lef $TECH_LEF
 foreach lef [concat $SC_LEFS $MACRO_LEFS] {
@@ -41,6 +41,59 @@ proc nearest_logic {inst} {
     }
   }
   return $best
+}
+
+# the clock gate output nearest to a cell
+proc nearest_gated_clock {inst} {
+  set box [$inst getBBox]
+  set best_distance Inf
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gate_box [$gate getBBox]
+    set distance [expr {abs([$gate_box xMin] - [$box xMin]) + abs([$gate_box yMin] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set clock [[$gate findITerm GCLK] getNet]
+    }
+  }
+  return $clock
+}
+
+# spares of group x07_y1 wired into the logic as a metal-only change would, with their list
+# The TIEHI drives a new net, the AO22 takes that net on B1 and keeps B2 on the tie net, so it serves as an AND2,
+# the NAND2 takes the AO22's output, and the flop takes the NAND2's output and drives an input of the nearest logic
+# cell. With open_output that last connection is left out, so the flop drives nothing.
+proc wire_in {open_output} {
+  set block [ord::get_db_block]
+  lassign [nearest_logic [spare x07_y1_nand2_0]] logic_input logic_output
+  set logic_net [[$logic_output getNet] getName]
+  set input_net [[$logic_input getNet] getName]
+  set clock [[nearest_gated_clock [spare x07_y1_flop_0]] getName]
+  set connections [list \
+    tiehi_0 H eco_spare_one \
+    mux2_0 A1 $logic_net mux2_0 A2 $input_net mux2_0 B1 eco_spare_one mux2_0 Y eco_spare_term \
+    nand2_0 A eco_spare_term nand2_0 B $logic_net nand2_0 Y eco_spare_result \
+    flop_0 D eco_spare_result flop_0 CLK $clock flop_0 QN eco_spare_state]
+  set lines [list "# Spares in use of a test layout, written by tests/spares/faults.tcl"]
+  foreach kind {tiehi_0 mux2_0 nand2_0 flop_0} signal {test_one test_term test_result test_state} {
+    lappend lines "take ${::SPARE_PREFIX}_x07_y1_$kind $signal"
+  }
+  foreach {kind pin net_name} $connections {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    set iterm [[spare x07_y1_$kind] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    lappend lines "wire ${::SPARE_PREFIX}_x07_y1_$kind $pin $net_name"
+  }
+  if {!$open_output} {
+    $logic_input disconnect
+    $logic_input connect [$block findNet eco_spare_state]
+    lappend lines "wire [[$logic_input getInst] getName] [[$logic_input getMTerm] getName] eco_spare_state"
+  }
+  return $lines
 }
 
 # macros from west to east
@@ -91,14 +144,18 @@ switch -- $fault {
     $iterm connect [$output getNet]
     puts "[$inst getName]/A1 moved to net [[$output getNet] getName]"
   }
-  tie_load {
-    # an input of the nearest logic cell on the group's tie net
+  tie_load - tie_taken {
+    # an input of the nearest logic cell on the group's tie net, with tie_taken the tie-low cell listed for it
     set inst [spare x08_y0_nor2_0]
     lassign [nearest_logic $inst] input output
     set net [$input getNet]
     $input disconnect
     $input connect [$block findNet ${SPARE_PREFIX}_x08_y0_tie0]
     puts "[[$input getInst] getName]/[[$input getMTerm] getName] moved from [$net getName] to ${SPARE_PREFIX}_x08_y0_tie0"
+    if {$fault eq "tie_taken"} {
+      set list_lines [list "take ${SPARE_PREFIX}_x08_y0_tielo test_zero" \
+        "wire [[$input getInst] getName] [[$input getMTerm] getName] ${SPARE_PREFIX}_x08_y0_tie0"]
+    }
   }
   unchained {
     # a working flop taken out of its chain, the next flop's scan input on the one before it
@@ -142,11 +199,47 @@ switch -- $fault {
     $iterm connect $clock
     puts "[$inst getName]/CLK moved to gated clock [$clock getName]"
   }
+  in_use {
+    set list_lines [wire_in 0]
+  }
+  unlisted {
+    # the NAND2 wired in, with no take or wire line
+    set list_lines [lsearch -all -inline -not [wire_in 0] "* ${SPARE_PREFIX}_x07_y1_nand2_0 *"]
+  }
+  still_tied {
+    # a spare listed and left on its tie net
+    set list_lines [concat [wire_in 0] [list "take ${SPARE_PREFIX}_x07_y1_nor2_0 test_extra"]]
+  }
+  tielo_tied {
+    # a tie-low cell listed with no cell but spares on its tie net
+    set list_lines [concat [wire_in 0] [list "take ${SPARE_PREFIX}_x07_y1_tielo test_zero"]]
+  }
+  open_output {
+    # the flop listed and wired in but its output left open
+    set list_lines [wire_in 1]
+  }
+  list_fault {
+    # a take line of a spare that the layout does not hold, and one cut short
+    set list_lines [concat [wire_in 0] \
+      [list "take ${SPARE_PREFIX}_x07_y1_nand3_0 test_extra" "take ${SPARE_PREFIX}_x07_y1_nor2_0"]]
+  }
+  wire_fault {
+    # a wire line that names another net than the layout's
+    set list_lines [lmap line [wire_in 0] {
+      expr {[string match "wire ${SPARE_PREFIX}_x07_y1_nand2_0 B *" $line] ? "wire ${SPARE_PREFIX}_x07_y1_nand2_0 B eco_spare_one" : $line}
+    }]
+  }
   default {
     error "unknown fault $fault"
   }
 }
 write_def $::env(FAULT_DEF)
+if {[info exists list_lines]} {
+  set channel [open $::env(FAULT_LIST) w]
+  puts $channel [join $list_lines \n]
+  close $channel
+  puts "[llength [lsearch -all $list_lines take*]] take and [llength [lsearch -all $list_lines wire*]] wire lines written into $::env(FAULT_LIST)"
+}
 if {[info exists ::env(FAULT_NETLIST)]} {
   write_verilog $::env(FAULT_NETLIST)
 }

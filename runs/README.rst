@@ -280,3 +280,6 @@ Records
 * ``views-13.rst``: those two figures came from the view writer timing inputs that one signal reaches as switching
   together, which flat timing does not. Views written with that off pass the check on release 1.6's build, every
   figure within 1.3 ps.
+* ``spares-02.rst``: ``make spares`` reads the list of spares in use of a metal-only change, and fails on a spare
+  wired off its tie net with no take line and on a listed spare still tied. It passes on release 1.6's layout with
+  no list, and on copies of it with four spares wired in it passes with their list and fails on six bad copies.

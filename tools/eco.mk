@@ -20,7 +20,7 @@ ECO_NETLIST := $(ECO_ROOT)/route/$(TOP).v
 ECO_GDS := $(ECO_ROOT)/gds/$(TOP).gds
 
 ECO_TARGETS := eco-src eco-synth eco-layout eco-gds eco-bench eco-checks eco-views eco-power-breakdown eco-signoff \
-	eco-image
+	eco-image eco-metal eco-metal-gds
 .PHONY: $(ECO_TARGETS)
 
 # The change
@@ -28,8 +28,12 @@ ECO_TARGETS := eco-src eco-synth eco-layout eco-gds eco-bench eco-checks eco-vie
 # here when a file is missing, before make would rebuild the frozen layout that the stage starts from.
 # A functional change also lists its registers, and a metal-only one its spares.
 ECO_INPUTS := $(ECO_PATCHES) $(ECO_DESIGN) $(ECO_CONFIG)
+ECO_METAL_MAPPING ?= eco/spares.txt
 ifneq ($(filter eco-layout,$(MAKECMDGOALS)),)
 ECO_INPUTS += eco/registers.txt
+endif
+ifneq ($(filter eco-metal eco-metal-gds,$(MAKECMDGOALS)),)
+ECO_INPUTS += $(ECO_METAL_MAPPING)
 endif
 ECO_MISSING := $(filter-out $(wildcard $(ECO_INPUTS)),$(ECO_INPUTS))
 
@@ -120,6 +124,63 @@ $(ECO_GDS): $(ECO_ROOT)/gds/gds.sha
 		$(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach box,$(GDS_BLACK_BOXES),--black-box $(box)) \
 		> $(ECO_ROOT)/gds/gds.log 2>&1 || { cat $(ECO_ROOT)/gds/gds.log; exit 1; }
 	tail -1 $(ECO_ROOT)/gds/gds.log
+
+# Metal-only ECO stage on the frozen release's final layout, by laypnr
+# flow/eco_metal.tcl runs twice on the mapping of eco/spares.txt: the route step in a scratch session read from the
+# final DEF, and the finish step on the final database. The stage then holds the ECO's DEF to the final DEF net by
+# net. The start layout is given by variables, so that the stage can start from another build's files; its CPUs are
+# pinned, and laypnr's check for metal inside a non-default rule's spacing, a warning alone, fails it.
+ECO_METAL_BASE_DEF ?= $(FINAL_DEF)
+ECO_METAL_BASE_ODB ?= $(finish_OUTPUT)
+ECO_METAL_THREADS ?= 4
+ECO_METAL_CPUS ?= 0-3
+ECO_METAL_ROOT := $(ECO_BUILD)/eco-metal
+ECO_METAL_STAGE_DIR := $(ECO_METAL_ROOT)/stage
+ECO_METAL_ODB := $(ECO_METAL_ROOT)/route/$(TOP).odb
+ECO_METAL_DEF := $(ECO_METAL_ROOT)/route/$(TOP).def
+ECO_METAL_NETLIST := $(ECO_METAL_ROOT)/route/$(TOP).v
+ECO_METAL_GDS := $(ECO_METAL_ROOT)/gds/$(TOP).gds
+ECO_METAL_INPUTS = $(ECO_METAL_BASE_DEF) $(ECO_METAL_BASE_ODB) $(ECO_METAL_MAPPING) flow/eco_metal.tcl flow/settings.tcl \
+	scripts/eco_held_wiring.py
+ECO_METAL_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO_METAL_THREADS) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
+	ECO_METAL_MAPPING=$(ECO_METAL_MAPPING) ECO_METAL_STAGE=$(ECO_METAL_STAGE_DIR) ECO_METAL_DEF=$(ECO_METAL_BASE_DEF) \
+	ECO_METAL_ODB=$(ECO_METAL_BASE_ODB) ECO_METAL_OUT=$(ECO_METAL_ROOT)/route
+
+eco-metal: $(ECO_METAL_DEF)
+
+$(ECO_METAL_STAGE_DIR)/eco_metal.sha: $(ECO_METAL_INPUTS) FORCE
+	@$(call stamp,$@,$(ECO_METAL_INPUTS),$(shell laypnr -version) $(ECO_METAL_THREADS) $(DETAILED_ROUTE_ARGS))
+
+$(ECO_METAL_ODB): $(ECO_METAL_STAGE_DIR)/eco_metal.sha
+	@echo "layout stage eco-metal"
+	@rm -rf $(ECO_METAL_ROOT)/route
+	@start=$$(date +%s); \
+	for step in route finish; do \
+	  ECO_METAL_STEP=$$step $(ECO_METAL_ENV) taskset -c $(ECO_METAL_CPUS) laypnr -exit flow/eco_metal.tcl \
+	    > $(ECO_METAL_STAGE_DIR)/$$step.log 2>&1 || { tail -30 $(ECO_METAL_STAGE_DIR)/$$step.log; exit 1; }; \
+	  if grep -h 'DRT-9801' $(ECO_METAL_STAGE_DIR)/$$step.log; then \
+	    echo "eco-metal: $$step step left metal inside a non-default rule's spacing"; rm -rf $(ECO_METAL_ROOT)/route; exit 1; \
+	  fi; \
+	done; \
+	python3 scripts/eco_held_wiring.py $(ECO_METAL_BASE_DEF) $(ECO_METAL_DEF) --changed $(ECO_METAL_STAGE_DIR)/nets.txt \
+	  --routed $(ECO_METAL_STAGE_DIR)/routed.def --report $(ECO_METAL_STAGE_DIR)/nets.rpt \
+	  > $(ECO_METAL_STAGE_DIR)/held.txt || { cat $(ECO_METAL_STAGE_DIR)/held.txt; rm -rf $(ECO_METAL_ROOT)/route; exit 1; }; \
+	echo "layout stage eco-metal took $$(( $$(date +%s) - start )) s" | tee $(ECO_METAL_STAGE_DIR)/time.txt
+	grep -h '^eco-metal:' $(ECO_METAL_STAGE_DIR)/route.log $(ECO_METAL_STAGE_DIR)/finish.log $(ECO_METAL_STAGE_DIR)/held.txt \
+	  | tee $(ECO_METAL_STAGE_DIR)/summary.txt
+
+$(ECO_METAL_DEF) $(ECO_METAL_NETLIST): $(ECO_METAL_ODB) ;
+
+eco-metal-gds: $(ECO_METAL_GDS)
+
+$(ECO_METAL_ROOT)/gds/gds.sha: $(ECO_METAL_DEF) scripts/def_to_gds.py FORCE
+	@$(call stamp,$@,$(ECO_METAL_DEF) scripts/def_to_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(GDS_BLACK_BOXES))
+
+$(ECO_METAL_GDS): $(ECO_METAL_ROOT)/gds/gds.sha
+	$(PYTHON_EXE) scripts/def_to_gds.py $(ECO_METAL_DEF) $@ --tech $(GDS_TECH) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach box,$(GDS_BLACK_BOXES),--black-box $(box)) \
+		> $(ECO_METAL_ROOT)/gds/gds.log 2>&1 || { cat $(ECO_METAL_ROOT)/gds/gds.log; exit 1; }
+	tail -1 $(ECO_METAL_ROOT)/gds/gds.log
 endif
 
 # The project's own checks, the views and the sign-off on the ECO's layout

@@ -95,8 +95,10 @@ x02_y0 and x03_y0 at the band's lower row, so the change takes 15 spares from th
   NOR2 with the reset net ``net9196``.
 * The status select reuses the three slot selects of the other status bits, ``_025657_``, ``_025659_`` and
   ``_026193_`` (each the inverse of ``data_status`` and one slot). An OAI22, an inverter and an OAI21 give the flag of
-  the selected slot, and an AO22 with both second inputs tied high ORs it with the queue's read-data term
-  ``_039094_`` ahead of the buffer ``rebuffer18674`` that drives the five queue bits.
+  the selected slot, and an AO22 ORs it with the queue's read-data term ``_039094_`` ahead of the buffer
+  ``rebuffer18674`` that drives the five queue bits. The read-data term's pair has its second input tied high, and
+  the flag's pair takes the flag on both inputs, because a tie on the B pair would need a second net over the one
+  free M2 track above those two pins (the router found 5 violations there, with every other wire held).
 
 ``make eco-plan`` gives the figures below from release 1.6's netlist and DEF, at the spare plan's 0.173 fF/um and
 each driver's slope at SS (*Floorplan of ldpc_decoder*, section Spare cells). The distance is the farthest of the

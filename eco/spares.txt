@@ -85,6 +85,6 @@ wire  spare_x02_y0_oai21_0   Y    eco_status53
 wire  spare_x03_y0_mux2_0    A1   _039094_
 wire  spare_x03_y0_mux2_0    A2   eco_tie_high_x03_y0
 wire  spare_x03_y0_mux2_0    B1   eco_status53
-wire  spare_x03_y0_mux2_0    B2   eco_tie_high_x03_y0
+wire  spare_x03_y0_mux2_0    B2   eco_status53
 wire  spare_x03_y0_mux2_0    Y    eco_entry53
 wire  rebuffer18674          A    eco_entry53

@@ -1,8 +1,9 @@
-# Functional ECO of the change in eco/ on the frozen release's routed database
+# ECO of the change in eco/ on the frozen release's routed database
 # The frozen sources stay as they are. make copies them under the build folder, applies the patches in eco/ to the
 # copy, synthesizes the patched RTL with gatesyn as the frozen release was, and edits the frozen release's final
-# database with laypnr in the ECO stage. Sub-makes that run the layout checks on the ECO's layout set BUILD to its
-# folder, so the ECO's own paths hang on ECO_BUILD.
+# database with laypnr: a functional change in the eco-layout stage, a metal-only change (eco/spares.txt) in the
+# eco-metal stage. The checks, views and sign-off take the layout of the kind of change that eco/ holds. Sub-makes
+# that run the layout checks on the ECO's layout set BUILD to its folder, so the ECO's own paths hang on ECO_BUILD.
 
 ECO_BUILD ?= $(BUILD)
 ECO_DESIGN := eco/design.json
@@ -12,7 +13,9 @@ ECO_SRC := $(ECO_BUILD)/eco-src
 ECO_FROZEN := design.json rtl tb model tests sim
 ECO_SYNTH_DIR := $(ECO_BUILD)/eco-synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_ROOT := $(ECO_BUILD)/eco-layout
+ECO_LAYOUT_ROOT := $(ECO_BUILD)/eco-layout
+ECO_METAL_ROOT := $(ECO_BUILD)/eco-metal
+ECO_ROOT := $(if $(wildcard eco/spares.txt),$(ECO_METAL_ROOT),$(ECO_LAYOUT_ROOT))
 ECO_STAGE_DIR := $(ECO_ROOT)/stage
 ECO_ODB := $(ECO_ROOT)/route/$(TOP).odb
 ECO_DEF := $(ECO_ROOT)/route/$(TOP).def
@@ -20,7 +23,7 @@ ECO_NETLIST := $(ECO_ROOT)/route/$(TOP).v
 ECO_GDS := $(ECO_ROOT)/gds/$(TOP).gds
 
 ECO_TARGETS := eco-src eco-synth eco-layout eco-gds eco-bench eco-checks eco-views eco-power-breakdown eco-signoff \
-	eco-image eco-metal eco-metal-gds
+	eco-image eco-metal eco-wrap eco-model-test
 .PHONY: $(ECO_TARGETS)
 
 # The change
@@ -32,7 +35,7 @@ ECO_METAL_MAPPING ?= eco/spares.txt
 ifneq ($(filter eco-layout,$(MAKECMDGOALS)),)
 ECO_INPUTS += eco/registers.txt
 endif
-ifneq ($(filter eco-metal eco-metal-gds,$(MAKECMDGOALS)),)
+ifneq ($(filter eco-metal,$(MAKECMDGOALS)),)
 ECO_INPUTS += $(ECO_METAL_MAPPING)
 endif
 ECO_MISSING := $(filter-out $(wildcard $(ECO_INPUTS)),$(ECO_INPUTS))
@@ -90,6 +93,7 @@ $(ECO_STAGE_DIR)/cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_START_NE
 # The sub-makes below take the ECO's folder as their build folder, where these files are the finish stage's and the
 # GDS rule's, so they are defined at the top level alone.
 ifeq ($(ECO_BUILD),$(BUILD))
+ifeq ($(ECO_ROOT),$(ECO_LAYOUT_ROOT))
 # ECO stage on the frozen release's final database, by laypnr
 # The stage edits the database that the finish stage wrote, so the frozen release is rebuilt first whenever its
 # inputs changed, and runs on its stamp alone.
@@ -113,6 +117,10 @@ $(ECO_ODB): $(ECO_STAGE_DIR)/eco.sha
 	grep '^eco:' $(ECO_STAGE_DIR)/eco.log | tee $(ECO_STAGE_DIR)/summary.txt
 
 $(ECO_DEF) $(ECO_NETLIST): $(ECO_ODB) ;
+else
+eco-layout:
+	@echo "eco/ holds a metal-only change (eco/spares.txt): make eco-metal builds its layout"; exit 1
+endif
 
 eco-gds: $(ECO_GDS)
 
@@ -125,6 +133,7 @@ $(ECO_GDS): $(ECO_ROOT)/gds/gds.sha
 		> $(ECO_ROOT)/gds/gds.log 2>&1 || { cat $(ECO_ROOT)/gds/gds.log; exit 1; }
 	tail -1 $(ECO_ROOT)/gds/gds.log
 
+ifeq ($(ECO_ROOT),$(ECO_METAL_ROOT))
 # Metal-only ECO stage on the frozen release's final layout, by laypnr
 # flow/eco_metal.tcl runs twice on the mapping of eco/spares.txt: the route step in a scratch session read from the
 # final DEF, and the finish step on the final database. The stage then holds the ECO's DEF to the final DEF net by
@@ -134,12 +143,10 @@ ECO_METAL_BASE_DEF ?= $(FINAL_DEF)
 ECO_METAL_BASE_ODB ?= $(finish_OUTPUT)
 ECO_METAL_THREADS ?= 4
 ECO_METAL_CPUS ?= 0-3
-ECO_METAL_ROOT := $(ECO_BUILD)/eco-metal
 ECO_METAL_STAGE_DIR := $(ECO_METAL_ROOT)/stage
 ECO_METAL_ODB := $(ECO_METAL_ROOT)/route/$(TOP).odb
 ECO_METAL_DEF := $(ECO_METAL_ROOT)/route/$(TOP).def
 ECO_METAL_NETLIST := $(ECO_METAL_ROOT)/route/$(TOP).v
-ECO_METAL_GDS := $(ECO_METAL_ROOT)/gds/$(TOP).gds
 ECO_METAL_INPUTS = $(ECO_METAL_BASE_DEF) $(ECO_METAL_BASE_ODB) $(ECO_METAL_MAPPING) flow/eco_metal.tcl flow/settings.tcl \
 	scripts/eco_held_wiring.py
 ECO_METAL_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(ECO_METAL_THREADS) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" \
@@ -171,24 +178,21 @@ $(ECO_METAL_ODB): $(ECO_METAL_STAGE_DIR)/eco_metal.sha
 
 $(ECO_METAL_DEF) $(ECO_METAL_NETLIST): $(ECO_METAL_ODB) ;
 
-eco-metal-gds: $(ECO_METAL_GDS)
-
-$(ECO_METAL_ROOT)/gds/gds.sha: $(ECO_METAL_DEF) scripts/def_to_gds.py FORCE
-	@$(call stamp,$@,$(ECO_METAL_DEF) scripts/def_to_gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS),$(GDS_BLACK_BOXES))
-
-$(ECO_METAL_GDS): $(ECO_METAL_ROOT)/gds/gds.sha
-	$(PYTHON_EXE) scripts/def_to_gds.py $(ECO_METAL_DEF) $@ --tech $(GDS_TECH) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
-		$(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach box,$(GDS_BLACK_BOXES),--black-box $(box)) \
-		> $(ECO_METAL_ROOT)/gds/gds.log 2>&1 || { cat $(ECO_METAL_ROOT)/gds/gds.log; exit 1; }
-	tail -1 $(ECO_METAL_ROOT)/gds/gds.log
+else
+eco-metal:
+	@echo "eco/ holds no metal-only change (eco/spares.txt)"; exit 1
+endif
 endif
 
 # The project's own checks, the views and the sign-off on the ECO's layout
 # A sub-make takes the ECO's folder as its build folder, where the layout's files lie under the names that the checks
 # read, and is told that those files are up to date.
-ECO_OWN_CHECKS := check-scan-shift check-outputs-known check-gating check-power check-clock threshold-mix
+# The layout check reads the ECO's final DEF where the block's reads its placed one, and the spare report reads the
+# list of spares in use. The hand-off views are compared with the frozen release's abstract.
+ECO_OWN_CHECKS := check-scan-shift check-outputs-known check-gating check-power check-clock threshold-mix check-layout \
+	spares
 ECO_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ECO_ROOT) ECO_BUILD=$(BUILD) DESIGN=$(ECO_DESIGN) \
-	-o $(ECO_ODB) -o $(ECO_DEF) -o $(ECO_NETLIST) -o $(ECO_GDS)
+	PLACE_DEF=$(ECO_DEF) -o $(ECO_ODB) -o $(ECO_DEF) -o $(ECO_NETLIST) -o $(ECO_GDS)
 
 eco-checks: $(ECO_DEF) $(ECO_NETLIST) $(ECO_SRC)/applied
 	status=0; \
@@ -197,8 +201,9 @@ eco-checks: $(ECO_DEF) $(ECO_NETLIST) $(ECO_SRC)/applied
 	done; \
 	exit $$status
 
-eco-views: $(ECO_ODB) $(ECO_DEF) $(ECO_GDS)
+eco-views: $(ECO_ODB) $(ECO_DEF) $(ECO_GDS) $(VIEW_DIR)/views.done
 	$(ECO_SUBMAKE) views
+	$(ECO_SUBMAKE) lef-compare LEF_BEFORE=$(VIEW_DIR)/$(TOP).lef
 
 eco-power-breakdown: $(ECO_DEF) $(ECO_NETLIST) $(ECO_SRC)/applied
 	$(ECO_SUBMAKE) power-breakdown
@@ -214,11 +219,42 @@ eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-eco-bench
 
 # Picture of the ECO's cells and rerouted nets on the layout, for the change's run record
+# A metal-only change's cells are the spares that it takes.
 ECO_IMAGE ?= $(ECO_STAGE_DIR)/eco.png
 
 eco-image: $(ECO_DEF)
+	if test -f eco/spares.txt; then awk '$$1 == "take" {print $$2}' eco/spares.txt > $(ECO_STAGE_DIR)/cells.txt; fi
 	python3 scripts/eco_nets.py $(FINAL_DEF) $(ECO_DEF) --expected $(ECO_STAGE_DIR)/nets.txt --output $(ECO_STAGE_DIR)/nets_diff.txt
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) ECO_CELLS=$(ECO_STAGE_DIR)/cells.txt ECO_NETS=$(ECO_STAGE_DIR)/nets_diff.txt \
 	  LAYOUT_IMAGE=$(ECO_IMAGE) IMAGE_WIDTH=1200 \
 	  openroad -no_init -no_splash -exit scripts/eco_image.tcl > $(ECO_STAGE_DIR)/eco_image.log 2>&1 || \
 	  { tail -20 $(ECO_STAGE_DIR)/eco_image.log; exit 1; }
+
+# The patched model's own tests
+eco-model-test: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# The wrap of the sequence number after a restart, 65,540 one-beat codewords (8.5 million cycles), by the patched
+# bench in Verilator, outside the sign-off runs for its length
+ECO_WRAP_DIR := $(ECO_BUILD)/eco-wrap
+ECO_BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+$(ECO_WRAP_DIR)/bench: $(ECO_SRC)/applied
+	mkdir -p $(ECO_WRAP_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) -Mdir $(ECO_WRAP_DIR) -o bench \
+	  $(ECO_BENCH_SOURCES) > $(ECO_WRAP_DIR)/build.log 2>&1 || { tail -20 $(ECO_WRAP_DIR)/build.log; exit 1; }
+
+eco-wrap: $(ECO_WRAP_DIR)/bench
+	start=$$(date +%s); \
+	code=0; \
+	$(ECO_WRAP_DIR)/bench +test=wrap +period_ns=$(BENCH_PERIOD_NS) > $(ECO_WRAP_DIR)/wrap.log 2>&1 || code=$$?; \
+	result=$$(grep -m 1 'BENCH FAIL' $(ECO_WRAP_DIR)/wrap.log || grep -v '^- ' $(ECO_WRAP_DIR)/wrap.log | tail -n 1); \
+	echo "wrap: $$result, exit $$code ($$(( $$(date +%s) - start )) s)"; \
+	test "$$result" = "BENCH PASS" && test $$code -eq 0
+
+# While eco/ holds a change, the views and CI take it too, and make signoff runs its sign-off after the block's.
+ifneq ($(wildcard $(ECO_PATCHES)),)
+views: eco-views
+ci: eco-model-test eco-bench eco-wrap
+endif

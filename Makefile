@@ -173,7 +173,8 @@ spares: $(SPARES_DEF)
 	grep -q '^spares: 0 failed' $(SPARES_DIR)/spares.log || status=1; \
 	exit $${status:-0}
 
-# Whole run to GDS, then the project's own checks and the sign-off command
+# Whole run to GDS, then the project's own checks and the sign-off command, for the frozen release's layout and then,
+# while eco/ holds a change, for the ECO's
 # Every own check runs and the sign-off runs after them whatever they gave, and the target fails if any of them did.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
@@ -181,6 +182,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff-run || status=1; \
+	if test -f eco/rtl.patch; then $(MAKE) --no-print-directory eco-signoff || status=1; fi; \
 	exit $$status
 
 clean:

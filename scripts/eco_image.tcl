@@ -1,4 +1,4 @@
-# Picture of a functional ECO on its layout: the new cells and the nets that differ from the start layout
+# Picture of an ECO on its layout: its new or taken cells and the nets that differ from the start layout
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 read_lef $TECH_LEF

@@ -83,7 +83,7 @@ Mapping onto the spares
 
 The logic was mapped by hand onto the group mix, reading release 1.6's netlist for nets that already carry a
 needed term. The configuration decode, the framing registers and the status select all lie within 20 um of groups
-x02_y0 and x03_y0 at the band's lower row, so the change takes 15 spares from those two groups alone.
+x02_y0 and x03_y0 at the band's lower row, so the change takes 16 spares from those two groups alone.
 
 * The address decode reuses the decode's own nets: ``net26707`` (``config_address[7:3]`` not zero), ``_018370_``
   (``config_address[1]``) and ``net28091`` (``config_address[2]`` inverted). A spare inverter gives

@@ -13,7 +13,7 @@ between runs, are U1 to U7 (mutants-01), and the changes for release 1.2 (the cl
 leakage work and the channel buffers that were tried) added C1 to C4. The work for release 1.3 (the spine above the
 unit gates, the leakage returns, the initializing sweep and the further bench runs) added D1 to D5, and the work
 for release 1.4 (the spine taken back, the skew stage and the extraction it times on) added E1 to E3. A reading of the request for release 1.5's sequence restart, the specification and the ECO plan,
-before any RTL, hunted faults at resets, ordering and the new path's timing and added F1 to F10. A reading of the specification and the spare cell plan of release 1.6, before its layout, hunted faults at power, scan, timing, routing access and the checks and added G1 to G6. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
+before any RTL, hunted faults at resets, ordering and the new path's timing and added F1 to F10. A reading of the specification and the spare cell plan of release 1.6, before its layout, hunted faults at power, scan, timing, routing access and the checks and added G1 to G6. A reading of the specification, the change and the plan of release 1.7's metal-only ECO, before its layout, hunted faults at the write that meets an opening, reset, the clock hookup and scan stitching of the spare flops, setup at SS, hold at FF and the checks that see spares in use, and added H1 to H4. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
 runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -368,6 +368,30 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - The plan gives the built layout's figures from ``make spares``.
      - spares-01
      - Fixed
+   * - H1
+     - Minor
+     - The plan costs each reused net its added load times its driver's slope and leaves out the spares that the change puts in series. The read-data term ``_039094_`` (NOR2xp33) is given 50.3 ps, but it now drives 13 um to the AO22x1 spare in front of ``rebuffer18674``. Timed with OpenSTA on release 1.6's sign-off parasitics at SS, with the new wires estimated from their pins' distances at 0.173 fF/um and 32 ohm/um, the read-data path into the queue's bit 53 falls from +281.4 to +183.4 ps, since the NOR2xp33 takes 108.4 ps into 4.0 fF and the AO22x1 adds 77.5 ps. The other reused nets lose 1.2 to 2.6 times the plan's figure (``_026193_`` 35.1 ps against 22.6, ``_018370_`` 27.0 against 20.0, ``_011701_`` 15.2 against 12.5), and ``_000492_``, called a scan hop only, also carries slot 1's sequence bit 14 to the status word (+478.2 to +460.4 ps). The plan measures a spare's input distance from its source, but the plan script takes the nearest pin already on the net, so the OAI21's input from ``config_write`` reads 1.2 um while that flop stands about 30 um away. Every changed path still closes, the least at +31.5 ps (the reset buffer ``net9196`` to ``u_frame_gate``'s enable, from +36.9).
+     - The plan gives the slack of each changed path from a timing of release 1.6's database with the wire lines applied and the new wires estimated, and states its distance rule as the script computes it. The run record sets sign-off's figures beside them.
+     - Sign-off setup at SS of ``ldpc_decoder_eco``, with the paths through the 18 reused nets, into the four spare flops and into the queue's bit 53 in the run record
+     - Open
+   * - H2
+     - Moderate
+     - The plan names ``make eco-plan`` and ``make eco-metal``, and make has no rule for either. The ECO's configuration reads its DEF and GDS under ``build/eco-metal/``, but ``eco-gds``, ``eco-checks``, ``eco-views`` and ``eco-signoff`` depend on the functional stage's DEF under ``build/eco-layout/``, which is made from cones of ``eco/registers.txt``. A metal-only change has no such list, so each of these targets stops there, and the own checks would judge another layout than the one that sign-off reads. ``eco-checks`` also leaves out the layout check, which reads a placed DEF that this change never writes, and ``make spares``, and both must pass on the ECO's layout.
+     - The ECO's make include takes the change's kind from ``eco/spares.txt``. ``eco-plan`` runs the plan script, ``eco-metal`` writes the DEF, netlist and database under ``build/eco-metal/``, the GDS, checks, views and sign-off take that folder, and the ECO's own checks add ``spares`` and the layout check on the final DEF.
+     - ``make eco-signoff`` from a clean checkout with the metal-only change in ``eco/``, whose log shows the spare check and the layout check on the ECO's final DEF
+     - Open
+   * - H3
+     - Minor
+     - Sign-off's record check holds a run's figures within 2% of ``runs/signoff.csv``, whose ``ldpc_decoder_eco`` rows are those of release 1.5's functional ECO. Release 1.7 keeps release 1.6's 1,078,260 um of wire and adds a few hundred, 2.1% over the recorded 1,056,170 um, so the first sign-off of ``ldpc_decoder_eco`` fails on ``wire_length_um`` and its ``--release`` run cannot pass. The other figures stay inside (cell area 0.9%, power 1.4%, hold 7.3 ps against a bar of 16.7 ps).
+     - Once the ECO's sign-off passes every other check, it runs again with ``--record``, and the new rows are committed with the run record before the ``--release`` run.
+     - Sign-off's check ``record`` of ``ldpc_decoder_eco``, in a normal and a ``--release`` run
+     - Open
+   * - H4
+     - Minor
+     - The power breakdown counts every cell whose name starts with ``spare_`` in the row ``spare cells``, which in release 1.6 holds the idle spares' leakage. On the ECO's layout the flag register on the framing leaf, the three slot copies, their 11 gates and a tie cell would be counted there, and none of their power under the channel ingress, the configuration, slot control or the drain.
+     - The breakdown reads the take lines of ``eco/spares.txt``, as ``make spares`` does, and counts each spare in use under the unit of its RTL signal, keeping ``spare cells`` for the idle ones.
+     - ``make eco-power-breakdown`` on the ECO's layout, with the 16 spares in use under their units and the 1,004 idle ones under ``spare cells``
+     - Open
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
 four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between
@@ -375,6 +399,28 @@ passes; that the set of bits with an unsatisfied check is never empty while the 
 against 64 lanes; the rank bound of the code; the outline, the macro row's fit and the pin counts per edge; per-slot
 configuration copies; long back-pressure on either port; SRAM read and write timing with the 10% derate; clock-gate
 enable setup from registered signals; and the capacity of 40 scan chains.
+
+For release 1.7 these cases were traced, and none showed a fault. The mapping was applied to release 1.6's netlist and
+its four functions (the unknown-address term, the flag's next state, the copies' input and the queue's bit 53) were
+evaluated with the cells' Liberty functions over 16,384 random register states, and each equals the patched RTL's, with
+every reused net decoding as the plan says. A simulation of the patched ingress, configuration and slot control gave the
+flag that the change defines for an unknown write between codewords, between the pages of an open codeword, which keeps
+0, as the last beat of a packet with a hard page taken in the next cycle, before a soft page that opens a codeword, two
+such writes, writes to 0x04 and 0x05, a beat dropped by the type rule, a reset of the minimum length after a write, a
+write in the first cycle after a reset, an opening beat held in the main register until a slot is free, and a reset
+inside a configuration packet. A write and an opening come from different beats and never meet in one cycle. Each spare
+flop's clock comes through its leaf's buffer chain from the gate that its RTL register names (``u_frame_gate`` and each
+slot's ``u_sequence_gate``), whose enables hold ``config_write``, ``open_valid`` and the reset, and the copies take 0
+from the second gated edge of reset, within the eight of the minimum length. The chain trace on the mapped netlist reads
+40 intact chains, chains 3 and 6 at 295 and 297 flops with their parity turned, 11,771 flops chained and 116 idle spare
+flops apart, and the gating count 11,769 of 11,771 flops behind gates. Timed at FF on the same estimated wires, the new
+data paths hold +42.5 to +81.5 ps and the six new scan hops +11.1 to +51.2 ps in both modes, the scan enable of the two
+flops in x02_y0 +40.3 ps in shift, and the block's worst hold stays +2.2 ps. The hops cross from slot 1's gate to slots
+0 and 2 and back, not within one gate as the plan says, and the slot 2 copy, 32 um from its clock buffer, is clocked
+about 4 ps after that gate's other sinks, which the 18.5 um wire into its scan input outweighs. Release 1.6's DEF holds
+no metal fill and the kit's LEF no antenna rule, so new wires meet neither, the cells and their threshold mix do not
+change, and the ECO's configuration lists the four flops under the clock tree's exceptions and 36 rerouted nets as a
+goal. None of these figures comes from a routed ECO layout.
 
 For release 1.5 these cases were traced on the RTL, and none showed a fault: a configuration write and an opening in
 one cycle, which the framing stage cannot produce; a restart as the last beat of a packet with a hard page's first

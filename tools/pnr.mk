@@ -40,6 +40,7 @@ layout-image: $(PLACE_DEF)
 OWN_CHECKS += check-layout
 
 check-layout: $(PLACE_DEF)
+	mkdir -p $(BUILD)/place
 	LAYOUT_DEF=$(PLACE_DEF) openroad -no_init -no_splash -exit scripts/check_layout.tcl > $(BUILD)/place/check_layout.log 2>&1 || \
 		{ grep -E '^(FAIL|Error)' $(BUILD)/place/check_layout.log; tail -1 $(BUILD)/place/check_layout.log; exit 1; }
 	tail -1 $(BUILD)/place/check_layout.log

@@ -66,14 +66,20 @@ check outline/aspect_ratio [expr {abs($core_width / $core_height - $TARGET_ASPEC
   [format "core %.2f x %.2f um" $core_width $core_height]
 
 # utilization: cells, taps and macros over the core
-# Before the scan stage a flop counts at the size of its scan twin, so the figure is the starting one throughout.
+# Before the scan stage a flop counts at the size of its scan twin, so the figure is the starting one throughout. The
+# fill and decap cells of a routed layout fill what the placement left free, so they are left out.
 set scan_master [$db findMaster $SCAN_CELL]
 set area 0.0
 set unplaced 0
 set macros {}
 set cells {}
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(DECAP|FILLER)} [$master getName]]} {
+    incr fill
+    continue
+  }
   if {[string match $SCAN_FLOP_PATTERN [$master getName]]} {
     set master $scan_master
   }
@@ -94,7 +100,8 @@ if {$unplaced} {
      $TARGET_UTILIZATION $PLACE_UTILIZATION_MAX]
 } else {
   check utilization [expr {$utilization >= $TARGET_UTILIZATION - 0.5 && $utilization <= $PLACE_UTILIZATION_MAX}] \
-    [format "%.2f %% placed, from %.1f %% at the start, at most %.1f %%" $utilization $TARGET_UTILIZATION $PLACE_UTILIZATION_MAX]
+    [format "%.2f %% placed, from %.1f %% at the start, at most %.1f %%, %d fill and decap cells left out" $utilization \
+     $TARGET_UTILIZATION $PLACE_UTILIZATION_MAX $fill]
 }
 
 # macro row: flush with the south core edge, MY and R0 in turn, pins facing their channel

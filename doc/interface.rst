@@ -49,7 +49,8 @@ packets.
 
 A configuration packet (type 3) has any number of beats. Each beat writes one register, with the address in
 ``ch_axis_tdata[31:24]`` and the value in ``ch_axis_tdata[23:0]``. A write to an address that is not in the table
-below is dropped. Value bits above a register's width are ignored.
+below is dropped, and from release 1.7 the next codeword's status word reports it (section "Dropped configuration
+write"). Value bits above a register's width are ignored.
 
 Packet faults
 ~~~~~~~~~~~~~
@@ -132,6 +133,51 @@ A write while earlier codewords decode or drain, with  No effect on them: their 
 65,536 codewords opened after a write                  The numbers run from 0 to 65,535, and the next codeword gets 0.
 =====================================================  ================================================================
 
+Dropped configuration write (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to an address from 0x06 to 0xFF writes nothing, and in release 1.7 it sets ``DROPPED``, bit 53 of the status
+word, in the codeword that opens next. The bit is 1 when such a write was dropped after the previous codeword opened
+(or after the last reset, for the first codeword) and before this codeword opened. Like any configuration write, it
+acts on the codeword that opens after the beat that carries it, so every codeword opened before that beat keeps its
+bit, whatever its state. Release 1.6 reads the bit as zero.
+
+``DROPPED`` is a notice and not an error flag. A codeword with ``DROPPED`` alone is decoded and reported as usual, and
+only the five error flags decide that a codeword is not decoded. A write that the type rule drops is no write at all,
+so it sets nothing.
+
+=====================================================  ================================================================
+Case                                                   Outcome
+=====================================================  ================================================================
+A write between two codewords                          The codeword before keeps its bit. The next one gets
+                                                       ``DROPPED``, and the one after it 0 unless another write comes.
+A write between the pages of an open codeword          The open codeword keeps its bit, also when a hard page then cuts
+                                                       it. The next codeword gets ``DROPPED``.
+A write as the last beat of a configuration packet,    The hard page's codeword gets ``DROPPED``. The page is not
+with a hard page's first beat in the next cycle        stalled.
+A write before a soft page that opens a codeword       The codeword gets ``DROPPED`` and flag NOHARD, so it is not
+(NOHARD)                                               decoded.
+Two or more writes with no codeword opened between     They set one flag. The next codeword gets ``DROPPED``.
+them
+Writes to known and unknown addresses in one packet    Each known write takes effect, and the next codeword gets
+                                                       ``DROPPED`` and the values of the known writes.
+A write to ``sequence_restart`` (0x05)                 The address is in the table, so no flag. The restart neither
+                                                       sets nor clears ``DROPPED``.
+A configuration beat that the type rule drops, behind  No write and no flag.
+a type change in a configuration packet or inside a
+page packet
+Writes to 0x05, 0x06, 0x07, 0x08, 0x80 and 0xFF        0x05 sets no flag, as no address from 0x00 to 0x05 does. Each
+                                                       of the others sets ``DROPPED``, as every address from 0x06 to
+                                                       0xFF does.
+A reset after a write and before the next opening      The reset clears the flag, and the first codeword after it
+                                                       gets 0. Codewords in flight are dropped, as at any reset.
+A write in the first cycle after a reset ends          Taken as any write: the first codeword gets ``DROPPED``.
+A write while earlier codewords load, decode or        No effect on them: their status words keep their bits, and the
+drain, with ``bm_axis_tready`` held low                first codeword opened after the write gets ``DROPPED``.
+A write before a codeword with an error flag           The codeword is not decoded, as its flags say. Its status word
+                                                       holds the error flags and ``DROPPED``.
+=====================================================  ================================================================
+
 Output packets
 --------------
 
@@ -168,7 +214,10 @@ Bits     Field               Value
 50       ``ORDER``           A page came out of order, or a hard page cut the codeword short
 51       ``TYPE``            A page packet changed type
 52       ``NOHARD``          The codeword was opened by a soft page
-63:53    zero
+53       ``DROPPED``         A write to an address outside the register table was dropped between the
+                             previous codeword's opening, or the last reset, and this one's (release 1.7,
+                             zero in release 1.6)
+63:54    zero
 =======  ==================  ============================================================================
 
 Flow control
@@ -209,10 +258,10 @@ low for at least 8 rising edges, which covers the synchronizer, the two levels o
 While the internal reset is asserted, ``ch_axis_tready`` and ``bm_axis_tvalid`` are low, so no beat is accepted or sent.
 A beat that is accepted at the edge where the internal reset rises is lost with the rest of the state. A reset drops
 every codeword in flight, including one whose output packet has started, frees all three slots, restores every
-configuration register to its reset value and restarts the sequence number at 0. After the release, the first
-channel beat starts a packet, and a beat offered in the first cycle after the release is accepted without loss, as in
-any other cycle. A packet cut by a reset is never continued: its next beats at the channel port form a new packet, and
-the buffer manager discards a cut output packet by the next ``bm_axis_tuser``.
+configuration register to its reset value, restarts the sequence number at 0 and clears a pending ``DROPPED``. After
+the release, the first channel beat starts a packet, and a beat offered in the first cycle after the release is
+accepted without loss, as in any other cycle. A packet cut by a reset is never continued: its next beats at the
+channel port form a new packet, and the buffer manager discards a cut output packet by the next ``bm_axis_tuser``.
 
 Throughput
 ----------

@@ -44,7 +44,7 @@
       "+test=reset_drain +verilator+rand+reset+2 +cases=build/eco-src/tests/cases",
       "+test=status +cases=build/eco-src/tests/cases",
       "+test=thresholds +cases=build/eco-src/tests/cases",
-      "+test=sequence +cases=build/eco-src/tests/cases"
+      "+test=dropped +then=sequence +verilator+rand+reset+2 +cases=build/eco-src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

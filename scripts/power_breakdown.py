@@ -24,6 +24,8 @@ parser.add_argument("--algebra", action="store_true",
                     help="per-codeword energies and the ratio algebra, from the windows of tools/power.mk")
 parser.add_argument("--text", required=True, help="plain text tables")
 parser.add_argument("--rst", help="the same tables in reStructuredText")
+parser.add_argument("--spares-in-use", help="a metal-only change's list, whose take lines give each spare in use the "
+                    "RTL signal that it builds")
 args = parser.parse_args()
 
 # Units by instance name, most specific first. Tool-made cells named after a gate (clone_N_...) take the gate's
@@ -53,8 +55,22 @@ def flat(name):
     return re.sub(r"[.\[\]]", "_", name)
 
 
+# A spare in use counts in the unit of the RTL signal that it builds.
+spare_signals = {}
+if args.spares_in_use:
+    for line in open(args.spares_in_use):
+        words = line.split()
+        if words and words[0] == "take":
+            if len(words) != 3:
+                sys.exit(f"{args.spares_in_use}: not a take line: {line.rstrip()}")
+            spare_signals[words[1]] = words[2]
+    if not spare_signals:
+        sys.exit(f"{args.spares_in_use}: no spare taken")
+
+
 def unit_of(name):
     name = name.replace("\\", "")
+    name = spare_signals.get(name, name)
     plain = re.sub(r"^clone_\d+_", "", name)
     for unit, prefix in UNITS:
         if name.startswith(prefix) or plain.startswith(flat(prefix)):

@@ -20,6 +20,10 @@ WINDOW_partial_idle := partial status:3 load:4 -1
 
 .PHONY: power-breakdown
 
+# On a metal-only ECO's layout, whose sub-make's build folder is not the top one, each spare in use counts in the
+# unit of its RTL signal.
+BREAKDOWN_SPARES = $(if $(and $(filter-out $(ECO_BUILD),$(BUILD)),$(wildcard eco/spares.txt)),--spares-in-use eco/spares.txt)
+
 # Sweep marks on the RTL, which must meet the netlist's status beats cycle for cycle
 $(BREAKDOWN_DIR)/marks/%.log: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) scripts/power_windows.sv scripts/sweep_marks.sv \
     $(CHECKS_DIR)/power/%.saif
@@ -69,5 +73,5 @@ power-breakdown: $(BREAKDOWN_LOAD_SAIFS) $(BREAKDOWN_WINDOW_SAIFS) $(CHECK_DEF) 
 	  $(foreach window,$(BREAKDOWN_WINDOWS),--window $(window) $(window) $(BREAKDOWN_DIR)/windows/$(window).saif \
 	    $(word 4,$(WINDOW_$(window)))) \
 	  --algebra --full full --idle idle --period-ns $(POWER_PERIOD_NS) \
-	  --text $(BREAKDOWN_DIR)/breakdown.txt --rst $(BREAKDOWN_DIR)/breakdown.rst; \
+	  --text $(BREAKDOWN_DIR)/breakdown.txt --rst $(BREAKDOWN_DIR)/breakdown.rst $(BREAKDOWN_SPARES); \
 	echo "power breakdown of $(CHECK_DEF) took $$(( $$(date +%s) - start )) s"

@@ -156,6 +156,27 @@ macro-paths restart-paths: $(FINAL_DEF)
 	  grep '^path' $(BUILD)/route/$@_$$corner.log; \
 	done
 
+# Paths of a metal-only change, setup at SS and hold at FF, on the parasitics of the ECO's last sign-off run: into its
+# registers and the queue bit that it feeds, along its new scan hops, and through each existing net that it loads
+ECO_PATH_ENDPOINTS := "flag spare_x03_y0_flop_0/D slot_copies spare_x0*_y0_flop_1/D slot0_copy spare_x02_y0_flop_0/D \
+	queue_bit53 u_drain_unit.g_entry*.entry?53?*/D scan_flag u_ch_ingress.open_slot?0?*/SI \
+	scan_copies spare_x0*_y0_flop_*/SI scan_out_copies u_slot_control.g_slot?1?.sequence_number?6?*/SI \
+	read_data53 through:_078317_/Y slot0_select through:_064857_/Y slot1_select through:_064859_/Y \
+	slot2_select through:_065391_/Y address_bit1 through:_057541_/Y address_high through:load_slew26707/Y \
+	address_bit2 through:rebuffer28091/Y open_valid through:u_ch_ingress.open_valid*/QN \
+	config_write through:u_ch_ingress.config_write*/QN open_slot1 through:u_ch_ingress.open_slot?1?*/QN \
+	sequence14 through:u_slot_control.g_slot?1?.sequence_number?14?*/QN reset through:rebuffer9196/Y"
+
+.PHONY: eco-paths
+eco-paths: $(ECO_DEF)
+	for corner in SS FF; do \
+	  PATH_CORNER=$$corner PATH_SPEF=$(BUILD)/signoff-eco/parasitics/$$corner.spef LAYOUT_DEF=$(ECO_DEF) \
+	    LAYOUT_SDC=constraints/func.sdc PATH_ENDPOINTS=$(ECO_PATH_ENDPOINTS) \
+	    openroad -no_init -no_splash -exit scripts/path_slack.tcl > $(ECO_STAGE_DIR)/$@_$$corner.log 2>&1 || \
+	    { tail -5 $(ECO_STAGE_DIR)/$@_$$corner.log; exit 1; }; \
+	  grep '^path' $(ECO_STAGE_DIR)/$@_$$corner.log; \
+	done
+
 # Spare cells of a layout
 # A placed DEF has no wires, so the report says that pin access was not judged, and only a routed DEF judges it.
 # The list of spares in use describes the ECO's layout, so the frozen release's final DEF is checked without it.

@@ -23,7 +23,7 @@ ECO_NETLIST := $(ECO_ROOT)/route/$(TOP).v
 ECO_GDS := $(ECO_ROOT)/gds/$(TOP).gds
 
 ECO_TARGETS := eco-src eco-synth eco-layout eco-gds eco-bench eco-checks eco-views eco-power-breakdown eco-signoff \
-	eco-image eco-metal eco-wrap eco-model-test
+	eco-image eco-metal eco-plan eco-wrap eco-model-test
 .PHONY: $(ECO_TARGETS)
 
 # The change
@@ -217,6 +217,12 @@ eco-signoff: $(ECO_SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
 # The patched bench's sign-off checks, as in make bench
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-eco-bench
+
+# Plan figures of a metal-only change, from the frozen release's netlist and DEF
+eco-plan: $(FINAL_DEF) $(ECO_START_NETLIST) eco/spares.txt scripts/eco_plan.py scripts/netlist.py
+	mkdir -p $(ECO_STAGE_DIR)
+	python3 scripts/eco_plan.py $(ECO_START_NETLIST) $(FINAL_DEF) eco/spares.txt --lef $(ECO_LEFS) \
+	  --liberty $(foreach vt,RVT LVT SLVT,$(call vt_libs,$(vt))) | tee $(ECO_STAGE_DIR)/plan.txt
 
 # Picture of the ECO's cells and rerouted nets on the layout, for the change's run record
 # A metal-only change's cells are the spares that it takes.

@@ -101,8 +101,10 @@ x02_y0 and x03_y0 at the band's lower row, so the change takes 16 spares from th
   free M2 track above those two pins (the router found 5 violations there, with every other wire held).
 
 ``make eco-plan`` gives the figures below from release 1.6's netlist and DEF, at the spare plan's 0.173 fF/um and
-each driver's slope at SS (*Floorplan of ldpc_decoder*, section Spare cells). The distance is the farthest of the
-spare's inputs from its source and the farthest load of its output.
+each driver's slope at SS (*Floorplan of ldpc_decoder*, section Spare cells). For each input the script takes the
+distance from the spare to the nearest pin already on that net, the driver or another load, and the table gives the
+largest. For the output it takes the farthest load. The wire delay is the sum of both at their drivers' slopes. It
+leaves out the spares' own delays, which the timed paths below include.
 
 =======================  =======  ======  ======================================  ========  ========  ========
 Spare                    Type     Group   Builds                                  In (um)   Out (um)  Wire (ps)
@@ -126,9 +128,7 @@ Spare                    Type     Group   Builds                                
 =======================  =======  ======  ======================================  ========  ========  ========
 
 The longest wires are ``g_slot[2].dropped`` (its group holds only two flops, which ``g_slot[0]`` and ``g_slot[1]``
-take) and the status select's 20.7 um to the AO22. Every one of these paths closes with room in release 1.6: the
-queue's bit 53 has +293.5 ps of setup at SS and +69.7 ps of hold at FF, and the decode's neighbours
-``u_decoder_config.max_passes[*]`` +145.6 ps and +25.3 ps.
+take) and the status select's 20.7 um to the AO22.
 
 Existing nets that gain a load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,15 +152,44 @@ Net           Driver                             Added fF  Added ps  Paths that 
 ``net28091``  address decode buffer              0.7       1.5       configuration decode
 ============  =================================  ========  ========  ========================================
 
-The clock gate enables that ``open_valid`` and ``config_write`` reach (``u_frame_gate``, ``u_counter_gate``,
-``u_register_gate``) have +50.9 ps of setup or more at SS in release 1.6, so 12.5 ps of extra delay keeps them
-closed.
+Timed paths
+~~~~~~~~~~~
+
+The slope arithmetic above gives the wires alone, and a path that passes a spare also takes the spare's own delay. So
+every changed path was timed on the routed ECO layout with sign-off's parasitics (``make eco-paths``, worst setup at SS
+and hold at FF) and set beside the same path in release 1.6. ``_000492_`` carries slot 1's sequence bit 14 to the
+status word as well as the scan hop.
+
+=======================================  ==============  ==============  ==============  ==============
+Path                                     Setup 1.6 (ps)  Setup 1.7 (ps)  Hold 1.6 (ps)   Hold 1.7 (ps)
+=======================================  ==============  ==============  ==============  ==============
+Into ``config_dropped``                  new             +311.0          new             +66.3
+Into the slot copies                     new             +503.3          new             +42.6
+Into queue bit 53 (``_039094_``)         +281.4          +174.1          +68.8           +88.6
+Through the slot 0 select                +244.1          +235.4          +93.3           +95.7
+Through the slot 1 select                +262.2          +233.6          +111.7          +124.3
+Through the slot 2 select                +209.5          +165.6          +94.6           +112.0
+Through ``config_address[1]``            +219.6          +189.0          +77.4           +68.0
+Through ``config_address[7:3]``          +50.8           +45.2           +134.6          +135.1
+Through ``config_address[2]``            +73.4           +71.6           +144.2          +136.7
+Through ``open_valid``                   +105.2          +91.3           +28.5           +32.8
+Through ``config_write``                 +221.8          +212.8          +41.7           +43.4
+Through ``open_slot[1]``                 +120.8          +101.1          +21.4           +26.7
+Through ``g_slot[1].sequence_number``    +478.2          +464.0          +21.2           +15.4
+Through the reset net ``net9196``        +36.9           +30.9           +139.1          +120.5
+New scan hops                            new             +580.6          new             +12.3
+=======================================  ==============  ==============  ==============  ==============
+
+The least setup is +30.9 ps, on the reset buffer's path to ``u_frame_gate``'s enable, and the least hold +12.3 ps,
+on the scan hop between the two copies in x02_y0. The block's worst figures, +16.7 ps of setup and +2.2 ps of hold,
+lie elsewhere and do not move.
 
 Clock and scan of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each spare flop joins a leaf net below the gate that its RTL register names, and a scan chain between two flops of the
-same gate, so that every new scan hop is launched and captured within a few picoseconds of the same clock.
+Each spare flop joins a leaf net below the gate that its RTL register names. The flag joins its chain between two
+flops of its own leaf, and the three copies join theirs between two sequence flops of slot 1, so their hops cross
+between the three slots' sequence gates, whose leaves arrive within 2.4 ps of each other at SS.
 
 ======================  ========================  =============================  =====  ======  ===================================
 Register                Spare                     Clock leaf, gate               Sinks  Added   Chain hop it splits

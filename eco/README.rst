@@ -83,12 +83,11 @@ Mapping onto the spares
 
 The logic was mapped by hand onto the group mix, reading release 1.6's netlist for nets that already carry a
 needed term. The configuration decode, the framing registers and the status select all lie within 20 um of groups
-x02_y0 and x03_y0 at the band's lower row, so the change takes 16 spares from those two groups alone.
+x02_y0 and x03_y0 at the band's lower row, so the change takes 15 spares from those two groups alone.
 
 * The address decode reuses the decode's own nets: ``net26707`` (``config_address[7:3]`` not zero), ``_018370_``
   (``config_address[1]``) and ``net28091`` (``config_address[2]`` inverted). A spare inverter gives
-  ``config_address[2]``, and an AOI22 with one pair on the group's tie-high cell gives the known-address term
-  ``~(a1 & a2 | a7..a3)``.
+  ``config_address[2]``, and an AOI21 gives the known-address term ``~(a1 & a2 | a7..a3)``.
 * The flag's next state is ``~rst & (config_write & unknown | flag & ~open_valid)``. The registers give only their
   inverted outputs (``SDFHx1`` has only ``QN``), so it is an inverter on the flag, a NAND2 with ``open_valid``'s
   ``QN``, an OAI21 with ``config_write``'s ``QN``, an XNOR2 with one input on the tie-low net as an inverter, and a
@@ -96,9 +95,9 @@ x02_y0 and x03_y0 at the band's lower row, so the change takes 16 spares from th
 * The status select reuses the three slot selects of the other status bits, ``_025657_``, ``_025659_`` and
   ``_026193_`` (each the inverse of ``data_status`` and one slot). An OAI22, an inverter and an OAI21 give the flag of
   the selected slot, and an AO22 ORs it with the queue's read-data term ``_039094_`` ahead of the buffer
-  ``rebuffer18674`` that drives the five queue bits. The read-data term's pair has its second input tied high, and
-  the flag's pair takes the flag on both inputs, because a tie on the B pair would need a second net over the one
-  free M2 track above those two pins (the router found 5 violations there, with every other wire held).
+  ``rebuffer18674`` that drives the five queue bits. Each term takes both inputs of its pair. A tie-high cell on one
+  input of a pair took one more net over pins with a single free M2 track (the router left 5 violations there, with
+  every other wire held), and sign-off counts a tie cell that gains its first connection as an added cell.
 
 ``make eco-plan`` gives the figures below from release 1.6's netlist and DEF, at the spare plan's 0.173 fF/um and
 each driver's slope at SS (*Floorplan of ldpc_decoder*, section Spare cells). For each input the script takes the
@@ -109,12 +108,11 @@ leaves out the spares' own delays, which the timed paths below include.
 =======================  =======  ======  ======================================  ========  ========  ========
 Spare                    Type     Group   Builds                                  In (um)   Out (um)  Wire (ps)
 =======================  =======  ======  ======================================  ========  ========  ========
-``x03_y0_inv_0``         INVx1    x03_y0  ``unknown_write``                       0.7       0.5       0.9
-``x03_y0_aoi22_0``       AOI22x1  x03_y0  ``unknown_write``                       1.7       0.4       0.5
-``x03_y0_tiehi_0``       TIEHIx1  x03_y0  ``unknown_write``, queue bit 53         0.0       4.9       0.0
+``x03_y0_inv_0``         INVx1    x03_y0  ``unknown_write``                       0.7       1.8       2.3
+``x03_y0_aoi21_0``       AOI21x1  x03_y0  ``unknown_write``                       2.1       2.2       9.4
 ``x03_y0_inv_1``         INVx1    x03_y0  ``config_dropped``                      2.6       16.5      21.5
 ``x03_y0_nand2_0``       NAND2x1  x03_y0  ``config_dropped``                      4.5       1.2       7.2
-``x03_y0_oai21_0``       OAI21x1  x03_y0  ``config_dropped``                      1.2       1.5       3.1
+``x03_y0_oai21_0``       OAI21x1  x03_y0  ``config_dropped``                      2.2       1.5       4.2
 ``x03_y0_xnor2_0``       XNOR2x1  x03_y0  ``config_dropped``                      1.5       0.4       2.1
 ``x03_y0_nor2_0``        NOR2x1   x03_y0  ``config_dropped``                      2.3       1.3       2.3
 ``x03_y0_flop_0``        SDFHx1   x03_y0  ``config_dropped``                      5.1       7.9       11.0
@@ -136,7 +134,7 @@ Existing nets that gain a load
 ============  =================================  ========  ========  ========================================
 Net           Driver                             Added fF  Added ps  Paths that see it
 ============  =================================  ========  ========  ========================================
-``_039094_``  NOR2xp33, read data bit 53         2.6       50.3      queue bit 53 only, which had +293.5 ps
+``_039094_``  NOR2xp33, read data bit 53         5.3       101.3     queue bit 53 only, both AO22 pins counted
 ``_026193_``  OR3x1, slot 2 select               3.5       22.6      status bits through ``net4266``
 ``_018370_``  INVxp33, address bit 1             1.0       20.0      configuration decode
 ``_025659_``  OR3x1, slot 1 select               3.0       19.1      status bits through ``net3966``
@@ -148,7 +146,7 @@ Net           Driver                             Added fF  Added ps  Paths that 
 ``_025657_``  AO221x2, slot 0 select             2.0       7.0       status bits through ``net3965``
 ``_011666_``  ``config_write``                   1.2       4.5       configuration decode, clock gate enables
 ``net9196``   reset buffer                       1.3       2.9       reset
-``net26707``  address decode buffer              1.0       2.4       configuration decode
+``net26707``  address decode buffer              1.3       3.3       configuration decode
 ``net28091``  address decode buffer              0.7       1.5       configuration decode
 ============  =================================  ========  ========  ========================================
 
@@ -215,7 +213,7 @@ Layers and nets
 ~~~~~~~~~~~~~~~
 
 The change may route on M1 (pin access) to M7, the block's signal layers. The supply layers M8 and M9 and every other
-net's wires and vias are held. It reroutes 36 nets: the 16 new ones, the 18 existing nets that gain or lose a pin
+net's wires and vias are held. It reroutes 35 nets: the 15 new ones, the 18 existing nets that gain or lose a pin
 (four of them clock leaves and two scan enable nets), and the tie-low nets of the two groups, which lose pins. That
 count is the goal of ``nets_rerouted``.
 
@@ -225,7 +223,7 @@ Sign-off
 The ECO's configuration ``signoff/ldpc_decoder_eco.toml`` starts ``[frozen]`` from release 1.6's final DEF and keeps
 ``base_layers`` (the same cells in the same places, fill too), ``ports``, ``pins``, ``pin_order``, ``outline`` and
 ``clock_tree``, with M8 and M9 held. The clock tree's cells and places stay, and its sinks gain the four spare flops,
-which are listed as its exception. Goals hold cells added, removed, resized and moved at 0 and nets rerouted at 36.
+which are listed as its exception. Goals hold cells added, removed, resized and moved at 0 and nets rerouted at 35.
 Equivalence proves the ECO's netlist against the patched RTL's synthesis, register by register. The spare flops keep
 their names, since a renamed instance reads as a changed cell, and the check matches them to the RTL's registers by
 their next-state functions.

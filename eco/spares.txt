@@ -4,16 +4,13 @@
 
 # Address decode (group x03_y0, beside the configuration decode)
 take  spare_x03_y0_inv_0     u_decoder_config.unknown_write
-take  spare_x03_y0_aoi22_0   u_decoder_config.unknown_write
-take  spare_x03_y0_tiehi_0   u_decoder_config.unknown_write
-wire  spare_x03_y0_tiehi_0   H    eco_tie_high_x03_y0
+take  spare_x03_y0_aoi21_0   u_decoder_config.unknown_write
 wire  spare_x03_y0_inv_0     A    net28091
 wire  spare_x03_y0_inv_0     Y    eco_address_bit2
-wire  spare_x03_y0_aoi22_0   A1   _018370_
-wire  spare_x03_y0_aoi22_0   A2   eco_address_bit2
-wire  spare_x03_y0_aoi22_0   B1   net26707
-wire  spare_x03_y0_aoi22_0   B2   eco_tie_high_x03_y0
-wire  spare_x03_y0_aoi22_0   Y    eco_known_address
+wire  spare_x03_y0_aoi21_0   A1   _018370_
+wire  spare_x03_y0_aoi21_0   A2   eco_address_bit2
+wire  spare_x03_y0_aoi21_0   B    net26707
+wire  spare_x03_y0_aoi21_0   Y    eco_known_address
 
 # Flag register and its next state (group x03_y0)
 take  spare_x03_y0_inv_1     u_ch_ingress.config_dropped
@@ -66,7 +63,8 @@ wire  u_slot_control.g_slot[1].sequence_number[6]$_DFF_P_  SI  eco_slot2_dropped
 
 # Status bit 53 into the drain queue (groups x02_y0 and x03_y0)
 # The slot select and the flags meet in x02_y0, and the OR with the read data bit in x03_y0, beside the read data
-# bit's gate, so that its weak driver sees no long wire.
+# bit's gate, so that its weak driver sees no long wire. The AO22 takes each of its two terms on both pins of a pair,
+# which needs no tie cell.
 take  spare_x02_y0_oai22_0   u_drain_unit.entry_data[53]
 take  spare_x02_y0_inv_0     u_drain_unit.entry_data[53]
 take  spare_x02_y0_oai21_0   u_drain_unit.entry_data[53]
@@ -83,7 +81,7 @@ wire  spare_x02_y0_oai21_0   A2   eco_slot2_dropped_n
 wire  spare_x02_y0_oai21_0   B    eco_status53_low_n
 wire  spare_x02_y0_oai21_0   Y    eco_status53
 wire  spare_x03_y0_mux2_0    A1   _039094_
-wire  spare_x03_y0_mux2_0    A2   eco_tie_high_x03_y0
+wire  spare_x03_y0_mux2_0    A2   _039094_
 wire  spare_x03_y0_mux2_0    B1   eco_status53
 wire  spare_x03_y0_mux2_0    B2   eco_status53
 wire  spare_x03_y0_mux2_0    Y    eco_entry53

@@ -14,16 +14,16 @@ ldpc_decoder,synth_cells,50956
 ldpc_decoder,timed_endpoints,62467
 ldpc_decoder,wire_length_um,1.07826e+06
 ldpc_decoder_eco,bench_codeword_cycles,864
-ldpc_decoder_eco,cell_area_um2,9024.42
+ldpc_decoder_eco,cell_area_um2,9105.98
 ldpc_decoder_eco,core_area_um2,41450.3
 ldpc_decoder_eco,die_area_um2,43667.9
 ldpc_decoder_eco,excepted_endpoints,4
 ldpc_decoder_eco,exceptions,7
-ldpc_decoder_eco,hold_slack_ns,0.009563
+ldpc_decoder_eco,hold_slack_ns,0.002223
 ldpc_decoder_eco,max_delays_ns,0.833
 ldpc_decoder_eco,period_ns,0.833
-ldpc_decoder_eco,power_mw,47.7165
-ldpc_decoder_eco,setup_slack_ns,0.018423
-ldpc_decoder_eco,synth_cells,50956
-ldpc_decoder_eco,timed_endpoints,62689
-ldpc_decoder_eco,wire_length_um,1.05617e+06
+ldpc_decoder_eco,power_mw,48.3942
+ldpc_decoder_eco,setup_slack_ns,0.016714
+ldpc_decoder_eco,synth_cells,51010
+ldpc_decoder_eco,timed_endpoints,62487
+ldpc_decoder_eco,wire_length_um,1.07851e+06

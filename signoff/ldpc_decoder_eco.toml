@@ -23,7 +23,7 @@ except = ["spare_x02_y0_flop_0", "spare_x02_y0_flop_1", "spare_x03_y0_flop_0", "
 reason = "A metal-only change on release 1.6's spare cells. Every cell, fill included, stays where release 1.6 placed it, the supply layers M8 and M9 are held, and the clock tree's only change is the four spare flops that join its leaves as the registers of the dropped-write flag (eco/spares.txt)."
 
 # Goals on the frozen figures
-# The change takes 16 spares and moves pins alone. It reroutes the 16 nets that it makes, the 18 nets of release
+# The change takes 15 spares and moves pins alone. It reroutes the 15 nets that it makes, the 18 nets of release
 # 1.6 that gain or lose a pin and the tie-low nets of its two groups (eco/README.rst).
 [[goal]]
 figure = "cells_added"
@@ -43,4 +43,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 35

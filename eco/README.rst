@@ -161,24 +161,24 @@ status word as well as the scan hop.
 =======================================  ==============  ==============  ==============  ==============
 Path                                     Setup 1.6 (ps)  Setup 1.7 (ps)  Hold 1.6 (ps)   Hold 1.7 (ps)
 =======================================  ==============  ==============  ==============  ==============
-Into ``config_dropped``                  new             +311.0          new             +66.3
-Into the slot copies                     new             +503.3          new             +42.6
-Into queue bit 53 (``_039094_``)         +281.4          +174.1          +68.8           +88.6
-Through the slot 0 select                +244.1          +235.4          +93.3           +95.7
-Through the slot 1 select                +262.2          +233.6          +111.7          +124.3
-Through the slot 2 select                +209.5          +165.6          +94.6           +112.0
-Through ``config_address[1]``            +219.6          +189.0          +77.4           +68.0
-Through ``config_address[7:3]``          +50.8           +45.2           +134.6          +135.1
-Through ``config_address[2]``            +73.4           +71.6           +144.2          +136.7
+Into ``config_dropped``                  new             +306.7          new             +66.4
+Into the slot copies                     new             +497.1          new             +42.8
+Into queue bit 53 (``_039094_``)         +281.4          +177.5          +68.8           +85.3
+Through the slot 0 select                +244.1          +235.2          +93.3           +95.7
+Through the slot 1 select                +262.2          +227.4          +111.7          +126.9
+Through the slot 2 select                +209.5          +165.7          +94.6           +112.1
+Through ``config_address[1]``            +219.6          +174.0          +77.4           +72.5
+Through ``config_address[7:3]``          +50.8           +43.0           +134.6          +135.7
+Through ``config_address[2]``            +73.4           +72.0           +144.2          +142.6
 Through ``open_valid``                   +105.2          +91.3           +28.5           +32.8
-Through ``config_write``                 +221.8          +212.8          +41.7           +43.4
-Through ``open_slot[1]``                 +120.8          +101.1          +21.4           +26.7
-Through ``g_slot[1].sequence_number``    +478.2          +464.0          +21.2           +15.4
-Through the reset net ``net9196``        +36.9           +30.9           +139.1          +120.5
-New scan hops                            new             +580.6          new             +12.3
+Through ``config_write``                 +221.8          +211.6          +41.7           +43.5
+Through ``open_slot[1]``                 +120.8          +100.9          +21.4           +26.7
+Through ``g_slot[1].sequence_number``    +478.2          +463.9          +21.2           +15.4
+Through the reset net ``net9196``        +36.9           +31.0           +139.1          +120.6
+New scan hops                            new             +580.5          new             +12.3
 =======================================  ==============  ==============  ==============  ==============
 
-The least setup is +30.9 ps, on the reset buffer's path to ``u_frame_gate``'s enable, and the least hold +12.3 ps,
+The least setup is +31.0 ps, on the reset buffer's path to ``u_frame_gate``'s enable, and the least hold +12.3 ps,
 on the scan hop between the two copies in x02_y0. The block's worst figures, +16.7 ps of setup and +2.2 ps of hold,
 lie elsewhere and do not move.
 

@@ -259,8 +259,11 @@ eco-wrap: $(ECO_WRAP_DIR)/bench
 	echo "wrap: $$result, exit $$code ($$(( $$(date +%s) - start )) s)"; \
 	test "$$result" = "BENCH PASS" && test $$code -eq 0
 
-# While eco/ holds a change, the views and CI take it too, and make signoff runs its sign-off after the block's.
+# While eco/ holds a change, the views and CI take it too, and make signoff runs its sign-off after the block's. The
+# ECO's own sub-makes build only its layout's views.
 ifneq ($(wildcard $(ECO_PATCHES)),)
+ifeq ($(ECO_BUILD),$(BUILD))
 views: eco-views
 ci: eco-model-test eco-bench eco-wrap
+endif
 endif

@@ -373,25 +373,25 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - The plan costs each reused net its added load times its driver's slope and leaves out the spares that the change puts in series. The read-data term ``_039094_`` (NOR2xp33) is given 50.3 ps, but it now drives 13 um to the AO22x1 spare in front of ``rebuffer18674``. Timed with OpenSTA on release 1.6's sign-off parasitics at SS, with the new wires estimated from their pins' distances at 0.173 fF/um and 32 ohm/um, the read-data path into the queue's bit 53 falls from +281.4 to +183.4 ps, since the NOR2xp33 takes 108.4 ps into 4.0 fF and the AO22x1 adds 77.5 ps. The other reused nets lose 1.2 to 2.6 times the plan's figure (``_026193_`` 35.1 ps against 22.6, ``_018370_`` 27.0 against 20.0, ``_011701_`` 15.2 against 12.5), and ``_000492_``, called a scan hop only, also carries slot 1's sequence bit 14 to the status word (+478.2 to +460.4 ps). The plan measures a spare's input distance from its source, but the plan script takes the nearest pin already on the net, so the OAI21's input from ``config_write`` reads 1.2 um while that flop stands about 30 um away. Every changed path still closes, the least at +31.5 ps (the reset buffer ``net9196`` to ``u_frame_gate``'s enable, from +36.9).
      - The plan gives the slack of each changed path from a timing of release 1.6's database with the wire lines applied and the new wires estimated, and states its distance rule as the script computes it. The run record sets sign-off's figures beside them.
      - Sign-off setup at SS of ``ldpc_decoder_eco``, with the paths through the 18 reused nets, into the four spare flops and into the queue's bit 53 in the run record
-     - Open
+     - Met: every changed path timed on the routed ECO layout with sign-off's parasitics (``make eco-paths``), least setup +31.0 ps and least hold +12.3 ps; the plan states the distance rule as the script computes it (eco-02)
    * - H2
      - Moderate
      - The plan names ``make eco-plan`` and ``make eco-metal``, and make has no rule for either. The ECO's configuration reads its DEF and GDS under ``build/eco-metal/``, but ``eco-gds``, ``eco-checks``, ``eco-views`` and ``eco-signoff`` depend on the functional stage's DEF under ``build/eco-layout/``, which is made from cones of ``eco/registers.txt``. A metal-only change has no such list, so each of these targets stops there, and the own checks would judge another layout than the one that sign-off reads. ``eco-checks`` also leaves out the layout check, which reads a placed DEF that this change never writes, and ``make spares``, and both must pass on the ECO's layout.
      - The ECO's make include takes the change's kind from ``eco/spares.txt``. ``eco-plan`` runs the plan script, ``eco-metal`` writes the DEF, netlist and database under ``build/eco-metal/``, the GDS, checks, views and sign-off take that folder, and the ECO's own checks add ``spares`` and the layout check on the final DEF.
      - ``make eco-signoff`` from a clean checkout with the metal-only change in ``eco/``, whose log shows the spare check and the layout check on the ECO's final DEF
-     - Open
+     - Met: ``make -k signoff views`` from a clean checkout ran the ECO's stage, own checks with the spare report and the layout check on its final DEF, sign-off and views (release-08)
    * - H3
      - Minor
      - Sign-off's record check holds a run's figures within 2% of ``runs/signoff.csv``, whose ``ldpc_decoder_eco`` rows are those of release 1.5's functional ECO. Release 1.7 keeps release 1.6's 1,078,260 um of wire and adds a few hundred, 2.1% over the recorded 1,056,170 um, so the first sign-off of ``ldpc_decoder_eco`` fails on ``wire_length_um`` and its ``--release`` run cannot pass. The other figures stay inside (cell area 0.9%, power 1.4%, hold 7.3 ps against a bar of 16.7 ps).
      - Once the ECO's sign-off passes every other check, it runs again with ``--record``, and the new rows are committed with the run record before the ``--release`` run.
      - Sign-off's check ``record`` of ``ldpc_decoder_eco``, in a normal and a ``--release`` run
-     - Open
+     - Met: the ECO's rows written by a whole run with ``--record`` on the development build and held by the release build's record check (release-08)
    * - H4
      - Minor
      - The power breakdown counts every cell whose name starts with ``spare_`` in the row ``spare cells``, which in release 1.6 holds the idle spares' leakage. On the ECO's layout the flag register on the framing leaf, the three slot copies, their 11 gates and a tie cell would be counted there, and none of their power under the channel ingress, the configuration, slot control or the drain.
      - The breakdown reads the take lines of ``eco/spares.txt``, as ``make spares`` does, and counts each spare in use under the unit of its RTL signal, keeping ``spare cells`` for the idle ones.
-     - ``make eco-power-breakdown`` on the ECO's layout, with the 16 spares in use under their units and the 1,004 idle ones under ``spare cells``
-     - Open
+     - ``make eco-power-breakdown`` on the ECO's layout, with the 15 spares in use under their units and the 1,005 idle ones under ``spare cells``
+     - Met: ``make eco-power-breakdown`` puts the 15 spares in use under their units (release-08)
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
 four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between

@@ -3,11 +3,16 @@ Integration of ldpc_decoder
 
 ``ldpc_decoder`` is hardened as one flat block for one NAND channel of the controller, placed between the channel
 sequencer on its south edge and the buffer manager on its north edge. It is handed over as GDS, an abstract LEF,
-Liberty views at SS and FF, a netlist, SPEF at both corners and the functional SDC, all written by ``make views``
-into ``build/views/`` from the layout of release 1.6, built from a clean checkout (signoff-20, checks-11 and
-views-12, recorded in release-07). That layout passes every check of the sign-off command and every own check of the
-project, the partial-load power target among them, with the figures listed under "Estimates" resting on the macro's
-typical-only view. Each figure below names the run that made it. The records are in ``runs/``.
+Liberty views at SS and FF, a netlist, SPEF at both corners and the functional SDC. Release 1.7's views are written
+by ``make views`` into ``build/eco-metal/views/`` from the layout of release 1.7, which is release 1.6's layout with
+a change in its metal layers, built from a clean checkout together with release 1.6's (signoff-22, checks-13 and
+views-15, recorded in release-08). Release 1.6's views lie in ``build/views/`` (views-14). The abstract of release
+1.7 equals release 1.6's in outline and all 191 pins, so a chip built on release 1.6 takes release 1.7 with no
+change at its top. That layout passes every check of the sign-off command and every own check of the project, the
+partial-load power target among them, with the figures listed under "Estimates" resting on the macro's typical-only
+view. Each figure below names the run that made it. The records are in ``runs/``. Where a figure below names a run
+of release 1.6, release 1.7 gives the same value, since its cells, places and all wires but 35 nets are release
+1.6's (eco-02).
 
 Configuration
 -------------
@@ -18,6 +23,11 @@ ldpc_decoder* lists in its section "Configuration registers". The write-only reg
 Firmware that numbers codewords per command can write 0x05 ahead of a command's first page, in the same configuration
 packet as its other registers. A write while earlier codewords decode or drain does not touch their status words. The
 interface's section "Sequence restart" gives the outcome of every case.
+
+From release 1.7, a write to an address outside the table (0x06 to 0xFF) sets ``DROPPED``, bit 53 of the status
+word of the codeword that opens next. It is a notice for firmware that a configuration packet held a bad address,
+and not an error flag: the codeword is decoded as usual. Release 1.6 reads the bit as zero. The interface's section
+"Dropped configuration write" gives the outcome of every case.
 
 Outline
 -------

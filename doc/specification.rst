@@ -103,7 +103,8 @@ Stop rule and status
 
 After every sweep, the codeword stops as converged when the syndrome of all checks is zero. Otherwise it stops as not
 converged when ``max_passes`` flip passes have run, and else the next pass follows. With ``max_passes`` at 0 only the
-initializing sweep runs. The status word records the converged flag, the passes run and the total number of flips. The
+initializing sweep runs. The status word records the converged flag, the passes run and the total number of flips, and
+from release 1.7 whether a configuration write to an unknown address was dropped before the codeword opened. The
 output data are the current hard decisions of columns 0 to 255 at the stop. A codeword whose syndrome is zero has no
 bit that can flip, so a pass over it changes nothing.
 

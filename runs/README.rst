@@ -139,7 +139,16 @@ spares-01 B     sign-off   15.2      0           11.6       not kept            
 spares-01 C     GDS        13.6      0           2.2        not kept             0           9,106
 spares-01 C     sign-off   16.7      0           2.2        not kept             0           9,106
 release-07      sign-off   16.7      0           2.2        not kept             0           9,106
+eco-02 first    routing    not kept  not kept    not kept   0                    5           9,106
+eco-02          GDS        16.7      0           2.2        0                    0           9,106
+eco-02          sign-off   16.7      0           2.2        not kept             0           9,106
+release-08 1.6  sign-off   16.7      0           2.2        not kept             0           9,106
+release-08 1.7  sign-off   16.7      0           2.2        not kept             0           9,106
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
+
+The eco-02 rows are release 1.7's metal-only stage on release 1.6's final database: the first mapping's route
+step, which stopped with 5 router violations, and the final mapping's stage with its timing from sign-off. The
+release-08 rows are the two layouts of the release build.
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
 Their area is the design area of the flow's report less the nine macros. The power-08 rows are built and reported like
@@ -283,3 +292,13 @@ Records
 * ``spares-02.rst``: ``make spares`` reads the list of spares in use of a metal-only change, and fails on a spare
   wired off its tie net with no take line and on a listed spare still tied. It passes on release 1.6's layout with
   no list, and on copies of it with four spares wired in it passes with their list and fails on six bad copies.
+* ``eco-02-mutants.rst``: the bench of release 1.7's patched sources (12 runs, coverage 100% and 99.6%, mutants 29
+  of 30 and 16 of 20) and 13 mutants made by hand on the dropped-write logic, each caught by the run ``dropped`` or
+  an earlier one.
+* ``eco-02.rst``: release 1.7's dropped-write flag as a metal-only ECO on release 1.6's spare cells: plan, review
+  (H1 to H4), mapping of 15 spares, the stage with every other wire held, the first mapping's routing violations and
+  tie cell, sign-off with no cell added, removed, resized or moved and 35 nets rerouted, the changed paths, and
+  before and after against release 1.6.
+* ``release-08.rst``: the release build of releases 1.6 and 1.7 from a clean checkout (signoff-21, signoff-22,
+  checks-12, checks-13, views-14, views-15), both release runs, the power breakdown of the ECO's layout and
+  ``make ci``.

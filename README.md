@@ -9,9 +9,31 @@ three codeword slots, so that loading, decoding and draining overlap.
 ![Routed layout by unit](doc/layout.png)
 
 The picture shows the routed layout of release 1.6 without its wires, with every standard cell in the colour of its
-unit and the nine SRAM macros along the south edge. [A picture with the wires](doc/layout_routed.png) and
-[one of the spare cells](doc/spares.png) are beside it. `make unit-image`, `make routed-image` and
-`make spare-image` drew them from run C of spares-01, whose final DEF is byte for byte the release build's.
+unit and the nine SRAM macros along the south edge. Release 1.7 has the same cells in the same places. [A picture
+with the wires](doc/layout_routed.png) and [one of the spare cells](doc/spares.png) are beside it. `make unit-image`,
+`make routed-image` and `make spare-image` drew them from run C of spares-01, whose final DEF is byte for byte the
+release build's. [The spares that release 1.7 takes and its rerouted nets](runs/eco-02.png) were drawn by
+`make eco-image`.
+
+## Release 1.7
+
+Release 1.7 is release 1.6's routed layout with status bit 53, `DROPPED`, made in its metal layers. The bit reports a
+configuration write to an address outside the register table, dropped after the previous codeword opened and before
+this one ([interface](doc/interface.rst), section "Dropped configuration write"). It is a notice, not an error flag,
+so a codeword with `DROPPED` alone is decoded as usual.
+
+The change is an ECO on release 1.6: the RTL, bench, vectors, constraints and layout scripts stay release 1.6's, the
+RTL and test changes are patches in `eco/`, and `make eco-metal` wires 15 of release 1.6's spare cells (4 flops and
+11 gates in two groups) into the logic, routes the 35 nets that change and holds every other wire, so that no cell is
+added, removed, resized or moved, fill included, and the abstract stays release 1.6's. The plan, its mapping and its
+timing are in [eco/README.rst](eco/README.rst), its review is findings H1 to H4 of the design review, and the run
+records are eco-02 (the change) and release-08 (the release build, in which both configurations give SIGNOFF PASS,
+also with `--release`). `make spares` reports the spares in use from the
+list in `eco/` and fails on a spare wired to logic and not listed, or listed and still tied (spares-02).
+
+The Liberty views now agree with flat timing within 1.3 ps at every port, so `signoff/pending` is empty: the view
+writer had timed the inputs that one signal reaches as switching together, where flat timing takes each alone
+(views-13).
 
 ## Release 1.6
 
@@ -55,34 +77,36 @@ and the tools that build the block are listed with their versions and steps in [
 ## Targets and results
 
 Timing is at SS 0.63 V 100 C with 5% OCV, hold at FF. Each figure names the run that made it, recorded in `runs/`;
-signoff-20, checks-11 and views-12 are the release build of release 1.6 (release-07).
+signoff-22, checks-13 and views-15 are release 1.7's layout in the release build (release-08), whose release 1.6
+layout (signoff-21, checks-12, views-14) gives the same figures but where a row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Clock, function | 833 ps (1.2 GHz), setup uncertainty 25 ps | setup slack +16.7 ps, from a macro's read data (an estimate); +17.9 ps on paths that touch no macro, in the flip unit | signoff-20, release-07 |
-| Hold | 10 ps uncertainty, FF | hold slack +2.2 ps, on a scan hop in the check array; +16.4 ps at the worst macro pin (an estimate) | signoff-20, release-07 |
-| Scan shift clock | 10 ns, `scan_en` timed as a tester input | setup slack +0.75 ns, hold slack +2.2 ps | signoff-20 |
-| Channel port budget | 330 ps outside the block | met in setup and hold | signoff-20 |
-| Buffer-manager port budget | 375 ps outside the block | met in setup and hold | signoff-20 |
-| Port registers | within 5% of the period of the mean arrival | 20.7 ps, against 41.7 ps | checks-11 |
-| Outline | 4:1, starting utilization 52%, die at most 43,700 um2 | die 411.534 x 106.11 um (43,668 um2), fixed at RTL freeze; 56.0% routed | signoff-20 |
-| Pins | channel south, buffer manager north, clock, reset and scan west | held by the layout check, and the abstract's pins equal release 1.5's | checks-11, CI, release-07 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | signoff-20 |
-| Static IR drop | 3% per rail, 3 mW per macro added | 0.58% | signoff-20 |
-| SLVT share | at most 35% of cells | 0% (87.4% RVT, 12.6% LVT) | checks-11 |
-| Scan | full scan, chains of at most 400 flops | 40 chains of at most 295 flops, every working flop chained, all 40 shift; the 120 spare flops hold no state and join no chain | checks-11 |
-| Clock gating | at least 92% of flops behind a gate | 99.98% (11,765 of 11,767), the spare flops apart | checks-11 |
-| Idle power | standard cells at most 15% of full load | 1.8% (5.7% with the macros) | checks-11 |
-| Partial-load power | at most 40% of full load, macros counted | 39.5% (35.6% in standard cells), 0.12 mW under the target; the macros' share is an estimate | checks-11 |
-| Throughput | 864 cycles a codeword at two passes | 864 (`bench_codeword_cycles`) | signoff-20 |
-| Function | output equal to the reference model bit for bit | all 12 bench runs pass, on the RTL and in gate simulation, and the wrap test | signoff-20, release-07 |
-| Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 29 of 30 and 16 of 20 (28 of 30 in runs where the proof that sets aside an equivalent mutant does not finish in time) | signoff-20, release-07 |
-| DRC and LVS | no class of error beyond a stock block's | passed | signoff-20 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; the Liberty views agree with flat timing within 1.3 ps, against the check's 5 ps | views-13 |
+| Clock, function | 833 ps (1.2 GHz), setup uncertainty 25 ps | setup slack +16.7 ps, from a macro's read data (an estimate); +17.9 ps on paths that touch no macro, in the flip unit | signoff-22, release-07 |
+| Hold | 10 ps uncertainty, FF | hold slack +2.2 ps, on a scan hop in the check array; +16.4 ps at the worst macro pin (an estimate) | signoff-22, release-07 |
+| Scan shift clock | 10 ns, `scan_en` timed as a tester input | setup slack +0.75 ns, hold slack +2.2 ps | signoff-22 |
+| Channel port budget | 330 ps outside the block | met in setup and hold | signoff-22 |
+| Buffer-manager port budget | 375 ps outside the block | met in setup and hold | signoff-22 |
+| Port registers | within 5% of the period of the mean arrival | 20.7 ps, against 41.7 ps | checks-13 |
+| Outline | 4:1, starting utilization 52%, die at most 43,700 um2 | die 411.534 x 106.11 um (43,668 um2), fixed at RTL freeze; 56.0% routed | signoff-22 |
+| Pins | channel south, buffer manager north, clock, reset and scan west | held by the layout check, and the abstract's outline and 191 pins equal release 1.6's | checks-13, CI, views-15 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | signoff-22 |
+| Static IR drop | 3% per rail, 3 mW per macro added | 0.58% | signoff-22 |
+| SLVT share | at most 35% of cells | 0% (87.4% RVT, 12.6% LVT) | checks-13 |
+| Scan | full scan, chains of at most 400 flops | 40 chains of at most 297 flops, every working flop chained (the 4 spare flops in use among them), all 40 shift; the 116 idle spare flops hold no state and join no chain | checks-13 |
+| Clock gating | at least 92% of flops behind a gate | 99.98% (11,769 of 11,771), the idle spare flops apart | checks-13 |
+| Idle power | standard cells at most 15% of full load | 1.8% (5.7% with the macros) | checks-13 |
+| Partial-load power | at most 40% of full load, macros counted | 39.5% (35.6% in standard cells), 0.12 mW under the target; the macros' share is an estimate | checks-13 |
+| Throughput | 864 cycles a codeword at two passes | 864 (`bench_codeword_cycles`) | signoff-22 |
+| Function | output equal to the reference model bit for bit | all 12 bench runs pass on the patched RTL and in gate simulation of the ECO's netlist, with the run `dropped`, and the wrap test | signoff-22, release-08 |
+| Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 29 of 30 and 16 of 20 (28 of 30 in runs where the proof that sets aside an equivalent mutant does not finish in time); 13 of 13 mutants made by hand on the new logic caught | signoff-22, eco-02-mutants |
+| DRC and LVS | no class of error beyond a stock block's | passed | signoff-22 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; the Liberty views agree with flat timing within 1.2 ps, against the check's 5 ps | views-15 |
 
 Power at full load is 20.1 mW in standard cells and 6.4 mW in the macros at SS, 2.0 mW of it on the macros' data
-and address pins, which the timer leaves out and the power check adds from the macro view (checks-11). Synthesis
-gives 50,956 cells against the planned 50,000, with 68,132 cells placed, 1,020 of them spares. Figures that rest on
+and address pins, which the timer leaves out and the power check adds from the macro view (checks-13). Synthesis
+gives 50,956 cells for release 1.6's RTL and 51,010 for release 1.7's patched RTL, against the planned 50,000, with
+68,132 cells placed in both, 1,020 of them spares, 15 of which release 1.7 takes. Figures that rest on
 the macro's typical-only view (its timing and power) are estimates, and the design rule deck runs on a draw of the
 die's windows, as sign-off runs it.
 
@@ -93,7 +117,6 @@ close:
 
 * Hold at FF has +2.2 ps, on scan hops in the check array: the ECO stage's second hold round was undone on this
   placement (spares-01), where release 1.5 kept +9.56 ps.
-
 * Finding E1: the ECO stage's repair and leakage return still judge on the router's own extraction, which read the
   spine's paths from 13.6 ps worse to 17.2 ps better than sign-off's; only the skew stage times as sign-off does
   (skew-01). Finding E2: the skew stage's hold check leaves out moves whose hold falls under the layout's own floor
@@ -110,9 +133,12 @@ close:
 * No drawn mutant has yet fallen on the restart's logic, and 13 mutants made by hand were each caught by `sequence`
   or the wrap test (eco-01). A restart and an opening in the same cycle cannot be made from the ports and rests on
   the RTL's assertion. The wrap test runs in `make ci`, not in the sign-off runs.
-* No metal-only change has been made with the spares yet, so their use, the timing of a spare in a path and the
-  clock hookup of a spare flop rest on the plan's arithmetic (spares-01). The groups at both ends of the band lie
-  where no logic is.
+* Release 1.7's 13 mutants made by hand on the new logic were each caught (eco-02-mutants), and no drawn mutant falls
+  there. They run through `tests/eco_mutants/run.sh`, not in the sign-off command or `make ci`. A sequence restart
+  that would clear the flag cannot be made as a mutant without a new port into the ingress, and rests on the vectors.
+* The project's own equivalence job, given release 1.7's netlist against the patched RTL, ended undecided within its
+  budget, since the spare flops' names differ from the RTL's registers. The sign-off command's equivalence proves that
+  netlist register by register (eco-02). The groups of spares at both ends of the band lie where no logic is.
 * The release run of release 1.5's ECO configuration (`signoff run signoff/ldpc_decoder_eco.toml --release`) was
   not run: it was started and had not finished when its session ended, and the lock now holds release 1.6's base, so
   it can no longer pass on release 1.5's checkout. The whole run of that configuration gave SIGNOFF PASS
@@ -123,11 +149,14 @@ close:
 The test command is `make ci`. It runs the reference model's tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, synthesis and the layout flow through placement, the equivalence proof of the placed
 netlist against the RTL, the sign-off command's early checks on the placed design, the layout check of floorplan and
-scan targets, and the wrap test (`make wrap`). `.ci/run` installs what it needs and calls it on a clean checkout.
+scan targets, and the wrap test (`make wrap`). While `eco/` holds a change, it also runs the patched model's tests,
+the sign-off command's bench checks on the patched copy and the patched bench's wrap test (`make eco-model-test`,
+`make eco-bench`, `make eco-wrap`). `.ci/run` installs what it needs and calls it on a clean checkout.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, through the ECO and skew stages, runs the project's
-own checks (`make spares` among them) and then the whole sign-off, and fails if any of them failed, so
-`make -k signoff views` is the release build. `make views` writes the hand-off views (GDS, LEF, Liberty at SS and
+own checks (`make spares` among them) and then the whole sign-off, and fails if any of them failed. While `eco/`
+holds a change, it then builds the ECO's layout on that database and runs the ECO's own checks and sign-off, and
+`make views` writes both layouts' views, so `make -k signoff views` is the release build. `make views` writes the hand-off views (GDS, LEF, Liberty at SS and
 FF, netlist, SPEF and SDC) under `build/views/` and reads each back with the tool that consumes it, and
 `make lef-compare LEF_BEFORE=FILE` holds the abstract to an earlier release's. `make power-breakdown` splits a
 layout's power by unit, clock part, macro pin and sweep. `make port-slack`, `make restart-paths` and
@@ -135,8 +164,10 @@ layout's power by unit, clock part, macro pin and sweep. `make port-slack`, `mak
 sign-off parasitics. `make clock-trunk`, `make clock-chains` and `make leakage-classes` give the clock above the unit
 gates, its delay chains and the cell leakage by class of a layout, `make extraction-compare` compares the router's
 extraction with OpenROAD's on it, and `make bench-extra` runs the locked bench on the further run set of the vector
-writer (about two minutes; not part of `make ci`). The functional ECO stage of release 1.5 stays for the next
-change, driven by what `eco/` holds (`eco/README.rst`); between releases its targets stop with a message.
+writer (about two minutes; not part of `make ci`). The ECO targets are driven by what `eco/` holds
+(`eco/README.rst`): `make eco-metal` for a metal-only change like release 1.7's, with `make eco-plan` and
+`make eco-paths` for its plan and its paths, and the functional stage of release 1.5 for a change that needs new
+cells; between releases they stop with a message.
 
 The project needs the installed `signoff` command, which is the sign-off of record, and the tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst). The ASAP7 platform is read where it is installed.
@@ -150,7 +181,10 @@ documents, records and the pending list. For release 1.2 they also set the platf
 the `threshold-paths` target and change the view check's SPEF rule (release-03). For release 1.3 they change only
 documents, records, the sign-off record and the pending list (release-04). For release 1.4 they change the same,
 and add `make clock-chains` and its script (`3d2d6d8`), which no layout stage reads (release-05). For release 1.5 they change only documents and
-records (release-06). For release 1.6 they change documents, records and the pending list (release-07).
+records (release-06). For release 1.6 they change documents, records and the pending list (release-07). For release
+1.7 they change documents and records, and limit a rule of `tools/eco.mk` (`701bbb0`) that made the release
+build's view step recurse into a second ECO stage after both layouts' views had passed, and that no layout stage
+reads (release-08).
 
 Release 1.0 (tag `v1.0`) has its layout from commit `a37afb4` and its records up to `9e9f8e9`. Its layout was built
 with `make signoff` and then `make views` (signoff-08, checks-03 and views-03), and its release run of the sign-off
@@ -189,12 +223,22 @@ Release 1.6 (tag `v1.6`) has its layout from commit `7735eda` and its records up
 built with `make -k signoff views` (signoff-20, checks-11 and views-12), and its release run of the sign-off command,
 its power breakdown and `make ci` on a clean clone are recorded in release-07.
 
-To rebuild a release, clone the repository and check out the release's layout commit, for release 1.6:
+Release 1.7 (tag `v1.7`) has its layouts from commit `1b6df39` and its records up to the tagged commit. At commit
+`701bbb0`, which adds only the make fix above, `make -k signoff views` rebuilds release 1.6's layout from synthesis,
+byte for byte, and then applies the metal-only ECO of `eco/` to it, so one build gives both releases: release 1.6's
+layout under `build/route/` with its views under `build/views/`, and release 1.7's under `build/eco-metal/` with its
+views beside it (signoff-21, signoff-22, release-08; the release build ran at `1b6df39` and its view step again at
+`701bbb0`). Release 1.6 alone also builds from its own layout commit
+`7735eda`, whose views predate the view writer's fix of views-13.
+
+To rebuild a release, clone the repository and check out the release's layout commit, for releases 1.6 and 1.7:
 
 ```
-git clone <repository> <dir> && cd <dir> && git checkout 7735eda
+git clone <repository> <dir> && cd <dir> && git checkout 701bbb0
 make -k signoff views
 ```
+
+For release 1.6 alone, check out `7735eda` (or `v1.6`).
 
 For releases 1.4 and 1.5 together, check out `2123176` (or the tag `v1.5`) instead; for release 1.4 alone,
 `0069e7b` (or `v1.4`).

@@ -124,3 +124,10 @@ set LOOP_STAGES {
      u_decode_core.u_flip_unit.running* u_decode_core.u_flip_unit.threshold*}
   D {u_decode_core.u_check_array.*}
 }
+
+# speed grade
+# A grade's own settings, in the file that FLOW_GRADE_TCL names, change the figures above for that grade's build
+# alone; the 1.2 GHz part names none.
+if {[info exists ::env(FLOW_GRADE_TCL)] && $::env(FLOW_GRADE_TCL) ne ""} {
+  source $::env(FLOW_GRADE_TCL)
+}

@@ -1,20 +1,10 @@
-# Modes, port budgets, macro, reset crossing and scan, shared by the block's sign-off configuration and an ECO's
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+# Shift mode, port budgets, macro, reset crossing and scan, shared by every sign-off configuration of the block
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Port budgets beside the specification's
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1666]
-output_ns = [0.0, 0.1666]
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]

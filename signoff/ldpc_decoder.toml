@@ -1,4 +1,4 @@
-include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.common.toml"]
+include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.common.toml", "signoff/ldpc_decoder.func.toml"]
 design = "design.json"
 
 # Build outputs

@@ -1,0 +1,12 @@
+# Functional mode of the 1.2 GHz part, shared by the block's sign-off configuration and its ECO's
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# Scan ports carry no data in function and get a fifth of the period on the tester side.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1666]
+output_ns = [0.0, 0.1666]

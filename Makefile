@@ -8,6 +8,12 @@ THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/$(TOP).toml
 
+# Functional constraints, and the speed grade's own layout settings (none for the 1.2 GHz part), which a grade's
+# sub-make sets (tools/grade.mk)
+FUNC_SDC := constraints/func.sdc
+FLOW_GRADE_TCL :=
+GRADE :=
+
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 .DELETE_ON_ERROR:
@@ -134,10 +140,21 @@ PORT_SLACK_SPEF_DIR ?= $(BUILD)/signoff-run/parasitics
 
 port-slack: $(FINAL_DEF)
 	for corner in SS FF; do \
-	  PORT_CORNER=$$corner PORT_SPEF=$(PORT_SLACK_SPEF_DIR)/$$corner.spef LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc \
+	  PORT_CORNER=$$corner PORT_SPEF=$(PORT_SLACK_SPEF_DIR)/$$corner.spef LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(FUNC_SDC) \
 	    openroad -no_init -no_splash -exit scripts/port_slack.tcl > $(BUILD)/route/port_slack_$$corner.log 2>&1 || \
 	    { tail -5 $(BUILD)/route/port_slack_$$corner.log; exit 1; }; \
 	  grep '^port' $(BUILD)/route/port_slack_$$corner.log; \
+	done
+
+# Setup slack at SS and hold slack at FF of every endpoint, summed by path class (loop stage, gate enable, macro, port,
+# scan, reset), on the parasitics of the last sign-off run
+.PHONY: path-classes
+path-classes: $(FINAL_DEF)
+	for corner in SS FF; do \
+	  PATH_CORNER=$$corner PATH_SPEF=$(PORT_SLACK_SPEF_DIR)/$$corner.spef LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(FUNC_SDC) \
+	    openroad -no_init -no_splash -exit scripts/path_classes.tcl > $(BUILD)/route/path_classes_$$corner.log 2>&1 || \
+	    { tail -5 $(BUILD)/route/path_classes_$$corner.log; exit 1; }; \
+	  grep -E '^(endpoints|class)' $(BUILD)/route/path_classes_$$corner.log; \
 	done
 
 # Worst paths of the sequence restart, setup at SS and hold at FF, on the parasitics of the last sign-off run
@@ -150,7 +167,7 @@ MACRO_PATH_ENDPOINTS := "macro_in u_bit_store.g_macro*.u_sram.u_macro/*_in* macr
 macro-paths: PATH_ENDPOINTS = $(MACRO_PATH_ENDPOINTS)
 macro-paths restart-paths: $(FINAL_DEF)
 	for corner in SS FF; do \
-	  PATH_CORNER=$$corner PATH_SPEF=$(PORT_SLACK_SPEF_DIR)/$$corner.spef LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=constraints/func.sdc \
+	  PATH_CORNER=$$corner PATH_SPEF=$(PORT_SLACK_SPEF_DIR)/$$corner.spef LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SDC=$(FUNC_SDC) \
 	    PATH_ENDPOINTS=$(PATH_ENDPOINTS) openroad -no_init -no_splash -exit scripts/path_slack.tcl \
 	    > $(BUILD)/route/$@_$$corner.log 2>&1 || { tail -5 $(BUILD)/route/$@_$$corner.log; exit 1; }; \
 	  grep '^path' $(BUILD)/route/$@_$$corner.log; \
@@ -171,20 +188,27 @@ ECO_PATH_ENDPOINTS := "flag spare_x03_y0_flop_0/D slot_copies spare_x0*_y0_flop_
 eco-paths: $(ECO_DEF)
 	for corner in SS FF; do \
 	  PATH_CORNER=$$corner PATH_SPEF=$(BUILD)/signoff-eco/parasitics/$$corner.spef LAYOUT_DEF=$(ECO_DEF) \
-	    LAYOUT_SDC=constraints/func.sdc PATH_ENDPOINTS=$(ECO_PATH_ENDPOINTS) \
+	    LAYOUT_SDC=$(FUNC_SDC) PATH_ENDPOINTS=$(ECO_PATH_ENDPOINTS) \
 	    openroad -no_init -no_splash -exit scripts/path_slack.tcl > $(ECO_STAGE_DIR)/$@_$$corner.log 2>&1 || \
 	    { tail -5 $(ECO_STAGE_DIR)/$@_$$corner.log; exit 1; }; \
 	  grep '^path' $(ECO_STAGE_DIR)/$@_$$corner.log; \
 	done
 
+# Final DEFs of releases 1.6 and 1.7 against their committed sums, so that a change to the flow for the speed grade
+# never moves them
+.PHONY: release-defs
+release-defs: $(FINAL_DEF) $(ECO_DEF)
+	python3 scripts/release_defs.py runs/release-defs.txt --build $(BUILD)
+
 # Spare cells of a layout
 # A placed DEF has no wires, so the report says that pin access was not judged, and only a routed DEF judges it.
-# The list of spares in use describes the ECO's layout, so the frozen release's final DEF is checked without it.
+# The list of spares in use describes the ECO's layout, so the frozen release's final DEF and a speed grade's are
+# checked without it.
 .PHONY: spares
 OWN_CHECKS += spares
 SPARES_DEF ?= $(FINAL_DEF)
 SPARES_DIR := $(BUILD)/spares
-SPARES_IN_USE ?= $(if $(filter $(ECO_BUILD)/route/$(TOP).def,$(SPARES_DEF)),,$(wildcard eco/spares.txt))
+SPARES_IN_USE ?= $(if $(or $(GRADE),$(filter $(ECO_BUILD)/route/$(TOP).def,$(SPARES_DEF))),,$(wildcard eco/spares.txt))
 
 spares: $(SPARES_DEF)
 	mkdir -p $(SPARES_DIR)
@@ -194,16 +218,19 @@ spares: $(SPARES_DEF)
 	grep -q '^spares: 0 failed' $(SPARES_DIR)/spares.log || status=1; \
 	exit $${status:-0}
 
-# Whole run to GDS, then the project's own checks and the sign-off command, for the frozen release's layout and then,
-# while eco/ holds a change, for the ECO's
+# Whole run to GDS, then the project's own checks and the sign-off command, for the frozen release's layout, then,
+# while eco/ holds a change, for the ECO's, then for the speed grade's
 # Every own check runs and the sign-off runs after them whatever they gave, and the target fails if any of them did.
+# The two released layouts are held to their DEFs' committed sums once both are built.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff-run || status=1; \
-	if test -f eco/rtl.patch; then $(MAKE) --no-print-directory eco-signoff || status=1; fi; \
+	if test -z "$(GRADE)" && test -f eco/rtl.patch; then $(MAKE) --no-print-directory eco-signoff || status=1; fi; \
+	if test -z "$(GRADE)"; then $(MAKE) --no-print-directory release-defs || status=1; fi; \
+	if test -z "$(GRADE)"; then $(MAKE) --no-print-directory grade-signoff || status=1; fi; \
 	exit $$status
 
 clean:

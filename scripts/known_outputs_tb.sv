@@ -1,7 +1,7 @@
 // Four-state run in which no control output may be unknown once reset has acted
 module known_outputs_tb;
 
-  localparam int PERIOD_PS = 833;
+  int period_ps = 833;
   localparam int PAGE_BEATS = 288;
   localparam int WAIT_CYCLES = 6000;
 
@@ -38,7 +38,11 @@ module known_outputs_tb;
     .bm_axis_tlast  (bm_axis_tlast)
   );
 
-  always #(PERIOD_PS * 0.5ps) clk = ~clk;
+  // clock of the functional mode, +period_ps for a speed grade
+  initial begin
+    void'($value$plusargs("period_ps=%d", period_ps));
+    forever #(period_ps * 0.5ps) clk = ~clk;
+  end
 
   // Control outputs, checked at every falling edge after the first reset
   bit checking = 1'b0;
@@ -72,7 +76,7 @@ module known_outputs_tb;
   // Driver steps, a quarter period after the rising edge
   task automatic next_cycle();
     @(posedge clk);
-    #(PERIOD_PS * 0.25ps);
+    #(period_ps * 0.25ps);
     random_state = next_random(random_state);
     bm_axis_tready = random_state[3:0] != 4'h0;
   endtask

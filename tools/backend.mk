@@ -9,17 +9,17 @@ DETAILED_ROUTE_ARGS := -droute_time_limit 2400
 POST_DETAIL_ROUTE_TCL := tools/route_repair.tcl
 ECO_REPAIR_TCL := tools/eco_repair.tcl
 
-BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) NUM_CORES=$(THREADS) \
+BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_GRADE_TCL=$(FLOW_GRADE_TCL) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) NUM_CORES=$(THREADS) \
 	CTS_ARGS="$(CTS_ARGS)" REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS)" DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" POST_DETAIL_ROUTE_TCL=$(POST_DETAIL_ROUTE_TCL) \
 	ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
 BACKEND_STAGES := cts route eco skew finish
 
-cts_INPUTS = $(BUILD)/place/$(TOP).odb constraints/func.sdc flow/corners.tcl
-route_INPUTS = $(BUILD)/cts/$(TOP).odb constraints/func.sdc flow/corners.tcl flow/families.tcl $(POST_DETAIL_ROUTE_TCL)
-eco_INPUTS = $(BUILD)/route/routed.odb constraints/func.sdc flow/corners.tcl $(ECO_REPAIR_TCL)
-skew_INPUTS = $(BUILD)/eco/routed.odb constraints/func.sdc flow/corners.tcl flow/extract.tcl flow/skew_search.tcl \
+cts_INPUTS = $(BUILD)/place/$(TOP).odb $(FUNC_SDC) flow/corners.tcl
+route_INPUTS = $(BUILD)/cts/$(TOP).odb $(FUNC_SDC) flow/corners.tcl flow/families.tcl $(POST_DETAIL_ROUTE_TCL)
+eco_INPUTS = $(BUILD)/route/routed.odb $(FUNC_SDC) flow/corners.tcl $(ECO_REPAIR_TCL)
+skew_INPUTS = $(BUILD)/eco/routed.odb $(FUNC_SDC) flow/corners.tcl flow/extract.tcl flow/skew_search.tcl \
 	flow/skew_procs.tcl flow/skew_hold.tcl flow/skew_report.tcl flow/families.tcl
-finish_INPUTS = $(BUILD)/skew/routed.odb constraints/func.sdc flow/corners.tcl
+finish_INPUTS = $(BUILD)/skew/routed.odb $(FUNC_SDC) flow/corners.tcl
 # the extraction's tool version, in the skew stage's stamp alone
 skew_VERSION := $(shell openroad -version)
 
@@ -42,7 +42,7 @@ define backend_stage
 $(1): $($(1)_OUTPUT)
 
 $($(1)_DIR)/$(1).sha: $($(1)_INPUTS) FORCE
-	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/reports.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(DETAILED_ROUTE_ARGS)$(if $($(1)_VERSION), $($(1)_VERSION)))
+	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl $(FLOW_GRADE_TCL) flow/reports.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(DETAILED_ROUTE_ARGS)$(if $($(1)_VERSION), $($(1)_VERSION)))
 
 $($(1)_OUTPUT): $($(1)_DIR)/$(1).sha
 	@echo "layout stage $(1)"
@@ -112,13 +112,13 @@ views: $(VIEW_DIR)/views.done check-views
 
 VIEWS_TIMING_TCL := tools/views_timing.tcl
 
-$(VIEW_DIR)/views.sha: $(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl constraints/func.sdc flow/corners.tcl $(VIEWS_TIMING_TCL) FORCE
-	@$(call stamp,$@,$(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc $(VIEWS_TIMING_TCL),$(shell laypnr -version) $(VIEW_CORNERS))
+$(VIEW_DIR)/views.sha: $(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl $(FUNC_SDC) flow/corners.tcl $(VIEWS_TIMING_TCL) FORCE
+	@$(call stamp,$@,$(finish_OUTPUT) $(FINAL_GDS) flow/views.tcl flow/settings.tcl $(FLOW_GRADE_TCL) flow/corners.tcl $(FUNC_SDC) $(VIEWS_TIMING_TCL),$(shell laypnr -version) $(VIEW_CORNERS))
 
 # The models are written from the functional constraints without their set_driving_cell lines.
 $(VIEW_DIR)/views.done: $(VIEW_DIR)/views.sha
 	rm -f $@ $(VIEW_FILES)
-	grep -v '^ *set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/func_views.sdc
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEW_DIR)/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$${corner%:*} VIEW_PROCESS=$${corner#*:} VIEW_SDC=$(VIEW_DIR)/func_views.sdc VIEWS_TIMING_TCL=$(VIEWS_TIMING_TCL) $(BACKEND_ENV) \
 		laypnr -exit flow/views.tcl > $(VIEW_DIR)/views_$${corner%:*}.log 2>&1 || \
@@ -171,7 +171,7 @@ routed-image: $(FINAL_DEF)
 .PHONY: extraction-compare
 extraction-compare: $(finish_OUTPUT)
 	mkdir -p $(BUILD)/extraction-compare
-	COMPARE_ODB=$(finish_OUTPUT) COMPARE_DEF=$(FINAL_DEF) COMPARE_OUT=$(BUILD)/extraction-compare SDC_FILE=constraints/func.sdc \
+	COMPARE_ODB=$(finish_OUTPUT) COMPARE_DEF=$(FINAL_DEF) COMPARE_OUT=$(BUILD)/extraction-compare SDC_FILE=$(FUNC_SDC) \
 	  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) laypnr -exit scripts/extraction_compare.tcl \
 	  > $(BUILD)/extraction-compare/compare.log 2>&1 || { tail -20 $(BUILD)/extraction-compare/compare.log; exit 1; }
 	grep -E '^(extraction|compare)' $(BUILD)/extraction-compare/compare.log

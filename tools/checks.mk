@@ -6,7 +6,7 @@ CHECK_DEF ?= $(FINAL_DEF)
 CHECK_THREADS := 4
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_LEFS = $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef
-CHECK_ENV = CHECK_THREADS=$(CHECK_THREADS) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SDC=constraints/func.sdc
+CHECK_ENV = CHECK_THREADS=$(CHECK_THREADS) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SDC=$(FUNC_SDC)
 
 .PHONY: check-scan-shift check-outputs-known check-gating check-power check-clock
 OWN_CHECKS += check-scan-shift check-outputs-known check-gating check-power check-clock
@@ -38,13 +38,16 @@ check-scan-shift: $(CELL_MODELS) $(CHECK_NETLIST)
 	echo "scan shift of $(CHECK_NETLIST) took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# Control outputs known after reset, on the RTL and on the netlist
+# Control outputs known after reset, on the RTL and on the netlist, at the functional clock of the power runs
+KNOWN_PERIOD_PS = $(shell python3 -c 'print(round($(POWER_PERIOD_NS) * 1000))')
+
 check-outputs-known: $(CELL_MODELS) $(CHECK_NETLIST) $(RTL_FILES)
 	mkdir -p $(CHECKS_DIR)/known
 	status=0; \
 	$(POPPY) $(addprefix -I ,$(RTL_INC)) --top known_outputs_tb $(SIM_MODELS) $(RTL_FILES) scripts/known_outputs_tb.sv \
-	  > $(CHECKS_DIR)/known/rtl.log 2>&1 || status=1; \
-	$(GATE_SIM) --top known_outputs_tb scripts/known_outputs_tb.sv > $(CHECKS_DIR)/known/netlist.log 2>&1 || status=1; \
+	  +period_ps=$(KNOWN_PERIOD_PS) > $(CHECKS_DIR)/known/rtl.log 2>&1 || status=1; \
+	$(GATE_SIM) --top known_outputs_tb scripts/known_outputs_tb.sv +period_ps=$(KNOWN_PERIOD_PS) \
+	  > $(CHECKS_DIR)/known/netlist.log 2>&1 || status=1; \
 	for design in rtl netlist; do \
 	  grep -q '^KNOWN PASS' $(CHECKS_DIR)/known/$$design.log || status=1; \
 	  echo "$$design: $$(grep -E 'KNOWN (PASS|FAIL)' $(CHECKS_DIR)/known/$$design.log || tail -n 1 $(CHECKS_DIR)/known/$$design.log)"; \
@@ -63,7 +66,8 @@ check-gating: $(CHECK_NETLIST)
 # Each bench run goes twice: once whole, which must pass and marks its traffic, then again with activity written
 # over its steady-state window only, which the simulator ends by its time limit.
 POWER_RUNS := workload partial idle
-POWER_PERIOD_NS := 0.833
+POWER_PERIOD_NS ?= 0.833
+POWER_MACRO_MW ?= 3.0
 POWER_WINDOW_workload := --start status:3 --end status:last
 POWER_WINDOW_partial := --start status:2 --end status:last
 POWER_WINDOW_idle := --start status:last+64 --end end
@@ -90,7 +94,7 @@ check-power: $(foreach run,$(POWER_RUNS),$(CHECKS_DIR)/power/$(run).saif) $(CHEC
 	start=$$(date +%s); \
 	$(CHECK_ENV) CHECK_OUT=$(CHECKS_DIR)/power POWER_SCOPE=ldpc_decoder_tb/dut \
 	POWER_ACTIVITY="$(foreach run,$(POWER_RUNS),$(run) $(CHECKS_DIR)/power/$(run).saif)" POWER_FULL=workload \
-	POWER_LIMITS="partial 40 whole idle 15 cells" POWER_MACRO_MW=3.0 \
+	POWER_LIMITS="partial 40 whole idle 15 cells" POWER_MACRO_MW=$(POWER_MACRO_MW) \
 	  openroad -no_init -no_splash -exit scripts/power.tcl > $(CHECKS_DIR)/power/power.log 2>&1 || status=1; \
 	grep -E '^(layout|power|PASS|FAIL|Error)' $(CHECKS_DIR)/power/power.log || tail -n 20 $(CHECKS_DIR)/power/power.log; \
 	echo "power of $(CHECK_DEF) took $$(( $$(date +%s) - start )) s"; \

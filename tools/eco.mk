@@ -98,7 +98,7 @@ ifeq ($(ECO_ROOT),$(ECO_LAYOUT_ROOT))
 # The stage edits the database that the finish stage wrote, so the frozen release is rebuilt first whenever its
 # inputs changed, and runs on its stamp alone.
 ECO_PATCH_REPAIR_TCL := tools/eco_patch_repair.tcl
-ECO_STAGE_INPUTS = $(finish_OUTPUT) $(ECO_STAGE_DIR)/cones.tcl constraints/func.sdc flow/corners.tcl flow/settings.tcl \
+ECO_STAGE_INPUTS = $(finish_OUTPUT) $(ECO_STAGE_DIR)/cones.tcl $(FUNC_SDC) flow/corners.tcl flow/settings.tcl \
 	flow/eco_patch.tcl $(ECO_PATCH_REPAIR_TCL)
 
 eco-layout: $(ECO_DEF)
@@ -109,7 +109,7 @@ $(ECO_STAGE_DIR)/eco.sha: $(ECO_STAGE_INPUTS) FORCE
 $(ECO_ODB): $(ECO_STAGE_DIR)/eco.sha
 	@echo "layout stage eco-patch"
 	@start=$$(date +%s); \
-	FLOW_HOME=$(FLOW_HOME) SDC_FILE=constraints/func.sdc RESULTS_DIR=$(BUILD) NUM_CORES=$(THREADS) \
+	FLOW_HOME=$(FLOW_HOME) SDC_FILE=$(FUNC_SDC) RESULTS_DIR=$(BUILD) NUM_CORES=$(THREADS) \
 	DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)" ECO_PATCH_REPAIR_TCL=$(ECO_PATCH_REPAIR_TCL) \
 	ECO_START_ODB=$(finish_OUTPUT) ECO_OUT=$(ECO_ROOT) ECO_CONES=$(ECO_STAGE_DIR)/cones.tcl \
 	  laypnr -exit flow/eco_patch.tcl > $(ECO_STAGE_DIR)/eco.log 2>&1 || { tail -30 $(ECO_STAGE_DIR)/eco.log; exit 1; }; \

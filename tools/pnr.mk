@@ -1,9 +1,9 @@
 # Layout stages by laypnr, one database and DEF each under $(BUILD)/STAGE
 
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SDC ?= constraints/func.sdc
+PNR_SDC ?= $(FUNC_SDC)
 PNR_STAGES := floorplan scan grid place
-PNR_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(BUILD) \
+PNR_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_GRADE_TCL=$(FLOW_GRADE_TCL) SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(BUILD) \
 	NUM_CORES=$(THREADS)
 
 floorplan_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/pin_places.tcl
@@ -18,7 +18,7 @@ define pnr_stage
 $(1): $(BUILD)/$(1)/$(TOP).odb
 
 $(BUILD)/$(1)/inputs.sha: $($(1)_INPUTS) FORCE
-	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl flow/reports.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS))
+	@$$(call stamp,$$@,$($(1)_INPUTS) flow/settings.tcl $(FLOW_GRADE_TCL) flow/reports.tcl flow/$(1).tcl,$$(shell laypnr -version) $(THREADS))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	@echo "layout stage $(1)"

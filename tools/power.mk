@@ -22,7 +22,7 @@ WINDOW_partial_idle := partial status:3 load:4 -1
 
 # On a metal-only ECO's layout, whose sub-make's build folder is not the top one, each spare in use counts in the
 # unit of its RTL signal.
-BREAKDOWN_SPARES = $(if $(and $(filter-out $(ECO_BUILD),$(BUILD)),$(wildcard eco/spares.txt)),--spares-in-use eco/spares.txt)
+BREAKDOWN_SPARES = $(if $(and $(if $(GRADE),,1),$(filter-out $(ECO_BUILD),$(BUILD)),$(wildcard eco/spares.txt)),--spares-in-use eco/spares.txt)
 
 # Sweep marks on the RTL, which must meet the netlist's status beats cycle for cycle
 $(BREAKDOWN_DIR)/marks/%.log: $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) scripts/power_windows.sv scripts/sweep_marks.sv \

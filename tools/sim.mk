@@ -2,7 +2,7 @@
 
 BENCH_BUILD := $(BUILD)/tb
 BENCH_TOP := ldpc_decoder_tb
-BENCH_PERIOD_NS := 0.833
+BENCH_PERIOD_NS ?= 0.833
 BENCH_ONLY ?= test=
 
 bench_design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')

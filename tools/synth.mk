@@ -21,7 +21,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),$(call vt_libs,$(vt))) $(ASAP7_LIB)/fakera
 SYNTH_DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 
 SYNTH_EFFORT := high
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC := $(FUNC_SDC)
 SYNTH_SETTINGS = $(shell gatesyn --version) $(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(THREADS)
 
 $(SYNTH_DIR)/inputs.sha: FORCE

@@ -13,7 +13,7 @@ between runs, are U1 to U7 (mutants-01), and the changes for release 1.2 (the cl
 leakage work and the channel buffers that were tried) added C1 to C4. The work for release 1.3 (the spine above the
 unit gates, the leakage returns, the initializing sweep and the further bench runs) added D1 to D5, and the work
 for release 1.4 (the spine taken back, the skew stage and the extraction it times on) added E1 to E3. A reading of the request for release 1.5's sequence restart, the specification and the ECO plan,
-before any RTL, hunted faults at resets, ordering and the new path's timing and added F1 to F10. A reading of the specification and the spare cell plan of release 1.6, before its layout, hunted faults at power, scan, timing, routing access and the checks and added G1 to G6. A reading of the specification, the change and the plan of release 1.7's metal-only ECO, before its layout, hunted faults at the write that meets an opening, reset, the clock hookup and scan stitching of the spare flops, setup at SS, hold at FF and the checks that see spares in use, and added H1 to H4. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
+before any RTL, hunted faults at resets, ordering and the new path's timing and added F1 to F10. A reading of the specification and the spare cell plan of release 1.6, before its layout, hunted faults at power, scan, timing, routing access and the checks and added G1 to G6. A reading of the specification, the change and the plan of release 1.7's metal-only ECO, before its layout, hunted faults at the write that meets an opening, reset, the clock hookup and scan stitching of the spare flops, setup at SS, hold at FF and the checks that see spares in use, and added H1 to H4. A reading of the specification, the 1.3 GHz grade's targets and its plan (runs/grade-01), with the grade's first layout at hand, hunted faults at the loop through faster cells, leakage against the partial-load margin, the clock tree and gate enables at 769 ps, the ports, the macros' typical-only view, scan and the byte-for-byte rebuild of releases 1.6 and 1.7, and added J1 to J7. Every fix of R1 to R10 is in the specification, and no requirement was eased. Bench
 runs are named by their test name in ``design.json``, and layout runs by their record in ``runs/``.
 
 .. list-table::
@@ -392,6 +392,48 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - The breakdown reads the take lines of ``eco/spares.txt``, as ``make spares`` does, and counts each spare in use under the unit of its RTL signal, keeping ``spare cells`` for the idle ones.
      - ``make eco-power-breakdown`` on the ECO's layout, with the 15 spares in use under their units and the 1,005 idle ones under ``spare cells``
      - Met: ``make eco-power-breakdown`` puts the 15 spares in use under their units (release-08)
+   * - J1
+     - Moderate
+     - The functional constraints derate the macro's arcs by 10% but not its setup and hold checks, so every macro input is 5 ps optimistic at SS. On release 1.6's layout at 769 ps the chip enable from ``drain_read_enable`` reads a 50.0 ps setup check; with the check derated it is 55.0 ps and the slack falls from -49.7 to -54.7 ps.
+     - The grade's constraints derate the macro's setup and hold checks by 10% as well (``set_timing_derate -cell_check``, late 1.10 and early 1.10). The 1.2 GHz constraints are locked, so the same gap stays open for that grade.
+     - Sign-off timing of ``ldpc_decoder_1g3`` and ``make grade-path-classes``, macro-input row at SS and FF
+     - Fixed for the grade from run grade-03 on (on the first layout the macro inputs fall from +22.0 to +17.0 ps of setup and from +14.9 to +9.9 ps of hold, grade-02); open for the 1.2 GHz grade
+   * - J2
+     - Moderate
+     - The plan scaled the dynamic power by 769/833 where the clock rises by 833/769, took the idle leakage (0.200 mW) as leakage at every load where release 1.7 has 0.163, 0.177 and 0.200 mW at full, partial and idle load, and kept 0.17 mW of leakage for the threshold mix. The first layout measured 28.112 mW at full load and 11.160 mW at partial load, 39.70%, 0.085 mW under the limit where the plan's arithmetic gave 0.179 mW. Spending the plan's allowance on that layout would give 40.04 to 40.06%.
+     - The plan's figures are corrected, leakage is taken from the power check's report at each load, and the allowance is set from the measured margin (0.141 mW of leakage on the first layout). SLVT stays out of the repairs, and every grade run records the three loads and its leakage.
+     - ``make grade-checks`` (power check) on every grade run, and ``make grade-power-breakdown`` on the release layout
+     - Fixed in the plan; partial load is measured on each run
+   * - J3
+     - Moderate
+     - The plan gave no cost for hold buffers. The grade's first ECO stage added 2,764 hold cells against release 1.6's 740, and its hold of +14.05 ps on the router's own extraction came out at +6.7 ps on the extraction that sign-off reads, so finding E1 costs 7.3 ps of hold here.
+     - Each run record counts the hold cells and their leakage within J2's budget, and gives the ECO stage's hold beside sign-off's. E1 is closed only if the grade needs that margin.
+     - Run records grade-02 onward (ECO stage's list of added cells, power check, sign-off hold at FF)
+     - Met: the hold cells and sign-off's hold are in each record; E1 stays open, since sign-off's hold at FF is positive without it
+   * - J4
+     - Minor
+     - The worst macro input's path on release 1.6 has an HB1xp67 delay cell (``rebuffer34744``, 118.7 ps at SS) that setup repair put in as a buffer, though the path has 167.6 ps of hold at FF. Setup repair uses these delay cells as buffers on 736 nets in release 1.6 and 817 in the grade's first routed layout.
+     - None in this release: the grade's macro inputs keep their setup with the delay cells in, and barring them from setup repair alone needs a change to every repair step of the flow, which would move the 1.2 GHz layouts.
+     - ``make grade-path-classes``, macro-input row
+     - Open
+   * - J5
+     - Minor
+     - The four-state check's clock ran at 770 ps for ``+period_ps=769``, since half a period was rounded to a whole picosecond.
+     - The period is split into two whole halves, 384 and 385 ps.
+     - ``make grade-check-outputs-known``
+     - Fixed
+   * - J6
+     - Minor
+     - The bench targets of ``tools/sim.mk`` read ``design.json`` by name, so in the grade's sub-make they would build release 1.6's RTL and bench.
+     - They read the design file that the sub-make names.
+     - A dry run of the bench build in the grade's sub-make, which lists the patched copy's sources
+     - Fixed
+   * - J7
+     - Minor
+     - The skew stage's bound on the port registers' spread is 36.0 ps, 5.7 ps inside the clock check's 41.7 ps at 833 ps. At 769 ps the check allows 38.5 ps, so the same bound leaves only 2.5 ps.
+     - The grade's settings set the bound to 32.7 ps, 5.7 ps inside its check. The 1.2 GHz grade keeps 36.0 ps.
+     - Skew stage's log and ``make grade-check-clock`` from run grade-03 on
+     - Fixed
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
 four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between

@@ -5,8 +5,9 @@ Assinie-LDPC specification
 page and two soft pages of a 9,216-bit codeword from the channel sequencer, decodes the codeword with one
 initializing sweep and up to a programmed number of flip passes, and sends the 1 KiB of decoded data and a status word
 to the buffer manager. It is the first-tier decoder, tried before the controller's min-sum decoder takes a codeword
-that fails here. It is built as one flat level in ASAP7 at 1.2 GHz with nine 64x256 SRAM macros. The ports, packets,
-registers and status word are specified in the interface document, *Interface of ldpc_decoder*.
+that fails here. It is built as one flat level in ASAP7 with nine 64x256 SRAM macros, in a 1.2 GHz and a 1.3 GHz
+grade. The ports, packets, registers and status word are specified in the interface document, *Interface of
+ldpc_decoder*.
 
 The code
 --------
@@ -324,10 +325,10 @@ The macro's Liberty view is typical only, so timing through it is derated by 10%
 Clocks, reset, modes and test
 -----------------------------
 
-There is one clock, ``clk``, and two modes. In ``func`` the clock runs at 1.2 GHz (833 ps) with ``scan_en`` and
-``test_mode`` at 0. In ``shift`` it runs at 100 MHz with ``test_mode`` at 1, and ``scan_en`` is timed as a tester
-input that is 1 while the chains shift, so the setup and hold of its tree to every scan flop and clock gate are
-checked.
+There is one clock, ``clk``, and two modes. In ``func`` the clock runs at 1.2 GHz (833 ps), or at 1.3 GHz (769 ps)
+in the faster grade, with ``scan_en`` and ``test_mode`` at 0. In ``shift`` it runs at 100 MHz with ``test_mode`` at 1,
+and ``scan_en`` is timed as a tester input that is 1 while the chains shift, so the setup and hold of its tree to
+every scan flop and clock gate are checked.
 
 ``rst_n`` passes through the two-flop synchronizer in ``reset_sync`` for both assertion and release, so the internal
 reset ``rst`` is a registered signal two cycles behind the pin. Every other flop has a synchronous reset or none. The
@@ -346,6 +347,37 @@ Operand isolation comes from these gated registers. The row selects, shifts and 
 idle and converged cycles, so the rotators and metric adders see no change, and no gate is added to the loop. The bit store drives a slot's write data only from
 the unit that owns the slot, the load unit while it is loading and the decode core while it is loaded or decoding,
 and holds it at zero otherwise, so the macros of other slots see no change on their data pins.
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same function, outline, pins and pin shapes, so either takes the same
+place in the chip. The 1.2 GHz grade runs the channel PHY's 1:4 deserialized clock of a 4,800 MT/s bus, and the
+1.3 GHz grade that of a 5,200 MT/s bus. Each grade is synthesized and laid out for its own clock, and the grades
+differ only in the figures below. The port budgets keep their share of the period (39.6% on the channel port and
+45.0% on the buffer-manager port), and the macros' power is scaled with the clock.
+
+=========================================  =============================  =================================
+Target                                     1.2 GHz grade                  1.3 GHz grade
+=========================================  =============================  =================================
+``clk`` in ``func``                        833 ps                         769 ps
+Setup and hold uncertainty                 25 ps and 10 ps                25 ps and 10 ps
+``clk`` in ``shift``                       10 ns                          10 ns
+Outside the block, channel port            330 ps                         305 ps
+Outside the block, buffer-manager port     375 ps                         347 ps
+Outside the block, scan ports in ``func``  166.6 ps                       153.8 ps
+Port registers from the mean arrival       41.7 ps (5%)                   38.5 ps (5%)
+Power per SRAM macro for the static drop   3 mW                           3.25 mW
+Constraints                                ``constraints/func.sdc``       ``constraints/func_1g3.sdc``
+Sign-off configuration                     ``signoff/ldpc_decoder.toml``  ``signoff/ldpc_decoder_1g3.toml``
+=========================================  =============================  =================================
+
+Every other target is the same for both grades: SS at 0.63 V and 100 C with 5% OCV, hold also at FF, static IR drop
+within 3% per rail, signals on M1 to M7 with M8 and M9 for the supply, SLVT at most 35% of cells, full scan with
+chains of at most 400 flops, at least 92% of flops behind clock gates, 864 cycles a codeword at two passes, at most
+100,000 cells, and the power ratios of section "Power" from the bench's activity at the grade's clock. Both grades
+carry the spare grid of 60 groups of 17, so either can take a change in its metal layers. The 1.3 GHz grade's
+abstract equals the 1.2 GHz grade's in its outline and its 191 pins (``make lef-compare``).
 
 Size
 ----
@@ -367,9 +399,9 @@ section "Spare cells" gives their mix, grid and power.
 Power
 -----
 
-Power is measured at SS on the routed layout, from the activity of three bench runs in their steady state. The
-workload run sends codewords back to back at two passes (full load), the partial run one codeword per 1,728 cycles
-that converges in pass 1, and the idle run nothing for several thousand cycles after its traffic.
+Power is measured at SS on the routed layout, from the activity of three bench runs in their steady state at the
+grade's clock. The workload run sends codewords back to back at two passes (full load), the partial run one codeword
+per 1,728 cycles that converges in pass 1, and the idle run nothing for several thousand cycles after its traffic.
 
 ==============  ======================================================  ==========
 Load            Ratio to full load                                      Limit
@@ -379,8 +411,9 @@ Partial         Standard cells and macros, over the same at full load   40%
 ==============  ======================================================  ==========
 
 The idle limit names standard-cell power and the partial limit does not, so partial load counts the block's whole
-power, macros included. The 3 mW per macro that sign-off adds for the power grid is an allowance for the static drop
-and is kept out of both ratios. The macro's Liberty view is typical only, so its share is an estimate.
+power, macros included. The 3 mW per macro (3.25 mW in the 1.3 GHz grade) that sign-off adds for the power grid is an
+allowance for the static drop and is kept out of both ratios. The macro's Liberty view is typical only, so its share
+is an estimate.
 
 Verification
 ------------

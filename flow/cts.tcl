@@ -115,6 +115,27 @@ foreach iterm [$net getITerms] {
 }
 detailed_placement
 
+# LVT gates
+# A grade's settings may start gates whose enables arrive late as LVT (CLOCK_GATES_LVT), since an LVT gate's enable
+# setup at SS is about 30 ps shorter. The tree is then balanced with the gates as they will stay, and its copies take
+# the same cell. The ECO stage returns to RVT any gate that does not need it.
+foreach name $CLOCK_GATES_LVT {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no clock gate $name"
+  }
+  set master [[$inst getMaster] getName]
+  set twin [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+  if {$twin eq "NULL" || $twin eq [$inst getMaster]} {
+    error "no LVT twin of $master for $name"
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $twin
+  $inst setDoNotTouch $held
+  puts "Clock gate $name: $master -> [$twin getName]"
+}
+
 # balanced tree
 # A gate below a unit gate sits far above its registers in the tree, so its enable path loses the delay of the
 # tree below it. CTS_ARGS lets the tree builder copy such gates near their register clusters, which gives that delay

@@ -60,6 +60,7 @@ set TAPCELL_DISTANCE 25
 
 # clock tree cells
 set CLOCK_TREE_BUFFERS {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set CLOCK_GATES_LVT {}
 
 # leakage recovery in the ECO stage: the slack it keeps, the slack that a cell off the endpoints' worst paths needs,
 # in ps, and the delay that an RVT twin adds, as a share of the LVT cell's

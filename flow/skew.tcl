@@ -21,11 +21,14 @@ file mkdir $out
 
 # The smallest gain of setup that a move must bring to the worst path's endpoint, in ps, without lowering the worst
 # setup slack of the design, the hold that a move may not go under at the fast corner unless it was already lower,
-# the port registers' spread about the mean arrival that it may not pass (the clock check allows 41.7 ps), and the
-# number of moves.
+# the port registers' spread about the mean arrival that it may not pass (5.7 ps inside the clock check's 5% of the
+# period, 41.7 ps at 833 ps), and the number of moves. A speed grade's settings may set the spread bound for its own
+# period.
 set SKEW_MIN_GAIN 0.3
 set SKEW_HOLD_FLOOR 12.0
-set SKEW_SPREAD_BOUND 36.0
+if {![info exists SKEW_SPREAD_BOUND]} {
+  set SKEW_SPREAD_BOUND 36.0
+}
 set SKEW_MAX_MOVES 40
 set SKEW_CANDIDATES 6
 

@@ -39,9 +39,13 @@ module known_outputs_tb;
   );
 
   // clock of the functional mode, +period_ps for a speed grade
+  // An odd period is split into whole picoseconds, since half of 769 ps would round to 385 at this precision.
   initial begin
     void'($value$plusargs("period_ps=%d", period_ps));
-    forever #(period_ps * 0.5ps) clk = ~clk;
+    forever begin
+      #((period_ps / 2) * 1ps) clk = ~clk;
+      #((period_ps - period_ps / 2) * 1ps) clk = ~clk;
+    end
   end
 
   // Control outputs, checked at every falling edge after the first reset

@@ -1,4 +1,5 @@
-# Functional mode of the 1.2 GHz part, shared by the block's sign-off configuration and its ECO's
+# Functional mode of the 1.2 GHz part, shared by the block's sign-off configuration and its ECO's, ahead of the shift
+# mode, since the first mode is the one that the power runs are signed off at
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.common.toml", "signoff/ldpc_decoder.func.toml"]
+include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.func.toml", "signoff/ldpc_decoder.common.toml"]
 design = "design.json"
 
 # Build outputs

@@ -1,5 +1,5 @@
 # Release 1.8: the 1.3 GHz grade, release 1.7's function laid out again in release 1.6's outline and pins
-include = ["signoff/ldpc_decoder_1g3.limits.toml", "signoff/ldpc_decoder.common.toml"]
+include = ["signoff/ldpc_decoder_1g3.limits.toml", "signoff/ldpc_decoder_1g3.func.toml", "signoff/ldpc_decoder.common.toml"]
 design = "grade/design.json"
 
 # Build outputs
@@ -10,15 +10,3 @@ gds = "build/1g3/gds/ldpc_decoder.gds"
 
 [power]
 workload = "test=workload,interval_from=3,max_interval=864,cases=cases"
-
-# Functional mode at 769 ps
-[[mode]]
-name = "func"
-sdc = ["constraints/func_1g3.sdc"]
-
-# Scan ports carry no data in function and get a fifth of the period on the tester side.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.1538]
-output_ns = [0.0, 0.1538]

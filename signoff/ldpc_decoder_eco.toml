@@ -1,5 +1,5 @@
 # Release 1.7: release 1.6's layout with the dropped-write flag, made in its metal layers from the spare cells
-include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.common.toml", "signoff/ldpc_decoder.func.toml"]
+include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.func.toml", "signoff/ldpc_decoder.common.toml"]
 design = "eco/design.json"
 
 # Build outputs

@@ -1,12 +1,13 @@
 #!/bin/bash
 # Bench of the patched copy on hand-made mutants of the dropped-write logic; fails if one survives
 # Run from the checkout's root after make eco-src, with patches as arguments or none for every patch here.
+# MUTANT_DESIGN and MUTANT_PERIOD_NS name a speed grade's design file and clock (grade/design.json, 0.769).
 set -uo pipefail
 
 source_dir=${ECO_SRC:-build/eco-src}
 out_dir=${MUTANT_OUT:-build/eco-mutants}
-design=eco/design.json
-period_ns=0.833
+design=${MUTANT_DESIGN:-eco/design.json}
+period_ns=${MUTANT_PERIOD_NS:-0.833}
 run_seconds=300
 
 if [ ! -f "$source_dir/applied" ]; then

@@ -5,11 +5,11 @@ BENCH_TOP := ldpc_decoder_tb
 BENCH_PERIOD_NS ?= 0.833
 BENCH_ONLY ?= test=
 
-bench_design = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+bench_design = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))$(1)))')
 BENCH_SOURCES = $(call bench_design,["files"]) $(call bench_design,["bench"]["files"])
 
 # Verilator, two-state, as sign-off builds it
-$(BENCH_BUILD)/verilator/bench: $(BENCH_SOURCES) design.json
+$(BENCH_BUILD)/verilator/bench: $(BENCH_SOURCES) $(DESIGN)
 	mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -j 4 \
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
@@ -18,7 +18,7 @@ $(BENCH_BUILD)/verilator/bench: $(BENCH_SOURCES) design.json
 .PHONY: bench-runs bench-four-state wrap
 
 bench-runs: $(BENCH_BUILD)/verilator/bench
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' \
 	  | grep -e '$(BENCH_ONLY)' > $(BENCH_BUILD)/verilator/runs.txt
 	status=0; \
 	while read -r plusargs; do \
@@ -45,9 +45,9 @@ wrap: $(BENCH_BUILD)/verilator/bench
 	test "$$result" = "BENCH PASS" && test $$code -eq 0
 
 # Poppy, four-state from an unknown start
-bench-four-state: $(BENCH_SOURCES) design.json
+bench-four-state: $(BENCH_SOURCES) $(DESIGN)
 	mkdir -p $(BENCH_BUILD)/poppy
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' \
 	  | grep -e '$(BENCH_ONLY)' > $(BENCH_BUILD)/poppy/runs.txt
 	status=0; \
 	while read -r plusargs; do \

@@ -120,8 +120,10 @@ clock-chains: $(BUILD)/route/$(TOP).v
 UNIT_IMAGE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
+UNIT_IMAGE ?= doc/layout.png
+
 unit-image: $(FINAL_DEF) $(BUILD)/route/$(TOP).v
-	$(PYTHON_EXE) scripts/unit_picture.py $^ --lef $(UNIT_IMAGE_LEFS) --output doc/layout.png
+	$(PYTHON_EXE) scripts/unit_picture.py $^ --lef $(UNIT_IMAGE_LEFS) --output $(UNIT_IMAGE)
 
 # Spare cells of the final layout by kind, over the other cells in grey
 spare-image: $(FINAL_DEF) $(BUILD)/route/$(TOP).v

@@ -60,9 +60,19 @@ grade-signoff: $(ECO_SRC)/applied
 grade-bench: $(ECO_SRC)/applied
 	signoff run $(GRADE_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-$(GRADE_NAME)-bench
 
-# Reports
-grade-power-breakdown grade-path-classes grade-image: $(ECO_SRC)/applied
-	$(GRADE_SUBMAKE) $(patsubst grade-%,%,$@) $(if $(filter grade-path-classes,$@),PORT_SLACK_SPEF_DIR=$(BUILD)/signoff-$(GRADE_NAME)/parasitics)
+# Reports, on the parasitics of the grade's last sign-off run, and the grade's layout picture
+grade-power-breakdown: $(ECO_SRC)/applied
+	$(GRADE_SUBMAKE) power-breakdown
+
+grade-path-classes: $(ECO_SRC)/applied
+	$(GRADE_SUBMAKE) path-classes PORT_SLACK_SPEF_DIR=$(BUILD)/signoff-$(GRADE_NAME)/parasitics
+
+grade-image: $(ECO_SRC)/applied
+	$(GRADE_SUBMAKE) unit-image UNIT_IMAGE=doc/layout_$(GRADE_NAME).png
+
+# Any other target of the block on the grade's build, such as grade-clock-report or grade-threshold-mix
+grade-%: $(ECO_SRC)/applied
+	$(GRADE_SUBMAKE) $*
 
 ifeq ($(ECO_BUILD),$(BUILD))
 views: grade-views

@@ -10,7 +10,8 @@ read_sdc $SDC_FILE
 set_propagated_clock [all_clocks]
 source $SET_RC_TCL
 set_wire_rc -clock -layer M5
-set_dont_use $DONT_USE_CELLS
+# A grade's settings may let this stage's repairs take cells that the other stages leave out (ROUTE_DONT_USE_CELLS).
+set_dont_use [expr {[info exists ROUTE_DONT_USE_CELLS] ? $ROUTE_DONT_USE_CELLS : $DONT_USE_CELLS}]
 
 set out $RESULTS_DIR/route
 file mkdir $out

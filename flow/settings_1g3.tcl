@@ -10,3 +10,10 @@ set SKEW_SPREAD_BOUND 32.7
 # store's decode data gate by 40.7 ps on release 1.6's layout and the ingress gate by 15.5 ps after grade-02's tree.
 # They start as LVT, whose enable setup at SS is about 30 ps shorter.
 set CLOCK_GATES_LVT {u_decode_core.u_core_gate.icg u_ch_ingress.u_main_gate.icg u_bit_store.u_decode_data_gate.icg}
+
+# repairs
+# With RVT and LVT alone, the repairs on the global routes left loop stage B 22.1 ps and a gate copy's enable 20.1 ps
+# short in grade-04, more than the 2% of the period that detailed routing starts from. Letting every stage take SLVT
+# made 6,297 cells SLVT by the clock tree stage (grade-05), far more leakage than the partial-load margin allows, so
+# only the routing stage's repairs may take SLVT, on the paths that they repair.
+set ROUTE_DONT_USE_CELLS {}

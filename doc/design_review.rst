@@ -395,9 +395,9 @@ runs are named by their test name in ``design.json``, and layout runs by their r
    * - J1
      - Moderate
      - The functional constraints derate the macro's arcs by 10% but not its setup and hold checks, so every macro input is 5 ps optimistic at SS. On release 1.6's layout at 769 ps the chip enable from ``drain_read_enable`` reads a 50.0 ps setup check; with the check derated it is 55.0 ps and the slack falls from -49.7 to -54.7 ps.
-     - The grade's constraints derate the macro's setup and hold checks by 10% as well (``set_timing_derate -cell_check``, late 1.10 and early 1.10). The 1.2 GHz constraints are locked, so the same gap stays open for that grade.
-     - Sign-off timing of ``ldpc_decoder_1g3`` and ``make grade-path-classes``, macro-input row at SS and FF
-     - Fixed for the grade from run grade-03 on (on the first layout the macro inputs fall from +22.0 to +17.0 ps of setup and from +14.9 to +9.9 ps of hold, grade-02); open for the 1.2 GHz grade
+     - Derate the macro's setup and hold checks by 10% in the grade's constraints (``set_timing_derate -cell_check``). Three layouts on those constraints ended short (grade-03 and grade-04 at the start rule of detailed routing, grade-06 at hold on one macro input, -1.1 ps), so the grade keeps grade-02's constraints, and the path report times the macro inputs with the checks derated. The 1.2 GHz constraints are locked.
+     - ``scripts/path_classes.tcl`` on the grade's sign-off parasitics with the derate added, macro-input row at SS and FF
+     - Open for both grades. The grade's layout keeps +17.0 ps of setup and +9.9 ps of hold at the macro inputs with the checks derated (grade-02, grade-06)
    * - J2
      - Moderate
      - The plan scaled the dynamic power by 769/833 where the clock rises by 833/769, took the idle leakage (0.200 mW) as leakage at every load where release 1.7 has 0.163, 0.177 and 0.200 mW at full, partial and idle load, and kept 0.17 mW of leakage for the threshold mix. The first layout measured 28.112 mW at full load and 11.160 mW at partial load, 39.70%, 0.085 mW under the limit where the plan's arithmetic gave 0.179 mW. Spending the plan's allowance on that layout would give 40.04 to 40.06%.
@@ -409,7 +409,7 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - The plan gave no cost for hold buffers. The grade's first ECO stage added 2,764 hold cells against release 1.6's 740, and its hold of +14.05 ps on the router's own extraction came out at +6.7 ps on the extraction that sign-off reads, so finding E1 costs 7.3 ps of hold here.
      - Each run record counts the hold cells and their leakage within J2's budget, and gives the ECO stage's hold beside sign-off's. E1 is closed only if the grade needs that margin.
      - Run records grade-02 onward (ECO stage's list of added cells, power check, sign-off hold at FF)
-     - Met: the hold cells and sign-off's hold are in each record; E1 stays open, since sign-off's hold at FF is positive without it
+     - Met: the hold cells and sign-off's hold are in each record. E1 stays open: grade-02 keeps +9.0 ps of hold at FF without it, and grade-06 missed by 1.1 ps at a macro input where the ECO stage read +0.4 ps
    * - J4
      - Minor
      - The worst macro input's path on release 1.6 has an HB1xp67 delay cell (``rebuffer34744``, 118.7 ps at SS) that setup repair put in as a buffer, though the path has 167.6 ps of hold at FF. Setup repair uses these delay cells as buffers on 736 nets in release 1.6 and 817 in the grade's first routed layout.
@@ -432,8 +432,8 @@ runs are named by their test name in ``design.json``, and layout runs by their r
      - Minor
      - The skew stage's bound on the port registers' spread is 36.0 ps, 5.7 ps inside the clock check's 41.7 ps at 833 ps. At 769 ps the check allows 38.5 ps, so the same bound leaves only 2.5 ps.
      - The grade's settings set the bound to 32.7 ps, 5.7 ps inside its check. The 1.2 GHz grade keeps 36.0 ps.
-     - Skew stage's log and ``make grade-check-clock`` from run grade-03 on
-     - Fixed
+     - Skew stage's log and ``make grade-check-clock``
+     - Open: the bound went into the settings of grade-03 to grade-06, none of which closed, and the grade keeps grade-02's 36.0 ps; its spread is 24.9 ps at the skew stage's end and 26.8 ps in the clock check, against 38.5 ps
 
 These cases of the plan were also traced, and none showed a fault: the four-stage loop with whole-row writes under the
 four-column rule, across sweep and codeword boundaries; the syndrome capture window; the threshold handover between

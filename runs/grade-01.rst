@@ -151,4 +151,5 @@ hand, found J1 to J7 of the design review. Three are moderate: the macro's setup
 with its arcs (J1, fixed in the grade's constraints), the leakage arithmetic above was wrong and too generous (J2,
 corrected here), and the plan gave no cost for hold buffers (J3, counted in each run record). The skew stage's spread
 bound (J7), the four-state check's clock (J5) and the bench targets' design file (J6) were fixed, and the delay cells
-that setup repair uses as buffers (J4) stay open. The second layout, grade-03, carries the fixes of J1 and J7.
+that setup repair uses as buffers (J4) stay open. The fixes of J1 and J7 went into grade-03 to grade-06, none of
+which closed, so both stay open and the grade is released from grade-02's settings (grade-06, "Decision").

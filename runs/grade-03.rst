@@ -6,8 +6,9 @@ macro's setup and hold checks by 10% (J1), and the skew stage bounds the port re
 inside the clock check's 38.5 ps (J7). The constraints are an input of synthesis, so every stage ran again.
 
 Synthesis gave 50,543 cells (50,942 in grade-02), met by 3 ps on its layout estimate. Placement read +33.9 ps of
-setup, and the clock tree stage -11.3 ps after its repair. On the global routes the repairs left 55 endpoints short,
-and the flow's rule of starting detailed routing only within 2% of the period (15.4 ps) stopped the run::
+setup, and the clock tree stage -11.3 ps after its repair. On the global routes the repairs left -36.2 ps of setup
+(TNS -343.8 ps), and the flow's rule of starting detailed routing only within 2% of the period (15.4 ps) stopped the
+run::
 
    Error: route.tcl, 55 setup misses by 36.2 ps on the global routes, so detailed routing is not started
 
@@ -24,7 +25,7 @@ The worst path is the enable of the decode core's gate copy. Its launching regis
 gate at 187.3 ps, so the enable has 304 ps less than a period before the gate's own setup, which is 137.3 ps for the
 RVT ICGx8DC that the tree stage sized it to. The enable crosses the band through a NAND5 and four inverters of
 x11 to x13 drive. In grade-02 the same path closed only after the route hook had taken the gate to LVT. Here the
-repairs on the global routes could not size the gate, which the tree holds, and the other 54 misses are the loop's
+repairs on the global routes could not size the gate, which the tree holds, and the next worst paths are the loop's
 stage B and the macro read data within 19 ps, which the later stages closed in grade-02.
 
 The kit's ICGx8DC takes 75 to 147 ps of enable setup at SS as LVT and 108 to 163 ps as RVT (SLVT 59 to 140 ps),

@@ -21,10 +21,10 @@ GRADE_OWN_CHECKS := check-scan-shift check-outputs-known check-gating check-powe
 GRADE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) ECO_BUILD=$(BUILD) GRADE=$(GRADE_NAME) \
 	DESIGN=$(GRADE_DESIGN) CONFIG=$(GRADE_CONFIG) FUNC_SDC=$(GRADE_SDC) FLOW_GRADE_TCL=$(GRADE_SETTINGS) \
 	POWER_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) POWER_MACRO_MW=$(GRADE_MACRO_MW) \
-	$(GRADE_SYNTH_SETTINGS)
+	PORT_SLACK_SPEF_DIR=$(BUILD)/signoff-$(GRADE_NAME)/parasitics $(GRADE_SYNTH_SETTINGS)
 
 GRADE_TARGETS := grade-synth grade-layout grade-gds grade-checks grade-views grade-signoff grade-bench \
-	grade-power-breakdown grade-path-classes grade-image
+	grade-power-breakdown grade-image
 .PHONY: $(GRADE_TARGETS)
 
 ifeq ($(GRADE),)
@@ -60,17 +60,15 @@ grade-signoff: $(ECO_SRC)/applied
 grade-bench: $(ECO_SRC)/applied
 	signoff run $(GRADE_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff-$(GRADE_NAME)-bench
 
-# Reports, on the parasitics of the grade's last sign-off run, and the grade's layout picture
+# Power breakdown and the grade's layout picture
 grade-power-breakdown: $(ECO_SRC)/applied
 	$(GRADE_SUBMAKE) power-breakdown
-
-grade-path-classes: $(ECO_SRC)/applied
-	$(GRADE_SUBMAKE) path-classes PORT_SLACK_SPEF_DIR=$(BUILD)/signoff-$(GRADE_NAME)/parasitics
 
 grade-image: $(ECO_SRC)/applied
 	$(GRADE_SUBMAKE) unit-image UNIT_IMAGE=doc/layout_$(GRADE_NAME).png
 
-# Any other target of the block on the grade's build, such as grade-clock-report or grade-threshold-mix
+# Any other target of the block on the grade's build, such as grade-clock-report or grade-path-classes, whose path
+# reports read the parasitics of the grade's last sign-off run
 grade-%: $(ECO_SRC)/applied
 	$(GRADE_SUBMAKE) $*
 

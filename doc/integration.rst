@@ -308,6 +308,54 @@ netlist, the SPEF and the GDS like any cell, with their inputs on a tie-low net 
 open, and they add no arc, pin or port to the views. A later metal-only release keeps the outline, pins, cells and
 places, and changes the views' timing only where it wires spares in.
 
+The 1.3 GHz grade
+-----------------
+
+Release 1.8 adds a grade of the block for a 1.3 GHz clock (769 ps), for controllers whose channel PHY runs a
+5,200 MT/s bus at 1:4. It has release 1.7's function, outline, pins and pin shapes, so it takes the same place in the
+chip as the 1.2 GHz part, and only its views and the figures of this section differ. ``make views`` writes its views
+into ``build/1g3/views/`` beside the 1.2 GHz part's, from the grade's layout in the release build (views-18), and
+``make grade-lef-compare`` finds its abstract's outline and all 191 pins equal to release 1.6's. Its constraints are
+``constraints/func_1g3.sdc`` and its sign-off configuration ``signoff/ldpc_decoder_1g3.toml``.
+
+The port budgets keep their share of the period: 305 ps outside the block on the channel port and 347 ps on the
+buffer-manager port, with the same uncertainty, so a channel path has 769 - 25 - 305 = 439 ps inside the block and a
+buffer-manager path 397 ps. The scan ports get 153.8 ps in function. The slacks are sign-off's, at SS for setup and FF
+for hold against the mean arrival, read port by port from its parasitics (signoff-25, ``make grade-port-slack``).
+
+==================  ===  =======  ========  ===========  ==========
+Port                Dir  Outside  Used      Setup slack  Hold slack
+==================  ===  =======  ========  ===========  ==========
+``ch_axis_tdata``   in   305 ps   395.0 ps  +44.0 ps     +18.3 ps
+``ch_axis_tuser``   in   305 ps   331.5 ps  +107.5 ps    +42.6 ps
+``ch_axis_tlast``   in   305 ps   377.5 ps  +61.5 ps     +43.0 ps
+``ch_axis_tvalid``  in   305 ps   426.3 ps  +12.7 ps     +26.3 ps
+``ch_axis_tready``  out  305 ps   343.3 ps  +95.7 ps     +142.1 ps
+``bm_axis_tready``  in   347 ps   327.3 ps  +69.7 ps     +20.3 ps
+``bm_axis_tdata``   out  347 ps   326.8 ps  +70.2 ps     +86.5 ps
+``bm_axis_tuser``   out  347 ps   328.7 ps  +68.3 ps     +105.5 ps
+``bm_axis_tlast``   out  347 ps   318.4 ps  +78.6 ps     +101.3 ps
+``bm_axis_tvalid``  out  347 ps   317.1 ps  +79.9 ps     +100.9 ps
+==================  ===  =======  ========  ===========  ==========
+
+The grade's worst setup path is ``ch_axis_tvalid`` into the ingress clock gate's enable (+12.7 ps), and its worst hold
+path a scan hop at FF (+9.0 ps, against +2.2 ps in the 1.2 GHz part). Its clock reaches the registers between 378.5
+and 430.4 ps at SS, 405.2 ps on average, with the port registers within 26.8 ps of the mean, against the grade's
+38.5 ps (checks-16).
+
+=======  ==============  ===============  =======  ================  =========
+Load     Standard cells  of it the clock  Macros   Whole block       Run
+=======  ==============  ===============  =======  ================  =========
+Full     21.30 mW        4.84 mW          6.81 mW  28.11 mW          checks-16
+Partial  7.65 mW         1.88 mW          3.51 mW  11.16 mW (39.7%)  checks-16
+Idle     0.43 mW         0.19 mW          1.16 mW  1.59 mW (5.7%)    checks-16
+=======  ==============  ===============  =======  ================  =========
+
+The macro column adds the timer's figure and the bus pins' power, as in section "Power". Idle takes 2.0% of full load
+in standard cells, and partial load 39.7% of full load with the macros, 0.085 mW under 40%. A quarter of the grade's
+cells are LVT (25.4%, against 12.6% in the 1.2 GHz part) and none is SLVT, so its cells leak 202 to 251 uW at SS
+against 163 to 200 uW. The static drop is figured with 3.25 mW added to each macro.
+
 Release history
 ---------------
 

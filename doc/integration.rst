@@ -12,7 +12,8 @@ change at its top. That layout passes every check of the sign-off command and ev
 partial-load power target among them, with the figures listed under "Estimates" resting on the macro's typical-only
 view. Each figure below names the run that made it. The records are in ``runs/``. Where a figure below names a run
 of release 1.6, release 1.7 gives the same value, since its cells, places and all wires but 35 nets are release
-1.6's (eco-02).
+1.6's (eco-02). Release 1.8 adds a 1.3 GHz grade of the block with release 1.7's function, outline and pins,
+built in the same release build, whose own figures are in section "The 1.3 GHz grade" (release-09).
 
 Configuration
 -------------

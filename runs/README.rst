@@ -144,7 +144,20 @@ eco-02          GDS        16.7      0           2.2        0                   
 eco-02          sign-off   16.7      0           2.2        not kept             0           9,106
 release-08 1.6  sign-off   16.7      0           2.2        not kept             0           9,106
 release-08 1.7  sign-off   16.7      0           2.2        not kept             0           9,106
+grade-01        sign-off   -47.3     -35,460     2.2        not kept             0           9,106
+grade-02        GDS        7.4       0           11.1       0 (20%)              0           9,181
+grade-02        sign-off   12.7      0           9.0        not kept             0           9,083
+grade-03        global     -36.2     -344        -4.9       0 (22%)              not routed  not kept
+grade-04        global     -22.1     -255        -5.8       0 (22%)              not routed  not kept
+grade-05        global     -15.7     -16         4.9        0 (23%)              not routed  not kept
+grade-06        GDS        12.1      0           0.5        0 (22%)              0           9,112
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
+
+The grade rows are the 1.3 GHz grade, timed at 769 ps: grade-01 is release 1.6's layout under the grade's
+constraints, read by sign-off's timing checks alone, and grade-02 to grade-06 are the grade's layouts, each from
+synthesis or placement, with the flow's figures after the global route's repair (global) or after the finish stage
+(GDS), on the router's own extraction. grade-06's skew stage read -1.1 ps of hold at FF on OpenROAD's extraction,
+so it had no sign-off run.
 
 The eco-02 rows are release 1.7's metal-only stage on release 1.6's final database: the first mapping's route
 step, which stopped with 5 router violations, and the final mapping's stage with its timing from sign-off. The
@@ -302,3 +315,13 @@ Records
 * ``release-08.rst``: the release build of releases 1.6 and 1.7 from a clean checkout (signoff-21, signoff-22,
   checks-12, checks-13, views-14, views-15), both release runs, the power breakdown of the ECO's layout and
   ``make ci``.
+* ``grade-01.rst``: release 1.6's layout at 769 ps, 2,247 endpoints short by up to 47.3 ps, sorted by path class
+  with the cause of each, the 1.3 GHz grade's plan, and its review (J1 to J7).
+* ``grade-02.rst``: the grade's first layout, synthesized at 769 ps with RVT and LVT, meets every target (setup
+  +12.7 ps, hold +9.0 ps at FF, partial load 39.7%); the release takes its settings.
+* ``grade-03.rst``: with the macro's checks derated (J1), a gate copy's enable stops the run at global routing.
+* ``grade-04.rst``: gates whose enables arrive late start as LVT; loop stage B stops the run at global routing.
+* ``grade-05.rst``: SLVT in every repair makes 6,297 cells SLVT, and one gate enable stops the run 0.3 ps over the
+  start rule.
+* ``grade-06.rst``: SLVT in the routing stage alone closes setup but misses hold by 1.1 ps at one macro input; the
+  grade keeps grade-02's settings.

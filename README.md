@@ -3,17 +3,41 @@
 `ldpc_decoder` is the weighted bit-flipping LDPC decoder of one NAND channel of an SSD controller. It takes the hard
 page and two soft pages of a 9,216-bit quasi-cyclic codeword on a 32-bit AXI4-Stream port, decodes it in one
 initializing sweep and up to a programmed number of flip passes, and returns the 1 KiB of data and a status word on a
-64-bit AXI4-Stream port. It is hardened as one flat block in ASAP7 at 1.2 GHz, with nine 64x256 SRAM macros holding
-three codeword slots, so that loading, decoding and draining overlap.
+64-bit AXI4-Stream port. It is hardened as one flat block in ASAP7, with nine 64x256 SRAM macros holding three
+codeword slots, so that loading, decoding and draining overlap. It comes in two speed grades with the same function,
+outline and pins: 1.2 GHz (release 1.7) and 1.3 GHz (release 1.8).
 
-![Routed layout by unit](doc/layout.png)
+![Routed layout of the 1.3 GHz grade by unit](doc/layout_1g3.png)
 
-The picture shows the routed layout of release 1.6 without its wires, with every standard cell in the colour of its
-unit and the nine SRAM macros along the south edge. Release 1.7 has the same cells in the same places. [A picture
-with the wires](doc/layout_routed.png) and [one of the spare cells](doc/spares.png) are beside it. `make unit-image`,
-`make routed-image` and `make spare-image` drew them from run C of spares-01, whose final DEF is byte for byte the
-release build's. [The spares that release 1.7 takes and its rerouted nets](runs/eco-02.png) were drawn by
-`make eco-image`.
+The picture shows the routed layout of the 1.3 GHz grade without its wires, with every standard cell in the colour of
+its unit and the nine SRAM macros along the south edge (`make grade-image`, from the layout of grade-02, which the
+release build made again). [The 1.2 GHz part's layout](doc/layout.png), [with its wires](doc/layout_routed.png) and
+[its spare cells](doc/spares.png) were drawn from release 1.6's layout by `make unit-image`, `make routed-image` and
+`make spare-image`, and [the spares that release 1.7 takes](runs/eco-02.png) by `make eco-image`.
+
+## Release 1.8
+
+Release 1.8 adds the 1.3 GHz grade for controllers whose channel PHY runs a 5,200 MT/s bus at 1:4. It is release
+1.7's function (the RTL with `eco/rtl.patch`) synthesized and laid out again for a 769 ps clock, in release 1.6's
+outline with its pins and pin shapes, so it takes the same place in the chip. The port budgets keep their share of
+the period (305 ps outside the block on the channel port, 347 ps on the buffer-manager port), the port registers may
+spread 38.5 ps, and each macro counts 3.25 mW for the static drop. Every other target is the 1.2 GHz part's
+([specification](doc/specification.rst), section "Speed grades"). The 1.2 GHz part stays release 1.7, and releases
+1.6 and 1.7 build byte for byte from the same checkout: `make release-defs` holds their final DEFs to the released
+sums and was seen to fail on a changed DEF.
+
+The grade has its own build folder (`build/1g3/`), design file, constraints, sign-off configuration and layout
+settings, and `make grade-*` runs any target of the block on it (`tools/grade.mk`). Release 1.6's layout timed at
+769 ps missed by 47.3 ps on 2,247 endpoints, every class of path by the 64 ps of period it lost (grade-01). The plan
+synthesizes at 769 ps with LVT offered besides RVT, which took synthesis's estimate from 75 ps short to 4 ps over,
+and keeps the rest of the flow. Its review added findings J1 to J7. The first layout (grade-02) met every target:
+sign-off reads +12.7 ps of setup on ``ch_axis_tvalid`` into the ingress gate's enable and +9.0 ps of hold at FF on a
+scan hop, partial load is 39.7% of full load with the macros, and 25.4% of the cells are LVT and none SLVT. Three
+later layouts on constraints that also derate the macro's checks (J1) ended short, at the start rule of detailed
+routing or by 1.1 ps of hold at one macro input (grade-03 to grade-06), so the release keeps grade-02's settings and
+the path report holds the macro inputs to the derated checks (+17.0 ps setup, +9.9 ps hold). The release build from
+a clean checkout gives the three layouts, with SIGNOFF PASS of `ldpc_decoder`, `ldpc_decoder_eco` and
+`ldpc_decoder_1g3` (release-09).
 
 ## Release 1.7
 
@@ -76,50 +100,60 @@ and the tools that build the block are listed with their versions and steps in [
 
 ## Targets and results
 
-Timing is at SS 0.63 V 100 C with 5% OCV, hold at FF. Each figure names the run that made it, recorded in `runs/`;
-signoff-22, checks-13 and views-15 are release 1.7's layout in the release build (release-08), whose release 1.6
-layout (signoff-21, checks-12, views-14) gives the same figures but where a row says otherwise.
+Timing is at SS 0.63 V 100 C with 5% OCV, hold at FF. Each figure names the run that made it, recorded in `runs/`.
+All three layouts come from the release build of release-09: the 1.2 GHz column is release 1.7's layout (signoff-24,
+checks-15, views-17), whose release 1.6 layout (signoff-23, checks-14, views-16) gives the same figures but where a
+row says otherwise, and the 1.3 GHz column is the grade's (signoff-25, checks-16, views-18). Where the grades share
+a target, the 1.3 GHz column says "same".
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Clock, function | 833 ps (1.2 GHz), setup uncertainty 25 ps | setup slack +16.7 ps, from a macro's read data (an estimate); +17.9 ps on paths that touch no macro, in the flip unit | signoff-22, release-07 |
-| Hold | 10 ps uncertainty, FF | hold slack +2.2 ps, on a scan hop in the check array; +16.4 ps at the worst macro pin (an estimate) | signoff-22, release-07 |
-| Scan shift clock | 10 ns, `scan_en` timed as a tester input | setup slack +0.75 ns, hold slack +2.2 ps | signoff-22 |
-| Channel port budget | 330 ps outside the block | met in setup and hold | signoff-22 |
-| Buffer-manager port budget | 375 ps outside the block | met in setup and hold | signoff-22 |
-| Port registers | within 5% of the period of the mean arrival | 20.7 ps, against 41.7 ps | checks-13 |
-| Outline | 4:1, starting utilization 52%, die at most 43,700 um2 | die 411.534 x 106.11 um (43,668 um2), fixed at RTL freeze; 56.0% routed | signoff-22 |
-| Pins | channel south, buffer manager north, clock, reset and scan west | held by the layout check, and the abstract's outline and 191 pins equal release 1.6's | checks-13, CI, views-15 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 | signoff-22 |
-| Static IR drop | 3% per rail, 3 mW per macro added | 0.58% | signoff-22 |
-| SLVT share | at most 35% of cells | 0% (87.4% RVT, 12.6% LVT) | checks-13 |
-| Scan | full scan, chains of at most 400 flops | 40 chains of at most 297 flops, every working flop chained (the 4 spare flops in use among them), all 40 shift; the 116 idle spare flops hold no state and join no chain | checks-13 |
-| Clock gating | at least 92% of flops behind a gate | 99.98% (11,769 of 11,771), the idle spare flops apart | checks-13 |
-| Idle power | standard cells at most 15% of full load | 1.8% (5.7% with the macros) | checks-13 |
-| Partial-load power | at most 40% of full load, macros counted | 39.5% (35.6% in standard cells), 0.12 mW under the target; the macros' share is an estimate | checks-13 |
-| Throughput | 864 cycles a codeword at two passes | 864 (`bench_codeword_cycles`) | signoff-22 |
-| Function | output equal to the reference model bit for bit | all 12 bench runs pass on the patched RTL and in gate simulation of the ECO's netlist, with the run `dropped`, and the wrap test | signoff-22, release-08 |
-| Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 29 of 30 and 16 of 20 (28 of 30 in runs where the proof that sets aside an equivalent mutant does not finish in time); 13 of 13 mutants made by hand on the new logic caught | signoff-22, eco-02-mutants |
-| DRC and LVS | no class of error beyond a stock block's | passed | signoff-22 |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; the Liberty views agree with flat timing within 1.2 ps, against the check's 5 ps | views-15 |
+| Target | 1.2 GHz specification | 1.2 GHz result | 1.3 GHz specification | 1.3 GHz result |
+|---|---|---|---|---|
+| Clock, function | 833 ps, setup uncertainty 25 ps | setup slack +16.7 ps, from a macro's read data (an estimate); +17.9 ps on paths that touch no macro (signoff-24, release-07) | 769 ps, same uncertainty | setup slack +12.7 ps, from `ch_axis_tvalid` into the ingress gate's enable; +18.9 ps at a macro's read data (an estimate) (signoff-25, grade-02) |
+| Hold | 10 ps uncertainty, FF | +2.2 ps on a scan hop in the check array; +16.4 ps at the worst macro pin (an estimate) (signoff-24, release-07) | same | +9.0 ps on a scan hop; +14.9 ps at the worst macro pin, +9.9 ps with the macro's check derated by 10% (an estimate) (signoff-25, grade-02) |
+| Scan shift clock | 10 ns, `scan_en` timed as a tester input | setup +0.75 ns, hold +2.2 ps (signoff-24) | same | setup +0.73 ns, hold +9.0 ps (signoff-25) |
+| Channel port budget | 330 ps outside the block | met in setup and hold (signoff-24) | 305 ps | met, worst +12.7 ps setup and +18.3 ps hold (signoff-25) |
+| Buffer-manager port budget | 375 ps outside the block | met in setup and hold (signoff-24) | 347 ps | met, worst +68.3 ps setup and +20.3 ps hold (signoff-25) |
+| Port registers | within 5% of the period of the mean arrival | 20.7 ps, against 41.7 ps (checks-15) | 5%, 38.5 ps | 26.8 ps (checks-16) |
+| Outline | 4:1, starting utilization 52%, die at most 43,700 um2 | die 411.534 x 106.11 um (43,668 um2), fixed at RTL freeze; 56.0% routed (signoff-24) | release 1.6's outline | same die; 55.9% routed (signoff-25) |
+| Pins | channel south, buffer manager north, clock, reset and scan west | held by the layout check, abstract's outline and 191 pins equal release 1.6's (checks-15, CI, views-17) | release 1.6's pins and shapes | layout check passes, abstract's outline and 191 pins equal release 1.6's (checks-16, views-18) |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7, supply mesh on M8 and M9 (signoff-24) | same | same (signoff-25) |
+| Static IR drop | 3% per rail, 3 mW per macro added | 0.58% (signoff-24) | 3%, 3.25 mW per macro | 0.71% (signoff-25) |
+| SLVT share | at most 35% of cells | 0% (87.4% RVT, 12.6% LVT) (checks-15) | same | 0% (74.6% RVT, 25.4% LVT) (checks-16) |
+| Scan | full scan, chains of at most 400 flops | 40 chains of at most 297 flops, every working flop chained (the 4 spare flops in use among them), all 40 shift (checks-15) | same | 40 chains of at most 295 flops, every working flop chained, all 40 shift (checks-16) |
+| Clock gating | at least 92% of flops behind a gate | 99.98% (11,769 of 11,771), idle spare flops apart (checks-15) | same | 99.98% (checks-16) |
+| Idle power | standard cells at most 15% of full load | 1.8% (5.7% with the macros) (checks-15) | same, at 1.3 GHz | 2.0% (5.7% with the macros) (checks-16) |
+| Partial-load power | at most 40% of full load, macros counted | 39.5% (35.6% in standard cells), 0.12 mW under; the macros' share is an estimate (checks-15) | same, at 1.3 GHz | 39.7% (35.9% in standard cells), 0.085 mW under; an estimate as well (checks-16) |
+| Throughput | 864 cycles a codeword at two passes | 864 (signoff-24) | same | 864 (signoff-25) |
+| Function | output equal to the reference model bit for bit | all 12 bench runs pass on the patched RTL and in gate simulation of the ECO's netlist, and the wrap test (signoff-24, release-08) | same | all 12 bench runs pass on the patched RTL and in gate simulation of the grade's netlist (signoff-25) |
+| Coverage and mutants | 90% of lines and branches; 85% of all and 70% of control mutants | 100% and 99.6%; 29 of 30 and 16 of 20; 13 of 13 hand mutants of the new logic caught (signoff-24, eco-02-mutants) | same | 100% and 99.6%; 29 of 30 and 16 of 20; 13 of 13 hand mutants caught at 769 ps (signoff-25, release-09) |
+| DRC and LVS | no class of error beyond a stock block's | passed (signoff-24) | same | passed (signoff-25) |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, each loaded | all written and loaded; Liberty within 1.2 ps of flat timing, against 5 ps (views-17) | same | all written and loaded, within the check's 5 ps (views-18) |
 
-Power at full load is 20.1 mW in standard cells and 6.4 mW in the macros at SS, 2.0 mW of it on the macros' data
-and address pins, which the timer leaves out and the power check adds from the macro view (checks-13). Synthesis
-gives 50,956 cells for release 1.6's RTL and 51,010 for release 1.7's patched RTL, against the planned 50,000, with
-68,132 cells placed in both, 1,020 of them spares, 15 of which release 1.7 takes. Figures that rest on
-the macro's typical-only view (its timing and power) are estimates, and the design rule deck runs on a draw of the
-die's windows, as sign-off runs it.
+Power at full load is 20.1 mW in standard cells and 6.4 mW in the macros at SS in the 1.2 GHz part, and 21.3 mW and
+6.8 mW in the 1.3 GHz grade, about 2 mW of each on the macros' data and address pins, which the timer leaves out and
+the power check adds from the macro view (checks-15, checks-16). Synthesis gives 50,956 cells for release 1.6's RTL,
+51,010 for release 1.7's patched RTL and 50,942 for the grade, against the planned 50,000, with 68,132 cells placed
+in releases 1.6 and 1.7 and 69,463 in the grade, 1,020 of them spares in each. Figures that rest on the macro's
+typical-only view (its timing and power) are estimates, and the design rule deck runs on a draw of the die's
+windows, as sign-off runs it.
 
 ## Still open
 
-Every target of the specification is met, and `signoff/pending` holds no row. These items stay listed until they
-close:
+Every target of the specification is met in both grades, and `signoff/pending` holds no row. These items stay
+listed until they close:
 
-* Hold at FF has +2.2 ps, on scan hops in the check array: the ECO stage's second hold round was undone on this
-  placement (spares-01), where release 1.5 kept +9.56 ps.
+* Hold at FF has +2.2 ps in the 1.2 GHz part, on scan hops in the check array: the ECO stage's second hold round was
+  undone on this placement (spares-01), where release 1.5 kept +9.56 ps. The 1.3 GHz grade keeps +9.0 ps.
 * Finding E1: the ECO stage's repair and leakage return still judge on the router's own extraction, which read the
   spine's paths from 13.6 ps worse to 17.2 ps better than sign-off's; only the skew stage times as sign-off does
-  (skew-01). Finding E2: the skew stage's hold check leaves out moves whose hold falls under the layout's own floor
+  (skew-01). In the grade's run grade-06 the ECO stage read +0.4 ps of hold where OpenROAD's extraction, as sign-off
+  reads it, gave -1.1 ps at one macro input; the released grade keeps +9.0 ps without the fix, so E1 stays open.
+* Finding J1: neither grade's constraints derate the macro's setup and hold checks with its arcs. The 1.2 GHz
+  constraints are locked, and three layouts of the grade on constraints that did ended short (grade-03 to grade-06),
+  so the grade's macro inputs are held to the derated checks by the path report alone (+17.0 ps setup, +9.9 ps hold,
+  grade-02). Finding J4: setup repair uses delay cells as buffers on a few hundred nets, and finding J7: the skew
+  stage bounds the port spread at 36.0 ps in both grades, 2.5 ps inside the grade's 38.5 ps (the grade's spread is
+  26.8 ps). Finding E2: the skew stage's hold check leaves out moves whose hold falls under the layout's own floor
   (3 of 9 on release 1.4's layout, skew-01), and a lower floor was not tried; the check was seen to fail once on a
   bad input (skew-02).
 * Finding D3: the bench cannot see the channel decisions that the decode core writes back (power-12).
@@ -133,8 +167,9 @@ close:
 * No drawn mutant has yet fallen on the restart's logic, and 13 mutants made by hand were each caught by `sequence`
   or the wrap test (eco-01). A restart and an opening in the same cycle cannot be made from the ports and rests on
   the RTL's assertion. The wrap test runs in `make ci`, not in the sign-off runs.
-* Release 1.7's 13 mutants made by hand on the new logic were each caught (eco-02-mutants), and no drawn mutant falls
-  there. They run through `tests/eco_mutants/run.sh`, not in the sign-off command or `make ci`. A sequence restart
+* Release 1.7's 13 mutants made by hand on the new logic were each caught (eco-02-mutants), and again with the
+  grade's design file and clock (release-09), and no drawn mutant falls there. They run through
+  `tests/eco_mutants/run.sh`, not in the sign-off command or `make ci`. A sequence restart
   that would clear the flag cannot be made as a mutant without a new port into the ingress, and rests on the vectors.
 * The project's own equivalence job, given release 1.7's netlist against the patched RTL, ended undecided within its
   budget, since the spare flops' names differ from the RTL's registers. The sign-off command's equivalence proves that
@@ -155,8 +190,12 @@ the sign-off command's bench checks on the patched copy and the patched bench's 
 
 `make signoff` rebuilds the block from a clean checkout to GDS, through the ECO and skew stages, runs the project's
 own checks (`make spares` among them) and then the whole sign-off, and fails if any of them failed. While `eco/`
-holds a change, it then builds the ECO's layout on that database and runs the ECO's own checks and sign-off, and
-`make views` writes both layouts' views, so `make -k signoff views` is the release build. `make views` writes the hand-off views (GDS, LEF, Liberty at SS and
+holds a change, it then builds the ECO's layout on that database and runs the ECO's own checks and sign-off, holds
+the final DEFs of releases 1.6 and 1.7 to their released sums (`make release-defs`), and builds the 1.3 GHz grade from
+synthesis with its own checks and sign-off (`make grade-signoff`). `make views` writes the views of all three
+layouts, so `make -k signoff views` is the release build. `make grade-NAME` runs any target of the block on the
+grade's build folder (for example `make grade-port-slack` or `make grade-power-breakdown`), and
+`make path-classes` sorts every endpoint's setup at SS and hold at FF by path class. `make views` writes the hand-off views (GDS, LEF, Liberty at SS and
 FF, netlist, SPEF and SDC) under `build/views/` and reads each back with the tool that consumes it, and
 `make lef-compare LEF_BEFORE=FILE` holds the abstract to an earlier release's. `make power-breakdown` splits a
 layout's power by unit, clock part, macro pin and sweep. `make port-slack`, `make restart-paths` and
@@ -184,7 +223,13 @@ and add `make clock-chains` and its script (`3d2d6d8`), which no layout stage re
 records (release-06). For release 1.6 they change documents, records and the pending list (release-07). For release
 1.7 they change documents and records, and limit a rule of `tools/eco.mk` (`701bbb0`) that made the release
 build's view step recurse into a second ECO stage after both layouts' views had passed, and that no layout stage
-reads (release-08).
+reads (release-08). For release 1.8 they change documents and records (release-09).
+
+Release 1.8 (tag `v1.8`) has its layouts from commit `77efb38` and its records up to the tagged commit. At that
+commit `make -k signoff views` builds release 1.6's layout under `build/route/`, release 1.7's under
+`build/eco-metal/` and the 1.3 GHz grade's under `build/1g3/`, each with its views, and releases 1.6 and 1.7 come out
+byte for byte as released (signoff-23 to signoff-25, release-09). Releases 1.6 and 1.7 are therefore built from the
+release 1.8 checkout, and also from their own tags.
 
 Release 1.0 (tag `v1.0`) has its layout from commit `a37afb4` and its records up to `9e9f8e9`. Its layout was built
 with `make signoff` and then `make views` (signoff-08, checks-03 and views-03), and its release run of the sign-off

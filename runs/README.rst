@@ -151,6 +151,9 @@ grade-03        global     -36.2     -344        -4.9       0 (22%)             
 grade-04        global     -22.1     -255        -5.8       0 (22%)              not routed  not kept
 grade-05        global     -15.7     -16         4.9        0 (23%)              not routed  not kept
 grade-06        GDS        12.1      0           0.5        0 (22%)              0           9,112
+release-09 1.6  sign-off   16.7      0           2.2        not kept             0           9,106
+release-09 1.7  sign-off   16.7      0           2.2        not kept             0           9,106
+release-09 1.8  sign-off   12.7      0           9.0        not kept             0           9,083
 ==============  =========  ========  ==========  =========  ===================  ==========  ==========
 
 The grade rows are the 1.3 GHz grade, timed at 769 ps: grade-01 is release 1.6's layout under the grade's
@@ -161,7 +164,8 @@ so it had no sign-off run.
 
 The eco-02 rows are release 1.7's metal-only stage on release 1.6's final database: the first mapping's route
 step, which stopped with 5 router violations, and the final mapping's stage with its timing from sign-off. The
-release-08 rows are the two layouts of the release build.
+release-08 rows are the two layouts of the release build, and the release-09 rows the three layouts of release 1.8's
+release build, the 1.3 GHz grade among them.
 
 The power-05, power-06 and power-07 rows are built and reported like the power-02 rows, power-07 with eight threads.
 Their area is the design area of the flow's report less the nine macros. The power-08 rows are built and reported like
@@ -325,3 +329,6 @@ Records
   start rule.
 * ``grade-06.rst``: SLVT in the routing stage alone closes setup but misses hold by 1.1 ps at one macro input; the
   grade keeps grade-02's settings.
+* ``release-09.rst``: the release build of releases 1.6, 1.7 and 1.8 from a clean checkout, end to end with exit
+  status 0 (signoff-23 to signoff-25, checks-14 to checks-16, views-16 to views-18), the DEF sums, the grade's release
+  run, power breakdown and hand mutants, the grade against release 1.7, and ``make ci``.

@@ -95,9 +95,9 @@ fixes go in by class, where the path shows the cause.
 
 Synthesis at the grade's clock (every class)
    The patched RTL is synthesized for 769 ps. With RVT alone, synthesis's layout estimate missed the clock by 75 ps
-   on the core gate's enable and by 39 ps on loop stage B (FLOW-040 and FLOW-044: more effort seldom meets it). With
-   RVT and LVT both offered it met with 4 ps to spare, in 50,951 cells against 55,636, and 25.8% of them LVT (13,143,
-   mostly drives of xp33 and xp67). The synthesis of the 1.2 GHz part keeps RVT alone, so its netlist does not move.
+   on the core gate's enable and by 39 ps on loop stage B, and synthesis reported that more effort would seldom meet
+   it. With RVT and LVT both offered it met with 4 ps to spare, in 50,951 cells against 55,636, and 25.8% of them LVT
+   (13,143, mostly drives of xp33 and xp67). The synthesis of the 1.2 GHz part keeps RVT alone, so its netlist does not move.
    The grade's synthesis setting is ``SYNTH_VT`` in its sub-make (``tools/grade.mk``).
 
 Threshold and drive (loop, macros, gate enables)

@@ -14,12 +14,9 @@ Skew stage (no move kept)            +12.4     -1.1 at FF  OpenROAD
 ===================================  ========  ==========  =============
 
 The routing stage met its start rule, and setup held to the end. Hold did not. The ECO stage's repair, which aims at
-14 ps of hold on the router's own extraction, reached +0.43 ps in its first round with 743 delay cells, and undid its
-second round of 1,487 more because it gained next to nothing::
-
-   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-   [INFO RCX-0911] Round 1 kept: setup slack 18.273, total 0.000, hold slack 0.429, pins at or over limits 1.
-   [INFO RCX-0912] Round 2 undone: what it won weighs less than what it lost in total slack, hold or limits ...
+14 ps of hold on the router's own extraction, reached +0.43 ps in its first round with 743 delay cells, reported that
+it could not repair every hold check within its margin, and undid its second round of 1,487 more because it gained
+next to nothing (ECO stage log).
 
 On OpenROAD's extraction, as sign-off reads it, one endpoint misses hold at FF (``make path-classes`` on the skew
 stage's parasitics)::

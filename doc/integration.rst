@@ -204,17 +204,18 @@ Reset
 The internal reset starts at the second rising edge after ``rst_n`` falls and ends at the second rising edge after it
 rises (*Interface of ldpc_decoder*, section "Reset").
 
-========================  ===========================================  =============================================
-Port                      During the internal reset                    After its release
-========================  ===========================================  =============================================
-``ch_axis_tready``        0                                            1 from the first cycle, and a beat offered
-                                                                       then is accepted
-``bm_axis_tvalid``        0                                            0 until a codeword has been decoded
-``bm_axis_tuser``,        0 from the first reset edge                  0 until the first output beat
-``bm_axis_tlast``
-``bm_axis_tdata``         not reset, any value                         any value until the first output beat
-``scan_out``              0 while ``scan_en`` is 0                     0 while ``scan_en`` is 0
-========================  ===========================================  =============================================
+=====================================  ====================================  ===========================================
+Port                                   During the internal reset             After its release
+=====================================  ====================================  ===========================================
+``ch_axis_tready``                     0                                     1 from the first cycle, and a beat offered
+                                                                             then is accepted
+``bm_axis_tvalid``                     0                                     0 until a codeword has been decoded
+``bm_axis_tuser``, ``bm_axis_tlast``   0 from the first rising edge after    0 until the first output beat
+                                       the internal reset starts, one cycle
+                                       after ``bm_axis_tvalid`` falls
+``bm_axis_tdata``                      not reset, any value                  any value until the first output beat
+``scan_out``                           0 while ``scan_en`` is 0              0 while ``scan_en`` is 0
+=====================================  ====================================  ===========================================
 
 Between the fall of ``rst_n`` and the start of the internal reset the ports work as usual, and a beat accepted at the
 edge where the internal reset starts is lost. A reset drops every codeword in flight, and a cut output packet ends

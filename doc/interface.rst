@@ -31,8 +31,9 @@ Port                  Dir    Width  Edge   Function
 ====================  =====  =====  =====  ============================================================
 
 Both streams follow AXI4-Stream. Once ``bm_axis_tvalid`` is high it stays high with the same beat until the beat is
-taken, except when a reset cuts the packet. ``ch_axis_tready`` may fall and rise in any cycle. In mode ``func``,
-``test_mode`` and ``scan_en`` are held at 0.
+taken, except when a reset cuts the packet. ``ch_axis_tready`` is low only during the internal reset, for the one cycle
+of a hard page that cuts an open codeword, and while an opening beat waits for a slot (sections "Packet faults" and
+"Where events can meet"). In mode ``func``, ``test_mode`` and ``scan_en`` are held at 0.
 
 Channel packets
 ---------------
@@ -55,9 +56,11 @@ write"). Value bits above a register's width are ignored.
 Packet faults
 ~~~~~~~~~~~~~
 
-The decoder accepts every beat, whatever its content, and never stalls a packet for being malformed. The rules below
-give the outcome of every order of packets. A codeword with any error flag is not decoded: its output is 128 data
-beats of zero and a status word that holds the flags, with the converged flag, passes and flips at zero.
+The decoder accepts every beat, whatever its content, and stalls no packet for being malformed, except that a hard page
+that cuts an open codeword waits one cycle in the ingress: when the next beat follows at once, ``ch_axis_tready`` is low
+for the cycle after that beat is taken. The rules below give the outcome of every order of packets. A codeword with any
+error flag is not decoded: its output is 128 data beats of zero and a status word that holds the flags, with the
+converged flag, passes and flips at zero.
 
 =====================================================  ================================================================
 Case                                                   Outcome
@@ -266,10 +269,10 @@ channel port form a new packet, and the buffer manager discards a cut output pac
 Throughput
 ----------
 
-With both ports always ready and every codeword ending at two passes, one codeword is decoded every 864 cycles, the
-time that the channel takes to send its three pages. A codeword that needs a third pass takes four more cycles beyond
-the pass's 288. An output packet takes 129 cycles
-when ``bm_axis_tready`` stays high.
+With both ports always ready and every codeword ending at two passes, one codeword is decoded every 864 cycles, the time
+that the channel takes to send its three pages. While a loaded codeword waits behind the one in decode, every pass after
+the second takes four cycles beyond its 288. With none waiting, it takes 288. An output packet takes 129 cycles when
+``bm_axis_tready`` stays high.
 
 Where events can meet
 ---------------------
@@ -280,8 +283,10 @@ Events                                                 Outcome
 A configuration write and the first beat of a page     Packets are handled in order, so a write in a packet before the
                                                        page applies to it and a write after does not.
 A configuration write while codewords decode or drain  No effect on them. Each slot keeps its own copy.
-A new codeword while all three slots are busy          ``ch_axis_tready`` falls until a slot is free. The page is
-                                                       taken whole once it starts.
+A new codeword while all three slots are busy          The opening beat waits in the ingress until a slot is free. One
+                                                       more beat is taken behind it, and ``ch_axis_tready`` is then low
+                                                       until the slot is free, at the latest until the cycle after the
+                                                       buffer manager takes the oldest codeword's status beat.
 Back-pressure on ``bm_axis_tready``                    The output waits. Once the decoded slots are all full the
                                                        decoder stops and then the channel port stalls. Nothing is lost.
 Reset while a page is arriving                         The page's remaining beats after the release are a new packet.

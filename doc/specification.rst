@@ -144,15 +144,16 @@ Wrappers               ``clock_gate``, ``reset_sync``,           ICG cell, reset
 Slots
 ~~~~~
 
-The three slots are used in a fixed ring order 0, 1, 2, 0 and so on, and every unit follows the ring, so codewords
-leave in the order they were opened. A slot moves through the states free, loading, loaded, decoding, decoded and
-draining. The ingress opens a codeword in the next slot when that slot is free, and holds the opening beat until it
-is. Slot control assigns the sequence number when the slot opens and keeps the error flags when it closes. A write to
-``sequence_restart`` clears the counter that the next opening reads, so only codewords opened after the write's beat
-count from 0. The write and an opening never come in the same cycle, since the ingress frames one beat a cycle and a
-beat is either a configuration beat or a page beat. An assertion in ``slot_control`` holds this. The decode core
-takes loaded slots in ring order and skips a malformed one at once, with converged, passes and flips at zero. The
-drain takes decoded slots in ring order and frees each after its status beat.
+The three slots are used in a fixed ring order 0, 1, 2, 0 and so on, and every unit follows the ring, so codewords leave
+in the order they were opened. A slot moves through the states free, loading, loaded, decoding, decoded and draining.
+The ingress opens a codeword in the next slot when that slot is free, and holds the opening beat until it is, taking one
+more beat behind it. Slot control assigns the sequence number when the slot opens and keeps the error flags when it
+closes. A write to ``sequence_restart`` clears the counter that the next opening reads, so only codewords opened after
+the write's beat count from 0. The write and an opening never come in the same cycle, since the ingress frames one beat
+a cycle and a beat is either a configuration beat or a page beat. An assertion in ``slot_control`` holds this. The
+decode core takes loaded slots in ring order and skips a malformed one at once, with converged, passes and flips at
+zero. The drain takes decoded slots in ring order and frees each once its status word is in the drain's output queue,
+while up to seven beats of the packet, the status beat included, may still wait for the buffer manager.
 
 At full load one slot is loading, one decoding and one draining or free. Loading a codeword takes 864 beats and draining
 129 cycles, so the next codeword is always loaded before the decoder needs it.
@@ -244,8 +245,9 @@ decision.
   next pass issues at ``T + 5``.
 * At the pass limit no guess is needed.
 
-Back-to-back codewords that end at two passes, by the limit or by convergence, so take 864 cycles each. A codeword that
-needs a third pass costs four more cycles on top of the pass's 288.
+Back-to-back codewords that end at two passes, by the limit or by convergence, so take 864 cycles each. While a loaded
+codeword waits behind the one in decode, every pass after the second takes four cycles beyond its 288. With none
+waiting, it takes 288.
 
 Memories
 --------
